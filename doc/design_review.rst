@@ -1,0 +1,215 @@
+==========================
+Hemipode-VDC design review
+==========================
+
+Before any design work the architecture of Hemipode-VDC was read against the
+requirements by people who had no part in it. They worked concrete cases through
+it (area and pins against the floorplan, budgets, clocks and power, and the
+design's own hazards) and reported only faults that they could show with a
+failing case. Findings DR-1 to DR-11 came from that review. RV-1 to RV-6 came
+from a second reading of the architecture and the requirements, also by cases
+worked on paper. SP-1 and SP-2 turned up while the specification was written.
+Every fix is part of the specification.
+
+The last column names the test or run that covers each finding. Testbench cases
+are described until the testbench has named its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - After reset the PLB is empty. Port 0 accepts A, B and C to one page on
+       three edges in a row. A misses the PLB and takes the replay slot, then
+       B and C miss and find it taken, so an access is lost or overwrites A.
+     - high
+     - An input queue with a registered ``ready``. A replay keeps the access at
+       the head of the queue and sends the younger ones back to it in order,
+       and the slot blocks its port until it drains. The queue has four entries
+       (RV-6), and a bank conflict holds S1 instead of replaying.
+     - testbench cases of back-to-back PLB misses on one port in the first
+       cycles after each reset, back-to-back second misses, and an access held
+       in S1 for two cycles running
+   * - DR-2
+     - A store to clean line V (set s, way 2) is in S2 when the fill of set s
+       picks way 2 and writes its beats and tag. The store then writes its word
+       and the dirty bit into the new line. With a dirty victim the read-out
+       copies the old word and the store is lost.
+     - high
+     - A fill owns its set. It starts only when no access to the set is in S2
+       or S3 and no store-buffer entry names it, and S1 accesses to a claimed
+       set hold.
+     - testbench cases of a store to a line just before, at and after the fill
+       of its set starts, with clean and dirty victims, and the data check of
+       the pipeline model
+   * - DR-3
+     - Port 0 stores to clean line X (set 10, way 2) and port 1 to clean line Y
+       (set 20, way 2) in one cycle. Both must write the dirty bit into the
+       way-2 tag macros, which take one write, and the lost dirty bit drops a
+       store at eviction.
+     - high
+     - The dirty bit is written from the store buffer and arbitrated like any
+       other macro access.
+     - testbench case of both ports storing to clean lines of one way in one
+       cycle, then evicting both lines and checking the write-back data
+   * - DR-4
+     - Loads A and B to missing line L on consecutive edges. B looks for a miss
+       entry in S2 before A allocates its entry in S3, so both fetch L and it
+       lands in two ways of one set.
+     - high
+     - A miss is a second miss when its line matches a miss entry, the other
+       port's miss in S2 or either port's miss in S3.
+     - testbench cases of back-to-back misses to one line on one port and on
+       both ports in one cycle, and an assertion that no set holds a line twice
+   * - DR-5
+     - The ports store to bank pairs {0,1} and {2,3} in turn. Writes fixed to
+       S3 take the banks from new S1 reads, which replay, giving 4 accesses in
+       3 cycles against the 2 per cycle required.
+     - high
+     - A four-entry store buffer per port writes when its bank is free and
+       forwards to S2. Two ports storing into the same two banks on every cycle
+       reach one access per cycle, which the specification states.
+     - the workload run's ``accesses_per_cycle`` on mixed traffic, and the
+       store-stream run's printed rate
+   * - DR-6
+     - Store P to line L misses and is parked. Load Y to the same word waits.
+       After the fill, Y is served before P's replay and returns the word
+       without P.
+     - high
+     - The parked store's bytes are merged into the fill data and the line is
+       installed dirty. A parked load takes its word from the fill data.
+     - testbench cases of a store miss followed by a load of the same word, on
+       the same port and on the other port, while the fill is outstanding
+   * - DR-7
+     - Load A misses line L and load B on the other port waits for it. The fill
+       of L fails, A faults and its entry is freed, but B waits for a fill
+       that never comes.
+     - medium
+     - Every release of a miss entry, with or without a line installed, wakes
+       every access waiting on a miss.
+     - testbench case of a fill error with a second miss waiting on each port
+   * - DR-8
+     - The final revision reruns the floorplan and pin scripts. A moved pin or
+       a changed pin order passes every configured check, although acceptance
+       needs the same outline and pins.
+     - medium
+     - The final revision has its own sign-off configuration with the same
+       limits and a ``[frozen]`` table on the base's routed database, and its
+       floorplan reads the die, rows and pins from that database.
+     - sign-off of the final revision, frozen check
+   * - DR-9
+     - With the tag tier in the spine, ports, PLB, hit, arbiter, control and
+       tag wrappers filled 4,400 um2 of spine band to 87%, while the data-row
+       channels held 20%. The 56% average hid it, and the final drop and the
+       fallback flops would land in the same band.
+     - high
+     - Macros stand back to back in pairs, so each row ends in a channel at
+       the west and east edges. Port registers go in the west channels, the
+       link buffers in the east channels, store buffers in the interior
+       channels, and miss and write-back entries at the spine's east end. Each
+       region has its own density, capped at 65%.
+     - region densities measured by the CI floorplan check on the placed trial,
+       and the layout picture
+   * - DR-10
+     - The macros alone draw 52 mW, about 1.2 W/mm2. A single feed point per
+       bump on a 50 um pitch read 2.7% at 1.6 W/mm2 on this platform, and the
+       spine is denser than the average, which leaves no margin on 3%.
+     - medium
+     - Each bump is modelled with its 16 um pad, and every M9 strap segment
+       under a pad is a feed point. The grid is designed for 2.5%, and the
+       power of each region is given.
+     - sign-off's IR-drop check with that source model, on both revisions
+   * - DR-11
+     - At 0.13 um2 a cell, the 7,000 or more scan flops at 0.3645 um2 each
+       leave about 0.09 um2 for each logic cell. At realistic sizes the base
+       reached about 61% in the first outline.
+     - low
+     - The area is sized from the bottom up (flops, logic cells, taps, tree and
+       repair), and the register count of the specified design gives a core of
+       178 by 249 um.
+     - the first synthesis's area and the placed utilisation, before the
+       outline is fixed
+   * - RV-1
+     - Port 1 stores byte 0 of word W and port 0 stores byte 1 a cycle later,
+       taking port 1's word by forwarding. A fill beat holds W's bank, so both
+       buffers hold an entry for W. Port 0 writes first, and port 1's older word
+       then overwrites byte 1, although both stores were answered.
+     - high
+     - A new buffer entry cancels any older entry for the same word in either
+       port's buffer and takes over its dirty update, so only the newest copy
+       is written and forwarded.
+     - testbench case of that sequence, with a load of W checking both bytes,
+       and an assertion of at most one buffer entry per word
+   * - RV-2
+     - Nothing removes a PLB entry. When the operating system grants write
+       access to a read-only page, the old entry still matches and the store
+       faults again. When it revokes write access, stores still succeed.
+     - high
+     - A flush or a write of ``CTRL.PLB_CLEAR`` clears every PLB entry, and the
+       refill of a request outstanding at the clear is discarded.
+     - testbench cases of rights granted and revoked around a PLB clear and a
+       flush, and of a clear while a walk is outstanding
+   * - RV-3
+     - A store hits dirty line L and waits in the store buffer with no tag
+       update. The flush walk writes L back and invalidates it, then the buffer
+       writes its word, which never reaches memory. A parked store filled after
+       the walk passed its set also leaves a dirty line behind a finished flush.
+     - high
+     - The flush waits for the misses busy at its write, claims each set under
+       the fill's rule, and finishes only when every write-back busy at the end
+       of its walk has been acknowledged. The pipeline model includes the
+       flush.
+     - testbench case of a flush under stores to dirty lines with a store miss
+       outstanding at the write, with memory checked when ``FLUSH`` reads 0
+   * - RV-4
+     - Both ports store in cycles 1, 2 and 3 to clean lines of way 0. A fill's
+       tag write holds way 0, both two-entry buffers fill up, and only one of
+       them can write the way-0 tags. Port 1's third store reaches S3 with no
+       entry, is answered and lost.
+     - high
+     - A store enters S1 only with a buffer entry reserved, counting the port's
+       stores in S2 and S3, and the buffer has four entries.
+     - testbench case of that sequence, and an assertion that a store never
+       reaches S3 without an entry
+   * - RV-5
+     - A fill to set 5 waits while port 0 polls a flag in set 5 with a load
+       every two cycles, so S2 or S3 always holds an access to the set and the
+       fill never starts. With the store that sets the flag queued behind a
+       second miss on port 1, the cache hangs.
+     - high
+     - A fill claims its set when its first beat arrives, and new S1 accesses
+       to the set hold from then on.
+     - testbench case of that polling loop with the flag store behind a second
+       miss, under the watchdog
+   * - RV-6
+     - A port accepts A, B, C and D on four edges and A replays. B and C are
+       cancelled, D is accepted because ``ready`` was still high, and three
+       accesses must go back into a two-entry queue.
+     - high
+     - A four-entry queue. An access keeps its entry until its S2 outcome, and
+       ``ready`` follows the entries not yet released.
+     - testbench case of that sequence, and an assertion that no accepted
+       access is lost
+   * - SP-1
+     - A fill of set s waits for a store-buffer entry that names s. The entry
+       may only take macros that no S1 access uses, and the other port reads
+       its bank on every cycle, so it is never written. If the entry's port
+       waits on the fill (a second miss), the cache hangs.
+     - high
+     - An entry whose set is claimed by a fill or a flush step is written in
+       the highest arbiter class.
+     - testbench case of a fill to a set with a buffered store while the other
+       port loads from that bank on every cycle, under the watchdog
+   * - SP-2
+     - Port 0 loads from one bank on every cycle (a tight polling loop) and
+       port 1 stores to that bank. Port 0 goes first in every cycle, so the
+       store never passes S1, and the loop waits for that very store.
+     - medium
+     - A port whose S1 access was held by the other port's access of the same
+       class goes first in the next cycle.
+     - testbench case of that loop, under the watchdog

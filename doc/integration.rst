@@ -1,0 +1,259 @@
+===============================
+Hemipode-VDC integration notes
+===============================
+
+Hemipode-VDC is delivered as one flat hard block, ``hemipode_vdc``, for each of
+the eight cores. It holds 64 KiB of data cache and a protection lookaside buffer,
+runs at 900 MHz in ASAP7, and contains 24 SRAM macros. Its signals use M1 to M7,
+and M8 and M9 carry its power grid, whose pins are the M9 straps. Two revisions
+are delivered, base and final, in the same outline and with the same pins. The
+ports and registers are specified in *Hemipode-VDC interface*, and the design in
+*Hemipode-VDC specification*.
+
+The outline is fixed at base RTL freeze from the final revision's measured area.
+Until then the floorplan uses a core of 178 by 249 um (about 44,300 um2, 1.4 to
+1). The RTL freeze gives the die and core sizes that replace these figures.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - ``clk``
+     - 900 MHz (1,111 ps)
+     - the LPDDR5X-7200 CK rate, used by the memory-side translation unit too.
+       Setup uncertainty 33 ps, hold uncertainty 8 ps. Setup is met at SS,
+       0.63 V, 100 C with 5% OCV, hold at SS and FF.
+   * - ``pclk``
+     - 100 MHz (10 ns)
+     - APB only, asynchronous to ``clk``. The same uncertainties apply.
+   * - both, scan shift
+     - 100 MHz
+     - mode ``shift``, with ``scan_en`` high
+
+Inside the block, signals pass between ``clk`` and ``pclk`` only through
+synchronisers or while a handshake holds them stable, so no path needs the two
+clocks to be related. No port runs on a
+divided clock. ``clk`` enters on the west edge at the spine, ``pclk`` on the south
+edge.
+
+Resets
+======
+
+Both resets are active low. They may be asserted and released asynchronously,
+since each is synchronised inside by two flops of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Minimum length
+     - What else must restart with it
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The memory-side translation unit, which uses the same ``rst_n`` and
+       whose link credits restart with ours. The core's load/store side, since
+       accesses accepted before the reset get no response. The core's
+       protection walker, which must not answer a request made before the
+       reset.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The APB requester. A register access cut by ``presetn`` may or may not
+       have taken effect.
+
+After ``rst_n`` rises, the block initialises its tags for 256 cycles and raises
+its load/store ``ready`` about 260 ``clk`` cycles after the pin. Meanwhile it
+takes no transfer on any port, returns no credit and answers APB accesses with
+``PSLVERR``. ``presetn`` alone restarts only the APB completer, and the cache
+runs on.
+
+``test_mode`` must be tied low in functional use. In test it bypasses the reset
+synchronisers so that the reset pins drive the flops directly.
+
+Ports
+=====
+
+Drive and load
+--------------
+
+The block assumes that a ``BUFx4_ASAP7_75t_L`` cell (LVT) drives every input
+and that every output sees 10 fF, about 50 um of wire into a neighbour's port
+register. Clocks are included. Every port drives or is driven by a register next
+to its pin, and the chip should likewise register every port on its side.
+
+Budgets
+-------
+
+The budgets are set at the mean clock arrival of the block's port registers,
+which all lie within 55 ps (5% of the period) of that mean. An input budget is
+the latest arrival after the clock edge at the pin that the block accepts. An
+output budget is the time the receiver needs before the next edge, so the block
+drives the output within the period less that budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Block drives outputs by
+   * - ``ls0_*``, ``ls1_*``
+     - 450
+     - 500
+     - 611 ps after the edge
+   * - ``plb_req_*``
+     - 450
+     - 500
+     - 611 ps after the edge
+   * - ``plb_fill_*``
+     - 500
+     - 500
+     - 611 ps after the edge
+   * - ``mem_*``
+     - 600
+     - 600
+     - 511 ps after the edge
+   * - ``apb_*`` (``pclk``)
+     - 4,000
+     - 4,000
+     - 6 ns after the edge
+   * - every port, mode ``shift``
+     - 4,000
+     - 4,000
+     - 6 ns after the edge
+
+``rst_n`` and ``presetn`` are bounded by one ``clk`` period (1,111 ps) from pin to
+the first synchroniser flop. ``plb_fill_limit`` is read only by the final
+revision and is an unread input in the base, which reads ``plb_fill_kind`` only
+to write a range refill without rights.
+
+Memory-side links
+=================
+
+The block's three links to the memory-side translation unit are credit based.
+Both ends restart from these counts at ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - Link
+     - Credits held by
+     - Count
+     - One credit buys
+   * - ``mem_rd``
+     - the block
+     - 4
+     - one line read request (the block has four miss entries)
+   * - ``mem_fill``
+     - the memory side
+     - 4
+     - one 256-bit fill beat (the block's fill buffer holds two lines)
+   * - ``mem_wb``
+     - the block
+     - 4
+     - one 256-bit write-back beat
+
+To reach one fill every two cycles, the memory side must send a fill beat in the
+cycle after the credit pulse that allows it. It must also return credits and
+acknowledgements, and send fills, without waiting for the block to take anything
+on another link. The order of beats and the acknowledgement rules are in the
+interface document.
+
+Power
+=====
+
+The block's grid is on M8 and M9, and its power pins are the M9 straps. We model
+the chip's supply as a bump array. VDD bumps sit on a 50 um grid, and VSS bumps
+on the same grid offset by 25 um in both directions, so each VSS bump lies between
+four VDD bumps. Every bump has a 16 um pad, and every M9 strap segment of the
+bump's net under a pad is a feed point. The block's static IR drop is checked with
+these feed points as its sources.
+
+The specification's limit is 3% of the supply per rail. Drops in a hierarchy
+add, so the limit is split between the levels. The bumps land on the block's own
+M9 straps, and no chip grid lies between them and the block, so the block's
+grid is the only on-die level and its drop from the pads to the cells may use
+the whole 3%. We design the grid for 2.5% at most, which keeps 0.5% for the
+final revision. The drop in the package and bumps ahead of the pads is the chip's
+own, outside this limit. A chip that puts a grid of its own between the bumps and
+the block must take that grid's drop out of the same 3%.
+
+The analysis assumes 2.5 mW for each data macro and 1.5 mW for each tag macro,
+52 mW for the 24 macros, plus the logic power from the workload's activity. The
+routed base revision gives the block's total power and worst drop, which are
+entered here.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Edge
+     - Ports, north to south or west to east
+     - Pins
+   * - West
+     - ``ls0_*`` along the north data row, ``plb_req_*``, ``plb_fill_*``,
+       ``clk`` and ``rst_n`` at the spine, ``ls1_*`` along the south data row
+     - 925
+   * - East
+     - ``mem_rd_*``, ``mem_fill_*``, ``mem_wb_*``
+     - 645
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``
+     - 108
+
+The final revision keeps every pin, its order and its position. The LEF gives
+the pin layers and positions.
+
+Test
+====
+
+Every flop is scanned. Eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 are in ``clk``, chain 7 in ``pclk``. Shift runs
+at 100 MHz on both clocks with ``scan_en`` high and ``test_mode`` high. The
+clock gates open while ``scan_en`` is high. The scan insertion gives the length of
+each chain, which is entered here.
+
+Hand-off views
+==============
+
+The Makefile builds every view from the routed database of each revision. The
+views are built on demand and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - Content
+     - Notes
+   * - GDS
+     - layout
+     - ASAP7 layers, macros referenced by name
+   * - LEF
+     - abstract
+     - outline, pins with layers, obstructions on M1 to M7, power pins on M9
+   * - Liberty
+     - timing model
+     - slow, typical and fast corners. The SRAM models are typical only, so
+       every slow or fast figure that rests on them is an estimate.
+   * - Netlist
+     - Verilog, with scan
+     - the netlist that sign-off checks
+   * - SPEF
+     - extracted parasitics
+     - of the routed block
+   * - SDC
+     - constraints of modes ``func`` and ``shift``
+     - clocks, port budgets and the exceptions with their reasons

@@ -1,0 +1,1260 @@
+==========================
+Hemipode-VDC specification
+==========================
+
+The design
+==========
+
+Hemipode-VDC is the level-one data cache of one core in a capability-based
+application processor. Every process of the chip lives in one 64-bit virtual
+address space, so the cache is indexed and tagged by the global virtual address,
+and translation to physical addresses happens only on the way to memory, in the
+memory-side translation unit. Protection is checked on every access by a
+protection lookaside buffer (PLB) of page entries, each tagged with a protection
+domain and read and write rights. The PLB is searched in the same cycle as the
+tag read, because a store that lacks the write right must never write a bank.
+
+Two load/store ports each accept one 16-byte access (one capability) per cycle.
+A hit returns its data four cycles after the access was accepted. Misses go to
+memory over credit-based links that carry 256-bit beats, and the cache keeps up
+to four misses and two write-backs in flight. An APB completer on its own clock
+gives software the enable, a flush, a PLB clear and an error log. The ports,
+links and registers are specified in the interface document
+(*Hemipode-VDC interface*).
+
+The block is built in ASAP7 at 900 MHz as one flat level, ``hemipode_vdc``, with
+24 SRAM macros and about 47,000 cells. There are two revisions. The base
+revision is described here. The final revision adds four base-and-bound range
+entries to the PLB and keeps the base's outline and pins (see
+`Final revision`_).
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Size
+     - How it follows
+   * - Capacity
+     - 64 KiB
+     - 4 ways of 256 sets of 64-byte lines
+   * - Access
+     - 16 bytes
+     - one capability, aligned (``addr[3:0]`` is zero)
+   * - Word banks
+     - 4
+     - a line holds four 16-byte words, bank = ``addr[5:4]``
+   * - Data macros
+     - 16 ``fakeram_256x128``
+     - one for each way and bank, 256 words of 128 bits (4 KiB) each
+   * - Tag macros
+     - 8 ``fakeram_256x64``
+     - one for each way, duplicated for each port
+   * - Tag
+     - 50 bits
+     - ``addr[63:14]``
+   * - PLB
+     - 24 page entries
+     - parameter ``PLB_ENTRIES``, legal 16 to 32
+   * - Misses in flight
+     - 4 miss entries
+     - one link request credit each
+   * - Write-backs in flight
+     - 2 write-back entries
+     - a line each
+   * - Fill buffer
+     - 2 lines
+     - 4 beats of 256 bits, the memory side's 4 fill credits
+   * - Input queue
+     - 4 entries per port
+     - see `Input queue`_
+   * - Store buffer
+     - 4 entries per port
+     - see `Store buffer`_
+   * - Hit latency
+     - 4 cycles
+     - the specification allows 5
+   * - Clocks
+     - ``clk`` 900 MHz, ``pclk`` 100 MHz
+     - asynchronous to each other
+
+An address is split as follows. Tag and set together form the line address
+``addr[63:6]``, which is what the memory links carry.
+
+.. list-table:: Address fields
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Use
+   * - Tag
+     - ``addr[63:14]``
+     - compared with the 50-bit tag of each way
+   * - Set
+     - ``addr[13:6]``
+     - address of every tag and data macro
+   * - Bank
+     - ``addr[5:4]``
+     - selects the data macros of the access, one per way
+   * - Byte in word
+     - ``addr[3:0]``
+     - must be zero, otherwise the access faults (alignment)
+   * - Page number
+     - ``addr[63:12]``
+     - searched in the PLB (``vpn``)
+
+Units and cell count
+--------------------
+
+Each unit is one module in its own file. The cell figures were estimated for
+ASAP7 before any synthesis and are replaced by the synthesized counts.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Unit
+     - Function
+     - Planned cells
+     - Synthesized cells
+   * - ``vdc_port`` (x2)
+     - input queue, replay slot, stage registers, store merge, store buffer,
+       response register
+     - 10,000
+     - not yet run
+   * - ``vdc_plb``
+     - ``PLB_ENTRIES`` page entries, two search ports, refill, walker request,
+       replacement
+     - 10,000
+     - not yet run
+   * - ``vdc_tag_way`` (x8)
+     - one tag macro with its write multiplexer and parity
+     - 2,500
+     - not yet run
+   * - ``vdc_data_way`` (x4)
+     - the four bank macros of one way, their write multiplexers, a bank
+       select for each port
+     - 9,000
+     - not yet run
+   * - ``vdc_hit`` (x2)
+     - tag compare, hit and way select for one port
+     - 3,000
+     - not yet run
+   * - ``vdc_arbiter``
+     - one owner for every macro in every cycle
+     - 1,500
+     - not yet run
+   * - ``vdc_miss``
+     - miss entries, fill buffer, victim read-out, write-back entries, link
+       credits
+     - 8,000
+     - not yet run
+   * - ``vdc_ctrl``
+     - registers, tag initialisation, flush walk, error log
+     - 2,000
+     - not yet run
+   * - ``vdc_apb``
+     - APB4 completer in the ``pclk`` domain and its handshake to ``clk``
+     - 500
+     - not yet run
+   * - Total
+     -
+     - 46,500
+     - not yet run
+
+Counts are for all instances of a unit together. The wrappers
+``vdc_sram_256x128``, ``vdc_sram_256x64``, ``vdc_clock_gate``, ``vdc_sync`` and
+``vdc_reset_sync`` add only a few cells. The first synthesis gives the
+synthesized count of each unit and its area, which go into the last column.
+``PLB_ENTRIES`` is then set within 16 to 32 to bring the total nearest 47,000
+cells, at about 300 cells an entry. Until then the planned figures are
+estimates.
+
+Pipeline
+========
+
+Both ports run the same pipeline. We name the clock edges after the access. E0
+is the edge at which ``valid`` and ``ready`` are both high, and the access is
+written into the port's input queue at that edge. Each stage then ends at the
+next edge.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1
+     - E0 to E1
+     - read of the queue entry, arbitration of every macro, address, enable and
+       write data driven to the tag and data macros
+   * - S2
+     - E1 to E2
+     - tag read-out, compare and parity, PLB match and rights, alignment check,
+       bank select, forwarding and way select, outcome registered (hit, miss,
+       fault or replay)
+   * - S3
+     - E2 to E3
+     - response register loaded, store merged into the store buffer, miss entry
+       allocated
+   * - Response
+     - E3 to E4
+     - ``rsp_valid`` high for one cycle, sampled by the core at E4
+
+A hit therefore returns at E4, four cycles after acceptance, against the
+specification's five. The spare cycle is kept for one change only. If the way
+select cannot close in S2, the four bank-selected ways of each port are
+registered at E2 (1,024 flops) and the way select moves into S3. The floorplan
+keeps room for those flops.
+
+In S1 a port reads all four ways of one bank, and its own copy of the four tag
+macros. Two ports therefore proceed together whenever their banks differ.
+
+Input queue
+-----------
+
+Each port has a four-entry input queue, whose registers sit next to the port's
+pins. An accepted access is written into a free entry at E0 and stays there
+until its S2 outcome is registered. A hit, a miss that allocates an entry, or a
+fault releases the queue entry at that edge. A replay keeps it. Accesses enter S1
+from the queue in the order in which they were accepted.
+
+.. list-table:: Queue entry states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - Free
+     - can take the next accepted access
+   * - Waiting
+     - accepted, or cancelled by an older replay, and not yet in S1
+   * - In flight
+     - in S1 or S2
+   * - Replay
+     - the oldest access of the port, waiting in the replay slot for its cause
+       to clear
+
+``ready`` is a register. At every edge it is set for the next cycle when the
+entries still held after that edge are three or fewer, counting an access
+accepted at the edge and leaving out one released at it. An access accepted at
+the next edge therefore always finds a free entry. ``ready`` is low while
+``rst_n`` or the tag initialisation lasts, and while ``CTRL.ENABLE`` is 0.
+
+For example, a port accepts A, B, C and D at E0, E1, E2 and E3, and A misses in
+the PLB. A's outcome is registered at E2, and in the cycle after it B is in S2
+and C in S1. Both are cancelled and go back to waiting. After E2 the queue holds
+A, B and C, so ``ready`` is still high and D is accepted at E3 into the fourth
+entry. After E3 all four entries are held and ``ready`` falls. No accepted
+access is lost.
+
+S1 and holds
+------------
+
+In S1 the access asks the arbiter for every macro that it needs: the four tag
+macros of its own port's copy, and the four data macros of its bank (one for
+each way). A store also needs a store-buffer reservation. When an access cannot
+have all of them in one cycle, it holds S1 and asks again in the next cycle. It
+keeps its place, and nothing younger of that port enters S1 meanwhile. Holding
+is not a replay, and cancels nothing.
+
+.. list-table:: Hold causes
+   :header-rows: 1
+   :widths: 55 45
+
+   * - The access holds S1 when
+     - It proceeds when
+   * - a data macro of its bank, or one of its tag macros, is granted to a
+       higher class or to the other port in the same class
+     - the macro is free in a later cycle
+   * - its set is claimed by a fill or a flush step
+     - the fill or step has written its tags
+   * - a tag macro of its copy is written (every tag write goes to both copies)
+     - the write cycle is over
+   * - the miss unit takes the port's response slot
+     - one cycle later
+   * - it is a store, and the port's used store-buffer entries plus its stores
+       in S2 and S3 are four
+     - a buffer entry is written or a store leaves S2 without an entry
+
+Two ports in S1 on the same bank always conflict, and the order between them is
+given in `Arbitration`_. Two accesses to one word are in one bank, so they never
+pass S1 in the same cycle.
+
+S2 outcome
+----------
+
+S2 registers exactly one outcome for each access, in this order of precedence.
+
+.. list-table:: S2 outcome
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - #
+     - Condition
+     - Outcome
+   * - 1
+     - ``addr[3:0]`` is not zero
+     - fault, kind 1 (alignment)
+   * - 2
+     - no PLB entry matches the page and domain
+     - replay, cause PLB, and a walker request
+   * - 3
+     - the matching entries lack the right (read for a load, write for a store)
+     - fault, kind 0 (rights)
+   * - 4
+     - a valid way with good parity holds the tag
+     - hit
+   * - 5
+     - the line matches a miss entry, port 0's miss in S2 (for port 1), or
+       either port's miss in S3
+     - replay, cause second miss
+   * - 6
+     - no miss entry is free, counting the S3 allocations of both ports and,
+       for port 1, port 0's miss in the same S2 cycle
+     - replay, cause miss entries full
+   * - 7
+     - otherwise
+     - miss, with a miss entry allocated in S3
+
+A faulting access writes nothing and allocates nothing. A store with ``be`` of
+zero is an ordinary store that changes no byte. It needs the write right, and it
+can miss and make a line dirty.
+
+S3
+--
+
+In S3 a hit or fault loads the port's response register. A store that hits
+merges its enabled bytes into the word read in S2 (or forwarded to it) and
+leaves the merged word in the port's store buffer, and its response is given at
+the same edge. A miss moves the whole access into its miss entry, and gives no
+response until the fill.
+
+Replay slot
+-----------
+
+When an access replays, it stays at the head of its port's queue, marked with
+its cause. We call this the replay slot. The port's younger accesses in S1 and
+S2 are cancelled. They stay in their queue entries and enter S1 again in order
+after the slot has drained. While the slot holds an access, the port sends
+nothing into S1. When the cause clears, the access enters S1 again in the replay
+class, ahead of new accesses. It may then hit, miss, fault or replay again.
+
+.. list-table:: Replay causes
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cause
+     - Found in S2 when
+     - The slot wakes when
+   * - PLB
+     - no PLB entry matches
+     - a walk is done, with its refill written or discarded
+   * - Second miss
+     - the line matches a miss entry, the other port's miss in S2, or either
+       port's miss in S3
+     - any miss entry is released
+   * - Miss entries full
+     - no miss entry is free
+     - any miss entry is released
+
+Only one walker request is outstanding at a time. A port whose access misses the
+PLB while the other port's walk is outstanding waits for that walk to be done.
+Its access then replays, and asks the walker itself if it misses again.
+
+A miss whose line is held by a write-back entry that has not been acknowledged
+is not a replay. It allocates a miss entry, and the miss unit holds its link
+request until the acknowledgement.
+
+Store buffer
+------------
+
+Each port has a four-entry store buffer. A store may enter S1 only when the
+port's used entries plus its stores in S2 and S3 are fewer than four, so a store
+that hits always finds an entry in S3.
+
+.. list-table:: Store buffer entry
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Valid
+     - 1
+     - entry in use
+   * - Set
+     - 8
+     - set of the word
+   * - Way
+     - 2
+     - way that the store hit
+   * - Bank
+     - 2
+     - bank of the word
+   * - Word
+     - 128
+     - the whole merged word, written without a byte mask
+   * - Make dirty
+     - 1
+     - the tag read in S2 showed the line clean
+   * - Tag
+     - 50
+     - tag of the line, written back with valid and dirty set when make dirty
+       is set
+
+When a store enters a buffer, any older entry for the same set, way and bank in
+either port's buffer is cancelled, and the new entry takes over its make dirty
+bit. There is therefore at most one entry for a word in both buffers together.
+The cancelled word is never written, but its bytes are in the newer word because
+the newer store read the word through forwarding.
+
+An entry is written in a cycle in which it gets its data macro, and when make
+dirty is set, the tag macros of its way in both copies. The data and the tag are
+written in the same cycle and the entry is then free. A port writes at most one
+entry per cycle, the oldest entry that can have its macros. A buffer whose four
+entries are all in use has the highest class in the arbiter. Otherwise the
+buffer takes only macros that no granted S1 access uses, with one exception. An
+entry whose set is claimed by a fill or a flush step is written in the highest
+class too, because the fill cannot start before it, and a port that reads its
+bank on every cycle would otherwise keep it waiting for ever.
+
+In S2 every access looks for its word (set, bank and hit way) in both ports'
+buffers and in both ports' stores in S3. A store in S3 is newer than any buffer
+entry, and the newest copy is forwarded. Forwarding is done for each way before
+the way select, so it does not lengthen the path from the hit.
+
+Response register
+-----------------
+
+Each port has one response register next to its pins. It is loaded from the S3
+outcome of a hit or a fault, or from a parked access of the miss unit in a
+response slot (see `Parked responses`_). ``rsp_valid`` is high for one cycle for
+each response. ``rsp_rdata`` carries the load data and is zero for stores and
+faults.
+
+Order
+-----
+
+The ordering rules that the ports guarantee are given in the interface document
+(*Hemipode-VDC interface*, section Order). Three mechanisms give them. A port's
+accesses enter S1 in order, and a replay holds back everything younger. A second
+miss to a line waits for the first, so a load behind a parked store sees the
+store after the fill. Forwarding from both ports' stores in S3 and store buffers,
+with same-word cancellation, lets a load see every store answered before it, and
+keeps the bytes of two stores to one word.
+
+Arbitration
+===========
+
+The arbiter gives every macro one owner in every cycle. It serves the classes
+below in order, and port 0 before port 1 within a class. A grant is all or
+nothing: an access that cannot have every macro it needs takes none.
+
+One exception keeps port 1 from waiting for ever. When a port's S1 access was
+held in the previous cycle because the other port's access of the same class
+took its macros, it goes first in this cycle. Without it, port 0 loading from one
+bank on every cycle (a tight polling loop) would hold off a store of port 1 to
+that bank for as long as it runs, and for ever if port 0 polls for that very
+store.
+
+.. list-table:: Arbitration classes, highest first
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - Class
+     - User
+     - Macros
+   * - 1
+     - store buffer with all four entries in use, or an entry whose set is
+       claimed by a fill or flush step
+     - data macro of the entry's way and bank, and both tag copies of the way
+       when make dirty is set
+   * - 2
+     - miss-unit command (initialisation, fill step, flush step, response slot)
+     - as the step needs, see `Fill sequence`_ and `Flush`_
+   * - 3
+     - replayed access in S1
+     - own port's four tag macros, the four data macros of its bank
+   * - 4
+     - new access in S1
+     - as class 3
+   * - 5
+     - store buffer with a free entry
+     - as class 1, only macros that no granted S1 access uses
+
+A tag write always goes to both copies of a way in the same cycle. Every S1
+access reads all four tag macros of its copy, so a tag write holds both ports'
+S1 for that cycle.
+
+Memories
+========
+
+Tags
+----
+
+Each tag macro holds one way of one port's copy, and a port reads its four tag
+macros together. Entry ``s`` of way ``w`` holds the tag of set ``s``.
+
+.. list-table:: Tag entry
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 49:0
+     - Tag
+     - ``addr[63:14]`` of the line
+   * - 50
+     - Valid
+     - the way holds a line
+   * - 51
+     - Dirty
+     - the line differs from memory
+   * - 52
+     - Parity
+     - exclusive OR of bits 51:0, so bits 52:0 have even parity
+   * - 63:53
+     - Unused
+     - written as zero, not checked
+
+A way is checked for parity only when its valid bit is set. A valid way whose
+bits 52:0 have odd parity never hits, is never written back, and is logged in
+the error log with its set and way. An access in S2 that finds such a way hits
+on another way or misses. A fill or flush that finds one treats it as invalid.
+
+Data
+----
+
+Data macro (way ``w``, bank ``b``) holds at entry ``s`` the word of bank ``b`` of
+the line in way ``w`` of set ``s``, which is line bytes ``16b`` to ``16b+15``.
+Byte ``i`` of a word is bits ``8i+7:8i``. The macros have no byte mask, so a
+store writes a whole word merged from the word that S2 read. A fill beat of 256
+bits carries two banks: beat 0 holds banks 0 and 1 (line bytes 0 to 31), beat 1
+banks 2 and 3 (bytes 32 to 63). Line byte ``32k+j`` is bits ``8j+7:8j`` of beat
+``k``. Write-back beats use the same order.
+
+A macro read returns data in the cycle after the read. Its output is not used
+after a cycle in which the macro was not enabled. A read in the cycle of a write
+to the same macro returns the old data, but the arbiter never grants both.
+
+Initialisation
+--------------
+
+SRAM contents are not reset. After ``rst_n`` the control unit writes every set
+invalid in all four ways of both copies, one set per cycle, which takes 256
+cycles. Only then do the ports raise ``ready``, and ``STATUS.READY`` reads 1.
+
+Protection lookaside buffer
+===========================
+
+The PLB holds ``PLB_ENTRIES`` page entries. Both ports search it in S2, from the
+page number and domain that their S2 registers captured at E1.
+
+.. list-table:: PLB entry
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - Valid
+     - 1
+     - entry in use, cleared by reset, flush and ``PLB_CLEAR``
+   * - Size
+     - 2
+     - 0 for 4 KiB, 1 for 2 MiB, 2 and 3 for 1 GiB
+   * - VPN
+     - 52
+     - page number ``addr[63:12]``, bits below the page size ignored
+   * - Domain
+     - 12
+     - protection domain
+   * - Read, write
+     - 2
+     - rights
+   * - Kind
+     - 1
+     - 0 page, 1 range (the base revision stores it and never reads it)
+
+An entry matches when it is valid, its domain equals the access's domain, and its
+page number equals the access's above the page size. The compared bits are
+``vpn[51:0]`` for 4 KiB, ``vpn[51:9]`` for 2 MiB and ``vpn[51:18]`` for 1 GiB.
+When several entries match, their rights are ANDed. A load needs read and a
+store needs write, otherwise the access faults with kind 0 and writes nothing.
+
+When no entry matches, the access replays with cause PLB and a walker request is
+raised with its page number and domain, unless one is already outstanding. Port
+0 goes first when both ports ask in the same cycle. Each request is answered by
+exactly one refill. The refill is written into the entry chosen by a round-robin
+counter, which advances on every refill written, whether or not a free entry
+exists. The walk is then done, and the waiting accesses of both ports replay.
+
+A refill of kind range is written in the base revision like a page entry, from
+its size, page number and domain, with both rights clear, so that the access
+faults instead of asking again. The walker answers an address without any
+mapping in the same way, with a refill that has no rights.
+
+A write of 1 to ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every PLB entry at
+once. A walker request that is outstanding at that moment becomes stale. Its
+refill is accepted and discarded, and the walk is still done, so the waiting
+accesses replay, miss again and ask again. A refill that arrives while no request
+is outstanding is accepted and discarded too. When a refill and a clear meet in
+one cycle, the clear wins and the refill is not kept.
+
+Replacement
+===========
+
+A fill chooses its victim from the tags of its set in one copy.
+
+#. A way that already holds the fill's line. This can only happen after a tag
+   parity error in the other copy, and the way is overwritten without a
+   write-back, so that a set never holds a line twice.
+#. Otherwise the lowest-numbered way that is invalid or fails parity.
+#. Otherwise the way given by a 2-bit counter, which advances on every line
+   installed.
+
+The counter is common to all sets and starts at 0 after reset. A fill that ends
+in an error installs nothing and does not advance it.
+
+Misses, fills and write-backs
+=============================
+
+Miss entries
+------------
+
+A miss allocates one of four miss entries in S3. The entry holds the whole access
+(line address, bank, write, data, byte enables, id and port), so the port goes on
+with later accesses. The miss unit sends the line address on ``mem_rd`` when it
+holds a request credit and the line is not held by a write-back entry that is
+waiting for its acknowledgement. The entry's index is the request's id.
+
+Fill buffer and set claim
+-------------------------
+
+The fill buffer has two line slots. A fill's first beat claims its set as soon
+as it arrives, and from then on every new S1 access to that set holds. The fill
+starts when no access to the set is in S2 or S3 and no store-buffer entry of
+either port names the set. Without the early claim, a stream of hits to the set
+could keep the fill from ever starting.
+
+Fill sequence
+-------------
+
+A fill runs as one miss-unit command, step by step, in class 2 of the arbiter.
+
+.. list-table:: Fill steps
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Step
+     - Work
+     - Macros
+   * - Tag read
+     - read the set's tags in one copy, check parity, choose the victim
+     - the four tag macros of one copy
+   * - Victim read-out
+     - only for a dirty victim: all four banks of the victim way read in one
+       cycle (512 bits) into a free write-back entry, waiting for one when both
+       are busy
+     - the four data macros of the victim way
+   * - Install
+     - all four banks of the way written (a parked store's bytes merged in),
+       tag written valid, and dirty when the parked access is a store
+     - the four data macros of the way, its tag macro in both copies
+
+With a clean victim a fill takes two cycles. The tag read of the next fill
+overlaps the arrival of its second beat, so back-to-back fills reach one every
+two cycles, which is the link's rate. With a dirty victim a fill takes three
+cycles, and the write-back entries and their acknowledgements may slow it
+further.
+
+For a clean victim and idle ports the timing is as follows, with cycle ``k``
+running from edge ``k`` to edge ``k+1``.
+
+.. list-table:: Back-to-back fill timing, clean victim
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - beat 0 on the ``mem_fill`` pins
+   * - 1
+     - beat 0 in its slot, set claimed, tag read, beat 1 on the pins
+   * - 2
+     - beat 1 in the slot, victim chosen, install (response slot for both
+       ports), beat 0 of the next fill on the pins
+   * - 3
+     - miss entry released, ``mem_fill_credit`` for beat 0, tag read of the
+       next fill
+   * - 4
+     - ``mem_fill_credit`` for beat 1, install of the next fill
+   * - 5
+     - parked response in the response register, ``rsp_valid`` high
+
+The credit of each beat returns three cycles after the beat, so the memory
+side's four credits carry one beat every cycle only when it sends a beat in the
+cycle after a credit pulse. This loop has no spare cycle.
+
+Parked responses
+----------------
+
+A parked load returns its word from the fill data. A parked store returns a plain
+response. The response goes through the port's response register in a cycle in
+which the port's S3 holds nothing. For this the miss unit takes a response slot:
+the arbiter holds that port's S1 for one cycle, and the response is loaded at
+the edge that would have ended S3 of the held access, at the end of the second
+cycle after the slot. The install step holds both ports' S1 anyway, so it is a
+response slot for both.
+Parked responses come out of order with respect to later accesses of the port.
+
+Release and wake-up
+-------------------
+
+A miss entry is released after its install step, or after its fill ended in an
+error. Every release, with or without a line installed, wakes every replay slot
+that waits on a miss entry. Those accesses then hit, miss or replay again.
+
+Write-back entries
+------------------
+
+The two write-back entries hold a dirty victim's line address and 512 bits. Each
+sends its two beats in order, beat 0 then beat 1, using one ``mem_wb`` credit per
+beat, and the beats of two write-backs are never interleaved. An entry is freed
+by its ``mem_wb_ack``. An acknowledgement with its error flag set also frees the
+entry, and the error is logged.
+
+A miss whose line is held by a write-back entry waiting for its acknowledgement
+allocates its miss entry, but its ``mem_rd`` is sent only after that
+acknowledgement, so memory has taken the write-back before it serves the read.
+If the acknowledgement carries an error, the read is still sent.
+
+Errors
+------
+
+A fill is in error when either of its beats carries ``mem_fill_error``. Nothing
+is installed, the parked access responds with a fault of kind 2 (memory error),
+the error is logged with the line address, and the entry is released as usual.
+A parked store that faults this way has written nothing.
+
+Flush
+=====
+
+A write of 1 to ``CTRL.FLUSH`` starts a flush. It clears the PLB at once. It then
+waits until the miss entries that were busy at the write have been released, so
+that every parked store is in the cache. It then walks sets 0 to 255. Each set is
+claimed under the fill's rule (new S1 accesses to it hold, and the step starts
+once S2, S3 and both store buffers hold nothing for it). The step reads the
+set's tags, reads out every valid dirty way into a write-back entry, one way per
+cycle and waiting for a free entry, and then writes all four ways invalid in both
+copies. Fills and flush steps run one at a time. The flush is done when every
+write-back entry that is busy at the end of the walk has been acknowledged, and
+``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` then read 0. Waiting for all of them,
+and not only for the flush's own, matters because a fill may have evicted a dirty
+line just before the walk reached its set, and that line's write-back must also
+be in memory when the flush is done.
+
+Accesses go on during a flush. When the flush is done, every store answered
+before the flush was written has reached memory, and every line that was valid at
+that time, or installed by a miss busy at that time, has been invalidated. A line
+installed by a miss that started after the write may stay in the cache. A write
+of 1 to ``CTRL.FLUSH`` during a flush is ignored.
+
+Error log
+=========
+
+Three errors are logged: a fill error, a write-back acknowledgement with an error,
+and a tag parity error. The first error is captured in ``ERR_INFO``,
+``ERR_ADDR_LO`` and ``ERR_ADDR_HI`` and held until software clears
+``ERR_INFO.VALID``. Every error, the first included, adds one to the saturating
+``COUNT``, and an error that finds ``VALID`` already set sets ``OVERFLOW``. When
+several errors arrive in one cycle, each counts, and the one captured is the
+first in this order: fill, write-back acknowledgement, port 0's parity error,
+port 1's, the miss unit's. The fields are in the interface document.
+
+.. list-table:: Logged address and way
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Error
+     - Address
+     - Way
+   * - Fill error
+     - line address of the miss
+     - 0
+   * - Write-back acknowledgement error
+     - line address of the write-back
+     - 0
+   * - Tag parity
+     - stored tag and set of the failing way
+     - the failing way
+
+The testbench cannot produce a parity error, because it reaches the design only
+through its ports, so no testbench run covers the parity check.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` runs the whole cache at 900 MHz (1,111 ps), the LPDDR5X-7200 CK rate,
+which the memory-side translation unit uses too. ``pclk`` runs only the APB
+completer at 100 MHz and is asynchronous to ``clk``. In scan shift both clocks
+run at 100 MHz.
+
+Every APB access crosses from ``pclk`` to ``clk`` by a four-phase request and
+acknowledge handshake. The ``pclk`` side raises the request and holds address
+and data stable while it is high. The ``clk`` side sees the request through a
+two-flop synchroniser, performs the access once, and raises the acknowledge,
+which the ``pclk`` side sees through its own synchroniser. The request then
+falls, and the acknowledge follows. The ``pclk`` side also sees the ``clk``
+domain's ready state (reset over and tags initialised) through a synchroniser.
+While it is low, an access completes at once with ``PSLVERR``, and an access
+that is waiting for its acknowledge when it falls is completed the same way.
+After any reset the ``pclk`` side waits for the acknowledge to be low before it
+raises the next request. Register accesses are idempotent, so a handshake that
+repeats after a reset of one side does no harm.
+
+The crossings are the request, the acknowledge and the ready state, each through
+``vdc_sync``, and the address and data, which are held stable while they are
+sampled. No other signal crosses between the domains. Clock gates
+(``vdc_clock_gate`` around the ICG cell) cover every register group with an
+enable: the pipeline stage registers, PLB entries, miss entries, the fill and
+write-back buffers, and the control registers. Their test enable is ``scan_en``,
+and their enable includes the domain's reset, so a reset reaches gated flops at
+the same edge as the others.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at the pin. Each enters
+its domain through ``vdc_reset_sync``, two flops that sample the pin as data,
+and acts inside as a synchronous reset. ASAP7 scan flops have no asynchronous
+reset, so every flop has a synchronous reset or none. In ``test_mode`` the
+synchroniser is bypassed and the pin drives the reset directly.
+
+The minimum lengths follow from the synchroniser. A pin that falls just after an
+edge is sampled at the next edge, a sample that goes metastable costs one more
+edge, and the second flop adds one, so the internal reset is asserted at most
+three edges after the pin falls. One more edge resets every flop, including the
+gated ones and the ``vdc_sync`` flops of the crossings. Four cycles of either
+clock is therefore the least that clears its domain.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - four clear the ``clk`` domain (pipeline, queues, misses, crossings). The
+       memory-side translation unit restarts from the same pin, and its credits
+       restart with ours, so we ask for four more cycles for its synchroniser.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - four clear the APB completer and its side of the handshake
+       synchronisers
+
+Neither reset has to outlast the other domain's handshake. After ``rst_n`` the
+``clk`` domain stays not ready for the 256-cycle tag initialisation, which is 28
+``pclk`` cycles, long enough for the ``pclk`` side to see it through its
+synchroniser and abort a waiting access. After ``presetn`` the ``pclk`` side
+waits for the acknowledge to fall before its next request, however long the
+``clk`` side takes to drop it.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The whole cache restarts. Lines, dirty data, misses, write-backs, PLB
+       entries, the error log and ``CTRL`` are lost or return to their reset
+       values, and accesses in flight get no response. No port takes a
+       transfer and no credit is returned until the tag initialisation is
+       over, about 260 cycles after the pin rises (up to three for the
+       synchroniser, 256 for the initialisation and one for the registered
+       ``ready``). APB accesses complete with ``PSLVERR`` until then.
+   * - ``presetn``
+     - Only the APB completer restarts, and ``apb_pready`` stays low while it
+       is in reset. A register access in flight may or may not take effect.
+       The cache and its registers run on.
+
+Test
+====
+
+Every flop is scanned. Eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` domain and chain 7 the
+``pclk`` domain, so no chain crosses a clock and none needs a lockup latch. No
+chain ends on the first flop of a synchroniser. ``scan_en`` shifts the chains
+and is the clock gates' test enable. ``test_mode`` bypasses the reset
+synchronisers. Shift runs at 100 MHz on both clocks, with a budget of 4 ns at the
+scan ports.
+
+In the RTL ``scan_out`` is tied low. The flow swaps every flop for a scan flop
+(``SDFHx1``) after the floorplan and stitches the chains by location after global
+placement. A simulation of our own shifts a pattern through every chain. The
+scan insertion gives the length of each chain.
+
+Floorplan
+=========
+
+Utilisation and outline
+-----------------------
+
+Utilisation is the standard-cell area (taps, buffers and clock tree included,
+fill and decap left out) over the core area less the macro area. The
+specification's two figures fix this reading, because about 4,000 more cells on
+47,000 move the utilisation from 52% to 56% only when the macros are left out.
+
+We size the outline from the bottom up.
+
+.. list-table:: Bottom-up area
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - First estimate
+     - Register count
+   * - Flops (``SDFHx1``, 0.3645 um2)
+     - 7,600, 2,770 um2
+     - 10,200, 3,720 um2
+   * - Logic cells (0.11 um2)
+     - 40,000, 4,400 um2
+     - 36,300, 3,990 um2
+   * - Taps, clock tree, repair (about 10%)
+     - 800 um2
+     - 770 um2
+   * - Base revision
+     - 8,000 um2
+     - 8,500 um2
+   * - Range entries of the final revision
+     - 600 um2
+     - 600 um2
+   * - Final revision
+     - 8,600 um2
+     - 9,100 um2
+   * - Core for 56% (final), with 28,090 um2 of macros
+     - 43,500 um2, 176 by 247 um
+     - 44,340 um2, 178 by 249 um
+   * - Base utilisation in that core
+     - 52.0%
+     - 52.4%
+
+The macro area is 16 data macros of 16.72 by 84 um (1,404 um2) and 8 tag macros
+of 16.72 by 42 um (702 um2), 28,090 um2 in all. The first estimate was made
+before the input queues and store buffers grew to four entries. Counting the
+registers of the design as specified here (input queues 1,850, store buffers
+1,540, stage and response registers 1,130, PLB 1,880, miss entries 860, fill
+buffer 1,030, write-back entries and link registers 1,530, control, APB and
+synchronisers 380) gives about 10,200 flops. Keeping the planned unit totals,
+the remaining cells are logic. The two columns differ by 2 um in each
+direction, and the floorplan uses the register count, 178 by 249 um. The first
+synthesis replaces both estimates, and the outline is fixed at base RTL freeze
+from the final revision's measured area.
+
+The die is taller than wide, because the two 84 um data rows and the 42 um tag
+tier (210 um together) do not fit across the short side.
+
+Arrangement
+-----------
+
+::
+
+   north  +----+---------------------------+---------------------------+----+
+          | P0 | way 0: banks 0-3          | way 1: banks 0-3          | L  |  data row, 84 um
+          +----+---------------------------+---------------------------+----+
+          | band: port 0 S2 and S3, PLB, hit and way select       | misses   |
+   west   +-------------------------------------------------------------------+  spine, 81 um
+   pins   | tag tier: port 0 copy (ways 0-3) | port 1 copy (ways 0-3)         |  east pins
+          +-------------------------------------------------------------------+
+          | band: port 1 S2 and S3, arbiter, control, APB       | write-backs |
+          +----+---------------------------+---------------------------+----+
+          | P1 | way 2: banks 0-3          | way 3: banks 0-3          | L  |  data row, 84 um
+   south  +----+---------------------------+---------------------------+----+
+                 APB and test pins on the south edge
+
+Each data row holds the eight bank macros of two ways. Macros are placed in R0 or
+MY and never rotated, so their pins on M4 stay on a vertical edge. In every row
+the macros stand back to back in pairs (R0 then MY), so every pin edge faces a
+channel and each row ends in a channel at the west and east edges. The eight
+macros of a row are 133.76 um wide, which leaves 44.2 um of the 178 um row for
+five channels of 8.85 um. The spine is 249 um less two 84 um rows, 81 um tall. It
+holds the tag tier (the eight 42 um tag macros in one row, port 0's copy in the
+west half and port 1's in the east half) and a band of 19.5 um above and below
+it.
+
+Grouping a way's four banks together keeps each port's bank select inside the
+quadrant, so only two 128-bit buses for each way run to the spine, and a fill or
+victim read-out touches one quadrant. Port 0's pins, input queue and response
+register sit in the west channel of the north row (P0), and port 1's in the
+south row (P1). The refill and walker pins, ``clk`` and ``rst_n`` enter at the
+spine's west end. The east channels (L) hold the link registers and the fill
+buffer, and the miss and write-back entries sit at the spine's east end. M1 to
+M4 are blocked over the macros, and M5 to M7 carry the way-select gather and the
+cross wiring over them. M8 and M9 carry power only.
+
+Regions
+-------
+
+Every region is held to its own density, which the CI floorplan check measures.
+The figures below are estimates for the final revision in the 178 by 249 um core,
+from the register count and the planned unit totals.
+
+.. list-table:: Regions, final revision
+   :header-rows: 1
+   :widths: 15 13 46 13 13
+
+   * - Region
+     - Free area
+     - Logic placed there
+     - Logic area
+     - Density
+   * - Spine (tag tier and both bands)
+     - 8,800 um2
+     - PLB with the range entries, S2 and S3 registers, hit and way select,
+       arbiter, tag wrappers, miss and write-back entries, control, APB
+     - 5,550 um2
+     - 63%
+   * - West channels (P0, P1)
+     - 1,490 um2
+     - input queues, response registers
+     - 950 um2
+     - 64%
+   * - East channels (L)
+     - 1,490 um2
+     - fill buffer, link registers
+     - 600 um2
+     - 40%
+   * - Interior channels (six)
+     - 4,460 um2
+     - data-way multiplexers, bank select, store buffers, hold fixing
+     - 2,000 um2
+     - 45%
+   * - Core
+     - 16,240 um2
+     -
+     - 9,100 um2
+     - 56%
+
+No region may go above 65% once placed. The room for the S2 fallback flops (about
+410 um2) is kept in the interior channels next to the bank select, which would
+raise them to 54%. The west channels are the tightest region. If placement puts
+them above 65%, the response registers move into the west end of the neighbouring
+band, within about 20 um of their pins. The placed trial gives the measured
+density of each region.
+
+Power
+-----
+
+M1 and M2 carry the rails, stripes on M5 to M7 reach the macros' M4 pins, and M8
+and M9 carry the block's grid, whose pins are the M9 straps. The supply model and
+the drop limit are in the integration notes (*Hemipode-VDC integration notes*,
+section Power). The macros alone draw 52 mW (16 at 2.5 mW and 8 at 1.5 mW), about
+1.2 W/mm2 over the core. Each data row carries 20 mW of macros and the spine
+12 mW of tag macros plus most of the logic. The workload's power run gives the
+logic power of each region. We design the grid for a static drop of 2.5% at most,
+which keeps 0.5% of the 3% for the final revision.
+
+Timing budget
+=============
+
+At SS, 0.63 V, 100 C the ``clk`` period is 1,111 ps. Setup uncertainty takes
+33 ps, which leaves 1,078 ps, and the 5% derate makes a path of library delay
+``d`` cost ``1.05 d``. The margin of a register-to-register path is therefore
+``1,078 - 1.05 d``, and a path closes up to ``d`` = 1,027 ps. The macro models
+are typical only, so their figures carry 10% on top (218 ps clock to output
+becomes 240 ps, 50 ps setup and hold become 55 ps). Clock-tree derate on the
+path that is not common to launch and capture comes out of the margin.
+
+.. list-table:: Paths in ``clk``
+   :header-rows: 1
+   :widths: 12 52 10 10 16
+
+   * - Path
+     - Delays (ps)
+     - ``d``
+     - ``1.05 d``
+     - Margin
+   * - S1
+     - queue register 45, queue multiplexer 40, arbitration 120, address
+       multiplexer 40, wire to the farthest macro (about 370 um) 130, macro
+       setup 55
+     - 430
+     - 452
+     - 626
+   * - S2 tag
+     - macro 240, wire 40, compare and parity 180, way-select fanout 70, way
+       multiplexer 40, setup 25
+     - 595
+     - 625
+     - 453
+   * - S2 data
+     - macro 240, wire to the spine (up to 120 um) 90, bank select 45,
+       forwarding 40, ready at 415 and waiting for the hit at 530, way
+       multiplexer 40, setup 25
+     - 595
+     - 625
+     - 453
+   * - S2 PLB
+     - register 45, address fanout to 48 comparators and 8 tag paths 80,
+       masked compare 160, rights select 90, outcome 60, setup 25
+     - 460
+     - 483
+     - 595
+   * - Fill install
+     - tag macro 240, wire 40, parity and victim choice 100, enables and wire
+       to the farthest data macro 130, macro setup 55
+     - 565
+     - 593
+     - 485
+
+The S2 paths have over 400 ps of margin on paper, so the S2 fallback is held in
+reserve against wire and congestion that these estimates do not see. The macro
+inputs need 55 ps of hold, which we meet by a planned early clock arrival at the
+macros instead of thousands of delay cells. The tree's wire model uses M5.
+
+Every port drives or is driven by a register next to its pin, with no logic in
+between except the ready and valid gating inside that register's enable. Port
+delays are constrained at the mean clock arrival of the port registers, which
+must each stay within 5% of the period (55 ps) of that mean. Inside the block, an
+input path is about 60 ps (pin wire 15, buffer 20, setup 25), and an output path
+about 85 ps (clock to output 45, buffer 25, wire 15).
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 34 12 16 12 12 14
+
+   * - Ports
+     - Outside
+     - Left inside
+     - ``1.05 d``
+     - Skew
+     - Margin
+   * - ``ls0_*``, ``ls1_*``, ``plb_req_*`` in
+     - 450
+     - 628
+     - 63
+     - 55
+     - 510
+   * - ``plb_fill_*`` in
+     - 500
+     - 578
+     - 63
+     - 55
+     - 460
+   * - ``mem_*`` in
+     - 600
+     - 478
+     - 63
+     - 55
+     - 360
+   * - ``ls*``, ``plb_*`` out
+     - 500
+     - 578
+     - 89
+     - 55
+     - 434
+   * - ``mem_*`` out
+     - 600
+     - 478
+     - 89
+     - 55
+     - 334
+   * - ``apb_*`` (``pclk``, 10 ns)
+     - 4,000
+     - 5,967
+     - 89
+     - 55
+     - 5,823
+
+The time left inside is the period less the outside delay and 33 ps. The
+crossings and the asynchronous reset inputs are bounded by one ``clk`` period
+(1,111 ps) without clock latency. In ``shift`` every port has 4 ns at the 10 ns
+period. The placed trial gives the worst slack of each path group, which replaces
+these estimates.
+
+Throughput and latency
+======================
+
+.. list-table:: Rates
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Rate
+     - Condition
+     - Derived
+     - Measured
+   * - Two accesses per cycle
+     - hits, or stores alternating between bank pairs, the two ports on
+       different banks
+     - 2.0
+     - not yet run
+   * - One access per cycle
+     - both ports storing into the same two banks on every cycle
+     - 1.0
+     - not yet run
+   * - One fill every two cycles
+     - clean victims, idle ports, memory side sending a beat in the cycle after
+       each credit
+     - 0.5
+     - not yet run
+   * - Fills with dirty victims
+     - idle ports, write-back acknowledgement within three cycles of its last
+       beat
+     - 0.33 at most
+     - not yet run
+   * - Hit latency
+     - no bank conflict, empty queue
+     - 4 cycles
+     - not yet run
+
+Stores that alternate between bank pairs (a copy or a clear) keep two accesses per
+cycle, because each buffered write finds a bank that the ports are not reading. A
+partial store must read its word and later write it, since the macros have no
+byte mask, so a bank that both reads and writes every store is busy two cycles
+for each. Two ports that store into the same two banks on every cycle therefore
+reach one access per cycle. Every store to a clean line also costs one cycle of
+both ports for its tag write.
+
+A fill with a clean victim takes two cycles of the tag macros (tag read and
+install), the same as the link needs for two beats. With a dirty victim the
+read-out adds a cycle, and the two write-back entries are freed only by their
+acknowledgements.
+
+The testbench measures the rates. The workload run prints ``FIGURE
+accesses_per_cycle``, ``FIGURE fills_per_cycle`` and ``FIGURE
+hit_latency_cycles``, and gives the activity for power. A store-stream run prints
+the rate of two ports storing into the same two banks. The rate of fills with
+dirty victims needs a run of its own, which the testbench has not named yet. The
+measured column is filled in from those runs.
+
+Protocol models
+===============
+
+Two Murphi models check the protocol before the miss unit's RTL. One covers the
+link messages (miss, fill, write-back, acknowledgement with error, credits), and
+one the port pipeline cycle by cycle with its tables (input queue, replay slot,
+store buffers, miss entries, fill and flush set ownership, write-back entries).
+They check ownership, data, order and deadlock at the smallest size at which
+requests collide. What they find, what they leave out and the decisions their
+writing needed are entered here when they have run.
+
+Final revision
+==============
+
+The final revision adds four base-and-bound range entries to the PLB for segments
+above 1 GiB, searched in S2 in the same cycle as the page entries (about 4,000
+cells). A refill of kind range is then written into a range entry, which matches
+page numbers from ``vpn`` to ``limit`` in its domain, and its rights apply like a
+page entry's. The base revision already has the ``plb_fill_limit`` and
+``plb_fill_kind`` inputs and leaves the limit unread. The final revision keeps the
+base's outline, rows and every pin, read from the base's routed database.
