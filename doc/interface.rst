@@ -316,7 +316,7 @@ accesses waiting for the walk then retry and see the new entry. A write of 1 to
 ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every entry, and a request
 outstanding at that moment becomes stale. Its refill is taken and discarded, and
 the access asks again. A refill taken while no request is outstanding is
-discarded too.
+written like any other, because the walker is trusted.
 
 Memory links
 ============
@@ -823,7 +823,7 @@ Where requests meet
      - the clear wins. A request outstanding at the clear is stale, its refill
        is taken and discarded, and the access asks again.
    * - A refill without an outstanding request
-     - taken and discarded
+     - taken and written into the next round-robin entry
    * - A PLB clear and accesses in flight
      - free: an access may use the entries as they were before the clear. An
        access accepted after the APB write completed sees the cleared PLB.

@@ -602,7 +602,7 @@ A write of 1 to ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every PLB entry at
 once. A walker request that is outstanding at that moment becomes stale. Its
 refill is accepted and discarded, and the walk is still done, so the waiting
 accesses replay, miss again and ask again. A refill that arrives while no request
-is outstanding is accepted and discarded too. When a refill and a clear meet in
+is outstanding is written like any other, because the walker is trusted. When a refill and a clear meet in
 one cycle, the clear wins and the refill is not kept.
 
 Replacement
