@@ -1,0 +1,50 @@
+// Tag compare with parity check, hit and way select for one port in S2
+
+module vdc_hit (
+  input  logic              live,
+  input  logic [49:0]       tag,
+  input  logic [3:0][63:0]  entry,
+  input  logic [3:0][127:0] way_data,
+
+  output logic              hit,
+  output logic [1:0]        hit_way,
+  output logic              hit_dirty,
+  output logic [127:0]      hit_data,
+  output logic              parity_error,
+  output logic [1:0]        parity_way
+);
+
+  import vdc_pkg::*;
+
+  logic [3:0] match;
+  logic [3:0] corrupt;
+  logic [3:0] dirty;
+
+  // A valid way whose parity fails never hits, so the access misses and the error is logged
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    logic parity_good;
+    logic valid;
+
+    assign parity_good = !(^entry[w][TAG_PARITY:0]);
+    assign valid = entry[w][TAG_VALID];
+    assign match[w] = live && valid && parity_good && (entry[w][49:0] == tag);
+    assign corrupt[w] = live && valid && !parity_good;
+    assign dirty[w] = entry[w][TAG_DIRTY];
+  end
+
+  assign hit = |match;
+  assign hit_way = {match[3] | match[2], match[3] | match[1]};
+  assign hit_dirty = |(match & dirty);
+
+  // way select
+  always_comb begin
+    hit_data = '0;
+    for (int w = 0; w < 4; w++) begin
+      hit_data = hit_data | ({128{match[w]}} & way_data[w]);
+    end
+  end
+
+  assign parity_error = |corrupt;
+  assign parity_way = corrupt[0] ? 2'd0 : corrupt[1] ? 2'd1 : corrupt[2] ? 2'd2 : 2'd3;
+
+endmodule

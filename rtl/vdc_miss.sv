@@ -1,0 +1,1038 @@
+// Miss and write-back unit. Four miss entries hold whole parked accesses and send their line
+// requests on credits. Fills land in a two-line fill buffer at the pins, and the first beat
+// claims the fill's set. One sequencer then takes a fill or a flushed set at a time: tag read
+// once the set has drained, victim choice, read-out of a dirty victim into one of two
+// write-back entries, and the install cycle, which owns every tag macro and so also frees the
+// response register of both ports two cycles later for the parked response.
+
+module vdc_miss (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // allocation from S3 of each port
+  input  logic [1:0]             alloc,
+  input  logic [1:0][57:0]       alloc_line,
+  input  logic [1:0][1:0]        alloc_word,
+  input  logic [1:0]             alloc_write,
+  input  logic [1:0][127:0]      alloc_wdata,
+  input  logic [1:0][15:0]       alloc_be,
+  input  logic [1:0][5:0]        alloc_id,
+
+  // miss entry state for the S2 checks
+  output logic [3:0]             busy,
+  output logic [3:0][57:0]       line,
+  output logic [2:0]             free_count,
+  output logic                   release_pulse,
+
+  // pipeline occupancy for the drain rule
+  input  logic [1:0]             s2_live,
+  input  logic [1:0][7:0]        s2_set,
+  input  logic [1:0]             s3_busy,
+  input  logic [1:0][7:0]        s3_set,
+  input  logic [1:0][3:0]        sb_valid,
+  input  logic [1:0][3:0][7:0]   sb_set,
+  output logic                   sb_urgent,
+
+  // set claims: two fill slots and the flushed set
+  output logic [2:0]             claim_valid,
+  output logic [2:0][7:0]        claim_set,
+
+  // macro command
+  output logic                   cmd_valid,
+  output logic                   cmd_tag_maybe,
+  output logic [15:0]            cmd_data_maybe,
+  output logic [1:0][3:0]        cmd_tag_own,
+  output logic [15:0]            cmd_data_own,
+  output logic [1:0]             cmd_hold,
+  input  logic                   cmd_grant,
+  output logic [7:0]             cmd_set,
+  output logic [1:0][3:0]        cmd_tag_ce,
+  output logic [3:0]             cmd_tag_we,
+  output logic [49:0]            cmd_tag,
+  output logic                   cmd_tag_valid,
+  output logic                   cmd_tag_dirty,
+  output logic                   cmd_tag_parity,
+  output logic [3:0]             cmd_data_ce,
+  output logic [3:0]             cmd_data_we,
+  output logic [511:0]           cmd_line,
+  input  logic [3:0][63:0]       tag_entry,
+  input  logic [3:0][511:0]      way_line,
+
+  // parked responses
+  output logic [1:0]             park_valid,
+  output logic [5:0]             park_id,
+  output logic [127:0]           park_rdata,
+  output logic                   park_fault,
+  output logic [1:0]             park_fault_kind,
+
+  // flush walk
+  input  logic                   flush_req,
+  input  logic [7:0]             flush_set,
+  output logic                   flush_ack,
+  output logic                   flush_busy,
+  output logic                   flush_write_back,
+  output logic [1:0]             wb_busy,
+
+  // error reports
+  output logic                   fill_error,
+  output logic [57:0]            fill_error_line,
+  output logic                   wb_error,
+  output logic [57:0]            wb_error_line,
+
+  // memory links
+  output logic                   mem_rd_valid,
+  output logic [57:0]            mem_rd_addr,
+  output logic [1:0]             mem_rd_id,
+  input  logic                   mem_rd_credit,
+  input  logic                   mem_fill_valid,
+  input  logic [1:0]             mem_fill_id,
+  input  logic                   mem_fill_beat,
+  input  logic [255:0]           mem_fill_data,
+  input  logic                   mem_fill_error,
+  output logic                   mem_fill_credit,
+  output logic                   mem_wb_valid,
+  output logic                   mem_wb_id,
+  output logic [57:0]            mem_wb_addr,
+  output logic                   mem_wb_beat,
+  output logic [255:0]           mem_wb_data,
+  input  logic                   mem_wb_credit,
+  input  logic                   mem_wb_ack_valid,
+  input  logic                   mem_wb_ack_id,
+  input  logic                   mem_wb_ack_error
+);
+
+  import vdc_pkg::*;
+
+  function automatic logic [3:0] lowest4(input logic [3:0] bits);
+    lowest4 = bits & (~bits + 4'd1);
+  endfunction
+
+  function automatic logic [1:0] index4(input logic [3:0] onehot);
+    index4 = 2'd0;
+    for (int i = 1; i < 4; i++) begin
+      if (onehot[i]) begin
+        index4 = 2'(i);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------ miss entries
+
+  logic [3:0]        e_valid;
+  logic [3:0]        e_sent;
+  logic [3:0][1:0]   e_word;
+  logic [3:0]        e_write;
+  logic [3:0][127:0] e_wdata;
+  logic [3:0][15:0]  e_be;
+  logic [3:0][5:0]   e_id;
+  logic [3:0]        e_parity;
+  logic [3:0]        e_port;
+  logic [3:0]        first_free;
+  logic [3:0]        second_free;
+  logic [3:0]        take0;
+  logic [3:0]        take1;
+  logic [3:0]        finish_entry;
+  logic [3:0]        send_entry;
+
+  // tag parity of each incoming access, for the install cycle
+  logic [1:0] alloc_parity;
+
+  assign alloc_parity[0] = ^alloc_line[0][57:8];
+  assign alloc_parity[1] = ^alloc_line[1][57:8];
+
+  assign first_free = lowest4(~e_valid);
+  assign second_free = lowest4(~e_valid & ~first_free);
+  assign take0 = alloc[0] ? first_free : 4'd0;
+  assign take1 = alloc[1] ? (alloc[0] ? second_free : first_free) : 4'd0;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic load;
+    logic from1;
+    logic gclk;
+
+    assign load = take0[e] || take1[e];
+    assign from1 = take1[e];
+
+    logic         valid;
+    logic         sent;
+    logic [57:0]  address;
+    logic [1:0]   word;
+    logic         write;
+    logic [127:0] wdata;
+    logic [15:0]  be;
+    logic [5:0]   id;
+    logic         port;
+    logic         parity;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        sent <= 1'b0;
+      end else begin
+        if (load) begin
+          valid <= 1'b1;
+        end else if (finish_entry[e]) begin
+          valid <= 1'b0;
+        end
+        if (load) begin
+          sent <= 1'b0;
+        end else if (send_entry[e]) begin
+          sent <= 1'b1;
+        end
+      end
+    end
+
+    vdc_clock_gate u_cg_entry (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      address <= alloc_line[from1];
+      word <= alloc_word[from1];
+      write <= alloc_write[from1];
+      wdata <= alloc_wdata[from1];
+      be <= alloc_be[from1];
+      id <= alloc_id[from1];
+      port <= from1;
+      parity <= alloc_parity[from1];
+    end
+
+    assign e_valid[e] = valid;
+    assign e_sent[e] = sent;
+    assign line[e] = address;
+    assign e_word[e] = word;
+    assign e_write[e] = write;
+    assign e_wdata[e] = wdata;
+    assign e_be[e] = be;
+    assign e_id[e] = id;
+    assign e_port[e] = port;
+    assign e_parity[e] = parity;
+  end
+
+  // set and tag of each entry
+  logic [3:0][7:0]  e_set;
+  logic [3:0][49:0] e_tag;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry_fields
+    assign e_set[e] = line[e][7:0];
+    assign e_tag[e] = line[e][57:8];
+  end
+
+  assign busy = e_valid;
+  assign free_count = 3'(!e_valid[0]) + 3'(!e_valid[1]) + 3'(!e_valid[2]) + 3'(!e_valid[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_pulse <= 1'b0;
+    end else begin
+      release_pulse <= |finish_entry;
+    end
+  end
+
+  // ------------------------------------------------------------------ line requests
+
+  logic [1:0]        wb_valid;
+  logic [1:0][57:0]  wb_line;
+  logic [3:0]        blocked;
+  logic [3:0]        can_send;
+  logic              send;
+  logic              rd_credit_q;
+  logic [2:0]        rd_credits;
+  logic              rd_gclk;
+
+  // A line still held by an unacknowledged write-back is not requested until the ack
+  for (genvar e = 0; e < 4; e++) begin : g_block
+    assign blocked[e] = (wb_valid[0] && (wb_line[0] == line[e]))
+                     || (wb_valid[1] && (wb_line[1] == line[e]));
+  end
+
+  assign can_send = e_valid & ~e_sent & ~blocked;
+  assign send = (|can_send) && (rd_credits != 3'd0);
+  assign send_entry = send ? lowest4(can_send) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_credit_q <= 1'b0;
+      rd_credits <= 3'd4;
+      mem_rd_valid <= 1'b0;
+    end else begin
+      rd_credit_q <= mem_rd_credit;
+      rd_credits <= rd_credits + 3'(rd_credit_q) - 3'(send);
+      mem_rd_valid <= send;
+    end
+  end
+
+  vdc_clock_gate u_cg_rd (
+    .clk     (clk),
+    .enable  (send || rst),
+    .scan_en (scan_en),
+    .gclk    (rd_gclk)
+  );
+
+  always_ff @(posedge rd_gclk) begin
+    if (rst) begin
+      mem_rd_addr <= '0;
+      mem_rd_id <= '0;
+    end else begin
+      mem_rd_addr <= line[index4(send_entry)];
+      mem_rd_id <= index4(send_entry);
+    end
+  end
+
+  // ------------------------------------------------------------------ fill buffer
+
+  logic [1:0][1:0]        got;
+  logic [1:0][1:0]        slot_error;
+  logic [1:0][1:0][255:0] slot_data;
+  logic [1:0][1:0]        slot_id;
+  logic [1:0][1:0]        capture;
+  logic [1:0]             slot_done;
+  logic                   slot1_older;
+  logic [2:0]             credit_owed;
+
+  // Beats are written straight from the pins into their slot. Beat 1 follows beat 0 of the
+  // same fill, and a new fill takes the lower free slot
+  assign capture[0][0] = mem_fill_valid && !mem_fill_beat && !got[0][0];
+  assign capture[1][0] = mem_fill_valid && !mem_fill_beat && !got[1][0] && got[0][0];
+  assign capture[0][1] = mem_fill_valid && mem_fill_beat && got[0][0] && !got[0][1];
+  assign capture[1][1] = mem_fill_valid && mem_fill_beat && got[1][0] && !got[1][1];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic         gclk;
+      logic         arrived;
+      logic [255:0] data;
+      logic         error;
+
+      always_ff @(posedge clk) begin
+        if (rst || slot_done[s]) begin
+          arrived <= 1'b0;
+        end else if (capture[s][b]) begin
+          arrived <= 1'b1;
+        end
+      end
+
+      vdc_clock_gate u_cg_beat (
+        .clk     (clk),
+        .enable  (capture[s][b]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data <= mem_fill_data;
+        error <= mem_fill_error;
+      end
+
+      assign got[s][b] = arrived;
+      assign slot_data[s][b] = data;
+      assign slot_error[s][b] = error;
+    end
+
+    // fill id is taken with beat 0
+    logic [1:0] id;
+
+    always_ff @(posedge g_beat[0].gclk) begin
+      id <= mem_fill_id;
+    end
+
+    assign slot_id[s] = id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot1_older <= 1'b0;
+    end else if (capture[0][0] && got[1][0]) begin
+      slot1_older <= 1'b1;
+    end else if (capture[1][0] && got[0][0]) begin
+      slot1_older <= 1'b0;
+    end
+  end
+
+  // Fill-beat credits go back one a cycle, two for every slot emptied, the first of them
+  // in the cycle after the slot empties
+  logic credit_give;
+
+  assign credit_give = (credit_owed != 3'd0) || (|slot_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_owed <= '0;
+      mem_fill_credit <= 1'b0;
+    end else begin
+      credit_owed <= credit_owed + ((|slot_done) ? 3'd2 : 3'd0) - 3'(credit_give);
+      mem_fill_credit <= credit_give;
+    end
+  end
+
+  // ------------------------------------------------------------------ flush request
+
+  logic       flush_active;
+  logic [7:0] flush_set_q;
+  logic       flush_done;
+  logic       flush_turn;
+
+  assign flush_ack = flush_req && !flush_active;
+  assign flush_busy = flush_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_active <= 1'b0;
+      flush_set_q <= '0;
+    end else if (flush_ack) begin
+      flush_active <= 1'b1;
+      flush_set_q <= flush_set;
+    end else if (flush_done) begin
+      flush_active <= 1'b0;
+    end
+  end
+
+  // claims
+  assign claim_valid[0] = got[0][0];
+  assign claim_set[0] = e_set[slot_id[0]];
+  assign claim_valid[1] = got[1][0];
+  assign claim_set[1] = e_set[slot_id[1]];
+  assign claim_valid[2] = flush_active;
+  assign claim_set[2] = flush_set_q;
+
+  // ------------------------------------------------------------------ operation choice
+
+  logic       fill_waiting;
+  logic       pick_slot;
+  logic       choose_flush;
+  logic [1:0] pick_entry;
+  logic [7:0] pick_set;
+  logic       pick_any;
+  logic       pick_complete;
+  logic       pick_error;
+  logic       drained;
+  logic [1:0] slot_bad;
+
+  for (genvar s = 0; s < 2; s++) begin : g_bad
+    assign slot_bad[s] = (got[s][0] && slot_error[s][0]) || (got[s][1] && slot_error[s][1]);
+  end
+
+  // Fills go in arrival order and take turns with the flush walk
+  assign fill_waiting = got[0][0] || got[1][0];
+  assign pick_slot = (got[0][0] && got[1][0]) ? slot1_older : got[1][0];
+  assign choose_flush = flush_active && (!fill_waiting || flush_turn);
+  assign pick_entry = slot_id[pick_slot];
+  assign pick_set = choose_flush ? flush_set_q : e_set[pick_entry];
+  assign pick_any = fill_waiting || flush_active;
+  assign pick_complete = pick_slot ? got[1][1] : got[0][1];
+  assign pick_error = slot_bad[pick_slot];
+
+  // The set has drained when no access to it is in S2 or S3 and no buffered store names it.
+  // The check runs for every entry's set and the flushed set in parallel, so that only a
+  // one-bit select follows it on the way to the arbiter.
+  logic [4:0] set_drained;
+
+  // occupancy of S2, S3 and both store buffers, as a flat list of twelve sets
+  logic [11:0]      occupied;
+  logic [11:0][7:0] occupied_set;
+
+  assign occupied = {sb_valid[1], sb_valid[0], s3_busy, s2_live};
+  assign occupied_set = {sb_set[1], sb_set[0], s3_set, s2_set};
+
+  for (genvar k = 0; k < 5; k++) begin : g_drain
+    logic [7:0] set;
+    logic [11:0] same;
+
+    if (k < 4) begin : g_entry_set
+      assign set = e_set[k];
+    end else begin : g_flush_set
+      assign set = flush_set_q;
+    end
+
+    for (genvar j = 0; j < 12; j++) begin : g_occupant
+      assign same[j] = occupied[j] && (occupied_set[j] == set);
+    end
+
+    assign set_drained[k] = !(|same);
+  end
+
+  assign drained = choose_flush ? set_drained[4] : set_drained[{1'b0, pick_entry}];
+
+  // ------------------------------------------------------------------ sequencer
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_DECIDE,
+    SEQ_VICTIM,
+    SEQ_CAPTURE,
+    SEQ_FLUSH
+  } seq_t;
+
+  seq_t             state;
+  seq_t             state_next;
+  logic             op_flush;
+  logic             op_slot;
+  logic [1:0]       op_slot_select;
+  logic [1:0]       op_entry;
+  logic [7:0]       op_set;
+  logic [1:0]       vic_way;
+  logic             vic_dirty;
+  logic [49:0]      vic_tag;
+  logic [3:0]       flush_dirty;
+  logic [3:0][49:0] flush_tag;
+  logic [1:0]       capture_way;
+  logic             capture_wb;
+  logic [1:0]       victim_count;
+
+  // tag read-out of copy 0
+  logic [3:0]       tag_valid;
+  logic [3:0]       tag_dirty;
+  logic [3:0]       tag_good;
+  logic [3:0]       tag_empty;
+  logic [3:0]       tag_modified;
+  logic [3:0][49:0] tag_value;
+  logic [1:0]       pick_way;
+  logic             pick_dirty;
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag
+    assign tag_valid[w] = tag_entry[w][TAG_VALID];
+    assign tag_dirty[w] = tag_entry[w][TAG_DIRTY];
+    assign tag_good[w] = !(^tag_entry[w][TAG_PARITY:0]);
+    assign tag_empty[w] = !tag_valid[w] || !tag_good[w];
+    assign tag_modified[w] = tag_valid[w] && tag_good[w] && tag_dirty[w];
+    assign tag_value[w] = tag_entry[w][49:0];
+  end
+
+  // Victim: an invalid way (a corrupt one counts as invalid), else the round-robin counter
+  assign pick_way = (|tag_empty) ? index4(lowest4(tag_empty)) : victim_count;
+  assign pick_dirty = tag_modified[pick_way];
+
+  // fill data with the parked store merged in
+  logic [511:0] fill_line;
+  logic [511:0] merged_line;
+  logic [127:0] fill_word;
+  logic [49:0]  op_tag;
+  logic [1:0]   op_word;
+  logic         op_write;
+  logic [15:0]  op_be;
+  logic [127:0] op_wdata;
+  logic         op_parity;
+
+  assign fill_line = op_slot ? {slot_data[1][1], slot_data[1][0]} : {slot_data[0][1], slot_data[0][0]};
+  assign op_tag = e_tag[op_entry];
+  assign op_word = e_word[op_entry];
+  assign op_write = e_write[op_entry];
+  assign op_be = e_be[op_entry];
+  assign op_wdata = e_wdata[op_entry];
+  assign op_parity = e_parity[op_entry];
+
+  for (genvar b = 0; b < 4; b++) begin : g_install_bank
+    for (genvar k = 0; k < 16; k++) begin : g_byte
+      logic take_store;
+
+      assign take_store = op_write && (op_word == 2'(b)) && op_be[k];
+      assign merged_line[128*b + 8*k +: 8] = take_store ? op_wdata[8*k +: 8]
+                                                        : fill_line[128*b + 8*k +: 8];
+    end
+  end
+
+  assign fill_word = fill_line[128*op_word +: 128];
+  assign cmd_line = merged_line;
+
+  // write-back entry state used by the sequencer
+  logic       wb_free_any;
+  logic       wb_free_index;
+  logic       wb_load;
+  logic [1:0] flush_pick;
+
+  assign wb_free_any = !(&wb_valid);
+  assign wb_free_index = wb_valid[0];
+  assign flush_pick = index4(lowest4(flush_dirty));
+
+  logic       op_complete;
+  logic       op_error;
+  logic       start_op;
+  logic       finish_install;
+  logic       finish_error;
+  logic       finish_slot;
+  logic [1:0] finish_entry_index;
+  logic       readout;
+  logic [1:0] readout_way;
+
+  assign op_complete = (op_slot_select[0] && got[0][1]) || (op_slot_select[1] && got[1][1]);
+
+  // Early hints for the store buffers, from registers only: the macros the sequencer may take
+  // this cycle. They steer the choice of the buffered store to write, never a grant.
+  assign cmd_tag_maybe = (state != SEQ_IDLE) || pick_any;
+
+  always_comb begin
+    cmd_data_maybe = '0;
+    case (state)
+      SEQ_DECIDE: cmd_data_maybe = '1;
+      SEQ_VICTIM: begin
+        if (vic_dirty) begin
+          cmd_data_maybe[4*vic_way +: 4] = 4'hf;
+        end else begin
+          cmd_data_maybe = '1;
+        end
+      end
+      SEQ_FLUSH: begin
+        if (|flush_dirty) begin
+          cmd_data_maybe[4*flush_pick +: 4] = 4'hf;
+        end
+      end
+      default: cmd_data_maybe = '0;
+    endcase
+  end
+  assign op_error = |(op_slot_select & slot_bad);
+
+  always_comb begin
+    state_next = state;
+    cmd_valid = 1'b0;
+    cmd_tag_own = '0;
+    cmd_data_own = '0;
+    cmd_hold = '0;
+    cmd_tag_ce = '0;
+    cmd_tag_we = '0;
+    cmd_tag = '0;
+    cmd_tag_valid = 1'b0;
+    cmd_tag_dirty = 1'b0;
+    cmd_tag_parity = 1'b0;
+    cmd_data_ce = '0;
+    cmd_data_we = '0;
+    cmd_set = op_set;
+    sb_urgent = 1'b0;
+    start_op = 1'b0;
+    finish_install = 1'b0;
+    finish_error = 1'b0;
+    finish_slot = op_slot;
+    finish_entry_index = op_entry;
+    readout = 1'b0;
+    readout_way = vic_way;
+    flush_done = 1'b0;
+    wb_load = 1'b0;
+
+    case (state)
+      SEQ_IDLE: begin
+        cmd_set = pick_set;
+        if (!choose_flush && fill_waiting && pick_complete && pick_error) begin
+          // A failed fill installs nothing and only needs the response register
+          cmd_valid = 1'b1;
+          cmd_hold[e_port[pick_entry]] = 1'b1;
+          finish_error = cmd_grant;
+          finish_slot = pick_slot;
+          finish_entry_index = pick_entry;
+        end else if (pick_any && drained) begin
+          cmd_valid = 1'b1;
+          cmd_tag_own[0] = 4'hf;
+          cmd_tag_ce[0] = 4'hf;
+          start_op = cmd_grant;
+          if (cmd_grant) begin
+            state_next = SEQ_DECIDE;
+          end
+        end else if (pick_any) begin
+          sb_urgent = 1'b1;
+        end
+      end
+
+      SEQ_DECIDE: begin
+        if (op_flush) begin
+          state_next = SEQ_FLUSH;
+        end else begin
+          // The install cycle owns every macro, so its grant never waits on the victim choice
+          if (op_complete && !op_error) begin
+            cmd_valid = 1'b1;
+            cmd_tag_own = '1;
+            cmd_data_own = '1;
+            if (!pick_dirty) begin
+              cmd_tag_ce[0][pick_way] = 1'b1;
+              cmd_tag_ce[1][pick_way] = 1'b1;
+              cmd_tag_we[pick_way] = 1'b1;
+              cmd_data_ce[pick_way] = 1'b1;
+              cmd_data_we[pick_way] = 1'b1;
+            end
+            cmd_tag = op_tag;
+            cmd_tag_valid = 1'b1;
+            cmd_tag_dirty = op_write;
+            cmd_tag_parity = !(op_parity ^ op_write);
+            finish_install = cmd_grant && !pick_dirty;
+          end
+          if (finish_install) begin
+            state_next = SEQ_IDLE;
+          end else begin
+            state_next = SEQ_VICTIM;
+          end
+        end
+      end
+
+      SEQ_VICTIM: begin
+        if (op_complete && op_error) begin
+          cmd_valid = 1'b1;
+          cmd_hold[e_port[op_entry]] = 1'b1;
+          finish_error = cmd_grant;
+        end else if (op_complete && !vic_dirty) begin
+          cmd_valid = 1'b1;
+          cmd_tag_own = '1;
+          cmd_data_own = '1;
+          cmd_tag_ce[0][vic_way] = 1'b1;
+          cmd_tag_ce[1][vic_way] = 1'b1;
+          cmd_tag_we[vic_way] = 1'b1;
+          cmd_data_ce[vic_way] = 1'b1;
+          cmd_data_we[vic_way] = 1'b1;
+          cmd_tag = op_tag;
+          cmd_tag_valid = 1'b1;
+          cmd_tag_dirty = op_write;
+          cmd_tag_parity = !(op_parity ^ op_write);
+          finish_install = cmd_grant;
+        end else if (vic_dirty && wb_free_any) begin
+          cmd_valid = 1'b1;
+          cmd_data_own[4*vic_way +: 4] = 4'hf;
+          cmd_data_ce[vic_way] = 1'b1;
+          readout = cmd_grant;
+        end
+        if (finish_install || finish_error) begin
+          state_next = SEQ_IDLE;
+        end else if (readout) begin
+          state_next = SEQ_CAPTURE;
+        end
+      end
+
+      SEQ_CAPTURE: begin
+        wb_load = 1'b1;
+        if (op_flush) begin
+          state_next = SEQ_FLUSH;
+        end else begin
+          state_next = SEQ_VICTIM;
+        end
+      end
+
+      SEQ_FLUSH: begin
+        readout_way = flush_pick;
+        if (|flush_dirty) begin
+          if (wb_free_any) begin
+            cmd_valid = 1'b1;
+            cmd_data_own[4*flush_pick +: 4] = 4'hf;
+            cmd_data_ce[flush_pick] = 1'b1;
+            readout = cmd_grant;
+          end
+          if (readout) begin
+            state_next = SEQ_CAPTURE;
+          end
+        end else begin
+          // every way of the set written invalid in both copies
+          cmd_valid = 1'b1;
+          cmd_tag_own = '1;
+          cmd_tag_ce = '1;
+          cmd_tag_we = 4'hf;
+          flush_done = cmd_grant;
+          if (cmd_grant) begin
+            state_next = SEQ_IDLE;
+          end
+        end
+      end
+
+      default: begin
+        state_next = SEQ_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SEQ_IDLE;
+      victim_count <= '0;
+      flush_turn <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (finish_install) begin
+        victim_count <= victim_count + 2'd1;
+      end
+      if (finish_install || finish_error) begin
+        flush_turn <= 1'b1;
+      end else if (flush_done) begin
+        flush_turn <= 1'b0;
+      end
+    end
+  end
+
+  // operation registers
+  logic op_gclk;
+  logic victim_gclk;
+  logic flush_gclk;
+
+  vdc_clock_gate u_cg_op (
+    .clk     (clk),
+    .enable  (start_op),
+    .scan_en (scan_en),
+    .gclk    (op_gclk)
+  );
+
+  // op_slot steers the wide fill data, so the control logic reads its own one-hot copy
+  always_ff @(posedge op_gclk) begin
+    op_flush <= choose_flush;
+    op_slot <= pick_slot;
+    op_slot_select <= {pick_slot, !pick_slot};
+    op_entry <= pick_entry;
+    op_set <= pick_set;
+  end
+
+  // The tag read-out is valid only in the decide cycle, so the victim is kept for retries.
+  // A dirty victim counts as clean once its data sits in a write-back entry.
+  logic victim_saved;
+
+  assign victim_saved = (state == SEQ_CAPTURE) && !op_flush;
+
+  vdc_clock_gate u_cg_victim (
+    .clk     (clk),
+    .enable  ((state == SEQ_DECIDE) || readout || victim_saved),
+    .scan_en (scan_en),
+    .gclk    (victim_gclk)
+  );
+
+  always_ff @(posedge victim_gclk) begin
+    if (state == SEQ_DECIDE) begin
+      vic_way <= pick_way;
+      vic_dirty <= pick_dirty;
+      vic_tag <= tag_value[pick_way];
+    end
+    if (victim_saved) begin
+      vic_dirty <= 1'b0;
+    end
+    if (readout) begin
+      capture_way <= readout_way;
+      capture_wb <= wb_free_index;
+    end
+  end
+
+  vdc_clock_gate u_cg_flush (
+    .clk     (clk),
+    .enable  ((state == SEQ_DECIDE) || (state == SEQ_CAPTURE)),
+    .scan_en (scan_en),
+    .gclk    (flush_gclk)
+  );
+
+  always_ff @(posedge flush_gclk) begin
+    if (state == SEQ_DECIDE) begin
+      flush_dirty <= tag_modified;
+      flush_tag <= tag_value;
+    end else if (op_flush) begin
+      flush_dirty[capture_way] <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------ completion
+
+  assign finish_entry = (finish_install || finish_error) ? (4'd1 << finish_entry_index) : 4'd0;
+  assign slot_done[0] = (finish_install || finish_error) && !finish_slot;
+  assign slot_done[1] = (finish_install || finish_error) && finish_slot;
+  assign fill_error = finish_error;
+  assign fill_error_line = line[finish_entry_index];
+
+  // Parked responses are loaded into the port two cycles after the cycle that held its S1
+  logic [1:0]   q1_valid;
+  logic [5:0]   q1_id;
+  logic [127:0] q1_rdata;
+  logic         q1_fault;
+  logic         q1_gclk;
+  logic         q2_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q1_valid <= '0;
+      park_valid <= '0;
+    end else begin
+      q1_valid[0] <= (finish_install || finish_error) && !e_port[finish_entry_index];
+      q1_valid[1] <= (finish_install || finish_error) && e_port[finish_entry_index];
+      park_valid <= q1_valid;
+    end
+  end
+
+  vdc_clock_gate u_cg_park1 (
+    .clk     (clk),
+    .enable  (finish_install || finish_error || rst),
+    .scan_en (scan_en),
+    .gclk    (q1_gclk)
+  );
+
+  always_ff @(posedge q1_gclk) begin
+    if (rst) begin
+      q1_id <= '0;
+      q1_rdata <= '0;
+      q1_fault <= 1'b0;
+    end else begin
+      q1_id <= e_id[finish_entry_index];
+      q1_rdata <= (finish_install && !e_write[finish_entry_index]) ? fill_word : '0;
+      q1_fault <= finish_error;
+    end
+  end
+
+  vdc_clock_gate u_cg_park2 (
+    .clk     (clk),
+    .enable  ((|q1_valid) || rst),
+    .scan_en (scan_en),
+    .gclk    (q2_gclk)
+  );
+
+  always_ff @(posedge q2_gclk) begin
+    if (rst) begin
+      park_id <= '0;
+      park_rdata <= '0;
+      park_fault <= 1'b0;
+      park_fault_kind <= '0;
+    end else begin
+      park_id <= q1_id;
+      park_rdata <= q1_rdata;
+      park_fault <= q1_fault;
+      park_fault_kind <= q1_fault ? FAULT_MEMORY : 2'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------ write-back entries
+
+  logic [1:0]        wb_flush;
+  logic [1:0][511:0] wb_data;
+  logic [1:0][1:0]   wb_sent;
+  logic              wb1_older;
+  logic              wb_credit_q;
+  logic [2:0]        wb_credits;
+  logic              ack_valid_q;
+  logic              ack_id_q;
+  logic              ack_error_q;
+  logic [1:0]        in_progress;
+  logic [1:0]        fresh;
+  logic              wb_pick;
+  logic              wb_send;
+  logic              wb_send_beat;
+  logic [49:0]       capture_tag;
+
+  assign capture_tag = op_flush ? flush_tag[capture_way] : vic_tag;
+
+  for (genvar k = 0; k < 2; k++) begin : g_wb
+    logic         load;
+    logic         gclk;
+    logic         valid;
+    logic [1:0]   sent;
+    logic [57:0]  address;
+    logic [511:0] data;
+    logic         flush;
+
+    assign load = wb_load && (capture_wb == 1'(k));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        sent <= '0;
+      end else begin
+        if (load) begin
+          valid <= 1'b1;
+          sent <= '0;
+        end else begin
+          if (ack_valid_q && (ack_id_q == 1'(k))) begin
+            valid <= 1'b0;
+          end
+          if (wb_send && (wb_pick == 1'(k))) begin
+            sent[wb_send_beat] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    vdc_clock_gate u_cg_wb (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      address <= {capture_tag, op_set};
+      data <= way_line[capture_way];
+      flush <= op_flush;
+    end
+
+    assign wb_valid[k] = valid;
+    assign wb_sent[k] = sent;
+    assign wb_line[k] = address;
+    assign wb_data[k] = data;
+    assign wb_flush[k] = flush;
+
+    assign in_progress[k] = wb_valid[k] && wb_sent[k][0] && !wb_sent[k][1];
+    assign fresh[k] = wb_valid[k] && !wb_sent[k][0];
+  end
+
+  assign wb_busy = wb_valid;
+  assign flush_write_back = |(wb_valid & wb_flush);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb1_older <= 1'b0;
+    end else if (wb_load && !capture_wb && wb_valid[1]) begin
+      wb1_older <= 1'b1;
+    end else if (wb_load && capture_wb && wb_valid[0]) begin
+      wb1_older <= 1'b0;
+    end
+  end
+
+  // The beats of one entry go out back to back, older entry first
+  always_comb begin
+    if (|in_progress) begin
+      wb_pick = in_progress[1];
+    end else if (&fresh) begin
+      wb_pick = wb1_older;
+    end else begin
+      wb_pick = fresh[1];
+    end
+  end
+
+  assign wb_send = ((|in_progress) || (|fresh)) && (wb_credits != 3'd0);
+  logic [1:0]   first_beat_sent;
+  logic [511:0] picked_data;
+
+  assign first_beat_sent = {wb_sent[1][0], wb_sent[0][0]};
+  assign picked_data = wb_data[wb_pick];
+  assign wb_send_beat = first_beat_sent[wb_pick];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_credit_q <= 1'b0;
+      wb_credits <= 3'd4;
+      ack_valid_q <= 1'b0;
+      ack_id_q <= 1'b0;
+      ack_error_q <= 1'b0;
+      mem_wb_valid <= 1'b0;
+    end else begin
+      wb_credit_q <= mem_wb_credit;
+      wb_credits <= wb_credits + 3'(wb_credit_q) - 3'(wb_send);
+      ack_valid_q <= mem_wb_ack_valid;
+      ack_id_q <= mem_wb_ack_id;
+      ack_error_q <= mem_wb_ack_error;
+      mem_wb_valid <= wb_send;
+    end
+  end
+
+  logic wb_out_gclk;
+
+  vdc_clock_gate u_cg_wb_out (
+    .clk     (clk),
+    .enable  (wb_send || rst),
+    .scan_en (scan_en),
+    .gclk    (wb_out_gclk)
+  );
+
+  always_ff @(posedge wb_out_gclk) begin
+    if (rst) begin
+      mem_wb_id <= 1'b0;
+      mem_wb_addr <= '0;
+      mem_wb_beat <= 1'b0;
+      mem_wb_data <= '0;
+    end else begin
+      mem_wb_id <= wb_pick;
+      mem_wb_addr <= wb_line[wb_pick];
+      mem_wb_beat <= wb_send_beat;
+      mem_wb_data <= wb_send_beat ? picked_data[511:256] : picked_data[255:0];
+    end
+  end
+
+  assign wb_error = ack_valid_q && ack_error_q;
+  assign wb_error_line = wb_line[ack_id_q];
+
+endmodule

@@ -1,0 +1,704 @@
+// One load/store port. Accepted accesses wait in a four-entry input queue, issue from it in
+// order and keep their entry until the S2 outcome is registered. A replayed access stays at the
+// head as the replay slot, and the younger ones are dropped from S2 and issue again once its cause
+// has cleared. S3 loads the response register, merges stores into the four-entry store buffer and
+// hands misses to the miss unit, while S2 forwards from both ports' buffers and S3 stores.
+
+module vdc_port #(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              accept_enable,
+
+  // request pins
+  input  logic              req_valid,
+  output logic              req_ready,
+  input  logic              req_write,
+  input  logic [63:0]       req_addr,
+  input  logic [127:0]      req_wdata,
+  input  logic [15:0]       req_be,
+  input  logic [11:0]       req_domain,
+  input  logic [5:0]        req_id,
+
+  // response pins
+  output logic              rsp_valid,
+  output logic [5:0]        rsp_id,
+  output logic [127:0]      rsp_rdata,
+  output logic              rsp_fault,
+  output logic [1:0]        rsp_fault_kind,
+
+  // S1 request
+  output logic              s1_req,
+  output logic              s1_replay,
+  output logic [1:0]        s1_bank,
+  output logic [7:0]        s1_set,
+  input  logic              s1_grant,
+  input  logic              other_s1_req,
+  input  logic [1:0]        other_s1_bank,
+  input  logic [15:0]       cmd_data_own,
+  input  logic              cmd_tag_any,
+
+  // store buffer write candidate
+  output logic              sb_cand_valid,
+  output logic              sb_high,
+  output logic [1:0]        sb_cand_way,
+  output logic [1:0]        sb_cand_bank,
+  output logic              sb_cand_dirty,
+  output logic [7:0]        sb_cand_set,
+  output logic [49:0]       sb_cand_tag,
+  output logic              sb_cand_parity,
+  output logic [127:0]      sb_cand_data,
+  input  logic              sb_grant,
+  input  logic              sb_urgent,
+
+  // S2 lookup
+  output logic              s2_live,
+  output logic [1:0]        s2_bank,
+  output logic [49:0]       s2_tag,
+  output logic [7:0]        s2_set,
+  input  logic              hit,
+  input  logic [1:0]        hit_way,
+  input  logic              hit_dirty,
+  input  logic [127:0]      hit_data,
+  input  logic              parity_error,
+  input  logic [1:0]        parity_way,
+  output logic [51:0]       srch_vpn,
+  output logic [11:0]       srch_domain,
+  output logic              srch_write,
+  input  logic              plb_hit,
+  input  logic              plb_allow,
+  input  logic [3:0]        miss_busy,
+  input  logic [3:0][57:0]  miss_line,
+  input  logic [2:0]        miss_free,
+  input  logic              miss_release,
+  output logic              s2_alloc,
+  output logic [57:0]       s2_line,
+  input  logic              other_s2_alloc,
+  input  logic [57:0]       other_s2_line,
+
+  // S3 state, seen by the other port and the miss unit
+  output logic              s3_busy,
+  output logic [7:0]        s3_set,
+  output logic              s3_alloc,
+  output logic [57:0]       s3_line,
+  output logic [1:0]        s3_word,
+  output logic              s3_write,
+  output logic [127:0]      s3_wdata,
+  output logic [15:0]       s3_be,
+  output logic [5:0]        s3_id,
+  output logic              s3_store,
+  output logic [1:0]        s3_way,
+  output logic [127:0]      s3_merged,
+  input  logic              other_s3_alloc,
+  input  logic              other_s3_store,
+  input  logic [57:0]       other_s3_line,
+  input  logic [1:0]        other_s3_word,
+  input  logic [1:0]        other_s3_way,
+  input  logic [127:0]      other_s3_merged,
+
+  // store buffer state, seen by the other port and the miss unit
+  output logic [3:0]        sb_valid,
+  output logic [3:0][7:0]   sb_set,
+  output logic [3:0][49:0]  sb_tag,
+  output logic [3:0][1:0]   sb_way,
+  output logic [3:0][1:0]   sb_bank,
+  output logic [3:0]        sb_dirty,
+  output logic [3:0][127:0] sb_data,
+  input  logic [3:0]        other_sb_valid,
+  input  logic [3:0][7:0]   other_sb_set,
+  input  logic [3:0][49:0]  other_sb_tag,
+  input  logic [3:0][1:0]   other_sb_way,
+  input  logic [3:0][1:0]   other_sb_bank,
+  input  logic [3:0]        other_sb_dirty,
+  input  logic [3:0][127:0] other_sb_data,
+
+  // walker request of the replay slot
+  output logic              walk_req,
+  output logic [51:0]       walk_vpn,
+  output logic [11:0]       walk_domain,
+  input  logic              walk_grant,
+  input  logic              walk_done,
+
+  // parked response from the miss unit
+  input  logic              park_valid,
+  input  logic [5:0]        park_id,
+  input  logic [127:0]      park_rdata,
+  input  logic              park_fault,
+  input  logic [1:0]        park_fault_kind,
+
+  // tag parity error seen in S2
+  output logic              s3_parity_error,
+  output logic [1:0]        s3_parity_way
+);
+
+  import vdc_pkg::*;
+
+  // ------------------------------------------------------------------ input queue
+
+  logic [2:0]        head;
+  logic [2:0]        tail;
+  logic [2:0]        issue;
+  logic              accept;
+  logic              release_entry;
+  logic              replay;
+  logic [2:0]        used_next;
+
+  logic [3:0]        q_write;
+  logic [3:0][63:0]  q_addr;
+  logic [3:0][127:0] q_wdata;
+  logic [3:0][15:0]  q_be;
+  logic [3:0][11:0]  q_domain;
+  logic [3:0][5:0]   q_id;
+
+  assign accept = req_valid && req_ready;
+
+  // Entry registers sit at the pins, loaded only under valid and ready
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic load;
+    logic gclk;
+
+    assign load = accept && (tail[1:0] == 2'(i));
+
+    vdc_clock_gate u_cg_entry (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    logic         write;
+    logic [63:0]  addr;
+    logic [127:0] wdata;
+    logic [15:0]  be;
+    logic [11:0]  domain;
+    logic [5:0]   id;
+
+    always_ff @(posedge gclk) begin
+      write <= req_write;
+      addr <= req_addr;
+      wdata <= req_wdata;
+      be <= req_be;
+      domain <= req_domain;
+      id <= req_id;
+    end
+
+    assign q_write[i] = write;
+    assign q_addr[i] = addr;
+    assign q_wdata[i] = wdata;
+    assign q_be[i] = be;
+    assign q_domain[i] = domain;
+    assign q_id[i] = id;
+  end
+
+  // Ready counts the entries still held after this edge, accepted ones included. The S2
+  // release comes late, so both cases are prepared and it selects at the end.
+  logic [2:0] used_if_kept;
+  logic [2:0] used_if_released;
+
+  assign used_if_kept = (tail + 3'(accept)) - head;
+  assign used_if_released = used_if_kept - 3'd1;
+  assign used_next = release_entry ? used_if_released : used_if_kept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= accept_enable && (used_next <= 3'd3);
+    end
+  end
+
+  // ------------------------------------------------------------------ replay slot
+
+  typedef enum logic [2:0] {
+    SLOT_NONE,
+    SLOT_PLB_REQUEST,
+    SLOT_PLB_WAIT,
+    SLOT_MISS_WAIT,
+    SLOT_READY
+  } slot_t;
+
+  slot_t slot;
+  logic  replay_plb;
+  logic  replay_miss;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= SLOT_NONE;
+    end else begin
+      case (slot)
+        SLOT_NONE: begin
+          if (replay_plb) begin
+            slot <= SLOT_PLB_REQUEST;
+          end else if (replay_miss) begin
+            if (miss_release) begin
+              slot <= SLOT_READY;
+            end else begin
+              slot <= SLOT_MISS_WAIT;
+            end
+          end
+        end
+        SLOT_PLB_REQUEST: begin
+          if (walk_grant) begin
+            slot <= SLOT_PLB_WAIT;
+          end
+        end
+        SLOT_PLB_WAIT: begin
+          if (walk_done) begin
+            slot <= SLOT_READY;
+          end
+        end
+        SLOT_MISS_WAIT: begin
+          if (miss_release) begin
+            slot <= SLOT_READY;
+          end
+        end
+        SLOT_READY: begin
+          if (s1_grant) begin
+            slot <= SLOT_NONE;
+          end
+        end
+        default: begin
+          slot <= SLOT_NONE;
+        end
+      endcase
+    end
+  end
+
+  logic [3:0][51:0] q_vpn;
+
+  for (genvar i = 0; i < 4; i++) begin : g_vpn
+    assign q_vpn[i] = q_addr[i][63:12];
+  end
+
+  assign walk_req = slot == SLOT_PLB_REQUEST;
+  assign walk_vpn = q_vpn[head[1:0]];
+  assign walk_domain = q_domain[head[1:0]];
+
+  // queue pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      issue <= '0;
+    end else begin
+      if (accept) begin
+        tail <= tail + 3'd1;
+      end
+      if (release_entry) begin
+        head <= head + 3'd1;
+      end
+      // The replayed access is the head, so issue restarts there
+      if (replay) begin
+        issue <= head;
+      end else if (s1_grant) begin
+        issue <= issue + 3'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ S1
+
+  logic [1:0]  s1_index;
+  logic [63:0] s1_addr;
+  logic        s1_write;
+  logic        s1_valid;
+  logic [2:0]  sb_count;
+  logic [2:0]  stores_ahead;
+  logic        s2_valid;
+  logic        s2_write;
+  logic        s3_valid;
+  logic        s3_hit;
+
+  // Nothing issues while the slot waits, and a ready slot issues from the head
+  assign s1_index = issue[1:0];
+  assign s1_addr = q_addr[s1_index];
+  assign s1_write = q_write[s1_index];
+  assign s1_valid = ((slot == SLOT_NONE) && (issue != tail)) || (slot == SLOT_READY);
+  assign s1_replay = slot == SLOT_READY;
+  assign s1_bank = s1_addr[5:4];
+  assign s1_set = s1_addr[13:6];
+
+  // A store leaves S1 only with a store buffer entry reserved for it
+  assign sb_count = 3'(sb_valid[0]) + 3'(sb_valid[1]) + 3'(sb_valid[2]) + 3'(sb_valid[3]);
+  assign stores_ahead = sb_count + 3'(s2_valid && s2_write) + 3'(s3_valid && s3_hit && s3_write);
+  assign s1_req = s1_valid && (!s1_write || (stores_ahead < 3'd4));
+
+  // ------------------------------------------------------------------ S2 register
+
+  logic [63:0] s2_addr;
+  logic [11:0] s2_domain;
+  logic [1:0]  s2_index;
+  logic        s2_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_grant;
+    end
+  end
+
+  vdc_clock_gate u_cg_s2 (
+    .clk     (clk),
+    .enable  (s1_grant),
+    .scan_en (scan_en),
+    .gclk    (s2_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2_addr <= s1_addr;
+    s2_domain <= q_domain[s1_index];
+    s2_write <= s1_write;
+    s2_index <= s1_index;
+  end
+
+  // ------------------------------------------------------------------ S2 outcome
+
+  logic        misaligned;
+  logic        permitted;
+  logic        to_memory;
+  logic [3:0]  entry_match;
+  logic        line_waiting;
+  logic [2:0]  allocs_ahead;
+  logic        entries_full;
+  logic        fault;
+  logic [1:0]  fault_kind;
+  logic        s2_hit;
+
+  // Accesses left in S2 behind a replay are dropped here
+  assign s2_live = s2_valid && (slot == SLOT_NONE);
+  assign s2_line = s2_addr[63:6];
+  assign s2_tag = s2_addr[63:14];
+  assign s2_set = s2_addr[13:6];
+  assign s2_bank = s2_addr[5:4];
+  assign srch_vpn = s2_addr[63:12];
+  assign srch_domain = s2_domain;
+  assign srch_write = s2_write;
+
+  assign misaligned = |s2_addr[3:0];
+  assign permitted = !misaligned && plb_hit && plb_allow;
+  assign to_memory = permitted && !hit;
+
+  for (genvar e = 0; e < 4; e++) begin : g_miss_match
+    assign entry_match[e] = miss_busy[e] && (miss_line[e] == s2_line);
+  end
+
+  // A second miss to a line waits for the first, and port 0 wins a tie in S2. Port 0's S2
+  // outcome arrives late, so port 1 prepares both cases and selects at the end.
+  logic line_waiting_ahead;
+  logic other_alloc;
+  logic other_same_line;
+  logic full_ahead;
+  logic full_with_other;
+
+  // Port 0 never looks at port 1's S2, which also keeps the two ports free of a loop
+  if (PORT == 1) begin : g_second
+    assign other_alloc = other_s2_alloc;
+    assign other_same_line = other_s2_line == s2_line;
+  end else begin : g_first
+    logic unused_other;
+
+    assign unused_other = other_s2_alloc ^ (^other_s2_line);
+    assign other_alloc = 1'b0;
+    assign other_same_line = 1'b0;
+  end
+
+  assign line_waiting_ahead = (|entry_match)
+                           || (s3_alloc && (s3_line == s2_line))
+                           || (other_s3_alloc && (other_s3_line == s2_line));
+  assign allocs_ahead = 3'(s3_alloc) + 3'(other_s3_alloc);
+  assign full_ahead = miss_free <= allocs_ahead;
+  assign full_with_other = miss_free <= (allocs_ahead + 3'd1);
+  assign line_waiting = line_waiting_ahead || (other_alloc && other_same_line);
+  assign entries_full = other_alloc ? full_with_other : full_ahead;
+
+  assign replay_plb = s2_live && !misaligned && !plb_hit;
+  assign replay_miss = s2_live && to_memory && (line_waiting || entries_full);
+  assign replay = replay_plb || replay_miss;
+  assign release_entry = s2_live && !replay;
+  assign s2_alloc = s2_live && to_memory && !line_waiting && !entries_full;
+  assign s2_hit = permitted && hit;
+  assign fault = misaligned || (plb_hit && !plb_allow);
+  assign fault_kind = misaligned ? FAULT_ALIGN : FAULT_RIGHTS;
+
+  // ------------------------------------------------------------------ forwarding
+
+  logic [3:0]   own_forward;
+  logic [3:0]   other_forward;
+  logic         own_s3_forward;
+  logic         other_s3_forward;
+  logic [127:0] buffer_data;
+  logic [127:0] s2_data;
+
+  for (genvar i = 0; i < 4; i++) begin : g_forward
+    assign own_forward[i] = sb_valid[i] && (sb_set[i] == s2_set) && (sb_bank[i] == s2_bank)
+                         && (sb_tag[i] == s2_tag);
+    assign other_forward[i] = other_sb_valid[i] && (other_sb_set[i] == s2_set)
+                           && (other_sb_bank[i] == s2_bank) && (other_sb_tag[i] == s2_tag);
+  end
+
+  assign own_s3_forward = s3_store && (s3_line == s2_line) && (s3_word == s2_bank);
+  assign other_s3_forward = other_s3_store && (other_s3_line == s2_line) && (other_s3_word == s2_bank);
+
+  // At most one buffered copy of a word exists across both buffers, so the buffers are ORed
+  always_comb begin
+    buffer_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      buffer_data = buffer_data | ({128{own_forward[i]}} & sb_data[i])
+                                | ({128{other_forward[i]}} & other_sb_data[i]);
+    end
+  end
+
+  // S3 is newest, then the buffers, then the macros
+  always_comb begin
+    if (own_s3_forward) begin
+      s2_data = s3_merged;
+    end else if (other_s3_forward) begin
+      s2_data = other_s3_merged;
+    end else if (|{own_forward, other_forward}) begin
+      s2_data = buffer_data;
+    end else begin
+      s2_data = hit_data;
+    end
+  end
+
+  // ------------------------------------------------------------------ S3 register
+
+  logic         s3_fault;
+  logic [1:0]   s3_fault_kind;
+  logic         s3_make_dirty;
+  logic [127:0] s3_data;
+  logic         s3_alloc_flag;
+  logic         s3_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+      s3_hit <= 1'b0;
+      s3_fault <= 1'b0;
+      s3_alloc_flag <= 1'b0;
+      s3_parity_error <= 1'b0;
+    end else begin
+      s3_valid <= release_entry;
+      s3_hit <= s2_hit;
+      s3_fault <= fault;
+      s3_alloc_flag <= s2_alloc;
+      s3_parity_error <= s2_live && parity_error;
+    end
+  end
+
+  vdc_clock_gate u_cg_s3 (
+    .clk     (clk),
+    .enable  (s2_live),
+    .scan_en (scan_en),
+    .gclk    (s3_gclk)
+  );
+
+  always_ff @(posedge s3_gclk) begin
+    s3_line <= s2_line;
+    s3_word <= s2_bank;
+    s3_write <= s2_write;
+    s3_way <= hit_way;
+    s3_make_dirty <= !hit_dirty;
+    s3_data <= s2_data;
+    s3_fault_kind <= fault_kind;
+    s3_parity_way <= parity_way;
+    s3_wdata <= q_wdata[s2_index];
+    s3_be <= q_be[s2_index];
+    s3_id <= q_id[s2_index];
+  end
+
+  assign s3_busy = s3_valid;
+  assign s3_set = s3_line[7:0];
+  assign s3_alloc = s3_valid && s3_alloc_flag;
+  assign s3_store = s3_valid && s3_hit && s3_write;
+
+  // store merge
+  for (genvar k = 0; k < 16; k++) begin : g_merge
+    assign s3_merged[8*k +: 8] = s3_be[k] ? s3_wdata[8*k +: 8] : s3_data[8*k +: 8];
+  end
+
+  // ------------------------------------------------------------------ response register
+
+  // The miss unit only answers in a cycle whose S3 it has emptied, so it never meets S3
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+      rsp_id <= '0;
+      rsp_rdata <= '0;
+      rsp_fault <= 1'b0;
+      rsp_fault_kind <= '0;
+    end else if (park_valid) begin
+      rsp_valid <= 1'b1;
+      rsp_id <= park_id;
+      rsp_rdata <= park_rdata;
+      rsp_fault <= park_fault;
+      rsp_fault_kind <= park_fault_kind;
+    end else begin
+      rsp_valid <= s3_valid && (s3_hit || s3_fault);
+      rsp_id <= {6{s3_valid}} & s3_id;
+      rsp_rdata <= (s3_valid && s3_hit && !s3_write) ? s3_data : '0;
+      rsp_fault <= s3_valid && s3_fault;
+      rsp_fault_kind <= (s3_valid && s3_fault) ? s3_fault_kind : 2'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------ store buffer
+
+  logic [3:0]      free_slot;
+  logic [3:0]      alloc_slot;
+  logic [3:0]      cancel;
+  logic [3:0]      written;
+  logic [3:0]      inherit_own;
+  logic [3:0]      inherit_other;
+  logic            new_dirty;
+  logic [3:0]      older [4];
+  logic [3:0]      sb_parity;
+  logic [3:0]      avoid;
+  logic [3:0]      preferred;
+  logic [3:0]      pool;
+  logic [3:0]      cand;
+
+  assign free_slot = ~sb_valid;
+  assign alloc_slot[0] = s3_store && free_slot[0];
+  assign alloc_slot[1] = s3_store && free_slot[1] && !free_slot[0];
+  assign alloc_slot[2] = s3_store && free_slot[2] && !(|free_slot[1:0]);
+  assign alloc_slot[3] = s3_store && free_slot[3] && !(|free_slot[2:0]);
+
+  // A newer store to the same word cancels the older entry in either buffer and takes over
+  // its dirty update, so two buffered copies of one word can never be written out of order
+  for (genvar i = 0; i < 4; i++) begin : g_cancel
+    logic own_same;
+    logic other_same;
+    logic inherit_same;
+
+    assign own_same = (sb_set[i] == s3_set) && (sb_way[i] == s3_way) && (sb_bank[i] == s3_word);
+    assign other_same = (sb_set[i] == other_s3_line[7:0]) && (sb_way[i] == other_s3_way)
+                     && (sb_bank[i] == other_s3_word);
+    assign cancel[i] = sb_valid[i] && ((s3_store && own_same) || (other_s3_store && other_same));
+    assign inherit_own[i] = sb_valid[i] && sb_dirty[i] && own_same;
+    assign inherit_same = (other_sb_set[i] == s3_set) && (other_sb_way[i] == s3_way)
+                       && (other_sb_bank[i] == s3_word);
+    assign inherit_other[i] = other_sb_valid[i] && other_sb_dirty[i] && inherit_same;
+  end
+
+  assign new_dirty = s3_make_dirty || (|inherit_own) || (|inherit_other);
+  assign written = {4{sb_grant}} & cand;
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer
+    logic         gclk;
+    logic         valid;
+    logic [7:0]   set;
+    logic [1:0]   way;
+    logic [1:0]   bank;
+    logic [49:0]  tag;
+    logic         dirty;
+    logic [127:0] data;
+    logic         parity;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+      end else if (alloc_slot[i]) begin
+        valid <= 1'b1;
+      end else if (written[i] || cancel[i]) begin
+        valid <= 1'b0;
+      end
+    end
+
+    vdc_clock_gate u_cg_buffer (
+      .clk     (clk),
+      .enable  (alloc_slot[i]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      set <= s3_set;
+      way <= s3_way;
+      bank <= s3_word;
+      tag <= s3_line[57:8];
+      dirty <= new_dirty;
+      data <= s3_merged;
+      parity <= ^s3_line[57:8];
+    end
+
+    assign sb_valid[i] = valid;
+    assign sb_set[i] = set;
+    assign sb_way[i] = way;
+    assign sb_bank[i] = bank;
+    assign sb_tag[i] = tag;
+    assign sb_dirty[i] = dirty;
+    assign sb_data[i] = data;
+    assign sb_parity[i] = parity;
+  end
+
+  // Age order: older[i][j] means entry i is older than entry j
+  logic age_gclk;
+
+  vdc_clock_gate u_cg_age (
+    .clk     (clk),
+    .enable  (s3_store),
+    .scan_en (scan_en),
+    .gclk    (age_gclk)
+  );
+
+  always_ff @(posedge age_gclk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (alloc_slot[j]) begin
+          older[i][j] <= i != j;
+        end else if (alloc_slot[i]) begin
+          older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Write candidate: the oldest entry whose macros S1 and the miss unit do not ask for,
+  // else the oldest entry
+  for (genvar i = 0; i < 4; i++) begin : g_candidate
+    assign avoid[i] = (s1_req && (sb_bank[i] == s1_bank))
+                   || (other_s1_req && (sb_bank[i] == other_s1_bank))
+                   || (sb_dirty[i] && (s1_req || other_s1_req || cmd_tag_any))
+                   || cmd_data_own[{sb_way[i], sb_bank[i]}];
+  end
+
+  assign preferred = sb_valid & ~avoid;
+  assign pool = (|preferred) ? preferred : sb_valid;
+
+  for (genvar i = 0; i < 4; i++) begin : g_oldest
+    logic [3:0] older_in_pool;
+
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      assign older_in_pool[j] = pool[j] && older[j][i];
+    end
+
+    assign cand[i] = pool[i] && !(|older_in_pool);
+  end
+
+  assign sb_cand_valid = |cand;
+  assign sb_high = (&sb_valid) || sb_urgent;
+
+  always_comb begin
+    sb_cand_way = '0;
+    sb_cand_bank = '0;
+    sb_cand_dirty = 1'b0;
+    sb_cand_set = '0;
+    sb_cand_tag = '0;
+    sb_cand_parity = 1'b0;
+    sb_cand_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      sb_cand_way = sb_cand_way | ({2{cand[i]}} & sb_way[i]);
+      sb_cand_bank = sb_cand_bank | ({2{cand[i]}} & sb_bank[i]);
+      sb_cand_dirty = sb_cand_dirty | (cand[i] & sb_dirty[i]);
+      sb_cand_set = sb_cand_set | ({8{cand[i]}} & sb_set[i]);
+      sb_cand_tag = sb_cand_tag | ({50{cand[i]}} & sb_tag[i]);
+      sb_cand_parity = sb_cand_parity | (cand[i] & sb_parity[i]);
+      sb_cand_data = sb_cand_data | ({128{cand[i]}} & sb_data[i]);
+    end
+  end
+
+endmodule
