@@ -1,0 +1,1440 @@
+// Runs of the testbench, included in hemipode_vdc_tb
+
+  function automatic void label(string name);
+    $display("case: %s (edge %0d)", name, now);
+  endfunction
+
+  task automatic until_edge(longint edge_number);
+    while (now < edge_number) tick();
+  endtask
+
+  task automatic wait_walk(int limit = 2000);
+    int waited = 0;
+    while (!walk_busy) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("no walker request came");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writeback_held(int limit = 2000);
+    int waited = 0;
+    while (!(writebacks[0].state == 2 || writebacks[1].state == 2)) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("no write-back came");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response(access_t a, int limit = 5000);
+    int waited = 0;
+    while (!a.responded) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail({"no response to ", a.describe()});
+        return;
+      end
+    end
+  endtask
+
+  function automatic int walks_for(logic [11:0] domain, longint unsigned addr);
+    longint unsigned key = walk_key(domain, addr[63:12]);
+    return walks_of.exists(key) ? walks_of[key] : 0;
+  endfunction
+
+  function automatic int reads_for(longint unsigned addr);
+    return reads_of.exists(addr >> 6) ? reads_of[addr >> 6] : 0;
+  endfunction
+
+  function automatic int writebacks_for(longint unsigned addr);
+    return writebacks_of.exists(addr >> 6) ? writebacks_of[addr >> 6] : 0;
+  endfunction
+
+  // Load every word of the lines, one port after the other, so the model checks them
+  task automatic read_back(longint unsigned line_list [$]);
+    foreach (line_list[k]) for (int w = 0; w < 4; w++) void'(load((k + w) % 2, line_list[k] + longint'(w) * 16));
+    drain();
+  endtask
+
+  task automatic make_dirty(longint unsigned line_list [$]);
+    foreach (line_list[k]) for (int w = 0; w < 4; w++) void'(store(k % 2, line_list[k] + longint'(w) * 16));
+    drain();
+  endtask
+
+  // Throughput of both ports over a window of the given length, with the generator as set up
+  task automatic measure_window(int length, output real rate);
+    longint start;
+    generate_on[0] = 1;
+    generate_on[1] = 1;
+    tick(40);
+    window_accepted = 0;
+    measuring = 1;
+    start = now;
+    tick(length);
+    measuring = 0;
+    rate = real'(window_accepted) / real'(now - start);
+    generate_on[0] = 0;
+    generate_on[1] = 0;
+    drain();
+  endtask
+
+  // Groups of four load misses whose fills the memory side streams back to back.
+  // The rate is taken between the first and last parked response of each group.
+  task automatic measure_fills(longint unsigned line_list [$], output real rate);
+    int completions = 0;
+    longint span = 0;
+    int saved_gather = fill_gather;
+    fill_gather = 4;
+    for (int g = 0; g + 3 < line_list.size(); g += 4) begin
+      access_t group [4];
+      longint first;
+      longint last;
+      for (int i = 0; i < 4; i++) group[i] = load(i / 2, line_list[g + i]);
+      drain();
+      first = group[0].response_edge;
+      last = group[0].response_edge;
+      for (int i = 1; i < 4; i++) begin
+        if (group[i].response_edge < first) first = group[i].response_edge;
+        if (group[i].response_edge > last) last = group[i].response_edge;
+      end
+      completions += 3;
+      span += last - first;
+      if (trace) note($sformatf("fill group %0d: parked responses from edge %0d to %0d", g / 4, first, last));
+    end
+    fill_gather = saved_gather;
+    rate = span > 0 ? real'(completions) / real'(span) : 0.0;
+  endtask
+
+  // ------------------------------------------------------------------ workload
+
+  task automatic test_workload();
+    longint unsigned work [$];
+    longint unsigned clean [$];
+    longint unsigned dirty_sets [$];
+    longint unsigned dirty_new [$];
+    int reads_before;
+    real access_rate;
+    real fill_rate;
+    real dirty_rate;
+
+    wait_until_ready();
+    read_id();
+    fast_memory();
+    misalign_pct = 0;
+    odd_page_pct = 0;
+    other_domain_pct = 0;
+    same_word_pct = 0;
+
+    label("workload: warm 64 dirty lines");
+    for (int s = 0; s < 64; s++) work.push_back(line_in(REGION_A, 3, s));
+    make_dirty(work);
+
+    label("workload: two hits per cycle on alternating bank pairs");
+    pool = work;
+    bank_mode = 1;
+    store_pct = 50;
+    full_be_pct = 40;
+    request_pct[0] = 100;
+    request_pct[1] = 100;
+    reads_before = count_reads;
+    measure_window(800, access_rate);
+    if (count_reads != reads_before) fail("a line of the warm working set missed during the hit window");
+
+    label("workload: single hits on an idle cache");
+    for (int k = 0; k < 16; k++) begin
+      access_t a = load(k % 2, work[k * 3] + longint'(k % 4) * 16, now + 1);
+      a.measure_latency = 1;
+      drain();
+    end
+
+    label("workload: back-to-back fills with clean victims");
+    for (int k = 0; k < 96; k++) clean.push_back(line_in(REGION_B, 1 + k / 8, 128 + (k % 8)));
+    measure_fills(clean, fill_rate);
+
+    label("workload: fills with dirty victims");
+    for (int s = 0; s < 32; s++) for (int t = 0; t < 4; t++) dirty_sets.push_back(line_in(REGION_B, 20 + t, 160 + s));
+    make_dirty(dirty_sets);
+    ack_delay_min = 1;
+    ack_delay_max = 3;
+    for (int s = 0; s < 32; s++) dirty_new.push_back(line_in(REGION_B, 30, 160 + s));
+    measure_fills(dirty_new, dirty_rate);
+
+    label("workload: mixed traffic");
+    default_traffic();
+    run_traffic(10000);
+    drain();
+    flush("workload final flush", 1);
+
+    require(measured_hits > 1000, "the hit window measured too few hits");
+    $display("FIGURE accesses_per_cycle %0.3f", access_rate);
+    $display("FIGURE fills_per_cycle %0.3f", fill_rate);
+    $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+    $display("FIGURE dirty_fills_per_cycle %0.3f", dirty_rate);
+    $display("FIGURE cycles %0d", now);
+  endtask
+
+  // ------------------------------------------------------------------ store stream
+
+  task automatic test_store_stream();
+    longint unsigned work [$];
+    real same_rate;
+    real pair_rate;
+    real clean_rate;
+
+    wait_until_ready();
+    read_id();
+    fast_memory();
+    misalign_pct = 0;
+    odd_page_pct = 0;
+    other_domain_pct = 0;
+    same_word_pct = 0;
+    for (int s = 0; s < 32; s++) work.push_back(line_in(REGION_A, 5, 100 + s));
+    make_dirty(work);
+    pool = work;
+    store_pct = 100;
+    full_be_pct = 0;
+    request_pct[0] = 100;
+    request_pct[1] = 100;
+
+    label("store stream: both ports into banks 0 and 1 on every cycle");
+    bank_mode = 2;
+    measure_window(600, same_rate);
+
+    label("store stream: bank pairs alternating");
+    bank_mode = 1;
+    measure_window(600, pair_rate);
+
+    label("store stream: stores to clean lines");
+    flush("store stream flush", 1);
+    read_back(work);
+    measure_window(300, clean_rate);
+    note($sformatf("stores to clean lines on alternating bank pairs: %0.3f accesses per cycle", clean_rate));
+
+    read_back(work);
+    flush("store stream final flush", 1);
+    $display("FIGURE store_accesses_per_cycle %0.3f", same_rate);
+    $display("FIGURE store_pairs_accesses_per_cycle %0.3f", pair_rate);
+  endtask
+
+  // ------------------------------------------------------------------ random traffic
+
+  task automatic random_chunks(int total, int chunk, bit with_flush);
+    for (int done = 0; done < total; done += chunk) begin
+      if (rng.chance(50)) slow_memory();
+      else fast_memory();
+      request_pct[0] = rng.range(20, 95);
+      request_pct[1] = rng.range(20, 95);
+      if (with_flush && done == chunk) begin
+        label("flush under random traffic");
+        fork
+          run_traffic(chunk);
+          flush("flush under random traffic");
+        join
+      end else begin
+        fork
+          run_traffic(chunk);
+          begin
+            logic [31:0] status;
+            repeat (3) begin
+              #(real'(chunk) * period_ns / 4.0);
+              apb_read(REG_STATUS, status);
+              if (status[0] !== 1'b1 || status[31:10] !== '0 || status[3] !== 1'b0)
+                fail($sformatf("STATUS reads %08h during traffic", status));
+            end
+          end
+        join
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int cycles = 150000;
+    void'($value$plusargs("cycles=%d", cycles));
+    wait_until_ready();
+    read_id();
+    label("random mixed traffic");
+    store_pct = rng.range(30, 65);
+    full_be_pct = rng.range(10, 50);
+    same_word_pct = rng.range(5, 25);
+    note($sformatf("stores %0d%%, full words %0d%%, same word %0d%%", store_pct, full_be_pct, same_word_pct));
+    random_chunks(cycles, 5000, 1);
+    drain();
+    flush("random final flush", 1);
+    require(count_reads > 200, "too few misses");
+    require(count_writebacks > 20, "too few dirty evictions");
+    require(count_faults[0] > 0 && count_faults[1] > 0, "no rights or alignment fault");
+    require(count_walks > 10, "too few walker requests");
+    require(count_second_misses > 100, "too few accesses to lines being fetched");
+    require(count_hazards > 10, "too few accesses to lines in write-back");
+  endtask
+
+  task automatic test_conflict();
+    int cycles = 120000;
+    void'($value$plusargs("cycles=%d", cycles));
+    wait_until_ready();
+    read_id();
+    label("conflict traffic: few sets, one word on both ports, overlapping stores");
+    pool.delete();
+    for (int t = 0; t < 8; t++) begin
+      pool.push_back(line_in(REGION_A, 40 + t, 7));
+      pool.push_back(line_in(REGION_A, 40 + t, 9));
+    end
+    for (int t = 0; t < 5; t++) pool.push_back(line_in(REGION_H, 9 + t, 77));
+    for (int k = 0; k < SMALL_PAGE_COUNT; k++) if (small_read(k) && small_write(k)) pool.push_back(small_page(k) + 64'h7C0);
+    same_word_pct = 40;
+    allow_overlap = 1;
+    store_pct = 55;
+    full_be_pct = 20;
+    other_domain_pct = 8;
+    random_chunks(cycles, 5000, 0);
+    drain();
+    flush("conflict final flush", 1);
+    require(count_overlaps > 50, "too few overlapping stores");
+    require(count_second_misses > 100, "too few accesses to lines being fetched");
+    require(count_writebacks > 50, "too few dirty evictions");
+    require(count_walks > plb_entries * 2, "the PLB was not thrashed");
+  endtask
+
+  // ------------------------------------------------------------------ PLB
+
+  task automatic test_plb();
+    int walks_before;
+    access_t a;
+    access_t b;
+    longint unsigned x;
+    longint unsigned y;
+    page_t small_entry;
+    longint unsigned visited [$];
+
+    label("DR-1 back-to-back PLB misses on each port after the power-on reset");
+    for (int i = 0; i < 4; i++) void'(queue_access(0, i % 2, small_page(0) + longint'(i) * 16, rng.word()));
+    for (int i = 0; i < 3; i++) void'(queue_access(1, i % 2, small_page(1) + longint'(i) * 16, rng.word()));
+    wait_until_ready();
+    drain();
+    read_id();
+    fast_memory();
+    walk_latency_min = 3;
+    walk_latency_max = 12;
+
+    faults_intended = 1;
+    label("rights of every kind, a faulting store writes nothing");
+    for (int k = 0; k < 16; k++) begin
+      void'(store(k % 2, small_page(k) + 64'h100));
+      void'(load(k % 2, small_page(k) + 64'h100));
+    end
+    drain();
+    require(count_faults[0] >= 8, "rights faults missing");
+
+    label("range entry faults without asking the walker again");
+    walks_before = count_walks;
+    for (int k = 0; k < 6; k++) void'(queue_access(0, k % 2, SEGMENT + longint'(k) * 64'h0300_0000 + 64'h40, rng.word()));
+    drain();
+    if (count_walks != walks_before + 1) fail($sformatf("range segment took %0d walks, expected 1", count_walks - walks_before));
+
+    label("both ports miss one page: one walk");
+    for (int offset = 0; offset < 4; offset++) begin
+      longint start = now + 4;
+      longint unsigned page_base = small_page(40 + offset);
+      walks_before = count_walks;
+      void'(queue_access(0, 0, page_base + 64'h100, '0, 16'hFFFF, DOMAIN_A, start));
+      void'(queue_access(1, 1, page_base + 64'h210, rng.word(), 16'hFFFF, DOMAIN_A, start + offset));
+      drain();
+      if (count_walks != walks_before + 1)
+        fail($sformatf("two accesses to one page, %0d cycles apart on two ports, took %0d walks", offset, count_walks - walks_before));
+    end
+
+    label("unmapped address faults without asking again");
+    walks_before = count_walks;
+    for (int k = 0; k < 4; k++) void'(load(k % 2, UNMAPPED + longint'(k) * 16));
+    drain();
+    if (count_walks != walks_before + 1) fail($sformatf("unmapped page took %0d walks, expected 1", count_walks - walks_before));
+
+    label("alignment fault comes before the PLB");
+    walks_before = count_walks;
+    for (int k = 1; k < 16; k++) void'(queue_access(k % 2, k % 2, small_page(63 - k % 2) + longint'(k), rng.word()));
+    void'(load(0, small_page(7) + 64'h3));
+    void'(store(1, small_page(0) + 64'h18));
+    drain();
+    if (count_walks != walks_before) fail("a misaligned access asked the walker");
+
+    label("page sizes: one walk covers the page");
+    plb_clear();
+    walks_before = count_walks;
+    void'(load(0, REGION_B));
+    void'(load(0, REGION_B + 64'h1234_5670));
+    void'(store(1, REGION_B + 64'h3FFF_FFF0));
+    void'(load(1, REGION_B + 64'h2000_0000));
+    drain();
+    void'(load(0, REGION_A + 64'h1F_FFF0));
+    void'(store(1, REGION_A + 64'h10_0000));
+    void'(load(0, REGION_A));
+    drain();
+    void'(load(1, REGION_H + 64'h1F_0000));
+    void'(store(0, REGION_H + 64'h80));
+    drain();
+    if (count_walks != walks_before + 3) fail($sformatf("three pages took %0d walks", count_walks - walks_before));
+
+    label("domains: one page read-only for the second domain");
+    void'(load(0, REGION_A + 64'h400, 0, DOMAIN_B));
+    void'(queue_access(1, 1, REGION_A + 64'h400, rng.word(), 16'hFFFF, DOMAIN_B));
+    void'(store(0, REGION_A + 64'h400));
+    void'(load(1, REGION_A + 64'h400, 0, DOMAIN_B));
+    drain();
+
+    label("several matching entries: rights ANDed");
+    x = REGION_H + 64'd77 * 4096 + 64'h200;
+    y = REGION_H + 64'h1_0000;
+    small_entry = new;
+    small_entry.domain = DOMAIN_A;
+    small_entry.size = 0;
+    small_entry.vpn = x[63:12];
+    small_entry.read = 1;
+    small_entry.write = 0;
+    pages.pages.push_front(small_entry);
+    plb_clear();
+    void'(load(0, x));
+    drain();
+    void'(store(0, x));
+    drain();
+    void'(load(1, y));
+    drain();
+    void'(store(1, x));
+    drain();
+    plb_clear();
+    void'(store(0, y));
+    drain();
+    walks_before = count_walks;
+    a = store(0, x);
+    force_outcome(a, 0);
+    drain();
+    if (count_walks != walks_before) fail("the 2 MiB entry did not cover its 4 KiB page");
+    void'(pages.pages.pop_front());
+    plb_clear();
+
+    label("round-robin replacement keeps the last PLB_ENTRIES refills");
+    plb_clear();
+    drain();
+    for (int k = 0; k < SMALL_PAGE_COUNT && visited.size() < plb_entries + 8; k++) begin
+      if (small_read(k) && small_write(k)) visited.push_back(small_page(k) + 64'h240);
+    end
+    walks_before = count_walks;
+    foreach (visited[k]) begin
+      void'(load(k % 2, visited[k]));
+      drain();
+    end
+    if (count_walks != walks_before + visited.size())
+      fail($sformatf("%0d new pages took %0d walks", visited.size(), count_walks - walks_before));
+    walks_before = count_walks;
+    for (int k = visited.size() - plb_entries; k < visited.size(); k++) void'(store(k % 2, visited[k]));
+    drain();
+    if (count_walks != walks_before) fail($sformatf("%0d walks for pages among the last %0d refills", count_walks - walks_before, plb_entries));
+    void'(load(0, visited[0]));
+    drain();
+    if (count_walks != walks_before + 1) fail("the oldest page was not replaced");
+
+    label("walker back-pressure, both ports missing the PLB");
+    plb_clear();
+    drain();
+    walks_before = count_walks;
+    walk_ready_pct = 0;
+    a = load(0, small_page(16) + 64'h80, now + 3);
+    b = load(1, small_page(17) + 64'h80, now + 3);
+    tick(200);
+    if (count_walks != walks_before || a.responded || b.responded) fail("accesses went on without the walker");
+    walk_ready_pct = 100;
+    drain();
+    if (count_walks != walks_before + 2) fail("two pages did not take two walks");
+
+    label("refill with no request is written");
+    plb_clear();
+    drain();
+    small_entry = new;
+    small_entry.domain = DOMAIN_A;
+    small_entry.size = 0;
+    small_entry.vpn = small_page(18) >> 12;
+    small_entry.read = 1;
+    small_entry.write = 1;
+    unsolicited.push_back(small_entry);
+    tick(30);
+    if (answer_driving || unsolicited.size() != 0) fail("the refill without a request was not taken");
+    walks_before = count_walks;
+    void'(load(0, small_page(18)));
+    drain();
+    if (count_walks != walks_before) fail("a refill without a request was not written");
+
+    label("stale refill: rights change, PLB_CLEAR while the walk is out");
+    plb_clear();
+    drain();
+    walks_before = walks_for(DOMAIN_A, small_page(5));
+    walk_hold = 1;
+    a = store(0, small_page(5) + 64'h30);
+    force_outcome(a, 0);
+    wait_walk();
+    pages.set_rights(DOMAIN_A, small_page(5), 1, 1);
+    plb_clear();
+    walk_hold = 0;
+    drain();
+    if (walks_for(DOMAIN_A, small_page(5)) != walks_before + 2) fail("the stale refill was not asked for again");
+    pages.set_rights(DOMAIN_A, small_page(5), 1, 0);
+    plb_clear();
+
+    label("RV-6: four accesses in a row, the first missing the PLB");
+    plb_clear();
+    drain();
+    for (int i = 0; i < 4; i++) void'(queue_access(0, i % 2, small_page(19) + longint'(i) * 16, rng.word()));
+    drain();
+    plb_clear();
+    drain();
+    void'(load(1, small_page(20)));
+    drain();
+    void'(load(0, small_page(24) + 64'h40));
+    for (int i = 0; i < 3; i++) void'(queue_access(0, i % 2, small_page(20) + longint'(i + 1) * 16, rng.word()));
+    drain();
+
+    label("RV-6: four accesses in a row, the first a second miss");
+    x = line_in(REGION_A, 60, 33);
+    void'(load(1, small_page(20) + 64'h80));
+    drain();
+    hold_line[x >> 6] = 1;
+    void'(load(1, x));
+    wait_reads(1);
+    void'(load(0, x + 16));
+    void'(store(0, small_page(20) + 64'h80));
+    void'(load(0, small_page(20) + 64'h90));
+    void'(store(0, small_page(20) + 64'hA0));
+    tick(60);
+    hold_line.delete(x >> 6);
+    drain();
+
+    label("PLB random traffic with PLB_CLEAR");
+    slow_memory();
+    pool.delete();
+    odd_pool.delete();
+    for (int k = 0; k < SMALL_PAGE_COUNT; k++) begin
+      if (small_read(k) && small_write(k)) pool.push_back(small_page(k) + longint'(rng.below(64)) * 64);
+      else odd_pool.push_back(small_page(k) + longint'(rng.below(64)) * 64);
+    end
+    pool.push_back(line_in(REGION_A, 2, 5));
+    pool.push_back(line_in(REGION_B, 700, 5));
+    odd_pool.push_back(SEGMENT + 64'h40);
+    odd_pool.push_back(UNMAPPED + 64'h1_0040);
+    odd_page_pct = 25;
+    misalign_pct = 5;
+    other_domain_pct = 10;
+    request_pct[0] = 70;
+    request_pct[1] = 70;
+    fork
+      run_traffic(40000);
+      repeat (20) begin
+        #(1900.0 * period_ns);
+        plb_clear();
+      end
+    join
+    drain();
+    flush("PLB final flush", 1);
+  endtask
+
+  // ------------------------------------------------------------------ misses
+
+  task automatic test_miss();
+    longint unsigned set_lines [$];
+    longint unsigned victim;
+    longint unsigned l;
+    longint unsigned fresh [$];
+    access_t a;
+    access_t b;
+    int prior;
+
+    wait_until_ready();
+    read_id();
+    fast_memory();
+    fill_latency_min = 2;
+    fill_latency_max = 10;
+
+    label("dirty eviction and a miss to the line before its write-back is acknowledged");
+    for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_A, 10 + t, 40));
+    make_dirty(set_lines);
+    hold_acks = 1;
+    void'(load(0, line_in(REGION_A, 14, 40)));
+    wait_writeback_held();
+    victim = writebacks[0].state == 2 ? writebacks[0].line << 6 : writebacks[1].line << 6;
+    prior = reads_for(victim);
+    a = load(0, victim + 16);
+    b = store(1, victim + 32);
+    tick(150);
+    if (reads_for(victim) != prior) fail("the miss was sent before the write-back acknowledgement");
+    if (a.responded || b.responded) fail("an access to a line in write-back finished before the acknowledgement");
+    hold_acks = 0;
+    drain();
+    read_back(set_lines);
+
+    label("write-back acknowledged with an error: the read is still sent, the data is lost");
+    set_lines.delete();
+    for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_A, 20 + t, 41));
+    make_dirty(set_lines);
+    foreach (set_lines[t]) ack_error_line[set_lines[t] >> 6] = 1;
+    hold_acks = 1;
+    void'(load(1, line_in(REGION_A, 24, 41)));
+    wait_writeback_held();
+    victim = writebacks[0].state == 2 ? writebacks[0].line << 6 : writebacks[1].line << 6;
+    ack_error_line.delete();
+    prior = reads_for(victim);
+    a = load(0, victim);
+    tick(60);
+    hold_acks = 0;
+    drain();
+    if (reads_for(victim) != prior + 1) fail("no read after an acknowledgement with an error");
+    if (!a.any[0]) fail("the model did not mark the lost line");
+    model_from_memory(victim >> 6);
+    for (int w = 0; w < 4; w++) void'(load(w % 2, victim + longint'(w) * 16));
+    drain();
+    apb_write(REG_ERR_INFO, 32'h3);
+
+    label("miss entries full, fills out of order");
+    hold_fills = 1;
+    prior = count_reads;
+    for (int k = 0; k < 6; k++) fresh.push_back(line_in(REGION_B, 50 + k, 10 + k * 9));
+    foreach (fresh[k]) void'(load(k % 2, fresh[k] + longint'(k % 4) * 16));
+    wait_reads(4);
+    tick(80);
+    if (count_reads != prior + 4) fail($sformatf("%0d reads with four miss entries", count_reads - prior));
+    hold_fills = 0;
+    drain();
+
+    label("DR-4 two misses to one line on one port, back to back");
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        longint start = now + 4;
+        l = line_in(REGION_B, 60 + gap, 20 + kind * 5 + gap);
+        void'(queue_access(0, kind == 2, l, rng.word(), 16'h00F0, DOMAIN_A, start));
+        void'(queue_access(0, kind >= 1, l + longint'(kind) * 16, rng.word(), 16'h0F0F, DOMAIN_A, start + gap));
+        drain();
+        if (reads_for(l) != 1) fail($sformatf("line %016h fetched %0d times", l, reads_for(l)));
+      end
+    end
+
+    label("DR-4 both ports miss one line in one cycle");
+    for (int kind = 0; kind < 4; kind++) begin
+      longint start = now + 4;
+      l = line_in(REGION_B, 70, 40 + kind);
+      void'(queue_access(0, kind[0], l + 16, rng.word(), 16'h00FF, DOMAIN_A, start));
+      void'(queue_access(1, kind[1], l + (kind == 3 ? 64'd16 : 64'd48), rng.word(), 16'hFF00, DOMAIN_A, start));
+      drain();
+      if (reads_for(l) != 1) fail($sformatf("line %016h fetched %0d times", l, reads_for(l)));
+      void'(load(0, l + 16));
+      void'(load(1, l + 48));
+      drain();
+    end
+
+    label("DR-6 parked store, then a load of the word on the same port");
+    for (int gap = 1; gap < 4; gap++) begin
+      l = line_in(REGION_B, 80 + gap, 60);
+      hold_line[l >> 6] = 1;
+      void'(store(0, l + 16, 16'h0FF0));
+      void'(load(0, l + 16, now + gap + 1));
+      tick(40);
+      hold_line.delete(l >> 6);
+      drain();
+    end
+
+    label("DR-6 parked store, then a load of the word on the other port");
+    for (int gap = 0; gap < 4; gap++) begin
+      l = line_in(REGION_B, 90 + gap, 61);
+      hold_line[l >> 6] = 1;
+      a = store(0, l + 32, 16'hF00F);
+      void'(load(1, l + 32, now + gap + 1));
+      tick(40);
+      hold_line.delete(l >> 6);
+      drain();
+      void'(load(1, l + 32));
+      drain();
+    end
+
+    label("DR-1 back-to-back second misses on one port");
+    l = line_in(REGION_B, 95, 62);
+    hold_line[l >> 6] = 1;
+    void'(load(1, l));
+    wait_reads(1);
+    for (int w = 0; w < 3; w++) void'(queue_access(0, w == 1, l + longint'(w) * 16, rng.word(), 16'h3C3C));
+    tick(60);
+    hold_line.delete(l >> 6);
+    drain();
+    if (reads_for(l) != 1) fail("second misses fetched the line again");
+
+    label("DR-1 an access losing its bank twice in a row");
+    set_lines.delete();
+    for (int t = 0; t < 5; t++) set_lines.push_back(line_in(REGION_A, 30 + t, 90 + t));
+    make_dirty(set_lines);
+    for (int r = 0; r < 4; r++) begin
+      longint start = now + 4;
+      for (int i = 0; i < 3; i++) void'(queue_access(0, (i + r) % 2, set_lines[i], rng.word(), 16'hFFFF, DOMAIN_A, start + i));
+      for (int i = 0; i < 2; i++) void'(queue_access(1, (i + r + 1) % 2, set_lines[3 + i], rng.word(), 16'hFFFF, DOMAIN_A, start + i));
+      drain();
+    end
+
+    label("dirty evictions with slow acknowledgements");
+    slow_memory();
+    ack_delay_min = 20;
+    ack_delay_max = 90;
+    pool.delete();
+    for (int t = 0; t < 10; t++) begin
+      pool.push_back(line_in(REGION_A, 50 + t, 120));
+      pool.push_back(line_in(REGION_A, 50 + t, 121));
+    end
+    store_pct = 70;
+    misalign_pct = 0;
+    odd_page_pct = 0;
+    request_pct[0] = 60;
+    request_pct[1] = 60;
+    prior = count_writebacks;
+    run_traffic(30000);
+    drain();
+    require(count_writebacks - prior > 200, "too few dirty evictions");
+    flush("miss final flush", 1);
+  endtask
+
+  // ------------------------------------------------------------------ hazards around fills
+
+  task automatic test_hazard();
+    longint unsigned set_lines [$];
+    longint unsigned x;
+    longint unsigned w;
+    longint unsigned feeders [$];
+    longint unsigned targets [$];
+    longint base;
+    access_t poll;
+    access_t flag;
+    int set;
+
+    wait_until_ready();
+    read_id();
+    fast_memory();
+
+    for (int dirty = 0; dirty < 2; dirty++) begin
+      label(dirty ? "DR-2 stores around the start of a fill, dirty victims" : "DR-2 stores around the start of a fill, clean victims");
+      for (int k = -4; k <= 8; k++) begin
+        set = 20 + (dirty * 13 + k + 4);
+        set_lines.delete();
+        for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_A, 70 + t, set));
+        if (dirty) make_dirty(set_lines);
+        else read_back(set_lines);
+        x = line_in(REGION_A, 74, set);
+        hold_line[x >> 6] = 1;
+        void'(load(1, x + 16));
+        wait_reads(1);
+        base = now + 12;
+        void'(queue_access(0, 1, set_lines[0] + longint'((k + 8) % 4) * 16, rng.word(), 16'h00FF, DOMAIN_A, base + k));
+        void'(queue_access(0, 1, set_lines[1] + 16, rng.word(), 16'hFF00, DOMAIN_A, base + k + 1));
+        void'(queue_access(1, 1, set_lines[2] + 32, rng.word(), 16'hFFFF, DOMAIN_A, base + k));
+        void'(queue_access(1, 1, set_lines[3] + 48, rng.word(), 16'h0F0F, DOMAIN_A, base + k + 1));
+        until_edge(base - 1);
+        hold_line.delete(x >> 6);
+        drain();
+        read_back(set_lines);
+      end
+    end
+
+    label("DR-3 both ports store to clean lines of one way in one cycle");
+    drain();
+    flush("DR-3 start", 1);
+    for (int way = 0; way < 4; way++) begin
+      longint unsigned pair [$];
+      longint unsigned z = line_in(REGION_B, 200 + way, 70 + way);
+      pair.push_back(line_in(REGION_A, 80 + way, 10));
+      pair.push_back(line_in(REGION_A, 80 + way, 20));
+      read_back(pair);
+      hold_line[z >> 6] = 1;
+      void'(load(0, z));
+      wait_reads(1);
+      base = now + 10;
+      void'(queue_access(0, 1, pair[0] + 16, rng.word(), 16'h0FF0, DOMAIN_A, base));
+      void'(queue_access(1, 1, pair[1] + 32, rng.word(), 16'hF00F, DOMAIN_A, base));
+      until_edge(base - 2 + way);
+      hold_line.delete(z >> 6);
+      drain();
+      targets.push_back(pair[0]);
+      targets.push_back(pair[1]);
+    end
+    // the victim counter advances on every install, so four fills in a row into one set take all its ways
+    for (int k = 0; k < 8; k++) begin
+      void'(load(0, line_in(REGION_A, 90 + k % 4, k < 4 ? 10 : 20)));
+      drain();
+    end
+    foreach (targets[k]) begin
+      if (writebacks_for(targets[k]) != 1)
+        fail($sformatf("line %016h stored while clean was written back %0d times on eviction", targets[k], writebacks_for(targets[k])));
+    end
+
+    label("RV-1: disjoint bytes of one word from both ports while fills hold its macro");
+    drain();
+    flush("RV-1 start", 1);
+    w = line_in(REGION_A, 100, 30) + 16;
+    read_back('{w - 16});
+    for (int k = 0; k < 12; k++) begin
+      logic [15:0] first = 16'h0001 << (k % 8);
+      logic [15:0] second = 16'h0100 << (k % 8);
+      feeders.delete();
+      for (int i = 0; i < 4; i++) feeders.push_back(line_in(REGION_B, 300 + k, 40 + i * 3 + (k % 3)));
+      hold_fills = 1;
+      foreach (feeders[i]) void'(load(i % 2, feeders[i] + 16));
+      wait_reads(4);
+      base = now + 10;
+      void'(queue_access(1, 1, w, rng.word(), first | (k >= 8 ? 16'h0030 : 16'h0), DOMAIN_A, base + k % 6));
+      void'(queue_access(0, 1, w, rng.word(), second, DOMAIN_A, base + k % 6 + 1));
+      until_edge(base - 1);
+      hold_fills = 0;
+      drain();
+      void'(load(0, w));
+      void'(load(1, w));
+      drain();
+    end
+
+    label("RV-4: stores on three cycles into clean lines of one way during a fill");
+    drain();
+    flush("RV-4 start", 1);
+    for (int k = 0; k < 8; k++) begin
+      longint unsigned clean_lines [$];
+      feeders.delete();
+      for (int i = 0; i < 6; i++) clean_lines.push_back(line_in(REGION_A, 110 + k, 140 + i + (k % 2) * 8));
+      read_back(clean_lines);
+      for (int i = 0; i < 2; i++) feeders.push_back(line_in(REGION_B, 400 + k, 170 + i + k * 2));
+      hold_fills = 1;
+      foreach (feeders[i]) void'(load(i % 2, feeders[i]));
+      wait_reads(2);
+      base = now + 10;
+      void'(queue_access(0, 1, clean_lines[0] + 0, rng.word(), 16'h00FF, DOMAIN_A, base + k % 5));
+      void'(queue_access(0, 1, clean_lines[1] + 32, rng.word(), 16'h0FF0, DOMAIN_A, base + k % 5 + 1));
+      void'(queue_access(0, 1, clean_lines[2] + 0, rng.word(), 16'hF000, DOMAIN_A, base + k % 5 + 2));
+      void'(queue_access(1, 1, clean_lines[3] + 16, rng.word(), 16'h00FF, DOMAIN_A, base + k % 5));
+      void'(queue_access(1, 1, clean_lines[4] + 48, rng.word(), 16'h0FF0, DOMAIN_A, base + k % 5 + 1));
+      void'(queue_access(1, 1, clean_lines[5] + 16, rng.word(), 16'hF000, DOMAIN_A, base + k % 5 + 2));
+      until_edge(base - 1);
+      hold_fills = 0;
+      drain();
+      read_back(clean_lines);
+    end
+    flush("RV-4 end", 1);
+
+    label("RV-5: polling a line of a set whose fill is waiting");
+    begin
+      longint unsigned a_line = line_in(REGION_A, 120, 5);
+      longint unsigned b_line = line_in(REGION_A, 121, 5);
+      logic [127:0] flag_data;
+      int polls = 0;
+      bit seen = 0;
+      read_back('{a_line});
+      flag_data = 128'(memory_line(a_line >> 6));
+      flag_data = ~flag_data;
+      fill_latency_min = 20;
+      fill_latency_max = 20;
+      void'(load(1, b_line));
+      void'(load(1, b_line + 16));
+      flag = queue_access(1, 1, a_line, flag_data, 16'h0001);
+      while (!seen && polls < 3000) begin
+        poll = load(0, a_line, now + 2);
+        tick(2);
+        polls++;
+        if (flag.responded) begin
+          wait_response(poll);
+          if (poll.accept_edge > flag.response_edge && poll.rdata_seen[7:0] == flag_data[7:0]) seen = 1;
+        end
+      end
+      if (!seen) fail("the polling load never saw the flag: the fill of its set did not start");
+      drain();
+      fast_memory();
+    end
+
+    label("SP-1 a fill waits on a buffered store whose bank the other port reads every cycle");
+    begin
+      longint unsigned x_line = line_in(REGION_A, 122, 9);
+      longint unsigned y_line = line_in(REGION_A, 123, 9);
+      longint unsigned stream [$];
+      access_t waiting;
+      for (int k = 0; k < 8; k++) stream.push_back(line_in(REGION_A, 124, 100 + k));
+      read_back(stream);
+      read_back('{x_line});
+      hold_line[y_line >> 6] = 1;
+      void'(load(0, y_line));
+      wait_reads(1);
+      pool = stream;
+      bank_mode = 2;
+      store_pct = 0;
+      misalign_pct = 0;
+      odd_page_pct = 0;
+      other_domain_pct = 0;
+      same_word_pct = 0;
+      request_pct[1] = 100;
+      generate_on[1] = 1;
+      tick(20);
+      void'(store(0, x_line + 16, 16'h0FF0));
+      waiting = load(0, y_line + 32);
+      tick(10);
+      hold_line.delete(y_line >> 6);
+      tick(400);
+      if (!waiting.responded) fail("the fill waited for a buffered store while the other port read its bank");
+      generate_on[1] = 0;
+      drain();
+    end
+
+    label("SP-2 a store to the bank that the other port polls on every cycle");
+    begin
+      longint unsigned flag_line = line_in(REGION_A, 125, 11);
+      access_t flag_store;
+      access_t poll_load;
+      logic [127:0] flag_data;
+      int polls = 0;
+      bit seen = 0;
+      read_back('{flag_line});
+      flag_data = 128'(memory_line(flag_line >> 6));
+      flag_data = ~flag_data;
+      for (int k = 0; k < 4; k++) void'(load(0, flag_line + 16, now + 1 + k));
+      flag_store = queue_access(1, 1, flag_line + 16, flag_data, 16'h0001, DOMAIN_A, now + 3);
+      while (!seen && polls < 400) begin
+        poll_load = load(0, flag_line + 16, now + 1);
+        tick(1);
+        polls++;
+        if (flag_store.responded && poll_load.accepted && poll_load.accept_edge > flag_store.response_edge) begin
+          wait_response(poll_load);
+          seen = poll_load.rdata_seen[7:0] == flag_data[7:0];
+        end
+      end
+      if (!seen) fail("a store never passed S1 while the other port polled its bank on every cycle");
+      drain();
+    end
+
+    flush("hazard final flush", 1);
+  endtask
+
+  // ------------------------------------------------------------------ APB
+
+  // Dirty lines of one set, one of them evicted by a miss and its write-back refused.
+  // The model then takes memory's copy of the lost line, which the cache no longer holds.
+  task automatic evict_with_error(longint unsigned set_lines [$], longint unsigned newcomer, output longint unsigned lost);
+    int prior [4];
+    make_dirty(set_lines);
+    foreach (set_lines[t]) begin
+      ack_error_line[set_lines[t] >> 6] = 1;
+      prior[t] = writebacks_for(set_lines[t]);
+    end
+    void'(load(1, newcomer));
+    drain();
+    ack_error_line.delete();
+    lost = 0;
+    foreach (set_lines[t]) if (writebacks_for(set_lines[t]) != prior[t]) lost = set_lines[t];
+    if (lost == 0) fail("no dirty victim was written back");
+    else model_from_memory(lost >> 6);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    longint unsigned l;
+    longint unsigned l2;
+    longint unsigned dirty_lines [$];
+    longint unsigned parked;
+    access_t a;
+    int prior;
+    longint flush_start;
+
+    wait_until_ready();
+
+    label("registers after reset");
+    read_id();
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after reset");
+    apb_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS when idle");
+    apb_check(REG_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO after reset");
+    apb_read(REG_ERR_ADDR_LO, data);
+    apb_read(REG_ERR_ADDR_HI, data);
+
+    label("unmapped addresses and unprivileged writes give PSLVERR");
+    apb_expect_error(0, 12'h018, '0, 3'b001, "unmapped");
+    apb_expect_error(1, 12'h01C, 32'h1, 3'b001, "unmapped");
+    apb_expect_error(0, 12'h800, '0, 3'b001, "unmapped");
+    apb_expect_error(1, 12'hFFC, 32'h0, 3'b001, "unmapped");
+    apb_expect_error(1, REG_CTRL, 32'h0, 3'b000, "unprivileged");
+    apb_expect_error(1, REG_CTRL, 32'h4, 3'b010, "unprivileged");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after refused writes");
+    apb_read(REG_ID, data, 3'b000);
+    apb_check(REG_ID + 12'h3, 32'hFFFF_FF00, 32'h5644_4300, "ID with address bits 1:0 set");
+    tick(4);
+    if (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1)) fail("an unprivileged write disabled the ports");
+
+    label("byte strobes");
+    apb_write(REG_CTRL, 32'h0, 4'b0000);
+    apb_write(REG_CTRL, 32'h0, 4'b1110);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after writes without strobe 0");
+
+    label("ENABLE off and on under traffic");
+    slow_memory();
+    request_pct[0] = 70;
+    request_pct[1] = 70;
+    generate_on[0] = 1;
+    generate_on[1] = 1;
+    tick(600);
+    apb_write(REG_CTRL, 32'h0);
+    expect_not_ready = 1;
+    tick(500);
+    if (inflight[0].size() + inflight[1].size() != 0) fail("accesses in flight did not finish with ENABLE at 0");
+    apb_check(REG_CTRL, 32'h1, 32'h0, "CTRL with ENABLE cleared");
+    expect_not_ready = 0;
+    apb_write(REG_CTRL, 32'h1);
+    prior = count_accepted[0] + count_accepted[1];
+    tick(200);
+    if (count_accepted[0] + count_accepted[1] == prior) fail("no access accepted after ENABLE was set again");
+    generate_on[0] = 0;
+    generate_on[1] = 0;
+    drain();
+
+    label("STATUS: walker, miss and write-back busy bits");
+    fast_memory();
+    walk_hold = 1;
+    plb_clear();
+    a = load(0, small_page(24) + 64'h40);
+    wait_walk();
+    apb_check(REG_STATUS, 32'h4, 32'h4, "WALK_PENDING");
+    walk_hold = 0;
+    drain();
+    apb_check(REG_STATUS, 32'h3FF, 32'h1, "STATUS after the walk");
+    hold_fills = 1;
+    for (int k = 0; k < 4; k++) void'(load(k % 2, line_in(REGION_B, 900 + k, 3 + k)));
+    wait_reads(4);
+    apb_check(REG_STATUS, 32'hF0, 32'hF0, "four miss entries busy");
+    hold_fills = 0;
+    drain();
+    flush("before the write-back busy check", 1);
+    for (int t = 0; t < 4; t++) dirty_lines.push_back(line_in(REGION_B, 130 + t, 222));
+    for (int t = 0; t < 4; t++) dirty_lines.push_back(line_in(REGION_B, 130 + t, 223));
+    make_dirty(dirty_lines);
+    hold_acks = 1;
+    void'(load(0, line_in(REGION_B, 134, 222)));
+    void'(load(1, line_in(REGION_B, 134, 223)));
+    tick(100);
+    apb_check(REG_STATUS, 32'h300, 32'h300, "two write-back entries busy");
+    hold_acks = 0;
+    drain();
+    apb_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS idle again");
+
+    label("FLUSH reads 1 while busy, PLB_CLEAR reads 0");
+    make_dirty('{line_in(REGION_B, 140, 7)});
+    hold_acks = 1;
+    resident_unknown();
+    flushing = 1;
+    apb_write(REG_CTRL, 32'h3);
+    wait_writeback_held();
+    apb_check(REG_CTRL, 32'h7, 32'h3, "CTRL during a flush");
+    apb_check(REG_STATUS, 32'h2, 32'h2, "FLUSH_BUSY during a flush");
+    apb_write(REG_CTRL, 32'h3);
+    hold_acks = 0;
+    flush("flush after a held acknowledgement", 1);
+    plb_clear();
+    apb_check(REG_CTRL, 32'h7, 32'h1, "CTRL after PLB_CLEAR");
+
+    faults_intended = 1;
+    label("RV-2: changed rights apply after PLB_CLEAR and after a flush");
+    // page 13 is read-only in the page table
+    l = small_page(13) + 64'h500;
+    plb_clear();
+    void'(load(0, l));
+    void'(store(0, l));
+    drain();
+    pages.set_rights(DOMAIN_A, small_page(13), 1, 1);
+    a = store(1, l);
+    force_outcome(a, 1, 4'b0001);
+    drain();
+    plb_clear();
+    void'(store(1, l));
+    drain();
+    pages.set_rights(DOMAIN_A, small_page(13), 1, 0);
+    a = store(0, l);
+    force_outcome(a, 0);
+    drain();
+    flush("RV-2 flush");
+    prior = walks_for(DOMAIN_A, l);
+    void'(store(0, l));
+    drain();
+    if (walks_for(DOMAIN_A, l) != prior + 1) fail("the flush did not clear the PLB");
+
+    faults_intended = 0;
+    label("flush under traffic");
+    default_traffic();
+    slow_memory();
+    for (int r = 0; r < 6; r++) begin
+      generate_on[0] = 1;
+      generate_on[1] = 1;
+      tick(800);
+      flush($sformatf("flush %0d under traffic", r));
+      tick(200);
+      generate_on[0] = 0;
+      generate_on[1] = 0;
+    end
+    drain();
+
+    label("quiet flush invalidates every line");
+    begin
+      longint unsigned held [$];
+      fast_memory();
+      for (int k = 0; k < 12; k++) held.push_back(line_in(REGION_B, 1000 + k, 30 + k * 5));
+      make_dirty(held);
+      read_back(held);
+      flush("quiet flush", 1);
+      prior = count_reads;
+      read_back(held);
+      if (count_reads != prior + held.size()) fail($sformatf("%0d of %0d lines hit after a flush", held.size() - (count_reads - prior), held.size()));
+    end
+
+    label("RV-3: flush with stores in the buffers and a parked store");
+    begin
+      longint unsigned hot [$];
+      for (int k = 0; k < 16; k++) hot.push_back(line_in(REGION_B, 150 + k % 4, 60 + k));
+      make_dirty(hot);
+      parked = line_in(REGION_B, 1100, 3);
+      hold_line[parked >> 6] = 1;
+      a = store(1, parked + 16, 16'hFFFF);
+      wait_reads(1);
+      pool = hot;
+      bank_mode = 0;
+      store_pct = 90;
+      misalign_pct = 0;
+      odd_page_pct = 0;
+      other_domain_pct = 0;
+      same_word_pct = 0;
+      request_pct[0] = 100;
+      request_pct[1] = 100;
+      generate_on[0] = 1;
+      generate_on[1] = 1;
+      tick(100);
+      fork
+        flush("RV-3 flush with stores in the buffers");
+        begin
+          tick(40);
+          hold_line.delete(parked >> 6);
+        end
+      join
+      generate_on[0] = 0;
+      generate_on[1] = 0;
+      drain();
+      begin
+        logic [511:0] mem = memory_line(parked >> 6);
+        if (mem[255:128] !== a.wdata) fail("the parked store did not reach memory by the end of the flush");
+      end
+      flush("RV-3 second flush", 1);
+    end
+
+    label("error log: fill error, write-back error, W1C, overflow");
+    apb_write(REG_ERR_INFO, 32'h3);
+    logged_since_clear = 0;
+    apb_check(REG_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO cleared");
+    l = line_in(REGION_B, 1200, 9);
+    error_line[l >> 6] = 1;
+    a = load(0, l + 48);
+    drain();
+    if (!a.memory_fault) fail("a fill error did not give a memory fault");
+    apb_check(REG_ERR_INFO, 32'h0000_FF3F, 32'h0000_0101, "ERR_INFO after a fill error");
+    apb_check(REG_ERR_ADDR_LO, 32'hFFFF_FFFF, 32'(l), "ERR_ADDR_LO of the fill error");
+    apb_check(REG_ERR_ADDR_HI, 32'hFFFF_FFFF, 32'(l >> 32), "ERR_ADDR_HI of the fill error");
+    dirty_lines.delete();
+    for (int t = 0; t < 4; t++) dirty_lines.push_back(line_in(REGION_B, 1210 + t, 11));
+    evict_with_error(dirty_lines, line_in(REGION_B, 1214, 11), l2);
+    apb_check(REG_ERR_INFO, 32'h0000_FF3F, 32'h0000_0203, "ERR_INFO after a second error");
+    apb_check(REG_ERR_ADDR_LO, 32'hFFFF_FFFF, 32'(l), "ERR_ADDR_LO keeps the first error");
+    apb_write(REG_ERR_INFO, 32'h0);
+    apb_expect_error(1, REG_ERR_INFO, 32'h3, 3'b000, "unprivileged W1C");
+    apb_check(REG_ERR_INFO, 32'h0000_FF3F, 32'h0000_0203, "ERR_INFO after writes that clear nothing");
+    apb_write(REG_ERR_INFO, 32'h1);
+    apb_check(REG_ERR_INFO, 32'h0000_FF3F, 32'h0000_0002, "ERR_INFO after VALID cleared");
+    apb_write(REG_ERR_INFO, 32'h2);
+    apb_check(REG_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO after OVERFLOW cleared");
+    dirty_lines.delete();
+    for (int t = 0; t < 4; t++) dirty_lines.push_back(line_in(REGION_B, 1220 + t, 12));
+    evict_with_error(dirty_lines, line_in(REGION_B, 1224, 12), l);
+    apb_check(REG_ERR_INFO, 32'h0000_FF3F, 32'h0000_0105, "ERR_INFO after a write-back error");
+    apb_check(REG_ERR_ADDR_LO, 32'hFFFF_FFFF, 32'(l), "ERR_ADDR_LO of the write-back error");
+    apb_check(REG_ERR_ADDR_HI, 32'hFFFF_FFFF, 32'(l >> 32), "ERR_ADDR_HI of the write-back error");
+    apb_write(REG_ERR_INFO, 32'h3);
+    flush("apb final flush", 1);
+  endtask
+
+  // ------------------------------------------------------------------ errors
+
+  task automatic test_errors();
+    longint unsigned l;
+    access_t a;
+    access_t b;
+    access_t c;
+    logic [31:0] info;
+    int expected;
+
+    wait_until_ready();
+    read_id();
+    fast_memory();
+    fill_latency_min = 5;
+    fill_latency_max = 15;
+
+    for (int parked_store = 0; parked_store < 2; parked_store++) begin
+      label(parked_store ? "DR-7 fill error, parked store, second misses on both ports" :
+                           "DR-7 fill error, parked load, second misses on both ports");
+      for (int beats = 1; beats <= 3; beats++) begin
+        int reads_before;
+        l = line_in(REGION_B, 2000 + beats + parked_store * 4, 50 + beats);
+        hold_line[l >> 6] = 1;
+        error_line[l >> 6] = beats;
+        a = queue_access(0, parked_store, l + 16, rng.word(), 16'h0FF0);
+        wait_reads(1);
+        reads_before = reads_for(l);
+        b = load(1, l + 16);
+        c = queue_access(0, 1, l + 32, rng.word(), 16'h00FF);
+        tick(40);
+        hold_line.delete(l >> 6);
+        drain();
+        if (!a.memory_fault) fail({"the parked access did not fault: ", a.describe()});
+        if (b.memory_fault || c.memory_fault) fail("a second miss took the fill error");
+        if (reads_for(l) != reads_before + 1) fail("the second misses did not fetch the line again");
+        for (int w = 0; w < 4; w++) void'(load(w % 2, l + longint'(w) * 16));
+        drain();
+      end
+    end
+
+    label("random traffic with fill errors and write-back errors");
+    apb_write(REG_ERR_INFO, 32'h3);
+    logged_since_clear = 0;
+    default_traffic();
+    slow_memory();
+    fill_error_pct = 5;
+    ack_error_pct = 10;
+    misalign_pct = 0;
+    random_chunks(60000, 6000, 0);
+    drain();
+    fill_error_pct = 0;
+    ack_error_pct = 0;
+    require(count_fill_errors > 5 && count_ack_errors > 3, "too few injected errors");
+    apb_read(REG_ERR_INFO, info);
+    expected = logged_since_clear > 255 ? 255 : logged_since_clear;
+    if (info[0] !== 1'b1 || info[1] !== (logged_since_clear > 1) || int'(info[15:8]) != expected)
+      fail($sformatf("ERR_INFO reads %08h after %0d errors", info, logged_since_clear));
+    // a fill error is logged a few cycles after its first beat, so two errors that close are in either order
+    begin
+      logic [31:0] address;
+      bit close = logged_since_clear > 1 && logged_second_edge - logged_first_edge < 8;
+      apb_read(REG_ERR_ADDR_LO, address);
+      if (!((int'(info[3:2]) == logged_first_kind && address == 32'(logged_first_line << 6))
+            || (close && int'(info[3:2]) == logged_second_kind && address == 32'(logged_second_line << 6))))
+        fail($sformatf("ERR_INFO %08h and ERR_ADDR_LO %08h do not give the first error (kind %0d, line %014h)",
+                       info, address, logged_first_kind, logged_first_line));
+    end
+
+    label("error count saturates");
+    fast_memory();
+    for (int k = 0; k < 260 - logged_since_clear; k++) begin
+      l = line_in(REGION_B, 3000 + k, 100 + k % 100);
+      error_line[l >> 6] = 1;
+      void'(load(k % 2, l));
+    end
+    drain();
+    apb_check(REG_ERR_INFO, 32'h0000_FF03, 32'h0000_FF03, "ERR_INFO after more than 255 errors");
+    apb_write(REG_ERR_INFO, 32'h1);
+    apb_check(REG_ERR_INFO, 32'h0000_FF03, 32'h0000_0002, "ERR_INFO after VALID cleared");
+    apb_write(REG_ERR_INFO, 32'h2);
+
+    drain();
+    flush("errors final flush", 1);
+  endtask
+
+  // ------------------------------------------------------------------ resets
+
+  // An access on each port from the first cycle after rst_n ends: they wait for ready
+  task automatic first_accesses(string why);
+    if (trace) note({"first accesses after ", why});
+    // pages 32, 40 and 48 and the ones after them are readable and writable
+    for (int i = 0; i < 4; i++) void'(queue_access(0, i % 2, small_page(32 + 8 * (resets_done % 3)) + longint'(i) * 16, rng.word()));
+    for (int i = 0; i < 3; i++) void'(queue_access(1, i == 1, small_page(33 + 8 * (resets_done % 3)) + 64'h800 + longint'(i) * 16, rng.word()));
+  endtask
+
+  task automatic apb_during_init();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waited;
+    apb_access(0, REG_ID, '0, 4'b0, 3'b001, data, error, aborted, waited);
+    if (!cache_ready && !error && !aborted) fail("APB read during the tag initialisation completed without PSLVERR");
+    if (!cache_ready && waited > 4) fail($sformatf("APB read during the initialisation waited %0d cycles", waited));
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    longint unsigned l;
+    int prior;
+
+    // the handshake may add wait states while it settles after a reset
+    apb_wait_limit = 300;
+    label("access in the first cycle after the power-on reset");
+    first_accesses("power-on reset");
+    tick(30);
+    apb_during_init();
+    wait_until_ready();
+    drain();
+    read_id();
+    default_traffic();
+
+    for (int r = 0; r < 6; r++) begin
+      label($sformatf("rst_n alone in mid-traffic, %0d", r));
+      slow_memory();
+      l = line_in(REGION_B, 4000 + r, 17);
+      error_line[l >> 6] = 1;
+      void'(load(0, l));
+      drain();
+      apb_check(REG_ERR_INFO, 32'h1, 32'h1, "error logged before rst_n");
+      apb_write(REG_CTRL, 32'h1);
+      generate_on[0] = 1;
+      generate_on[1] = 1;
+      tick(rng.range(300, 1500));
+      #(rng.range(0, 1000) * 0.001);
+      fork
+        pulse_rst(8);
+        begin
+          repeat (4) @(posedge pclk);
+          apb_during_init();
+        end
+      join
+      label("first accesses after rst_n in mid-traffic");
+      first_accesses("rst_n in mid-traffic");
+      wait_until_ready();
+      drain();
+      apb_check(REG_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO after rst_n");
+      apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after rst_n");
+      read_back('{line_in(REGION_A, 1, 16 + 37), line_in(REGION_H, 4, 201)});
+    end
+
+    label("rst_n during a waiting APB access");
+    begin
+      bit error;
+      bit aborted;
+      int waited;
+      fork
+        apb_access(0, REG_STATUS, '0, 4'b0, 3'b001, data, error, aborted, waited);
+        begin
+          #2.0;
+          pulse_rst(8);
+        end
+      join
+      if (!error && data[0] !== 1'b1) fail("APB read across rst_n returned neither PSLVERR nor STATUS");
+      wait_until_ready();
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      label($sformatf("presetn alone in mid-APB transfer with traffic, %0d", r));
+      l = line_in(REGION_B, 4100 + r, 19);
+      error_line[l >> 6] = 1;
+      void'(load(1, l));
+      drain();
+      generate_on[0] = 1;
+      generate_on[1] = 1;
+      fork
+        begin
+          bit error;
+          bit aborted;
+          int waited;
+          apb_access(r % 2, r % 2 ? REG_CTRL : REG_ID, 32'h1, 4'hF, 3'b001, data, error, aborted, waited);
+        end
+        begin
+          #(5.0 + r * 9.7);
+          prior = count_responses[0] + count_responses[1];
+          pulse_preset(4);
+        end
+      join
+      label("APB access in the first cycle after presetn");
+      apb_read(REG_ID, data);
+      if (data[31:8] !== 24'h564443) fail($sformatf("first APB read after presetn gives %08h", data));
+      tick(100);
+      generate_on[0] = 0;
+      generate_on[1] = 0;
+      if (count_responses[0] + count_responses[1] == prior) fail("the cache stopped during presetn");
+      apb_check(REG_ERR_INFO, 32'h1, 32'h1, "ERR_INFO survives presetn");
+      apb_write(REG_ERR_INFO, 32'h3);
+      drain();
+    end
+    flush("reset final flush", 1);
+  endtask
+
+  // One point of a sweep: a transfer with the resets starting a given time after psel rises.
+  // The write clears ENABLE, so its effect can be seen: rst_n must restore CTRL, and after
+  // presetn alone a completed write holds and an interrupted one may or may not have landed.
+  int sweep_cut = 0;
+  int sweep_refused = 0;
+  int sweep_completed = 0;
+
+  task automatic sweep_point(int which, real delay_ns, bit write);
+    logic [31:0] data;
+    logic [31:0] control;
+    bit error;
+    bit aborted;
+    int waited;
+    bit clk_reset = which != 1;
+    bit apb_reset = which != 0;
+
+    generate_on[0] = 1;
+    generate_on[1] = 1;
+    tick(rng.range(20, 120));
+    fork
+      apb_access(write, write ? REG_CTRL : REG_ID, 32'h0, 4'hF, 3'b001, data, error, aborted, waited);
+      begin
+        wait (apb_psel === 1'b1);
+        #(delay_ns);
+        fork
+          if (clk_reset) pulse_rst(8);
+          if (apb_reset) pulse_preset(4);
+        join
+      end
+    join
+    if (!aborted && !error && !write && data[31:8] !== 24'h564443)
+      fail($sformatf("APB read across a reset returned %08h without PSLVERR", data));
+    if (aborted) sweep_cut++;
+    else if (error) sweep_refused++;
+    else sweep_completed++;
+    if (clk_reset) first_accesses("a minimum-length rst_n");
+    wait_until_ready();
+    generate_on[0] = 0;
+    generate_on[1] = 0;
+    apb_read(REG_ID, data);
+    if (data[31:8] !== 24'h564443) fail($sformatf("APB read after the reset gives %08h", data));
+    apb_read(REG_CTRL, control);
+    if (clk_reset && control !== 32'h1) fail($sformatf("CTRL reads %08h after rst_n", control));
+    if (!clk_reset && write && !aborted && !error && control !== 32'h0)
+      fail($sformatf("CTRL reads %08h after a completed write of 0 and presetn", control));
+    if (!clk_reset && control !== 32'h0 && control !== 32'h1)
+      fail($sformatf("CTRL reads %08h after presetn cut a write of 0", control));
+    if (control[0] !== 1'b1) apb_write(REG_CTRL, 32'h1);
+    drain();
+  endtask
+
+  task automatic test_reset_sweep();
+    int points = 48;
+    void'($value$plusargs("points=%d", points));
+    apb_wait_limit = 300;
+    wait_until_ready();
+    read_id();
+    default_traffic();
+    fast_memory();
+    request_pct[0] = 70;
+    request_pct[1] = 70;
+
+    for (int which = 0; which < 3; which++) begin
+      label(which == 0 ? "rst_n alone at 8 cycles, swept over an APB transfer" :
+            which == 1 ? "presetn alone at 4 cycles, swept over an APB transfer" :
+                         "both resets at their minimum, swept over an APB transfer");
+      sweep_cut = 0;
+      sweep_refused = 0;
+      sweep_completed = 0;
+      for (int k = 0; k < points; k++) sweep_point(which, k * period_ns, k % 2);
+      note($sformatf("transfers across the reset: %0d completed, %0d with PSLVERR, %0d cut by presetn",
+                     sweep_completed, sweep_refused, sweep_cut));
+      require(sweep_completed > 0, "no swept transfer completed before its reset");
+      require(sweep_refused + sweep_cut > 0, "no swept transfer met its reset");
+    end
+    flush("reset sweep final flush", 1);
+  endtask
