@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/hemipode_vdc.toml
 
-.PHONY: help ci bench lint model signoff early
+.PHONY: help ci bench lint model signoff early xcheck
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to placement, floorplan check, early sign-off)"
@@ -15,7 +15,7 @@ help:
 	@echo "make signoff   full sign-off run"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hemipode_vdc $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hemipode_vdc sim/models/*.sv $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -24,3 +24,7 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+
+xcheck:
+	tests/xcheck/run.sh
+	tests/xcheck/run.sh --demo-fail
