@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/hemipode_vdc.toml
 
-.PHONY: help ci bench lint model signoff early xcheck
+.PHONY: help ci ci-bench bench lint model signoff early xcheck final-rtl
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to placement, floorplan check, early sign-off)"
@@ -20,6 +20,13 @@ lint:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# Landing checks: bench and mutants, four-state check, flow to placement with its floorplan
+# check, and sign-off's early checks on the placed database
+ci: ci-bench xcheck floorplan-check place-early
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+
 model:
 	$(MAKE) -C model
 
@@ -28,3 +35,6 @@ include flow/flow.mk
 xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --demo-fail
+
+final-rtl:
+	eco/final_drop/apply.sh

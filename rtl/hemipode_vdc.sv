@@ -1,7 +1,7 @@
 // Hemipode-VDC: 64 KiB, 4-way L1 data cache with two load/store ports and a PLB
 
 module hemipode_vdc #(
-  parameter int PLB_ENTRIES = 24
+  parameter int PLB_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -152,7 +152,7 @@ module hemipode_vdc #(
   logic [1:0]            sb_cand_parity;
   logic [1:0][127:0]     sb_cand_data;
   logic [1:0]            sb_grant;
-  logic                  sb_urgent;
+  logic [1:0][3:0]       sb_claimed;
   logic [1:0][3:0]       sb_valid;
   logic [1:0][3:0][7:0]  sb_set;
   logic [1:0][3:0][49:0] sb_tag;
@@ -243,6 +243,9 @@ module hemipode_vdc #(
   logic [57:0]           fill_error_line;
   logic                  wb_error;
   logic [57:0]           wb_error_line;
+  logic                  tag_error;
+  logic [1:0]            tag_error_way;
+  logic [57:0]           tag_error_line;
 
   // macros
   logic [1:0][3:0][63:0]   tag_entry;
@@ -290,7 +293,7 @@ module hemipode_vdc #(
     .sb_cand_parity  (sb_cand_parity[0]),
     .sb_cand_data    (sb_cand_data[0]),
     .sb_grant        (sb_grant[0]),
-    .sb_urgent       (sb_urgent),
+    .sb_claimed      (sb_claimed[0]),
     .s2_live         (s2_live[0]),
     .s2_bank         (s2_bank[0]),
     .s2_tag          (s2_tag[0]),
@@ -399,7 +402,7 @@ module hemipode_vdc #(
     .sb_cand_parity  (sb_cand_parity[1]),
     .sb_cand_data    (sb_cand_data[1]),
     .sb_grant        (sb_grant[1]),
-    .sb_urgent       (sb_urgent),
+    .sb_claimed      (sb_claimed[1]),
     .s2_live         (s2_live[1]),
     .s2_bank         (s2_bank[1]),
     .s2_tag          (s2_tag[1]),
@@ -472,6 +475,8 @@ module hemipode_vdc #(
   // ------------------------------------------------------------------ arbiter
 
   vdc_arbiter u_arbiter (
+    .clk           (clk),
+    .rst           (rst),
     .init_active   (init_active),
     .cmd_valid     (cmd_valid),
     .cmd_tag_own   (cmd_tag_own),
@@ -654,7 +659,7 @@ module hemipode_vdc #(
     .s3_set           (s3_set),
     .sb_valid         (sb_valid),
     .sb_set           (sb_set),
-    .sb_urgent        (sb_urgent),
+    .sb_claimed       (sb_claimed),
     .claim_valid      (claim_valid),
     .claim_set        (claim_set),
     .cmd_valid        (cmd_valid),
@@ -691,6 +696,9 @@ module hemipode_vdc #(
     .fill_error_line  (fill_error_line),
     .wb_error         (wb_error),
     .wb_error_line    (wb_error_line),
+    .tag_error        (tag_error),
+    .tag_error_way    (tag_error_way),
+    .tag_error_line   (tag_error_line),
     .mem_rd_valid     (mem_rd_valid),
     .mem_rd_addr      (mem_rd_addr),
     .mem_rd_id        (mem_rd_id),
@@ -756,7 +764,10 @@ module hemipode_vdc #(
     .wb_error_line    (wb_error_line),
     .parity_error     (s3_parity_error),
     .parity_way       (s3_parity_way),
-    .parity_line      (s3_line)
+    .parity_line      (s3_line),
+    .tag_error        (tag_error),
+    .tag_error_way    (tag_error_way),
+    .tag_error_line   (tag_error_line)
   );
 
   vdc_apb u_apb (

@@ -1,11 +1,13 @@
 // Macro arbiter. Every cycle it gives each of the 16 data macros and 8 tag macros at most one
 // owner, class by class: initialisation, a store buffer that is full (or must drain for a
 // claimed set), the miss unit command, S1 replays, S1 new accesses, and last the store buffers
-// into whatever is left. Port 0 goes before port 1 within a class. A port's S1 access reads its
-// own four tag macros and bank s1_bank of all four data ways. A buffered store writes one data
-// macro and, when it makes the line dirty, that way's tag macro in both copies.
+// into whatever is left. Within a class two ports on one bank take turns. A port's S1 access
+// reads its own four tag macros and bank s1_bank of all four data ways. A buffered store writes
+// one data macro and, when it makes the line dirty, that way's tag macro in both copies.
 
 module vdc_arbiter (
+  input  logic                  clk,
+  input  logic                  rst,
   input  logic                  init_active,
 
   // miss unit command
@@ -101,10 +103,28 @@ module vdc_arbiter (
                      && !(|((high_data | cmd_data) & s1_data_use[p]));
   end
 
-  assign port1_first = s1_replay[1] && !s1_replay[0];
+  // Two accesses of one class on one bank take turns. Port 1 goes first when port 0 won the
+  // last such meeting, so port 0 reading one bank on every cycle cannot hold off port 1 for
+  // good. The turn comes from registers only, which keeps it off the S1 grant path.
+  logic [1:0] port1_lost;
+  logic       same_class;
+  logic       meet;
+
+  assign same_class = s1_replay[0] == s1_replay[1];
+  assign port1_first = (s1_replay[1] && !s1_replay[0]) || (same_class && port1_lost[s1_replay[1]]);
   assign same_bank = s1_bank[0] == s1_bank[1];
   assign s1_grant[0] = s1_free[0] && !(port1_first && s1_free[1] && same_bank);
   assign s1_grant[1] = s1_free[1] && !(!port1_first && s1_free[0] && same_bank);
+  assign meet = s1_free[0] && s1_free[1] && same_bank && same_class;
+
+  // one flag per class, index 1 for replays
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port1_lost <= '0;
+    end else if (meet) begin
+      port1_lost[s1_replay[1]] <= !s1_grant[1];
+    end
+  end
 
   // Store buffers into what is left. They step aside for every S1 request, granted or not,
   // so that their grant does not wait for the S1 grants.

@@ -44,7 +44,10 @@ module vdc_ctrl #(
   input  logic [57:0]     wb_error_line,
   input  logic [1:0]      parity_error,
   input  logic [1:0][1:0] parity_way,
-  input  logic [1:0][57:0] parity_line
+  input  logic [1:0][57:0] parity_line,
+  input  logic            tag_error,
+  input  logic [1:0]      tag_error_way,
+  input  logic [57:0]     tag_error_line
 );
 
   import vdc_pkg::*;
@@ -57,13 +60,19 @@ module vdc_ctrl #(
   localparam logic [11:0] ADDR_ID = 12'h014;
 
   // register decode
-  logic mapped;
-  logic write_ok;
-  logic write_ctrl;
-  logic write_err_info;
+  logic        mapped;
+  logic        write_ok;
+  logic        write_ctrl;
+  logic        write_err_info;
+  logic [11:0] reg_word;
+  logic        unused_byte_select;
+
+  // Every register is a whole word, so the byte select in address bits 1:0 is ignored
+  assign reg_word = {reg_addr[11:2], 2'b00};
+  assign unused_byte_select = ^reg_addr[1:0];
 
   always_comb begin
-    case (reg_addr)
+    case (reg_word)
       ADDR_CTRL,
       ADDR_STATUS,
       ADDR_ERR_INFO,
@@ -82,8 +91,8 @@ module vdc_ctrl #(
   // Writes to read-only registers are accepted and change nothing
   assign reg_error = !mapped || (reg_write && !reg_priv);
   assign write_ok = reg_valid && reg_write && reg_priv && reg_strb[0];
-  assign write_ctrl = write_ok && (reg_addr == ADDR_CTRL);
-  assign write_err_info = write_ok && (reg_addr == ADDR_ERR_INFO);
+  assign write_ctrl = write_ok && (reg_word == ADDR_CTRL);
+  assign write_err_info = write_ok && (reg_word == ADDR_ERR_INFO);
 
   // ------------------------------------------------------------------ initialisation
 
@@ -179,8 +188,8 @@ module vdc_ctrl #(
 
   // ------------------------------------------------------------------ error log
 
-  logic [3:0]  event_valid;
-  logic [3:0]  event_first;
+  logic [4:0]  event_valid;
+  logic [4:0]  event_first;
   logic [2:0]  event_count;
   logic [1:0]  event_kind;
   logic [1:0]  event_way;
@@ -197,9 +206,10 @@ module vdc_ctrl #(
   logic [8:0]  count_sum;
   logic        log_gclk;
 
-  assign event_valid = {parity_error[1], parity_error[0], wb_error, fill_error};
-  assign event_first = event_valid & (~event_valid + 4'd1);
-  assign event_count = 3'(event_valid[0]) + 3'(event_valid[1]) + 3'(event_valid[2]) + 3'(event_valid[3]);
+  assign event_valid = {tag_error, parity_error[1], parity_error[0], wb_error, fill_error};
+  assign event_first = event_valid & (~event_valid + 5'd1);
+  assign event_count = 3'(event_valid[0]) + 3'(event_valid[1]) + 3'(event_valid[2])
+                     + 3'(event_valid[3]) + 3'(event_valid[4]);
 
   always_comb begin
     event_kind = ERROR_FILL;
@@ -221,6 +231,11 @@ module vdc_ctrl #(
       event_kind = ERROR_TAG_PARITY;
       event_way = parity_way[1];
       event_line = parity_line[1];
+    end
+    if (event_first[4]) begin
+      event_kind = ERROR_TAG_PARITY;
+      event_way = tag_error_way;
+      event_line = tag_error_line;
     end
   end
 
@@ -291,7 +306,7 @@ module vdc_ctrl #(
   assign err_info_value = {16'd0, err_count, 2'd0, err_way, err_kind, err_overflow, err_valid};
 
   always_comb begin
-    case (reg_addr)
+    case (reg_word)
       ADDR_CTRL: reg_rdata = ctrl_value;
       ADDR_STATUS: reg_rdata = status_value;
       ADDR_ERR_INFO: reg_rdata = err_info_value;

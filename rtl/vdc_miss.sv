@@ -32,7 +32,7 @@ module vdc_miss (
   input  logic [1:0][7:0]        s3_set,
   input  logic [1:0][3:0]        sb_valid,
   input  logic [1:0][3:0][7:0]   sb_set,
-  output logic                   sb_urgent,
+  output logic [1:0][3:0]        sb_claimed,
 
   // set claims: two fill slots and the flushed set
   output logic [2:0]             claim_valid,
@@ -79,6 +79,9 @@ module vdc_miss (
   output logic [57:0]            fill_error_line,
   output logic                   wb_error,
   output logic [57:0]            wb_error_line,
+  output logic                   tag_error,
+  output logic [1:0]             tag_error_way,
+  output logic [57:0]            tag_error_line,
 
   // memory links
   output logic                   mem_rd_valid,
@@ -113,6 +116,18 @@ module vdc_miss (
     for (int i = 1; i < 4; i++) begin
       if (onehot[i]) begin
         index4 = 2'(i);
+      end
+    end
+  endfunction
+
+  // The four data macros of one way. Yosys writes a variable part-select on the left as a
+  // shift by a negative amount, which Verilator misreads in its netlist, so the loop keeps
+  // every part-select constant.
+  function automatic logic [15:0] way_banks(input logic [1:0] way);
+    way_banks = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (way == 2'(w)) begin
+        way_banks[4*w +: 4] = 4'hf;
       end
     end
   endfunction
@@ -429,7 +444,17 @@ module vdc_miss (
   // The set has drained when no access to it is in S2 or S3 and no buffered store names it.
   // The check runs for every entry's set and the flushed set in parallel, so that only a
   // one-bit select follows it on the way to the arbiter.
-  logic [4:0] set_drained;
+  logic [4:0]      set_drained;
+  logic [4:0]      claim_held;
+  logic [4:0][7:0] claimed_store;
+
+  // the entries whose fill holds its first beat, and the flushed set
+  for (genvar k = 0; k < 4; k++) begin : g_claim_held
+    assign claim_held[k] = (got[0][0] && (slot_id[0] == 2'(k)))
+                        || (got[1][0] && (slot_id[1] == 2'(k)));
+  end
+
+  assign claim_held[4] = flush_active;
 
   // occupancy of S2, S3 and both store buffers, as a flat list of twelve sets
   logic [11:0]      occupied;
@@ -453,9 +478,25 @@ module vdc_miss (
     end
 
     assign set_drained[k] = !(|same);
+    assign claimed_store[k] = {8{claim_held[k]}} & same[11:4];
   end
 
   assign drained = choose_flush ? set_drained[4] : set_drained[{1'b0, pick_entry}];
+
+  // Buffered stores on a claimed set are written in the arbiter's highest class, because the
+  // fill or flush step waits for them and a port reading their bank on every cycle would
+  // otherwise hold them off for good
+  logic [7:0] claimed_any;
+
+  always_comb begin
+    claimed_any = '0;
+    for (int k = 0; k < 5; k++) begin
+      claimed_any = claimed_any | claimed_store[k];
+    end
+  end
+
+  assign sb_claimed[0] = claimed_any[3:0];
+  assign sb_claimed[1] = claimed_any[7:4];
 
   // ------------------------------------------------------------------ sequencer
 
@@ -489,9 +530,14 @@ module vdc_miss (
   logic [3:0]       tag_good;
   logic [3:0]       tag_empty;
   logic [3:0]       tag_modified;
+  logic [3:0]       tag_same;
+  logic [3:0]       tag_corrupt;
   logic [3:0][49:0] tag_value;
   logic [1:0]       pick_way;
   logic             pick_dirty;
+  logic [49:0]      op_tag;
+
+  assign op_tag = e_tag[op_entry];
 
   for (genvar w = 0; w < 4; w++) begin : g_tag
     assign tag_valid[w] = tag_entry[w][TAG_VALID];
@@ -500,17 +546,51 @@ module vdc_miss (
     assign tag_empty[w] = !tag_valid[w] || !tag_good[w];
     assign tag_modified[w] = tag_valid[w] && tag_good[w] && tag_dirty[w];
     assign tag_value[w] = tag_entry[w][49:0];
+    assign tag_same[w] = tag_valid[w] && tag_good[w] && (tag_value[w] == op_tag);
+    assign tag_corrupt[w] = tag_valid[w] && !tag_good[w];
   end
 
-  // Victim: an invalid way (a corrupt one counts as invalid), else the round-robin counter
-  assign pick_way = (|tag_empty) ? index4(lowest4(tag_empty)) : victim_count;
-  assign pick_dirty = tag_modified[pick_way];
+  // Victim: the way that already holds the line, else an invalid way (a corrupt one counts as
+  // invalid), else the round-robin counter. The line is found here only after a parity error
+  // in the other copy made that port miss, and it is overwritten without a write-back, so a set
+  // never holds a line twice.
+  assign pick_way = (|tag_same) ? index4(lowest4(tag_same))
+                  : (|tag_empty) ? index4(lowest4(tag_empty))
+                  : victim_count;
+  assign pick_dirty = tag_modified[pick_way] && !(|tag_same);
+
+  // parity error seen by the tag read of a fill or flush, logged with the lowest failing way
+  logic       corrupt_seen;
+  logic [1:0] corrupt_way;
+  logic       corrupt_gclk;
+
+  assign corrupt_seen = (state == SEQ_DECIDE) && (|tag_corrupt);
+  assign corrupt_way = index4(lowest4(tag_corrupt));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_error <= 1'b0;
+    end else begin
+      tag_error <= corrupt_seen;
+    end
+  end
+
+  vdc_clock_gate u_cg_corrupt (
+    .clk     (clk),
+    .enable  (corrupt_seen),
+    .scan_en (scan_en),
+    .gclk    (corrupt_gclk)
+  );
+
+  always_ff @(posedge corrupt_gclk) begin
+    tag_error_way <= corrupt_way;
+    tag_error_line <= {tag_value[corrupt_way], op_set};
+  end
 
   // fill data with the parked store merged in
   logic [511:0] fill_line;
   logic [511:0] merged_line;
   logic [127:0] fill_word;
-  logic [49:0]  op_tag;
   logic [1:0]   op_word;
   logic         op_write;
   logic [15:0]  op_be;
@@ -518,7 +598,6 @@ module vdc_miss (
   logic         op_parity;
 
   assign fill_line = op_slot ? {slot_data[1][1], slot_data[1][0]} : {slot_data[0][1], slot_data[0][0]};
-  assign op_tag = e_tag[op_entry];
   assign op_word = e_word[op_entry];
   assign op_write = e_write[op_entry];
   assign op_be = e_be[op_entry];
@@ -570,14 +649,14 @@ module vdc_miss (
       SEQ_DECIDE: cmd_data_maybe = '1;
       SEQ_VICTIM: begin
         if (vic_dirty) begin
-          cmd_data_maybe[4*vic_way +: 4] = 4'hf;
+          cmd_data_maybe = way_banks(vic_way);
         end else begin
           cmd_data_maybe = '1;
         end
       end
       SEQ_FLUSH: begin
         if (|flush_dirty) begin
-          cmd_data_maybe[4*flush_pick +: 4] = 4'hf;
+          cmd_data_maybe = way_banks(flush_pick);
         end
       end
       default: cmd_data_maybe = '0;
@@ -600,7 +679,6 @@ module vdc_miss (
     cmd_data_ce = '0;
     cmd_data_we = '0;
     cmd_set = op_set;
-    sb_urgent = 1'b0;
     start_op = 1'b0;
     finish_install = 1'b0;
     finish_error = 1'b0;
@@ -629,8 +707,6 @@ module vdc_miss (
           if (cmd_grant) begin
             state_next = SEQ_DECIDE;
           end
-        end else if (pick_any) begin
-          sb_urgent = 1'b1;
         end
       end
 
@@ -685,7 +761,7 @@ module vdc_miss (
           finish_install = cmd_grant;
         end else if (vic_dirty && wb_free_any) begin
           cmd_valid = 1'b1;
-          cmd_data_own[4*vic_way +: 4] = 4'hf;
+          cmd_data_own = way_banks(vic_way);
           cmd_data_ce[vic_way] = 1'b1;
           readout = cmd_grant;
         end
@@ -710,7 +786,7 @@ module vdc_miss (
         if (|flush_dirty) begin
           if (wb_free_any) begin
             cmd_valid = 1'b1;
-            cmd_data_own[4*flush_pick +: 4] = 4'hf;
+            cmd_data_own = way_banks(flush_pick);
             cmd_data_ce[flush_pick] = 1'b1;
             readout = cmd_grant;
           end

@@ -51,7 +51,7 @@ module vdc_port #(
   output logic              sb_cand_parity,
   output logic [127:0]      sb_cand_data,
   input  logic              sb_grant,
-  input  logic              sb_urgent,
+  input  logic [3:0]        sb_claimed,
 
   // S2 lookup
   output logic              s2_live,
@@ -211,6 +211,10 @@ module vdc_port #(
 
   // ------------------------------------------------------------------ replay slot
 
+  // A walk done while the slot waits, or in the cycle of the PLB miss itself, belongs to the
+  // other port or to an earlier access. Its refill is in the PLB from the next edge, so the slot
+  // replays without asking and asks only if it misses again. Asking at once would walk the same
+  // page twice.
   typedef enum logic [2:0] {
     SLOT_NONE,
     SLOT_PLB_REQUEST,
@@ -230,7 +234,11 @@ module vdc_port #(
       case (slot)
         SLOT_NONE: begin
           if (replay_plb) begin
-            slot <= SLOT_PLB_REQUEST;
+            if (walk_done) begin
+              slot <= SLOT_READY;
+            end else begin
+              slot <= SLOT_PLB_REQUEST;
+            end
           end else if (replay_miss) begin
             if (miss_release) begin
               slot <= SLOT_READY;
@@ -242,6 +250,8 @@ module vdc_port #(
         SLOT_PLB_REQUEST: begin
           if (walk_grant) begin
             slot <= SLOT_PLB_WAIT;
+          end else if (walk_done) begin
+            slot <= SLOT_READY;
           end
         end
         SLOT_PLB_WAIT: begin
@@ -657,8 +667,8 @@ module vdc_port #(
     end
   end
 
-  // Write candidate: the oldest entry whose macros S1 and the miss unit do not ask for,
-  // else the oldest entry
+  // Write candidate: the oldest entry on a claimed set, else the oldest entry whose macros S1
+  // and the miss unit do not ask for, else the oldest entry
   for (genvar i = 0; i < 4; i++) begin : g_candidate
     assign avoid[i] = (s1_req && (sb_bank[i] == s1_bank))
                    || (other_s1_req && (sb_bank[i] == other_s1_bank))
@@ -667,7 +677,7 @@ module vdc_port #(
   end
 
   assign preferred = sb_valid & ~avoid;
-  assign pool = (|preferred) ? preferred : sb_valid;
+  assign pool = (|sb_claimed) ? sb_claimed : (|preferred) ? preferred : sb_valid;
 
   for (genvar i = 0; i < 4; i++) begin : g_oldest
     logic [3:0] older_in_pool;
@@ -680,7 +690,7 @@ module vdc_port #(
   end
 
   assign sb_cand_valid = |cand;
-  assign sb_high = (&sb_valid) || sb_urgent;
+  assign sb_high = (&sb_valid) || (|sb_claimed);
 
   always_comb begin
     sb_cand_way = '0;

@@ -889,6 +889,7 @@
       access_t flag_store;
       access_t poll_load;
       logic [127:0] flag_data;
+      access_t poll_queue [$];
       int polls = 0;
       bit seen = 0;
       read_back('{flag_line});
@@ -898,11 +899,14 @@
       flag_store = queue_access(1, 1, flag_line + 16, flag_data, 16'h0001, DOMAIN_A, now + 3);
       while (!seen && polls < 400) begin
         poll_load = load(0, flag_line + 16, now + 1);
+        poll_queue.push_back(poll_load);
         tick(1);
         polls++;
-        if (flag_store.responded && poll_load.accepted && poll_load.accept_edge > flag_store.response_edge) begin
-          wait_response(poll_load);
-          seen = poll_load.rdata_seen[7:0] == flag_data[7:0];
+
+        // Polls queue up ahead of acceptance, so any poll accepted after the store's response counts
+        foreach (poll_queue[k]) begin
+          if (flag_store.responded && poll_queue[k].responded && poll_queue[k].accept_edge > flag_store.response_edge)
+            if (poll_queue[k].rdata_seen[7:0] == flag_data[7:0]) seen = 1;
         end
       end
       if (!seen) fail("a store never passed S1 while the other port polled its bank on every cycle");
