@@ -610,8 +610,8 @@ Registers
      - read only, line address bits 63:32 of the first error
    * - 0x014
      - ``ID``
-     - 0x56444318
-     - read only, with ``PLB_ENTRIES`` at 24
+     - 0x56444310
+     - read only, with ``PLB_ENTRIES`` at 16
 
 The registers are in the ``clk`` domain and return to these values on ``rst_n``.
 ``presetn`` leaves them alone. ``STATUS`` is shown as read once the cache is
