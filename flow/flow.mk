@@ -1,0 +1,109 @@
+# Flow stages of Hemipode-VDC on OpenROAD-flow-scripts
+# Each stage keeps a stamp with the hash of its inputs' content and its command, and
+# reruns only when that hash changes, whatever the files' dates.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_ARGS ?=
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/hemipode_vdc/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/hemipode_vdc/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/hemipode_vdc/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_SDC := $(FLOW_ROOT)/constraints/func.sdc
+FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
+FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+STAGE := bash $(FLOW_SCRIPTS)/stage.sh
+SCAN_LOGS := bash $(FLOW_SCRIPTS)/scan_logs.sh
+
+# Cells kept from synthesis and repair
+# A value on the command line replaces the platform's list, so it is restated here.
+# DFFHQx4 has no scan twin. Synthesis may not map to scan flops; after the swap the
+# resizer may size SDFH.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
+LAYOUT_DONT_USE := $(PLATFORM_DONT_USE) SDFL*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VERILOG_FILES='$(FLOW_RTL)' $(FLOW_ARGS)
+
+COMMON_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
+
+.PHONY: synth floorplan place floorplan-check place-early synth-units place-report
+.PHONY: synth-stage floorplan-stage place-stage
+
+# Synthesis
+# Settings below the Floorplan heading of config.mk leave synthesis alone
+SYNTH_SETTINGS := $(FLOW_STAMPS)/synth_settings.mk
+
+synth:
+	@mkdir -p $(FLOW_STAMPS)
+	@sed '/^# Floorplan$$/,$$d' $(FLOW_DIR)/config.mk > $(SYNTH_SETTINGS)
+	@$(STAGE) synth $(FLOW_STAMPS) -i $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SETTINGS) $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh \
+	  -o $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+
+# The written SDC loses exceptions on registers that the scan swap replaces, so every stage
+# reads the project's own SDC instead of the flow's canonical copy.
+synth-stage:
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc
+	$(SCAN_LOGS) $(FLOW_LOGS)/1_synth.log
+
+# Floorplan, macros, taps and power grid
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW_STAMPS) -i $(FLOW_RESULTS)/1_synth.odb $(COMMON_INPUTS) \
+	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/pdn.tcl \
+	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_floorplan_stage.tcl \
+	  -o $(FLOW_RESULTS)/2_floorplan.odb \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk floorplan-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+
+floorplan-stage:
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-2_1_floorplan
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/2_1_floorplan.sdc
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,2_1_floorplan.log 2_2_floorplan_macro.log \
+	  2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log)
+
+# Global and detailed placement
+place: floorplan
+	@$(STAGE) place $(FLOW_STAMPS) -i $(FLOW_RESULTS)/2_floorplan.odb $(COMMON_INPUTS) \
+	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_place_stage.tcl \
+	  -o $(FLOW_RESULTS)/3_place.odb \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+
+# Setup repair after detailed placement, whose result stands as the placed database
+place-stage:
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-place do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,3_1_place_gp_skip_io.log 3_2_place_iop.log \
+	  3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log 3_6_place_repair_timing.log)
+
+# Floorplan and scan targets held on the placed design
+floorplan-check: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	  CHECK_LIMITS=$(FLOW_ROOT)/signoff/hemipode_vdc.limits.toml \
+	  openroad -exit -no_init -no_splash -threads 4 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  | tee $(FLOW_REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+# Sign-off's early checks on the placed design
+place-early: place
+	cd $(FLOW_ROOT) && signoff run signoff/hemipode_vdc.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Cells and area of each unit, from a second mapping with the hierarchy kept
+synth-units: synth
+	libs="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	UNIT_LIBS="$$libs" UNIT_DONT_USE='$(SYNTH_DONT_USE)' FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
+	  UNIT_RTLIL=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil UNIT_REPORT=$(FLOW_REPORTS)/synth_units.txt \
+	  yosys -q -c $(FLOW_SCRIPTS)/synth_units.tcl > $(FLOW_LOGS)/synth_units.log 2>&1
+	python3 $(FLOW_SCRIPTS)/unit_table.py $(FLOW_REPORTS)/synth_units.txt
+
+# Placed timing report and layout picture
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(FLOW_SCRIPTS)/layout_image.tcl
