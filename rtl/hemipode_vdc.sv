@@ -133,6 +133,8 @@ module hemipode_vdc #(
   logic [1:0][1:0]  s1_bank;
   logic [1:0][7:0]  s1_set;
   logic [1:0]       s1_grant;
+  logic [1:0]       s1_claimed;
+  logic [1:0][4:0]  s1_claim_match;
   logic [1:0][15:0] data_sel_port;
   logic [1:0][15:0] data_sel_sb;
   logic [15:0]      data_sel_cmd;
@@ -142,16 +144,27 @@ module hemipode_vdc #(
   logic             tag_sel_init;
 
   // store buffers
-  logic [1:0]            sb_cand_valid;
   logic [1:0]            sb_high;
-  logic [1:0][1:0]       sb_cand_way;
-  logic [1:0][1:0]       sb_cand_bank;
-  logic [1:0]            sb_cand_dirty;
-  logic [1:0][7:0]       sb_cand_set;
-  logic [1:0][49:0]      sb_cand_tag;
-  logic [1:0]            sb_cand_parity;
-  logic [1:0][127:0]     sb_cand_data;
-  logic [1:0]            sb_grant;
+  logic [1:0]            sb_a_valid;
+  logic [1:0]            sb_a_dirty;
+  logic [1:0][7:0]       sb_a_set;
+  logic [1:0][49:0]      sb_a_tag;
+  logic [1:0]            sb_a_parity;
+  logic [1:0][127:0]     sb_a_data;
+  logic [1:0][15:0]      sb_a_use;
+  logic [1:0][3:0]       sb_a_tag_use;
+  logic [1:0][15:0]      sb_b_use;
+  logic [1:0][2:0][15:0] sb_case_a_use;
+  logic [1:0][2:0][3:0]  sb_case_a_tag_use;
+  logic [1:0][2:0][15:0] sb_case_b_use;
+  logic [1:0]            sb_b_valid;
+  logic [1:0][7:0]       sb_b_set;
+  logic [1:0][127:0]     sb_b_data;
+  logic [1:0]            sb_grant_a;
+  logic [1:0]            sb_grant_b;
+  logic [15:0]           data_src_port1;
+  logic [1:0][15:0]      data_src_b;
+  logic [3:0]            tag_src_port1;
   logic [1:0][3:0]       sb_claimed;
   logic [1:0][3:0]       sb_valid;
   logic [1:0][3:0][7:0]  sb_set;
@@ -165,8 +178,9 @@ module hemipode_vdc #(
   logic [1:0]            s2_live;
   logic [1:0][1:0]       s2_bank;
   logic [1:0][49:0]      s2_tag;
+  logic [1:0]            s2_tag_parity;
   logic [1:0][7:0]       s2_set;
-  logic [1:0]            s2_alloc;
+  logic [1:0]            s2_alloc_if_miss;
   logic [1:0][57:0]      s2_line;
   logic [1:0]            hit;
   logic [1:0][1:0]       hit_way;
@@ -209,15 +223,17 @@ module hemipode_vdc #(
   logic [3:0][57:0]      miss_line;
   logic [2:0]            miss_free;
   logic                  miss_release;
-  logic [2:0]            claim_valid;
-  logic [2:0][7:0]       claim_set;
+  logic [4:0]            claim_held;
+  logic [4:0][7:0]       claim_sets;
   logic                  cmd_valid;
-  logic                  cmd_tag_maybe;
-  logic [15:0]           cmd_data_maybe;
+  logic                  cmd_window;
+  logic                  cmd_request;
+  logic [1:0][3:0]       request_tag;
+  logic [15:0]           request_data;
+  logic [1:0]            request_hold;
   logic                  cmd_tag_parity;
   logic [1:0][3:0]       cmd_tag_own;
   logic [15:0]           cmd_data_own;
-  logic [1:0]            cmd_hold;
   logic                  cmd_grant;
   logic [7:0]            cmd_set;
   logic [1:0][3:0]       cmd_tag_ce;
@@ -279,24 +295,33 @@ module hemipode_vdc #(
     .s1_bank         (s1_bank[0]),
     .s1_set          (s1_set[0]),
     .s1_grant        (s1_grant[0]),
-    .other_s1_req    (s1_req[1]),
-    .other_s1_bank   (s1_bank[1]),
-    .cmd_data_own    (cmd_data_maybe),
-    .cmd_tag_any     (cmd_tag_maybe),
-    .sb_cand_valid   (sb_cand_valid[0]),
+    .s1_claimed      (s1_claimed[0]),
+    .s1_claim_match  (s1_claim_match[0]),
+    .claim_held      (claim_held),
+    .claim_sets      (claim_sets),
     .sb_high         (sb_high[0]),
-    .sb_cand_way     (sb_cand_way[0]),
-    .sb_cand_bank    (sb_cand_bank[0]),
-    .sb_cand_dirty   (sb_cand_dirty[0]),
-    .sb_cand_set     (sb_cand_set[0]),
-    .sb_cand_tag     (sb_cand_tag[0]),
-    .sb_cand_parity  (sb_cand_parity[0]),
-    .sb_cand_data    (sb_cand_data[0]),
-    .sb_grant        (sb_grant[0]),
+    .sb_a_valid      (sb_a_valid[0]),
+    .sb_a_dirty      (sb_a_dirty[0]),
+    .sb_a_set        (sb_a_set[0]),
+    .sb_a_tag        (sb_a_tag[0]),
+    .sb_a_parity     (sb_a_parity[0]),
+    .sb_a_data       (sb_a_data[0]),
+    .sb_a_use        (sb_a_use[0]),
+    .sb_a_tag_use    (sb_a_tag_use[0]),
+    .sb_b_use        (sb_b_use[0]),
+    .sb_case_a_use   (sb_case_a_use[0]),
+    .sb_case_a_tag_use (sb_case_a_tag_use[0]),
+    .sb_case_b_use   (sb_case_b_use[0]),
+    .sb_b_valid      (sb_b_valid[0]),
+    .sb_b_set        (sb_b_set[0]),
+    .sb_b_data       (sb_b_data[0]),
+    .sb_grant_a      (sb_grant_a[0]),
+    .sb_grant_b      (sb_grant_b[0]),
     .sb_claimed      (sb_claimed[0]),
     .s2_live         (s2_live[0]),
     .s2_bank         (s2_bank[0]),
     .s2_tag          (s2_tag[0]),
+    .s2_tag_parity   (s2_tag_parity[0]),
     .s2_set          (s2_set[0]),
     .hit             (hit[0]),
     .hit_way         (hit_way[0]),
@@ -313,9 +338,10 @@ module hemipode_vdc #(
     .miss_line       (miss_line),
     .miss_free       (miss_free),
     .miss_release    (miss_release),
-    .s2_alloc        (s2_alloc[0]),
+    .s2_alloc_if_miss (s2_alloc_if_miss[0]),
     .s2_line         (s2_line[0]),
-    .other_s2_alloc  (s2_alloc[1]),
+    .other_s2_alloc_if_miss (s2_alloc_if_miss[1]),
+    .other_hit       (hit[1]),
     .other_s2_line   (s2_line[1]),
     .s3_busy         (s3_busy[0]),
     .s3_set          (s3_set[0]),
@@ -388,24 +414,33 @@ module hemipode_vdc #(
     .s1_bank         (s1_bank[1]),
     .s1_set          (s1_set[1]),
     .s1_grant        (s1_grant[1]),
-    .other_s1_req    (s1_req[0]),
-    .other_s1_bank   (s1_bank[0]),
-    .cmd_data_own    (cmd_data_maybe),
-    .cmd_tag_any     (cmd_tag_maybe),
-    .sb_cand_valid   (sb_cand_valid[1]),
+    .s1_claimed      (s1_claimed[1]),
+    .s1_claim_match  (s1_claim_match[1]),
+    .claim_held      (claim_held),
+    .claim_sets      (claim_sets),
     .sb_high         (sb_high[1]),
-    .sb_cand_way     (sb_cand_way[1]),
-    .sb_cand_bank    (sb_cand_bank[1]),
-    .sb_cand_dirty   (sb_cand_dirty[1]),
-    .sb_cand_set     (sb_cand_set[1]),
-    .sb_cand_tag     (sb_cand_tag[1]),
-    .sb_cand_parity  (sb_cand_parity[1]),
-    .sb_cand_data    (sb_cand_data[1]),
-    .sb_grant        (sb_grant[1]),
+    .sb_a_valid      (sb_a_valid[1]),
+    .sb_a_dirty      (sb_a_dirty[1]),
+    .sb_a_set        (sb_a_set[1]),
+    .sb_a_tag        (sb_a_tag[1]),
+    .sb_a_parity     (sb_a_parity[1]),
+    .sb_a_data       (sb_a_data[1]),
+    .sb_a_use        (sb_a_use[1]),
+    .sb_a_tag_use    (sb_a_tag_use[1]),
+    .sb_b_use        (sb_b_use[1]),
+    .sb_case_a_use   (sb_case_a_use[1]),
+    .sb_case_a_tag_use (sb_case_a_tag_use[1]),
+    .sb_case_b_use   (sb_case_b_use[1]),
+    .sb_b_valid      (sb_b_valid[1]),
+    .sb_b_set        (sb_b_set[1]),
+    .sb_b_data       (sb_b_data[1]),
+    .sb_grant_a      (sb_grant_a[1]),
+    .sb_grant_b      (sb_grant_b[1]),
     .sb_claimed      (sb_claimed[1]),
     .s2_live         (s2_live[1]),
     .s2_bank         (s2_bank[1]),
     .s2_tag          (s2_tag[1]),
+    .s2_tag_parity   (s2_tag_parity[1]),
     .s2_set          (s2_set[1]),
     .hit             (hit[1]),
     .hit_way         (hit_way[1]),
@@ -422,9 +457,10 @@ module hemipode_vdc #(
     .miss_line       (miss_line),
     .miss_free       (miss_free),
     .miss_release    (miss_release),
-    .s2_alloc        (s2_alloc[1]),
+    .s2_alloc_if_miss (s2_alloc_if_miss[1]),
     .s2_line         (s2_line[1]),
-    .other_s2_alloc  (s2_alloc[0]),
+    .other_s2_alloc_if_miss (s2_alloc_if_miss[0]),
+    .other_hit       (hit[0]),
     .other_s2_line   (s2_line[0]),
     .s3_busy         (s3_busy[1]),
     .s3_set          (s3_set[1]),
@@ -475,34 +511,45 @@ module hemipode_vdc #(
   // ------------------------------------------------------------------ arbiter
 
   vdc_arbiter u_arbiter (
-    .clk           (clk),
-    .rst           (rst),
-    .init_active   (init_active),
-    .cmd_valid     (cmd_valid),
-    .cmd_tag_own   (cmd_tag_own),
-    .cmd_data_own  (cmd_data_own),
-    .cmd_hold      (cmd_hold),
-    .cmd_grant     (cmd_grant),
-    .s1_req        (s1_req),
-    .s1_replay     (s1_replay),
-    .s1_bank       (s1_bank),
-    .s1_set        (s1_set),
-    .s1_grant      (s1_grant),
-    .claim_valid   (claim_valid),
-    .claim_set     (claim_set),
-    .sb_valid      (sb_cand_valid),
-    .sb_high       (sb_high),
-    .sb_way        (sb_cand_way),
-    .sb_bank       (sb_cand_bank),
-    .sb_dirty      (sb_cand_dirty),
-    .sb_grant      (sb_grant),
-    .data_sel_port (data_sel_port),
-    .data_sel_sb   (data_sel_sb),
-    .data_sel_cmd  (data_sel_cmd),
-    .tag_sel_port  (tag_sel_port),
-    .tag_sel_sb    (tag_sel_sb),
-    .tag_sel_cmd   (tag_sel_cmd),
-    .tag_sel_init  (tag_sel_init)
+    .clk            (clk),
+    .rst            (rst),
+    .init_active    (init_active),
+    .cmd_valid      (cmd_valid),
+    .cmd_window     (cmd_window),
+    .cmd_request    (cmd_request),
+    .request_tag    (request_tag),
+    .request_data   (request_data),
+    .request_hold   (request_hold),
+    .cmd_tag_own    (cmd_tag_own),
+    .cmd_data_own   (cmd_data_own),
+    .cmd_grant      (cmd_grant),
+    .s1_req         (s1_req),
+    .s1_replay      (s1_replay),
+    .s1_bank        (s1_bank),
+    .s1_claimed     (s1_claimed),
+    .s1_grant       (s1_grant),
+    .sb_high        (sb_high),
+    .a_valid        (sb_a_valid),
+    .a_data_use     (sb_a_use),
+    .a_tag_use      (sb_a_tag_use),
+    .a_dirty        (sb_a_dirty),
+    .b_valid        (sb_b_valid),
+    .b_data_use     (sb_b_use),
+    .a_data_case    (sb_case_a_use),
+    .a_tag_case     (sb_case_a_tag_use),
+    .b_data_case    (sb_case_b_use),
+    .grant_a        (sb_grant_a),
+    .grant_b        (sb_grant_b),
+    .data_sel_port  (data_sel_port),
+    .data_sel_sb    (data_sel_sb),
+    .data_sel_cmd   (data_sel_cmd),
+    .tag_sel_port   (tag_sel_port),
+    .tag_sel_sb     (tag_sel_sb),
+    .tag_sel_cmd    (tag_sel_cmd),
+    .tag_sel_init   (tag_sel_init),
+    .data_src_port1 (data_src_port1),
+    .data_src_b     (data_src_b),
+    .tag_src_port1  (tag_src_port1)
   );
 
   // ------------------------------------------------------------------ tag macros
@@ -516,13 +563,15 @@ module hemipode_vdc #(
         .sel_sb1    (tag_sel_sb[1][w]),
         .sel_cmd    (tag_sel_cmd[p][w]),
         .sel_init   (tag_sel_init),
+        .src_cmd    (cmd_window),
+        .src_port1  (tag_src_port1[w]),
         .port_set   (s1_set[p]),
-        .sb0_set    (sb_cand_set[0]),
-        .sb0_tag    (sb_cand_tag[0]),
-        .sb0_parity (sb_cand_parity[0]),
-        .sb1_set    (sb_cand_set[1]),
-        .sb1_tag    (sb_cand_tag[1]),
-        .sb1_parity (sb_cand_parity[1]),
+        .sb0_set    (sb_a_set[0]),
+        .sb0_tag    (sb_a_tag[0]),
+        .sb0_parity (sb_a_parity[0]),
+        .sb1_set    (sb_a_set[1]),
+        .sb1_tag    (sb_a_tag[1]),
+        .sb1_parity (sb_a_parity[1]),
         .cmd_set    (cmd_set),
         .cmd_ce     (cmd_tag_ce[p][w]),
         .cmd_we     (cmd_tag_we[w]),
@@ -546,12 +595,20 @@ module hemipode_vdc #(
       .sel_sb0    (data_sel_sb[0][4*w +: 4]),
       .sel_sb1    (data_sel_sb[1][4*w +: 4]),
       .sel_cmd    (data_sel_cmd[4*w +: 4]),
+      .src_cmd    (cmd_window),
+      .src_port1  (data_src_port1[4*w +: 4]),
+      .src_b0     (data_src_b[0][4*w +: 4]),
+      .src_b1     (data_src_b[1][4*w +: 4]),
       .p0_set     (s1_set[0]),
       .p1_set     (s1_set[1]),
-      .sb0_set    (sb_cand_set[0]),
-      .sb0_data   (sb_cand_data[0]),
-      .sb1_set    (sb_cand_set[1]),
-      .sb1_data   (sb_cand_data[1]),
+      .a0_set     (sb_a_set[0]),
+      .a0_data    (sb_a_data[0]),
+      .b0_set     (sb_b_set[0]),
+      .b0_data    (sb_b_data[0]),
+      .a1_set     (sb_a_set[1]),
+      .a1_data    (sb_a_data[1]),
+      .b1_set     (sb_b_set[1]),
+      .b1_data    (sb_b_data[1]),
       .cmd_set    (cmd_set),
       .cmd_ce     (cmd_data_ce[w]),
       .cmd_we     (cmd_data_we[w]),
@@ -569,6 +626,7 @@ module hemipode_vdc #(
   vdc_hit u_hit0 (
     .live         (s2_live[0]),
     .tag          (s2_tag[0]),
+    .tag_parity   (s2_tag_parity[0]),
     .entry        (tag_entry[0]),
     .way_data     (way_rdata[0]),
     .hit          (hit[0]),
@@ -582,6 +640,7 @@ module hemipode_vdc #(
   vdc_hit u_hit1 (
     .live         (s2_live[1]),
     .tag          (s2_tag[1]),
+    .tag_parity   (s2_tag_parity[1]),
     .entry        (tag_entry[1]),
     .way_data     (way_rdata[1]),
     .hit          (hit[1]),
@@ -653,6 +712,8 @@ module hemipode_vdc #(
     .line             (miss_line),
     .free_count       (miss_free),
     .release_pulse    (miss_release),
+    .s1_grant         (s1_grant),
+    .s1_match         (s1_claim_match),
     .s2_live          (s2_live),
     .s2_set           (s2_set),
     .s3_busy          (s3_busy),
@@ -660,14 +721,16 @@ module hemipode_vdc #(
     .sb_valid         (sb_valid),
     .sb_set           (sb_set),
     .sb_claimed       (sb_claimed),
-    .claim_valid      (claim_valid),
-    .claim_set        (claim_set),
+    .claim_held       (claim_held),
+    .claim_sets       (claim_sets),
     .cmd_valid        (cmd_valid),
-    .cmd_tag_maybe    (cmd_tag_maybe),
-    .cmd_data_maybe   (cmd_data_maybe),
+    .cmd_window       (cmd_window),
+    .cmd_request      (cmd_request),
+    .request_tag      (request_tag),
+    .request_data     (request_data),
+    .request_hold     (request_hold),
     .cmd_tag_own      (cmd_tag_own),
     .cmd_data_own     (cmd_data_own),
-    .cmd_hold         (cmd_hold),
     .cmd_grant        (cmd_grant),
     .cmd_set          (cmd_set),
     .cmd_tag_ce       (cmd_tag_ce),

@@ -4,6 +4,11 @@
 // into whatever is left. Within a class two ports on one bank take turns. A port's S1 access
 // reads its own four tag macros and bank s1_bank of all four data ways. A buffered store writes
 // one data macro and, when it makes the line dirty, that way's tag macro in both copies.
+//
+// The write data of every macro is chosen from registers only, so the grants steer enables and
+// addresses but never the data. Each port offers two registered candidates (A, and B in another
+// bank), a registered flag says which port's candidates own a macro that both name, and a
+// store buffer never writes while the miss unit may write.
 
 module vdc_arbiter (
   input  logic                  clk,
@@ -12,29 +17,35 @@ module vdc_arbiter (
 
   // miss unit command
   input  logic                  cmd_valid,
+  input  logic                  cmd_window,
+  input  logic                  cmd_request,
+  input  logic [1:0][3:0]       request_tag,
+  input  logic [15:0]           request_data,
+  input  logic [1:0]            request_hold,
   input  logic [1:0][3:0]       cmd_tag_own,
   input  logic [15:0]           cmd_data_own,
-  input  logic [1:0]            cmd_hold,
   output logic                  cmd_grant,
 
   // S1 accesses
   input  logic [1:0]            s1_req,
   input  logic [1:0]            s1_replay,
   input  logic [1:0][1:0]       s1_bank,
-  input  logic [1:0][7:0]       s1_set,
+  input  logic [1:0]            s1_claimed,
   output logic [1:0]            s1_grant,
 
-  // set claims of fills and flush
-  input  logic [2:0]            claim_valid,
-  input  logic [2:0][7:0]       claim_set,
-
   // store buffer candidates
-  input  logic [1:0]            sb_valid,
   input  logic [1:0]            sb_high,
-  input  logic [1:0][1:0]       sb_way,
-  input  logic [1:0][1:0]       sb_bank,
-  input  logic [1:0]            sb_dirty,
-  output logic [1:0]            sb_grant,
+  input  logic [1:0]            a_valid,
+  input  logic [1:0][15:0]      a_data_use,
+  input  logic [1:0][3:0]       a_tag_use,
+  input  logic [1:0]            a_dirty,
+  input  logic [1:0]            b_valid,
+  input  logic [1:0][15:0]      b_data_use,
+  input  logic [1:0][2:0][15:0] a_data_case,
+  input  logic [1:0][2:0][3:0]  a_tag_case,
+  input  logic [1:0][2:0][15:0] b_data_case,
+  output logic [1:0]            grant_a,
+  output logic [1:0]            grant_b,
 
   // macro owners, data index = way * 4 + bank
   output logic [1:0][15:0]      data_sel_port,
@@ -43,33 +54,125 @@ module vdc_arbiter (
   output logic [1:0][3:0]       tag_sel_port,
   output logic [1:0][3:0]       tag_sel_sb,
   output logic [1:0][3:0]       tag_sel_cmd,
-  output logic                  tag_sel_init
+  output logic                  tag_sel_init,
+
+  // write data sources, from registers
+  output logic [15:0]           data_src_port1,
+  output logic [1:0][15:0]      data_src_b,
+  output logic [3:0]            tag_src_port1
 );
 
-  logic [1:0][15:0] sb_data_use;
-  logic [1:0][3:0]  sb_tag_use;
+  // The candidates' macros come decoded from registers in the ports
   logic [1:0][15:0] s1_data_use;
 
   for (genvar p = 0; p < 2; p++) begin : g_use
     for (genvar w = 0; w < 4; w++) begin : g_way
       for (genvar b = 0; b < 4; b++) begin : g_bank
-        assign sb_data_use[p][w*4+b] = sb_valid[p] && (sb_way[p] == 2'(w)) && (sb_bank[p] == 2'(b));
         assign s1_data_use[p][w*4+b] = s1_bank[p] == 2'(b);
       end
-      assign sb_tag_use[p][w] = sb_valid[p] && sb_dirty[p] && (sb_way[p] == 2'(w));
     end
   end
+
+  // Which port's candidates own a macro that both name. The flag is a register, so a full
+  // buffer of port 1 waits one cycle before it goes ahead of port 0.
+  logic port1_owns;
+  logic port1_owns_next;
+
+  assign port1_owns_next = sb_high[1] && !sb_high[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port1_owns <= 1'b0;
+    end else begin
+      port1_owns <= port1_owns_next;
+    end
+  end
+
+  // A candidate that names a macro or tag owned by the other port's candidates is blocked.
+  // The check is made a cycle ahead for every pair of next candidates (each port's buffer
+  // prepares three cases, by what it writes now), so the grants only pick the result and no
+  // grant waits on the check.
+  logic [1:0] a_blocked;
+  logic [1:0] b_blocked;
+  logic [1:0] a_blocked_next;
+  logic [1:0] b_blocked_next;
+  logic [1:0] yields_next;
+  logic [1:0][2:0] case_taken;
+
+  assign yields_next[0] = port1_owns_next;
+  assign yields_next[1] = !port1_owns_next;
+
+  for (genvar p = 0; p < 2; p++) begin : g_case_taken
+    assign case_taken[p][0] = !grant_a[p] && !grant_b[p];
+    assign case_taken[p][1] = grant_a[p];
+    assign case_taken[p][2] = grant_b[p];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_blocked
+    logic [2:0][2:0] a_meets;
+    logic [2:0][2:0] b_meets;
+
+    for (genvar own = 0; own < 3; own++) begin : g_own
+      for (genvar other = 0; other < 3; other++) begin : g_other
+        logic [15:0] other_data;
+
+        assign other_data = a_data_case[1-p][other] | b_data_case[1-p][other];
+        assign a_meets[own][other] = (|(a_data_case[p][own] & other_data))
+                                  || (|(a_tag_case[p][own] & a_tag_case[1-p][other]));
+        assign b_meets[own][other] = |(b_data_case[p][own] & other_data);
+      end
+    end
+
+    always_comb begin
+      a_blocked_next[p] = 1'b0;
+      b_blocked_next[p] = 1'b0;
+      for (int own = 0; own < 3; own++) begin
+        for (int other = 0; other < 3; other++) begin
+          if (case_taken[p][own] && case_taken[1-p][other]) begin
+            a_blocked_next[p] = a_meets[own][other];
+            b_blocked_next[p] = b_meets[own][other];
+          end
+        end
+      end
+      a_blocked_next[p] = a_blocked_next[p] && yields_next[p];
+      b_blocked_next[p] = b_blocked_next[p] && yields_next[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_blocked <= '0;
+      b_blocked <= '0;
+    end else begin
+      a_blocked <= a_blocked_next;
+      b_blocked <= b_blocked_next;
+    end
+  end
+
+  logic [15:0] port0_owned;
+
+  assign port0_owned = {16{!port1_owns}} & (a_data_use[0] | b_data_use[0]);
+  assign data_src_port1 = (a_data_use[1] | b_data_use[1]) & ~port0_owned;
+  assign data_src_b[0] = b_data_use[0];
+  assign data_src_b[1] = b_data_use[1];
+  assign tag_src_port1 = a_tag_use[1] & ~({4{!port1_owns}} & a_tag_use[0]);
+
+  // store buffers may write only outside the miss unit's write window
+  logic sb_allowed;
+
+  assign sb_allowed = !init_active && !cmd_window;
 
   // full store buffers
   logic [1:0]  high_go;
   logic [15:0] high_data;
   logic [3:0]  high_tag;
 
-  assign high_go[0] = !init_active && sb_high[0] && sb_valid[0];
-  assign high_go[1] = !init_active && sb_high[1] && sb_valid[1]
-                   && !(high_go[0] && |((sb_data_use[0] & sb_data_use[1]) | {12'd0, sb_tag_use[0] & sb_tag_use[1]}));
-  assign high_data = ({16{high_go[0]}} & sb_data_use[0]) | ({16{high_go[1]}} & sb_data_use[1]);
-  assign high_tag = ({4{high_go[0]}} & sb_tag_use[0]) | ({4{high_go[1]}} & sb_tag_use[1]);
+  for (genvar p = 0; p < 2; p++) begin : g_high
+    assign high_go[p] = sb_allowed && sb_high[p] && a_valid[p] && !a_blocked[p];
+  end
+
+  assign high_data = ({16{high_go[0]}} & a_data_use[0]) | ({16{high_go[1]}} & a_data_use[1]);
+  assign high_tag = ({4{high_go[0]}} & a_tag_use[0]) | ({4{high_go[1]}} & a_tag_use[1]);
 
   // miss unit command
   logic [15:0]     cmd_data;
@@ -83,24 +186,20 @@ module vdc_arbiter (
   assign cmd_tag[1] = {4{cmd_grant}} & cmd_tag_own[1];
 
   // S1 accesses: replays, then new accesses
-  logic [1:0] claimed;
   logic [1:0] s1_free;
   logic       port1_first;
   logic       same_bank;
 
+  // A tag write always goes to both copies, so it stops both ports' S1 reads. The miss unit
+  // command holds S1 by what it may take, which covers its grant and keeps the command's own
+  // conditions off the S1 grant.
+  logic [1:0] cmd_blocks;
+
   for (genvar p = 0; p < 2; p++) begin : g_s1
-    logic [2:0] claim_match;
-
-    for (genvar k = 0; k < 3; k++) begin : g_claim
-      assign claim_match[k] = claim_valid[k] && (claim_set[k] == s1_set[p]);
-    end
-
-    // A tag write always goes to both copies, so it stops both ports' S1 reads
-    assign claimed[p] = |claim_match;
-    assign s1_free[p] = s1_req[p] && !init_active && !claimed[p]
-                     && !(cmd_grant && cmd_hold[p])
-                     && !(|high_tag) && !(|cmd_tag[p])
-                     && !(|((high_data | cmd_data) & s1_data_use[p]));
+    assign cmd_blocks[p] = cmd_request
+                        && (request_hold[p] || (|request_tag[p]) || (|(request_data & s1_data_use[p])));
+    assign s1_free[p] = s1_req[p] && !init_active && !s1_claimed[p] && !cmd_blocks[p]
+                     && !(|high_tag) && !(|(high_data & s1_data_use[p]));
   end
 
   // Two accesses of one class on one bank take turns. Port 1 goes first when port 0 won the
@@ -127,11 +226,13 @@ module vdc_arbiter (
   end
 
   // Store buffers into what is left. They step aside for every S1 request, granted or not,
-  // so that their grant does not wait for the S1 grants.
+  // so that their grant does not wait for the S1 grants. Candidate B is clean, so it needs
+  // its data macro only.
   logic [15:0] taken_data;
   logic [3:0]  taken_tag;
   logic        tags_read;
-  logic [1:0]  low_go;
+  logic [1:0]  low_a;
+  logic [1:0]  low_b;
 
   assign taken_data = high_data | cmd_data
                     | ({16{s1_req[0]}} & s1_data_use[0])
@@ -139,26 +240,26 @@ module vdc_arbiter (
   assign taken_tag = high_tag | cmd_tag[0] | cmd_tag[1];
   assign tags_read = |s1_req;
 
-  assign low_go[0] = !init_active && !high_go[0] && sb_valid[0]
-                  && !(|(sb_data_use[0] & taken_data))
-                  && !(sb_dirty[0] && (tags_read || |(sb_tag_use[0] & taken_tag)));
-  assign low_go[1] = !init_active && !high_go[1] && sb_valid[1]
-                  && !(|(sb_data_use[1] & taken_data))
-                  && !(sb_dirty[1] && (tags_read || |(sb_tag_use[1] & taken_tag)))
-                  && !(low_go[0] && |((sb_data_use[0] & sb_data_use[1]) | {12'd0, sb_tag_use[0] & sb_tag_use[1]}));
+  for (genvar p = 0; p < 2; p++) begin : g_low
+    assign low_a[p] = sb_allowed && !high_go[p] && a_valid[p] && !a_blocked[p]
+                   && !(|(a_data_use[p] & taken_data))
+                   && !(a_dirty[p] && (tags_read || |(a_tag_use[p] & taken_tag)));
+    assign low_b[p] = sb_allowed && !high_go[p] && !low_a[p] && b_valid[p] && !b_blocked[p]
+                   && !(|(b_data_use[p] & taken_data));
+  end
 
-  assign sb_grant = high_go | low_go;
+  assign grant_a = high_go | low_a;
+  assign grant_b = low_b;
 
   // macro owners
-  assign data_sel_port[0] = {16{s1_grant[0]}} & s1_data_use[0];
-  assign data_sel_port[1] = {16{s1_grant[1]}} & s1_data_use[1];
-  assign data_sel_sb[0] = {16{sb_grant[0]}} & sb_data_use[0];
-  assign data_sel_sb[1] = {16{sb_grant[1]}} & sb_data_use[1];
+  for (genvar p = 0; p < 2; p++) begin : g_owner
+    assign data_sel_port[p] = {16{s1_grant[p]}} & s1_data_use[p];
+    assign data_sel_sb[p] = ({16{grant_a[p]}} & a_data_use[p]) | ({16{grant_b[p]}} & b_data_use[p]);
+    assign tag_sel_port[p] = {4{s1_grant[p]}};
+    assign tag_sel_sb[p] = {4{grant_a[p]}} & a_tag_use[p];
+  end
+
   assign data_sel_cmd = cmd_data;
-  assign tag_sel_port[0] = {4{s1_grant[0]}};
-  assign tag_sel_port[1] = {4{s1_grant[1]}};
-  assign tag_sel_sb[0] = {4{sb_grant[0]}} & sb_tag_use[0];
-  assign tag_sel_sb[1] = {4{sb_grant[1]}} & sb_tag_use[1];
   assign tag_sel_cmd = cmd_tag;
   assign tag_sel_init = init_active;
 

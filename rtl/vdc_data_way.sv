@@ -9,12 +9,22 @@ module vdc_data_way (
   input  logic [3:0]   sel_sb1,
   input  logic [3:0]   sel_cmd,
 
+  // write data sources, chosen from registers
+  input  logic         src_cmd,
+  input  logic [3:0]   src_port1,
+  input  logic [3:0]   src_b0,
+  input  logic [3:0]   src_b1,
+
   input  logic [7:0]   p0_set,
   input  logic [7:0]   p1_set,
-  input  logic [7:0]   sb0_set,
-  input  logic [127:0] sb0_data,
-  input  logic [7:0]   sb1_set,
-  input  logic [127:0] sb1_data,
+  input  logic [7:0]   a0_set,
+  input  logic [127:0] a0_data,
+  input  logic [7:0]   b0_set,
+  input  logic [127:0] b0_data,
+  input  logic [7:0]   a1_set,
+  input  logic [127:0] a1_data,
+  input  logic [7:0]   b1_set,
+  input  logic [127:0] b1_data,
   input  logic [7:0]   cmd_set,
   input  logic         cmd_ce,
   input  logic         cmd_we,
@@ -33,7 +43,18 @@ module vdc_data_way (
     logic         ce;
     logic         we;
     logic [7:0]   addr;
+    logic [7:0]   sb0_set;
+    logic [7:0]   sb1_set;
+    logic [127:0] sb0_data;
+    logic [127:0] sb1_data;
+    logic [127:0] sb_data;
     logic [127:0] wdata;
+
+    assign sb0_set = src_b0[b] ? b0_set : a0_set;
+    assign sb1_set = src_b1[b] ? b1_set : a1_set;
+    assign sb0_data = src_b0[b] ? b0_data : a0_data;
+    assign sb1_data = src_b1[b] ? b1_data : a1_data;
+    assign sb_data = src_port1[b] ? sb1_data : sb0_data;
 
     // owner mux
     assign ce = sel_p0[b] | sel_p1[b] | sel_sb0[b] | sel_sb1[b] | (sel_cmd[b] & cmd_ce);
@@ -43,9 +64,9 @@ module vdc_data_way (
                 | ({8{sel_sb0[b]}} & sb0_set)
                 | ({8{sel_sb1[b]}} & sb1_set)
                 | ({8{sel_cmd[b]}} & cmd_set);
-    assign wdata = ({128{sel_sb0[b]}} & sb0_data)
-                 | ({128{sel_sb1[b]}} & sb1_data)
-                 | ({128{sel_cmd[b]}} & cmd_line[128*b +: 128]);
+
+    // The data ignores the grants, since it only counts when we is high
+    assign wdata = src_cmd ? cmd_line[128*b +: 128] : sb_data;
 
     vdc_sram_256x128 u_sram (
       .clk   (clk),

@@ -3,6 +3,7 @@
 module vdc_hit (
   input  logic              live,
   input  logic [49:0]       tag,
+  input  logic              tag_parity,
   input  logic [3:0][63:0]  entry,
   input  logic [3:0][127:0] way_data,
 
@@ -20,14 +21,18 @@ module vdc_hit (
   logic [3:0] corrupt;
   logic [3:0] dirty;
 
-  // A valid way whose parity fails never hits, so the access misses and the error is logged
+  // A valid way whose parity fails never hits, so the access misses and the error is logged.
+  // A way whose tag equals the access's tag has the access's tag parity, so the hit checks
+  // only the stored parity bit against it, and the parity tree feeds the error log alone.
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic parity_good;
+    logic parity_match;
     logic valid;
 
     assign parity_good = !(^entry[w][TAG_PARITY:0]);
+    assign parity_match = entry[w][TAG_PARITY] == !(tag_parity ^ entry[w][TAG_DIRTY]);
     assign valid = entry[w][TAG_VALID];
-    assign match[w] = live && valid && parity_good && (entry[w][49:0] == tag);
+    assign match[w] = live && valid && parity_match && (entry[w][49:0] == tag);
     assign corrupt[w] = live && valid && !parity_good;
     assign dirty[w] = entry[w][TAG_DIRTY];
   end

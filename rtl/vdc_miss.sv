@@ -26,6 +26,8 @@ module vdc_miss (
   output logic                   release_pulse,
 
   // pipeline occupancy for the drain rule
+  input  logic [1:0]             s1_grant,
+  input  logic [1:0][4:0]        s1_match,
   input  logic [1:0]             s2_live,
   input  logic [1:0][7:0]        s2_set,
   input  logic [1:0]             s3_busy,
@@ -34,17 +36,20 @@ module vdc_miss (
   input  logic [1:0][3:0][7:0]   sb_set,
   output logic [1:0][3:0]        sb_claimed,
 
-  // set claims: two fill slots and the flushed set
-  output logic [2:0]             claim_valid,
-  output logic [2:0][7:0]        claim_set,
+  // set claims: the miss entries whose fill holds its first beat, and the flushed set (as it
+  // will be after this edge)
+  output logic [4:0]             claim_held,
+  output logic [4:0][7:0]        claim_sets,
 
   // macro command
   output logic                   cmd_valid,
-  output logic                   cmd_tag_maybe,
-  output logic [15:0]            cmd_data_maybe,
+  output logic                   cmd_window,
+  output logic                   cmd_request,
+  output logic [1:0][3:0]        request_tag,
+  output logic [15:0]            request_data,
+  output logic [1:0]             request_hold,
   output logic [1:0][3:0]        cmd_tag_own,
   output logic [15:0]            cmd_data_own,
-  output logic [1:0]             cmd_hold,
   input  logic                   cmd_grant,
   output logic [7:0]             cmd_set,
   output logic [1:0][3:0]        cmd_tag_ce,
@@ -407,12 +412,11 @@ module vdc_miss (
   end
 
   // claims
-  assign claim_valid[0] = got[0][0];
-  assign claim_set[0] = e_set[slot_id[0]];
-  assign claim_valid[1] = got[1][0];
-  assign claim_set[1] = e_set[slot_id[1]];
-  assign claim_valid[2] = flush_active;
-  assign claim_set[2] = flush_set_q;
+  for (genvar k = 0; k < 4; k++) begin : g_claim_set
+    assign claim_sets[k] = e_set[k];
+  end
+
+  assign claim_sets[4] = flush_ack ? flush_set : flush_set_q;
 
   // ------------------------------------------------------------------ operation choice
 
@@ -442,11 +446,14 @@ module vdc_miss (
   assign pick_error = slot_bad[pick_slot];
 
   // The set has drained when no access to it is in S2 or S3 and no buffered store names it.
-  // The check runs for every entry's set and the flushed set in parallel, so that only a
-  // one-bit select follows it on the way to the arbiter.
+  // The check is made a cycle ahead for every entry's set and the flushed set, from what may
+  // be there after this edge: the S1 accesses granted now, S2, S3 (which may become a buffered
+  // store) and the buffers. It is never early, and only a one-bit select follows it on the
+  // way to the arbiter.
   logic [4:0]      set_drained;
-  logic [4:0]      claim_held;
+  logic [4:0]      drained_next;
   logic [4:0][7:0] claimed_store;
+  logic [7:0]      claimed_next;
 
   // the entries whose fill holds its first beat, and the flushed set
   for (genvar k = 0; k < 4; k++) begin : g_claim_held
@@ -464,39 +471,54 @@ module vdc_miss (
   assign occupied_set = {sb_set[1], sb_set[0], s3_set, s2_set};
 
   for (genvar k = 0; k < 5; k++) begin : g_drain
-    logic [7:0] set;
+    logic [7:0]  set;
     logic [11:0] same;
+    logic        entering;
 
-    if (k < 4) begin : g_entry_set
-      assign set = e_set[k];
-    end else begin : g_flush_set
-      assign set = flush_set_q;
-    end
+    assign set = claim_sets[k];
 
     for (genvar j = 0; j < 12; j++) begin : g_occupant
       assign same[j] = occupied[j] && (occupied_set[j] == set);
     end
 
-    assign set_drained[k] = !(|same);
+    assign entering = (s1_grant[0] && s1_match[0][k]) || (s1_grant[1] && s1_match[1][k]);
     assign claimed_store[k] = {8{claim_held[k]}} & same[11:4];
+
+    // The ports compare S1 against the flushed set of this cycle, so a new step waits a cycle
+    if (k < 4) begin : g_entry_set
+      assign drained_next[k] = !(|same) && !entering;
+    end else begin : g_flush_set
+      assign drained_next[k] = !(|same) && !entering && !flush_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_drained <= '0;
+    end else begin
+      set_drained <= drained_next;
+    end
   end
 
   assign drained = choose_flush ? set_drained[4] : set_drained[{1'b0, pick_entry}];
 
   // Buffered stores on a claimed set are written in the arbiter's highest class, because the
   // fill or flush step waits for them and a port reading their bank on every cycle would
-  // otherwise hold them off for good
-  logic [7:0] claimed_any;
-
+  // otherwise hold them off for good. The flags are a cycle old, which only delays that.
   always_comb begin
-    claimed_any = '0;
+    claimed_next = '0;
     for (int k = 0; k < 5; k++) begin
-      claimed_any = claimed_any | claimed_store[k];
+      claimed_next = claimed_next | claimed_store[k];
     end
   end
 
-  assign sb_claimed[0] = claimed_any[3:0];
-  assign sb_claimed[1] = claimed_any[7:4];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sb_claimed <= '0;
+    end else begin
+      sb_claimed <= {claimed_next[7:4], claimed_next[3:0]};
+    end
+  end
 
   // ------------------------------------------------------------------ sequencer
 
@@ -535,9 +557,14 @@ module vdc_miss (
   logic [3:0][49:0] tag_value;
   logic [1:0]       pick_way;
   logic             pick_dirty;
+  logic [1:0]       quick_way;
+  logic             quick_dirty;
+  logic             quick_install;
   logic [49:0]      op_tag;
+  logic             op_parity;
 
   assign op_tag = e_tag[op_entry];
+  assign op_parity = e_parity[op_entry];
 
   for (genvar w = 0; w < 4; w++) begin : g_tag
     assign tag_valid[w] = tag_entry[w][TAG_VALID];
@@ -546,7 +573,9 @@ module vdc_miss (
     assign tag_empty[w] = !tag_valid[w] || !tag_good[w];
     assign tag_modified[w] = tag_valid[w] && tag_good[w] && tag_dirty[w];
     assign tag_value[w] = tag_entry[w][49:0];
-    assign tag_same[w] = tag_valid[w] && tag_good[w] && (tag_value[w] == op_tag);
+    // A way holding the line has the line's parity, so no parity tree is needed for it
+    assign tag_same[w] = tag_valid[w] && (tag_value[w] == op_tag)
+                      && (tag_entry[w][TAG_PARITY] == !(op_parity ^ tag_dirty[w]));
     assign tag_corrupt[w] = tag_valid[w] && !tag_good[w];
   end
 
@@ -558,6 +587,17 @@ module vdc_miss (
                   : (|tag_empty) ? index4(lowest4(tag_empty))
                   : victim_count;
   assign pick_dirty = tag_modified[pick_way] && !(|tag_same);
+
+  // The install cycle uses a quick choice from the valid bits and the counter alone. When the
+  // tag read shows a parity error or the line itself, which is rare, the full choice above is
+  // registered and the install waits one cycle in the victim step, so that neither the parity
+  // trees nor the compare come before the macro enables.
+  logic [3:0] tag_invalid;
+
+  assign tag_invalid = ~tag_valid;
+  assign quick_way = (|tag_invalid) ? index4(lowest4(tag_invalid)) : victim_count;
+  assign quick_dirty = !(|tag_invalid) && tag_dirty[victim_count];
+  assign quick_install = !quick_dirty && !(|tag_same) && !(|tag_corrupt);
 
   // parity error seen by the tag read of a fill or flush, logged with the lowest failing way
   logic       corrupt_seen;
@@ -595,14 +635,12 @@ module vdc_miss (
   logic         op_write;
   logic [15:0]  op_be;
   logic [127:0] op_wdata;
-  logic         op_parity;
 
   assign fill_line = op_slot ? {slot_data[1][1], slot_data[1][0]} : {slot_data[0][1], slot_data[0][0]};
   assign op_word = e_word[op_entry];
   assign op_write = e_write[op_entry];
   assign op_be = e_be[op_entry];
   assign op_wdata = e_wdata[op_entry];
-  assign op_parity = e_parity[op_entry];
 
   for (genvar b = 0; b < 4; b++) begin : g_install_bank
     for (genvar k = 0; k < 16; k++) begin : g_byte
@@ -639,43 +677,76 @@ module vdc_miss (
 
   assign op_complete = (op_slot_select[0] && got[0][1]) || (op_slot_select[1] && got[1][1]);
 
-  // Early hints for the store buffers, from registers only: the macros the sequencer may take
-  // this cycle. They steer the choice of the buffered store to write, never a grant.
-  assign cmd_tag_maybe = (state != SEQ_IDLE) || pick_any;
+  // The miss unit may write macros in this cycle. Store buffers then stay off every macro, so
+  // that the write data of each macro can be chosen from registers.
+  assign cmd_window = ((state == SEQ_DECIDE) && !op_flush && op_complete && !op_error)
+                   || ((state == SEQ_VICTIM) && !vic_dirty && op_complete && !op_error)
+                   || ((state == SEQ_FLUSH) && !(|flush_dirty));
 
+  // Tag write values, valid whenever the miss unit writes a tag: an install, or an
+  // invalidation in a flush step
+  assign cmd_tag = (state == SEQ_FLUSH) ? '0 : op_tag;
+  assign cmd_tag_valid = state != SEQ_FLUSH;
+  assign cmd_tag_dirty = (state != SEQ_FLUSH) && op_write;
+  assign cmd_tag_parity = (state != SEQ_FLUSH) && !(op_parity ^ op_write);
+
+  assign op_error = |(op_slot_select & slot_bad);
+
+  // What the command may take in this cycle, for the S1 holds. It comes from registers and
+  // covers every command; while idle it assumes the tag read of the waiting fill or flush
+  // step (or a failed fill's response slot, on both ports), so an S1 access can hold for a
+  // cycle in which the command does not go.
   always_comb begin
-    cmd_data_maybe = '0;
+    cmd_request = 1'b0;
+    request_tag = '0;
+    request_data = '0;
+    request_hold = '0;
     case (state)
-      SEQ_DECIDE: cmd_data_maybe = '1;
+      SEQ_IDLE: begin
+        cmd_request = pick_any;
+        request_tag[0] = 4'hf;
+        request_hold = {2{fill_waiting && (|slot_bad)}};
+      end
+      SEQ_DECIDE: begin
+        cmd_request = !op_flush && op_complete && !op_error;
+        request_tag = '1;
+        request_data = '1;
+      end
       SEQ_VICTIM: begin
-        if (vic_dirty) begin
-          cmd_data_maybe = way_banks(vic_way);
-        end else begin
-          cmd_data_maybe = '1;
+        if (op_complete && op_error) begin
+          cmd_request = 1'b1;
+          request_hold[e_port[op_entry]] = 1'b1;
+        end else if (op_complete && !vic_dirty) begin
+          cmd_request = 1'b1;
+          request_tag = '1;
+          request_data = '1;
+        end else if (vic_dirty && wb_free_any) begin
+          cmd_request = 1'b1;
+          request_data = way_banks(vic_way);
         end
       end
       SEQ_FLUSH: begin
         if (|flush_dirty) begin
-          cmd_data_maybe = way_banks(flush_pick);
+          cmd_request = wb_free_any;
+          request_data = way_banks(flush_pick);
+        end else begin
+          cmd_request = 1'b1;
+          request_tag = '1;
         end
       end
-      default: cmd_data_maybe = '0;
+      default: begin
+        cmd_request = 1'b0;
+      end
     endcase
   end
-  assign op_error = |(op_slot_select & slot_bad);
 
   always_comb begin
     state_next = state;
     cmd_valid = 1'b0;
     cmd_tag_own = '0;
     cmd_data_own = '0;
-    cmd_hold = '0;
     cmd_tag_ce = '0;
     cmd_tag_we = '0;
-    cmd_tag = '0;
-    cmd_tag_valid = 1'b0;
-    cmd_tag_dirty = 1'b0;
-    cmd_tag_parity = 1'b0;
     cmd_data_ce = '0;
     cmd_data_we = '0;
     cmd_set = op_set;
@@ -695,7 +766,6 @@ module vdc_miss (
         if (!choose_flush && fill_waiting && pick_complete && pick_error) begin
           // A failed fill installs nothing and only needs the response register
           cmd_valid = 1'b1;
-          cmd_hold[e_port[pick_entry]] = 1'b1;
           finish_error = cmd_grant;
           finish_slot = pick_slot;
           finish_entry_index = pick_entry;
@@ -719,18 +789,14 @@ module vdc_miss (
             cmd_valid = 1'b1;
             cmd_tag_own = '1;
             cmd_data_own = '1;
-            if (!pick_dirty) begin
-              cmd_tag_ce[0][pick_way] = 1'b1;
-              cmd_tag_ce[1][pick_way] = 1'b1;
-              cmd_tag_we[pick_way] = 1'b1;
-              cmd_data_ce[pick_way] = 1'b1;
-              cmd_data_we[pick_way] = 1'b1;
+            if (quick_install) begin
+              cmd_tag_ce[0][quick_way] = 1'b1;
+              cmd_tag_ce[1][quick_way] = 1'b1;
+              cmd_tag_we[quick_way] = 1'b1;
+              cmd_data_ce[quick_way] = 1'b1;
+              cmd_data_we[quick_way] = 1'b1;
             end
-            cmd_tag = op_tag;
-            cmd_tag_valid = 1'b1;
-            cmd_tag_dirty = op_write;
-            cmd_tag_parity = !(op_parity ^ op_write);
-            finish_install = cmd_grant && !pick_dirty;
+            finish_install = cmd_grant && quick_install;
           end
           if (finish_install) begin
             state_next = SEQ_IDLE;
@@ -743,7 +809,6 @@ module vdc_miss (
       SEQ_VICTIM: begin
         if (op_complete && op_error) begin
           cmd_valid = 1'b1;
-          cmd_hold[e_port[op_entry]] = 1'b1;
           finish_error = cmd_grant;
         end else if (op_complete && !vic_dirty) begin
           cmd_valid = 1'b1;
@@ -754,10 +819,6 @@ module vdc_miss (
           cmd_tag_we[vic_way] = 1'b1;
           cmd_data_ce[vic_way] = 1'b1;
           cmd_data_we[vic_way] = 1'b1;
-          cmd_tag = op_tag;
-          cmd_tag_valid = 1'b1;
-          cmd_tag_dirty = op_write;
-          cmd_tag_parity = !(op_parity ^ op_write);
           finish_install = cmd_grant;
         end else if (vic_dirty && wb_free_any) begin
           cmd_valid = 1'b1;
@@ -900,8 +961,27 @@ module vdc_miss (
   assign finish_entry = (finish_install || finish_error) ? (4'd1 << finish_entry_index) : 4'd0;
   assign slot_done[0] = (finish_install || finish_error) && !finish_slot;
   assign slot_done[1] = (finish_install || finish_error) && finish_slot;
-  assign fill_error = finish_error;
-  assign fill_error_line = line[finish_entry_index];
+  // The error log takes the fill error a cycle later, off the command grant
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_error <= 1'b0;
+    end else begin
+      fill_error <= finish_error;
+    end
+  end
+
+  logic error_gclk;
+
+  vdc_clock_gate u_cg_fill_error (
+    .clk     (clk),
+    .enable  (finish_error),
+    .scan_en (scan_en),
+    .gclk    (error_gclk)
+  );
+
+  always_ff @(posedge error_gclk) begin
+    fill_error_line <= line[finish_entry_index];
+  end
 
   // Parked responses are loaded into the port two cycles after the cycle that held its S1
   logic [1:0]   q1_valid;
@@ -922,9 +1002,15 @@ module vdc_miss (
     end
   end
 
+  // The response data is loaded in every cycle that may install, so the enable does not wait
+  // for the victim choice. q1_valid alone says whether it counts.
+  logic install_try;
+
+  assign install_try = cmd_window && (state != SEQ_FLUSH);
+
   vdc_clock_gate u_cg_park1 (
     .clk     (clk),
-    .enable  (finish_install || finish_error || rst),
+    .enable  (install_try || finish_error || rst),
     .scan_en (scan_en),
     .gclk    (q1_gclk)
   );
@@ -936,7 +1022,7 @@ module vdc_miss (
       q1_fault <= 1'b0;
     end else begin
       q1_id <= e_id[finish_entry_index];
-      q1_rdata <= (finish_install && !e_write[finish_entry_index]) ? fill_word : '0;
+      q1_rdata <= (!finish_error && !e_write[finish_entry_index]) ? fill_word : '0;
       q1_fault <= finish_error;
     end
   end

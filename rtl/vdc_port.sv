@@ -35,28 +35,38 @@ module vdc_port #(
   output logic [1:0]        s1_bank,
   output logic [7:0]        s1_set,
   input  logic              s1_grant,
-  input  logic              other_s1_req,
-  input  logic [1:0]        other_s1_bank,
-  input  logic [15:0]       cmd_data_own,
-  input  logic              cmd_tag_any,
+  output logic              s1_claimed,
+  output logic [4:0]        s1_claim_match,
+  input  logic [4:0]        claim_held,
+  input  logic [4:0][7:0]   claim_sets,
 
-  // store buffer write candidate
-  output logic              sb_cand_valid,
+  // store buffer write candidates: A is the oldest entry (a claimed one first), B the oldest
+  // clean entry in another bank
   output logic              sb_high,
-  output logic [1:0]        sb_cand_way,
-  output logic [1:0]        sb_cand_bank,
-  output logic              sb_cand_dirty,
-  output logic [7:0]        sb_cand_set,
-  output logic [49:0]       sb_cand_tag,
-  output logic              sb_cand_parity,
-  output logic [127:0]      sb_cand_data,
-  input  logic              sb_grant,
+  output logic              sb_a_valid,
+  output logic              sb_a_dirty,
+  output logic [7:0]        sb_a_set,
+  output logic [49:0]       sb_a_tag,
+  output logic              sb_a_parity,
+  output logic [127:0]      sb_a_data,
+  output logic [15:0]       sb_a_use,
+  output logic [3:0]        sb_a_tag_use,
+  output logic [15:0]       sb_b_use,
+  output logic [2:0][15:0]  sb_case_a_use,
+  output logic [2:0][3:0]   sb_case_a_tag_use,
+  output logic [2:0][15:0]  sb_case_b_use,
+  output logic              sb_b_valid,
+  output logic [7:0]        sb_b_set,
+  output logic [127:0]      sb_b_data,
+  input  logic              sb_grant_a,
+  input  logic              sb_grant_b,
   input  logic [3:0]        sb_claimed,
 
   // S2 lookup
   output logic              s2_live,
   output logic [1:0]        s2_bank,
   output logic [49:0]       s2_tag,
+  output logic              s2_tag_parity,
   output logic [7:0]        s2_set,
   input  logic              hit,
   input  logic [1:0]        hit_way,
@@ -73,9 +83,10 @@ module vdc_port #(
   input  logic [3:0][57:0]  miss_line,
   input  logic [2:0]        miss_free,
   input  logic              miss_release,
-  output logic              s2_alloc,
+  output logic              s2_alloc_if_miss,
   output logic [57:0]       s2_line,
-  input  logic              other_s2_alloc,
+  input  logic              other_s2_alloc_if_miss,
+  input  logic              other_hit,
   input  logic [57:0]       other_s2_line,
 
   // S3 state, seen by the other port and the miss unit
@@ -192,14 +203,10 @@ module vdc_port #(
     assign q_id[i] = id;
   end
 
-  // Ready counts the entries still held after this edge, accepted ones included. The S2
-  // release comes late, so both cases are prepared and it selects at the end.
-  logic [2:0] used_if_kept;
-  logic [2:0] used_if_released;
-
-  assign used_if_kept = (tail + 3'(accept)) - head;
-  assign used_if_released = used_if_kept - 3'd1;
-  assign used_next = release_entry ? used_if_released : used_if_kept;
+  // Ready counts the entries still held after this edge, accepted ones included. An entry
+  // released by S2 at this edge still counts, which keeps the tag compare off the ready
+  // register. Ready can therefore fall a cycle early, never late.
+  assign used_next = (tail + 3'(accept)) - head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -286,6 +293,18 @@ module vdc_port #(
   assign walk_vpn = q_vpn[head[1:0]];
   assign walk_domain = q_domain[head[1:0]];
 
+  // A replay reloads S1 from the head in the next cycle, in which nothing issues. This keeps
+  // the S2 outcome off the S1 register and the issue pointer.
+  logic replay_after;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_after <= 1'b0;
+    end else begin
+      replay_after <= replay;
+    end
+  end
+
   // queue pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,8 +318,8 @@ module vdc_port #(
       if (release_entry) begin
         head <= head + 3'd1;
       end
-      // The replayed access is the head, so issue restarts there
-      if (replay) begin
+      // The replayed access is the head, so issue restarts there a cycle later
+      if (replay_after) begin
         issue <= head;
       end else if (s1_grant) begin
         issue <= issue + 3'd1;
@@ -308,32 +327,116 @@ module vdc_port #(
     end
   end
 
-  // ------------------------------------------------------------------ S1
+  // ------------------------------------------------------------------ S1 register
 
-  logic [1:0]  s1_index;
+  // The access that issues next waits in a register of its own, loaded at the edge that makes
+  // it next: from the pins when nothing unissued is queued, else from its queue entry. The
+  // arbiter therefore starts from flops and not from a queue read by pointer.
+  logic [2:0]  following;
+  logic        issue_is_tail;
+  logic        following_is_tail;
+  logic        s1_load;
+  logic [63:0] next_addr;
+  logic        next_write;
+  logic [11:0] next_domain;
   logic [63:0] s1_addr;
   logic        s1_write;
+  logic [11:0] s1_domain;
   logic        s1_valid;
-  logic [2:0]  sb_count;
-  logic [2:0]  stores_ahead;
+  logic        s1_gclk;
+
+  assign following = issue + 3'd1;
+  assign issue_is_tail = issue == tail;
+  assign following_is_tail = following == tail;
+  assign s1_load = replay_after || s1_grant || (issue_is_tail && accept);
+
+  // A replay restarts at the head, a grant moves on to the following entry
+  always_comb begin
+    if (replay_after) begin
+      next_addr = q_addr[head[1:0]];
+      next_write = q_write[head[1:0]];
+      next_domain = q_domain[head[1:0]];
+    end else if (s1_grant && !following_is_tail) begin
+      next_addr = q_addr[following[1:0]];
+      next_write = q_write[following[1:0]];
+      next_domain = q_domain[following[1:0]];
+    end else begin
+      next_addr = req_addr;
+      next_write = req_write;
+      next_domain = req_domain;
+    end
+  end
+
+  vdc_clock_gate u_cg_s1 (
+    .clk     (clk),
+    .enable  (s1_load),
+    .scan_en (scan_en),
+    .gclk    (s1_gclk)
+  );
+
+  always_ff @(posedge s1_gclk) begin
+    s1_addr <= next_addr;
+    s1_write <= next_write;
+    s1_domain <= next_domain;
+  end
+
+  // Set claims compared a cycle ahead, for every place the next S1 access can come from, so
+  // the grant only picks one. A miss entry's set only changes when the entry is allocated,
+  // and its fill cannot claim in the next cycle, so the entry sets are taken as they are. The
+  // flushed set comes as it will be after this edge.
+  logic [4:0] claim_match;
+  logic [4:0] match_head;
+  logic [4:0] match_following;
+  logic [4:0] match_pins;
+  logic [4:0] match_held;
+  logic [4:0] match_next;
+  logic [7:0] head_set;
+  logic [7:0] following_set;
+
+  assign head_set = q_addr[head[1:0]][13:6];
+  assign following_set = q_addr[following[1:0]][13:6];
+
+  for (genvar k = 0; k < 5; k++) begin : g_claim_compare
+    assign match_head[k] = head_set == claim_sets[k];
+    assign match_following[k] = following_set == claim_sets[k];
+    assign match_pins[k] = req_addr[13:6] == claim_sets[k];
+    assign match_held[k] = s1_addr[13:6] == claim_sets[k];
+  end
+
+  always_comb begin
+    if (replay_after) begin
+      match_next = match_head;
+    end else if (s1_grant && !following_is_tail) begin
+      match_next = match_following;
+    end else if (s1_load) begin
+      match_next = match_pins;
+    end else begin
+      match_next = match_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claim_match <= match_next;
+  end
+
+  assign s1_claim_match = claim_match;
+
+  assign s1_claimed = |(claim_held & claim_match);
+
+  logic        store_room;
   logic        s2_valid;
   logic        s2_write;
   logic        s3_valid;
   logic        s3_hit;
 
   // Nothing issues while the slot waits, and a ready slot issues from the head
-  assign s1_index = issue[1:0];
-  assign s1_addr = q_addr[s1_index];
-  assign s1_write = q_write[s1_index];
-  assign s1_valid = ((slot == SLOT_NONE) && (issue != tail)) || (slot == SLOT_READY);
+  assign s1_valid = !replay_after && (((slot == SLOT_NONE) && !issue_is_tail) || (slot == SLOT_READY));
   assign s1_replay = slot == SLOT_READY;
   assign s1_bank = s1_addr[5:4];
   assign s1_set = s1_addr[13:6];
 
   // A store leaves S1 only with a store buffer entry reserved for it
-  assign sb_count = 3'(sb_valid[0]) + 3'(sb_valid[1]) + 3'(sb_valid[2]) + 3'(sb_valid[3]);
-  assign stores_ahead = sb_count + 3'(s2_valid && s2_write) + 3'(s3_valid && s3_hit && s3_write);
-  assign s1_req = s1_valid && (!s1_write || (stores_ahead < 3'd4));
+  assign s1_req = s1_valid && (!s1_write || store_room);
 
   // ------------------------------------------------------------------ S2 register
 
@@ -359,9 +462,10 @@ module vdc_port #(
 
   always_ff @(posedge s2_gclk) begin
     s2_addr <= s1_addr;
-    s2_domain <= q_domain[s1_index];
+    s2_tag_parity <= ^s1_addr[63:14];
+    s2_domain <= s1_domain;
     s2_write <= s1_write;
-    s2_index <= s1_index;
+    s2_index <= issue[1:0];
   end
 
   // ------------------------------------------------------------------ S2 outcome
@@ -370,12 +474,11 @@ module vdc_port #(
   logic        permitted;
   logic        to_memory;
   logic [3:0]  entry_match;
-  logic        line_waiting;
   logic [2:0]  allocs_ahead;
-  logic        entries_full;
   logic        fault;
   logic [1:0]  fault_kind;
   logic        s2_hit;
+  logic        s2_alloc;
 
   // Accesses left in S2 behind a replay are dropped here
   assign s2_live = s2_valid && (slot == SLOT_NONE);
@@ -396,21 +499,25 @@ module vdc_port #(
   end
 
   // A second miss to a line waits for the first, and port 0 wins a tie in S2. Port 0's S2
-  // outcome arrives late, so port 1 prepares both cases and selects at the end.
+  // access allocates when it would allocate on a miss and its tags miss. Port 1 takes the two
+  // parts apart and prepares both cases, so port 0's hit is the last input of its outcome.
   logic line_waiting_ahead;
   logic other_alloc;
   logic other_same_line;
   logic full_ahead;
   logic full_with_other;
+  logic waits_alone;
+  logic waits_paired;
+  logic waits;
 
   // Port 0 never looks at port 1's S2, which also keeps the two ports free of a loop
   if (PORT == 1) begin : g_second
-    assign other_alloc = other_s2_alloc;
+    assign other_alloc = other_s2_alloc_if_miss && !other_hit;
     assign other_same_line = other_s2_line == s2_line;
   end else begin : g_first
     logic unused_other;
 
-    assign unused_other = other_s2_alloc ^ (^other_s2_line);
+    assign unused_other = other_s2_alloc_if_miss ^ other_hit ^ (^other_s2_line);
     assign other_alloc = 1'b0;
     assign other_same_line = 1'b0;
   end
@@ -421,14 +528,16 @@ module vdc_port #(
   assign allocs_ahead = 3'(s3_alloc) + 3'(other_s3_alloc);
   assign full_ahead = miss_free <= allocs_ahead;
   assign full_with_other = miss_free <= (allocs_ahead + 3'd1);
-  assign line_waiting = line_waiting_ahead || (other_alloc && other_same_line);
-  assign entries_full = other_alloc ? full_with_other : full_ahead;
+  assign waits_alone = line_waiting_ahead || full_ahead;
+  assign waits_paired = line_waiting_ahead || other_same_line || full_with_other;
+  assign waits = other_alloc ? waits_paired : waits_alone;
 
   assign replay_plb = s2_live && !misaligned && !plb_hit;
-  assign replay_miss = s2_live && to_memory && (line_waiting || entries_full);
+  assign replay_miss = s2_live && to_memory && waits;
   assign replay = replay_plb || replay_miss;
   assign release_entry = s2_live && !replay;
-  assign s2_alloc = s2_live && to_memory && !line_waiting && !entries_full;
+  assign s2_alloc_if_miss = s2_live && permitted && !waits;
+  assign s2_alloc = s2_alloc_if_miss && !hit;
   assign s2_hit = permitted && hit;
   assign fault = misaligned || (plb_hit && !plb_allow);
   assign fault_kind = misaligned ? FAULT_ALIGN : FAULT_RIGHTS;
@@ -557,19 +666,17 @@ module vdc_port #(
 
   // ------------------------------------------------------------------ store buffer
 
-  logic [3:0]      free_slot;
-  logic [3:0]      alloc_slot;
-  logic [3:0]      cancel;
-  logic [3:0]      written;
-  logic [3:0]      inherit_own;
-  logic [3:0]      inherit_other;
-  logic            new_dirty;
-  logic [3:0]      older [4];
-  logic [3:0]      sb_parity;
-  logic [3:0]      avoid;
-  logic [3:0]      preferred;
-  logic [3:0]      pool;
-  logic [3:0]      cand;
+  logic [3:0]       free_slot;
+  logic [3:0]       alloc_slot;
+  logic [3:0]       cancel;
+  logic [3:0]       inherit_own;
+  logic [3:0]       inherit_other;
+  logic             new_dirty;
+  logic [3:0][3:0]  older;
+  logic [3:0][3:0]  older_next;
+  logic [3:0]       sb_parity;
+  logic [3:0]       cand_a;
+  logic [3:0]       cand_b;
 
   assign free_slot = ~sb_valid;
   assign alloc_slot[0] = s3_store && free_slot[0];
@@ -595,7 +702,6 @@ module vdc_port #(
   end
 
   assign new_dirty = s3_make_dirty || (|inherit_own) || (|inherit_other);
-  assign written = {4{sb_grant}} & cand;
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     logic         gclk;
@@ -607,13 +713,16 @@ module vdc_port #(
     logic         dirty;
     logic [127:0] data;
     logic         parity;
+    logic         written;
+
+    assign written = (sb_grant_a && cand_a[i]) || (sb_grant_b && cand_b[i]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         valid <= 1'b0;
       end else if (alloc_slot[i]) begin
         valid <= 1'b1;
-      end else if (written[i] || cancel[i]) begin
+      end else if (written || cancel[i]) begin
         valid <= 1'b0;
       end
     end
@@ -645,7 +754,13 @@ module vdc_port #(
     assign sb_parity[i] = parity;
   end
 
-  // Age order: older[i][j] means entry i is older than entry j
+  // Age order after this edge: older[i][j] means entry i is older than entry j
+  for (genvar i = 0; i < 4; i++) begin : g_age
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      assign older_next[i][j] = alloc_slot[j] ? (i != j) : alloc_slot[i] ? 1'b0 : older[i][j];
+    end
+  end
+
   logic age_gclk;
 
   vdc_clock_gate u_cg_age (
@@ -656,58 +771,219 @@ module vdc_port #(
   );
 
   always_ff @(posedge age_gclk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (alloc_slot[j]) begin
-          older[i][j] <= i != j;
-        end else if (alloc_slot[i]) begin
-          older[i][j] <= 1'b0;
+    older <= older_next;
+  end
+
+  // Write candidates for the next cycle, prepared for each outcome of this cycle's write so
+  // that the grant only picks one at the end. Registering them keeps the write data of every
+  // macro a short mux from flops.
+  logic [3:0]      kept;
+  logic [3:0][1:0] bank_next;
+  logic [3:0][1:0] way_next;
+  logic [3:0]      dirty_next;
+  logic [3:0][15:0] macro_next;
+  logic [2:0][15:0] case_a_use;
+  logic [2:0][3:0]  case_a_tag_use;
+  logic [2:0][15:0] case_b_use;
+  logic [15:0]      sb_a_use_next;
+  logic [3:0]       sb_a_tag_use_next;
+  logic [15:0]      sb_b_use_next;
+  logic [2:0][3:0] case_a;
+  logic [2:0][3:0] case_b;
+
+  assign kept = sb_valid & ~cancel;
+
+  // Reservations after this edge: buffer entries, the store entering S2 and the store in S2,
+  // which may reach S3. A store in S2 that will not hit is counted for that one cycle too,
+  // because its outcome is known too late. The thresholds are prepared for each outcome of
+  // this cycle's S1 grant and buffer write.
+  logic [3:0] entries_next;
+  logic [2:0] reserved;
+  logic       room_same;
+  logic       room_store;
+  logic       room_write;
+  logic       store_enters;
+  logic       entry_leaves;
+
+  assign entries_next = kept | alloc_slot;
+  assign reserved = 3'(entries_next[0]) + 3'(entries_next[1]) + 3'(entries_next[2])
+                  + 3'(entries_next[3]) + 3'(s2_valid && s2_write);
+  assign room_same = reserved < 3'd4;
+  assign room_store = reserved < 3'd3;
+  assign room_write = reserved < 3'd5;
+  assign store_enters = s1_grant && s1_write;
+  assign entry_leaves = sb_grant_a || sb_grant_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_room <= 1'b1;
+    end else if (store_enters && !entry_leaves) begin
+      store_room <= room_store;
+    end else if (entry_leaves && !store_enters) begin
+      store_room <= room_write;
+    end else begin
+      store_room <= room_same;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_next_field
+    assign bank_next[i] = alloc_slot[i] ? s3_word : sb_bank[i];
+    assign way_next[i] = alloc_slot[i] ? s3_way : sb_way[i];
+    assign dirty_next[i] = alloc_slot[i] ? new_dirty : sb_dirty[i];
+    assign macro_next[i] = 16'd1 << {way_next[i], bank_next[i]};
+  end
+
+  // B is prepared for each entry that may become A, so the two choices run side by side
+  logic [3:0][3:0] other_bank;
+
+  for (genvar i = 0; i < 4; i++) begin : g_other_bank
+    for (genvar j = 0; j < 4; j++) begin : g_entry
+      assign other_bank[i][j] = bank_next[j] != bank_next[i];
+    end
+  end
+
+  // case 0: nothing written, case 1: A written, case 2: B written
+  logic [2:0] full_case;
+
+  for (genvar c = 0; c < 3; c++) begin : g_case
+    logic [3:0]      remaining;
+    logic [3:0]      claimed_left;
+    logic [3:0]      pool_a;
+    logic [3:0][3:0] b_if_a;
+
+    if (c == 0) begin : g_none
+      assign remaining = kept | alloc_slot;
+    end else if (c == 1) begin : g_a
+      assign remaining = (kept & ~cand_a) | alloc_slot;
+    end else begin : g_b
+      assign remaining = (kept & ~cand_b) | alloc_slot;
+    end
+
+    assign claimed_left = remaining & sb_claimed;
+    assign pool_a = (|claimed_left) ? claimed_left : remaining;
+    assign full_case[c] = &remaining;
+
+    for (genvar i = 0; i < 4; i++) begin : g_oldest
+      logic [3:0] older_a;
+      logic [3:0] pool_b;
+
+      for (genvar j = 0; j < 4; j++) begin : g_other
+        assign older_a[j] = pool_a[j] && older_next[j][i];
+      end
+
+      assign case_a[c][i] = pool_a[i] && !(|older_a);
+
+      // B when entry i is A: the oldest clean entry in another bank
+      assign pool_b = remaining & ~dirty_next & other_bank[i];
+
+      for (genvar j = 0; j < 4; j++) begin : g_b
+        logic [3:0] older_b;
+
+        for (genvar k = 0; k < 4; k++) begin : g_other
+          assign older_b[k] = pool_b[k] && older_next[k][j];
         end
+
+        assign b_if_a[i][j] = pool_b[j] && !(|older_b);
+      end
+    end
+
+    // the macros that each candidate names, decoded ahead for the arbiter
+    always_comb begin
+      case_b[c] = '0;
+      for (int i = 0; i < 4; i++) begin
+        case_b[c] = case_b[c] | ({4{case_a[c][i]}} & b_if_a[i]);
+      end
+    end
+
+    always_comb begin
+      case_a_use[c] = '0;
+      case_a_tag_use[c] = '0;
+      case_b_use[c] = '0;
+      for (int i = 0; i < 4; i++) begin
+        case_a_use[c] = case_a_use[c] | ({16{case_a[c][i]}} & macro_next[i]);
+        case_a_tag_use[c] = case_a_tag_use[c] | ({4{case_a[c][i] && dirty_next[i]}} & (4'd1 << way_next[i]));
+        case_b_use[c] = case_b_use[c] | ({16{case_b[c][i]}} & macro_next[i]);
       end
     end
   end
 
-  // Write candidate: the oldest entry on a claimed set, else the oldest entry whose macros S1
-  // and the miss unit do not ask for, else the oldest entry
-  for (genvar i = 0; i < 4; i++) begin : g_candidate
-    assign avoid[i] = (s1_req && (sb_bank[i] == s1_bank))
-                   || (other_s1_req && (sb_bank[i] == other_s1_bank))
-                   || (sb_dirty[i] && (s1_req || other_s1_req || cmd_tag_any))
-                   || cmd_data_own[{sb_way[i], sb_bank[i]}];
-  end
+  logic [3:0] cand_a_next;
+  logic [3:0] cand_b_next;
 
-  assign preferred = sb_valid & ~avoid;
-  assign pool = (|sb_claimed) ? sb_claimed : (|preferred) ? preferred : sb_valid;
-
-  for (genvar i = 0; i < 4; i++) begin : g_oldest
-    logic [3:0] older_in_pool;
-
-    for (genvar j = 0; j < 4; j++) begin : g_other
-      assign older_in_pool[j] = pool[j] && older[j][i];
-    end
-
-    assign cand[i] = pool[i] && !(|older_in_pool);
-  end
-
-  assign sb_cand_valid = |cand;
-  assign sb_high = (&sb_valid) || (|sb_claimed);
+  assign sb_case_a_use = case_a_use;
+  assign sb_case_a_tag_use = case_a_tag_use;
+  assign sb_case_b_use = case_b_use;
 
   always_comb begin
-    sb_cand_way = '0;
-    sb_cand_bank = '0;
-    sb_cand_dirty = 1'b0;
-    sb_cand_set = '0;
-    sb_cand_tag = '0;
-    sb_cand_parity = 1'b0;
-    sb_cand_data = '0;
+    if (rst) begin
+      cand_a_next = '0;
+      cand_b_next = '0;
+      sb_a_use_next = '0;
+      sb_a_tag_use_next = '0;
+      sb_b_use_next = '0;
+    end else if (sb_grant_a) begin
+      cand_a_next = case_a[1];
+      cand_b_next = case_b[1];
+      sb_a_use_next = case_a_use[1];
+      sb_a_tag_use_next = case_a_tag_use[1];
+      sb_b_use_next = case_b_use[1];
+    end else if (sb_grant_b) begin
+      cand_a_next = case_a[2];
+      cand_b_next = case_b[2];
+      sb_a_use_next = case_a_use[2];
+      sb_a_tag_use_next = case_a_tag_use[2];
+      sb_b_use_next = case_b_use[2];
+    end else begin
+      cand_a_next = case_a[0];
+      cand_b_next = case_b[0];
+      sb_a_use_next = case_a_use[0];
+      sb_a_tag_use_next = case_a_tag_use[0];
+      sb_b_use_next = case_b_use[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_a <= cand_a_next;
+    cand_b <= cand_b_next;
+    sb_a_use <= sb_a_use_next;
+    sb_a_tag_use <= sb_a_tag_use_next;
+    sb_b_use <= sb_b_use_next;
+  end
+
+  logic sb_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sb_full <= 1'b0;
+    end else if (sb_grant_a) begin
+      sb_full <= full_case[1];
+    end else if (sb_grant_b) begin
+      sb_full <= full_case[2];
+    end else begin
+      sb_full <= full_case[0];
+    end
+  end
+
+  assign sb_high = sb_full || (|sb_claimed);
+  assign sb_a_valid = |cand_a;
+  assign sb_b_valid = |cand_b;
+
+  always_comb begin
+    sb_a_dirty = 1'b0;
+    sb_a_set = '0;
+    sb_a_tag = '0;
+    sb_a_parity = 1'b0;
+    sb_a_data = '0;
+    sb_b_set = '0;
+    sb_b_data = '0;
     for (int i = 0; i < 4; i++) begin
-      sb_cand_way = sb_cand_way | ({2{cand[i]}} & sb_way[i]);
-      sb_cand_bank = sb_cand_bank | ({2{cand[i]}} & sb_bank[i]);
-      sb_cand_dirty = sb_cand_dirty | (cand[i] & sb_dirty[i]);
-      sb_cand_set = sb_cand_set | ({8{cand[i]}} & sb_set[i]);
-      sb_cand_tag = sb_cand_tag | ({50{cand[i]}} & sb_tag[i]);
-      sb_cand_parity = sb_cand_parity | (cand[i] & sb_parity[i]);
-      sb_cand_data = sb_cand_data | ({128{cand[i]}} & sb_data[i]);
+      sb_a_dirty = sb_a_dirty | (cand_a[i] & sb_dirty[i]);
+      sb_a_set = sb_a_set | ({8{cand_a[i]}} & sb_set[i]);
+      sb_a_tag = sb_a_tag | ({50{cand_a[i]}} & sb_tag[i]);
+      sb_a_parity = sb_a_parity | (cand_a[i] & sb_parity[i]);
+      sb_a_data = sb_a_data | ({128{cand_a[i]}} & sb_data[i]);
+      sb_b_set = sb_b_set | ({8{cand_b[i]}} & sb_set[i]);
+      sb_b_data = sb_b_data | ({128{cand_b[i]}} & sb_data[i]);
     end
   end
 

@@ -1,5 +1,6 @@
-// One way of one port's tag copy: the macro and its write mux. The parity bit of every write
-// source is computed ahead from registers, so no parity tree follows the owner select.
+// One way of one port's tag copy: the macro and its write mux. The write entry is chosen from
+// registers only, and the parity bit of every source is computed ahead, so neither a grant nor
+// a parity tree comes before the macro's data input.
 
 module vdc_tag_way (
   input  logic        clk,
@@ -9,6 +10,10 @@ module vdc_tag_way (
   input  logic        sel_sb1,
   input  logic        sel_cmd,
   input  logic        sel_init,
+
+  // write data sources, chosen from registers
+  input  logic        src_cmd,
+  input  logic        src_port1,
 
   input  logic [7:0]  port_set,
   input  logic [7:0]  sb0_set,
@@ -48,14 +53,30 @@ module vdc_tag_way (
               | ({8{sel_init}} & init_set);
 
   // A store buffer write only ever marks its line dirty, and initialisation writes zero
-  assign write_tag = ({50{sel_sb0}} & sb0_tag)
-                   | ({50{sel_sb1}} & sb1_tag)
-                   | ({50{sel_cmd}} & cmd_tag);
-  assign write_valid = sel_sb0 | sel_sb1 | (sel_cmd & cmd_valid);
-  assign write_dirty = sel_sb0 | sel_sb1 | (sel_cmd & cmd_dirty);
+  always_comb begin
+    if (sel_init) begin
+      write_tag = '0;
+      write_valid = 1'b0;
+      write_dirty = 1'b0;
+      write_parity = 1'b0;
+    end else if (src_cmd) begin
+      write_tag = cmd_tag;
+      write_valid = cmd_valid;
+      write_dirty = cmd_dirty;
+      write_parity = cmd_parity;
+    end else if (src_port1) begin
+      write_tag = sb1_tag;
+      write_valid = 1'b1;
+      write_dirty = 1'b1;
+      write_parity = sb1_parity;
+    end else begin
+      write_tag = sb0_tag;
+      write_valid = 1'b1;
+      write_dirty = 1'b1;
+      write_parity = sb0_parity;
+    end
+  end
 
-  // even parity over tag, valid and dirty
-  assign write_parity = (sel_sb0 & sb0_parity) | (sel_sb1 & sb1_parity) | (sel_cmd & cmd_parity);
   assign write_entry = {11'd0, write_parity, write_dirty, write_valid, write_tag};
 
   vdc_sram_256x64 u_sram (
