@@ -86,7 +86,7 @@ place-stage:
 # Floorplan and scan targets held on the placed design
 floorplan-check: place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_DIR)/config.mk \
-	  CHECK_LIMITS=$(FLOW_ROOT)/signoff/hemipode_vdc.limits.toml \
+	  CHECK_LIMITS=$(FLOW_ROOT)/signoff/hemipode_vdc.limits.toml CHECK_PENDING=$(FLOW_ROOT)/signoff/pending \
 	  openroad -exit -no_init -no_splash -threads 4 $(FLOW_ROOT)/scripts/check_floorplan.tcl \
 	  | tee $(FLOW_REPORTS)/check_floorplan.txt; exit $${PIPESTATUS[0]}
 

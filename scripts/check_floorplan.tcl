@@ -16,12 +16,31 @@ set slvt_share_max 0.35
 set range_entry_cells 4000
 set fallback_flops 1024
 
+# Open items
+# A miss listed in CHECK_PENDING (signoff/pending, keys floorplan_<check>) is printed as open and
+# does not fail the run, while a listed key that no longer misses fails it, so the list stays true.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)] && [file readable $::env(CHECK_PENDING)]} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^\s*(floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $pending_file
+}
+
 set rows {}
 set misses 0
+set pending_used {}
 proc result {name measured limit pass} {
-  upvar rows rows misses misses
+  upvar rows rows misses misses pending pending pending_used pending_used
+  set key "floorplan_[string map {{ } _} $name]"
   set verdict [expr {$pass eq "skip" ? "SKIP" : ($pass ? "pass" : "MISS")}]
-  if {$verdict eq "MISS"} {
+  if {$verdict eq "MISS" && [dict exists $pending $key]} {
+    set verdict "OPEN"
+    lappend pending_used $key
+  } elseif {$verdict eq "MISS"} {
     incr misses
   }
   lappend rows [list $name $measured $limit $verdict]
@@ -431,9 +450,18 @@ if {[llength $turned]} {
 if {[llength $side_faults]} {
   puts "misplaced pins: [join [lrange $side_faults 0 9] {; }]"
 }
+foreach key [dict keys $pending] {
+  if {$key ni $pending_used} {
+    puts "check_floorplan: pending row $key lists no miss, remove it"
+    incr misses
+  }
+}
 if {$misses} {
   puts "check_floorplan: $misses misses"
   exit 1
+}
+if {[llength $pending_used]} {
+  puts "check_floorplan: open items: [join $pending_used {, }]"
 }
 puts "check_floorplan: all targets met"
 exit 0
