@@ -155,7 +155,7 @@ module hemipode_vdc #(
   logic [1:0][3:0]       sb_a_tag_use;
   logic [1:0][15:0]      sb_b_use;
   logic [1:0][2:0][15:0] sb_case_a_use;
-  logic [1:0][2:0][3:0]  sb_case_a_tag_use;
+  logic [1:0][2:0][3:0]  sb_case_a_tag;
   logic [1:0][2:0][15:0] sb_case_b_use;
   logic [1:0]            sb_b_valid;
   logic [1:0][7:0]       sb_b_set;
@@ -180,7 +180,7 @@ module hemipode_vdc #(
   logic [1:0][49:0]      s2_tag;
   logic [1:0]            s2_tag_parity;
   logic [1:0][7:0]       s2_set;
-  logic [1:0]            s2_alloc_if_miss;
+  logic [1:0]            s2_may_alloc;
   logic [1:0][57:0]      s2_line;
   logic [1:0]            hit;
   logic [1:0][1:0]       hit_way;
@@ -310,7 +310,7 @@ module hemipode_vdc #(
     .sb_a_tag_use    (sb_a_tag_use[0]),
     .sb_b_use        (sb_b_use[0]),
     .sb_case_a_use   (sb_case_a_use[0]),
-    .sb_case_a_tag_use (sb_case_a_tag_use[0]),
+    .sb_case_a_tag   (sb_case_a_tag[0]),
     .sb_case_b_use   (sb_case_b_use[0]),
     .sb_b_valid      (sb_b_valid[0]),
     .sb_b_set        (sb_b_set[0]),
@@ -338,9 +338,9 @@ module hemipode_vdc #(
     .miss_line       (miss_line),
     .miss_free       (miss_free),
     .miss_release    (miss_release),
-    .s2_alloc_if_miss (s2_alloc_if_miss[0]),
+    .s2_may_alloc    (s2_may_alloc[0]),
     .s2_line         (s2_line[0]),
-    .other_s2_alloc_if_miss (s2_alloc_if_miss[1]),
+    .other_may_alloc (s2_may_alloc[1]),
     .other_hit       (hit[1]),
     .other_s2_line   (s2_line[1]),
     .s3_busy         (s3_busy[0]),
@@ -429,7 +429,7 @@ module hemipode_vdc #(
     .sb_a_tag_use    (sb_a_tag_use[1]),
     .sb_b_use        (sb_b_use[1]),
     .sb_case_a_use   (sb_case_a_use[1]),
-    .sb_case_a_tag_use (sb_case_a_tag_use[1]),
+    .sb_case_a_tag   (sb_case_a_tag[1]),
     .sb_case_b_use   (sb_case_b_use[1]),
     .sb_b_valid      (sb_b_valid[1]),
     .sb_b_set        (sb_b_set[1]),
@@ -457,9 +457,9 @@ module hemipode_vdc #(
     .miss_line       (miss_line),
     .miss_free       (miss_free),
     .miss_release    (miss_release),
-    .s2_alloc_if_miss (s2_alloc_if_miss[1]),
+    .s2_may_alloc    (s2_may_alloc[1]),
     .s2_line         (s2_line[1]),
-    .other_s2_alloc_if_miss (s2_alloc_if_miss[0]),
+    .other_may_alloc (s2_may_alloc[0]),
     .other_hit       (hit[0]),
     .other_s2_line   (s2_line[0]),
     .s3_busy         (s3_busy[1]),
@@ -536,7 +536,7 @@ module hemipode_vdc #(
     .b_valid        (sb_b_valid),
     .b_data_use     (sb_b_use),
     .a_data_case    (sb_case_a_use),
-    .a_tag_case     (sb_case_a_tag_use),
+    .a_tag_case     (sb_case_a_tag),
     .b_data_case    (sb_case_b_use),
     .grant_a        (sb_grant_a),
     .grant_b        (sb_grant_b),

@@ -109,34 +109,25 @@ module vdc_arbiter (
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_blocked
-    logic [2:0][2:0] a_meets;
-    logic [2:0][2:0] b_meets;
+    logic [8:0] a_meets;
+    logic [8:0] b_meets;
 
     for (genvar own = 0; own < 3; own++) begin : g_own
       for (genvar other = 0; other < 3; other++) begin : g_other
         logic [15:0] other_data;
+        logic        taken;
 
         assign other_data = a_data_case[1-p][other] | b_data_case[1-p][other];
-        assign a_meets[own][other] = (|(a_data_case[p][own] & other_data))
-                                  || (|(a_tag_case[p][own] & a_tag_case[1-p][other]));
-        assign b_meets[own][other] = |(b_data_case[p][own] & other_data);
+        assign taken = case_taken[p][own] && case_taken[1-p][other];
+        assign a_meets[own*3+other] = taken
+                                   && ((|(a_data_case[p][own] & other_data))
+                                    || (|(a_tag_case[p][own] & a_tag_case[1-p][other])));
+        assign b_meets[own*3+other] = taken && (|(b_data_case[p][own] & other_data));
       end
     end
 
-    always_comb begin
-      a_blocked_next[p] = 1'b0;
-      b_blocked_next[p] = 1'b0;
-      for (int own = 0; own < 3; own++) begin
-        for (int other = 0; other < 3; other++) begin
-          if (case_taken[p][own] && case_taken[1-p][other]) begin
-            a_blocked_next[p] = a_meets[own][other];
-            b_blocked_next[p] = b_meets[own][other];
-          end
-        end
-      end
-      a_blocked_next[p] = a_blocked_next[p] && yields_next[p];
-      b_blocked_next[p] = b_blocked_next[p] && yields_next[p];
-    end
+    assign a_blocked_next[p] = yields_next[p] && (|a_meets);
+    assign b_blocked_next[p] = yields_next[p] && (|b_meets);
   end
 
   always_ff @(posedge clk) begin

@@ -53,7 +53,7 @@ module vdc_port #(
   output logic [3:0]        sb_a_tag_use,
   output logic [15:0]       sb_b_use,
   output logic [2:0][15:0]  sb_case_a_use,
-  output logic [2:0][3:0]   sb_case_a_tag_use,
+  output logic [2:0][3:0]   sb_case_a_tag,
   output logic [2:0][15:0]  sb_case_b_use,
   output logic              sb_b_valid,
   output logic [7:0]        sb_b_set,
@@ -83,9 +83,9 @@ module vdc_port #(
   input  logic [3:0][57:0]  miss_line,
   input  logic [2:0]        miss_free,
   input  logic              miss_release,
-  output logic              s2_alloc_if_miss,
+  output logic              s2_may_alloc,
   output logic [57:0]       s2_line,
-  input  logic              other_s2_alloc_if_miss,
+  input  logic              other_may_alloc,
   input  logic              other_hit,
   input  logic [57:0]       other_s2_line,
 
@@ -390,11 +390,16 @@ module vdc_port #(
   logic [4:0] match_pins;
   logic [4:0] match_held;
   logic [4:0] match_next;
-  logic [7:0] head_set;
-  logic [7:0] following_set;
+  logic [3:0][7:0] q_set;
+  logic [7:0]      head_set;
+  logic [7:0]      following_set;
 
-  assign head_set = q_addr[head[1:0]][13:6];
-  assign following_set = q_addr[following[1:0]][13:6];
+  for (genvar i = 0; i < 4; i++) begin : g_set
+    assign q_set[i] = q_addr[i][13:6];
+  end
+
+  assign head_set = q_set[head[1:0]];
+  assign following_set = q_set[following[1:0]];
 
   for (genvar k = 0; k < 5; k++) begin : g_claim_compare
     assign match_head[k] = head_set == claim_sets[k];
@@ -512,12 +517,12 @@ module vdc_port #(
 
   // Port 0 never looks at port 1's S2, which also keeps the two ports free of a loop
   if (PORT == 1) begin : g_second
-    assign other_alloc = other_s2_alloc_if_miss && !other_hit;
+    assign other_alloc = other_may_alloc && !other_hit;
     assign other_same_line = other_s2_line == s2_line;
   end else begin : g_first
     logic unused_other;
 
-    assign unused_other = other_s2_alloc_if_miss ^ other_hit ^ (^other_s2_line);
+    assign unused_other = other_may_alloc ^ other_hit ^ (^other_s2_line);
     assign other_alloc = 1'b0;
     assign other_same_line = 1'b0;
   end
@@ -536,8 +541,8 @@ module vdc_port #(
   assign replay_miss = s2_live && to_memory && waits;
   assign replay = replay_plb || replay_miss;
   assign release_entry = s2_live && !replay;
-  assign s2_alloc_if_miss = s2_live && permitted && !waits;
-  assign s2_alloc = s2_alloc_if_miss && !hit;
+  assign s2_may_alloc = s2_live && permitted && !waits;
+  assign s2_alloc = s2_may_alloc && !hit;
   assign s2_hit = permitted && hit;
   assign fault = misaligned || (plb_hit && !plb_allow);
   assign fault_kind = misaligned ? FAULT_ALIGN : FAULT_RIGHTS;
@@ -911,7 +916,7 @@ module vdc_port #(
   logic [3:0] cand_b_next;
 
   assign sb_case_a_use = case_a_use;
-  assign sb_case_a_tag_use = case_a_tag_use;
+  assign sb_case_a_tag = case_a_tag_use;
   assign sb_case_b_use = case_b_use;
 
   always_comb begin
