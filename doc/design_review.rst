@@ -11,8 +11,10 @@ from a second reading of the architecture and the requirements, also by cases
 worked on paper. SP-1 and SP-2 turned up while the specification was written.
 Every fix is part of the specification.
 
-The last column names the test or run that covers each finding. Testbench cases
-are described until the testbench has named its runs.
+The last column names the testbench run that covers each finding, by the
+plusargs that select it, or the sign-off or CI check that does. The runs and the
+cases they contain are listed in *Hemipode-VDC testbench* (sections Runs and
+Review findings). What no test covers is listed under `Open`_.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,10 @@ are described until the testbench has named its runs.
        the head of the queue and sends the younger ones back to it in order,
        and the slot blocks its port until it drains. The queue has four entries
        (RV-6), and a bank conflict holds S1 instead of replaying.
-     - testbench cases of back-to-back PLB misses on one port in the first
-       cycles after each reset, back-to-back second misses, and an access held
-       in S1 for two cycles running
+     - ``+test=plb +seed=4``, ``+test=reset +seed=9``,
+       ``+test=reset_sweep +seed=10`` (back-to-back PLB misses after each
+       reset), ``+test=miss +seed=5`` (back-to-back second misses, an access
+       losing its bank twice)
    * - DR-2
      - A store to clean line V (set s, way 2) is in S2 when the fill of set s
        picks way 2 and writes its beats and tag. The store then writes its word
@@ -44,9 +47,8 @@ are described until the testbench has named its runs.
      - A fill owns its set. It starts only when no access to the set is in S2
        or S3 and no store-buffer entry names it, and S1 accesses to a claimed
        set hold.
-     - testbench cases of a store to a line just before, at and after the fill
-       of its set starts, with clean and dirty victims, and the data check of
-       the pipeline model
+     - ``+test=hazard +seed=6`` (stores from 4 cycles before to 8 after the
+       start of a fill, clean and dirty victims)
    * - DR-3
      - Port 0 stores to clean line X (set 10, way 2) and port 1 to clean line Y
        (set 20, way 2) in one cycle. Both must write the dirty bit into the
@@ -55,8 +57,8 @@ are described until the testbench has named its runs.
      - high
      - The dirty bit is written from the store buffer and arbitrated like any
        other macro access.
-     - testbench case of both ports storing to clean lines of one way in one
-       cycle, then evicting both lines and checking the write-back data
+     - ``+test=hazard +seed=6`` (both ports dirty one way in one cycle, every
+       way, each line written back exactly once on eviction)
    * - DR-4
      - Loads A and B to missing line L on consecutive edges. B looks for a miss
        entry in S2 before A allocates its entry in S3, so both fetch L and it
@@ -64,8 +66,8 @@ are described until the testbench has named its runs.
      - high
      - A miss is a second miss when its line matches a miss entry, the other
        port's miss in S2 or either port's miss in S3.
-     - testbench cases of back-to-back misses to one line on one port and on
-       both ports in one cycle, and an assertion that no set holds a line twice
+     - ``+test=miss +seed=5`` (two misses to one line on one port and on both
+       ports in one cycle, the link agent failing any second read of a line)
    * - DR-5
      - The ports store to bank pairs {0,1} and {2,3} in turn. Writes fixed to
        S3 take the banks from new S1 reads, which replay, giving 4 accesses in
@@ -73,9 +75,10 @@ are described until the testbench has named its runs.
      - high
      - A four-entry store buffer per port writes when its bank is free and
        forwards to S2. Two ports storing into the same two banks on every cycle
-       reach one access per cycle, which the specification states.
-     - the workload run's ``accesses_per_cycle`` on mixed traffic, and the
-       store-stream run's printed rate
+       reach one access per cycle (1.035 measured), which the specification
+       states.
+     - ``+test=workload`` (``accesses_per_cycle``), ``+test=store_stream``
+       (``store_accesses_per_cycle``, ``store_pairs_accesses_per_cycle``)
    * - DR-6
      - Store P to line L misses and is parked. Load Y to the same word waits.
        After the fill, Y is served before P's replay and returns the word
@@ -83,8 +86,8 @@ are described until the testbench has named its runs.
      - high
      - The parked store's bytes are merged into the fill data and the line is
        installed dirty. A parked load takes its word from the fill data.
-     - testbench cases of a store miss followed by a load of the same word, on
-       the same port and on the other port, while the fill is outstanding
+     - ``+test=miss +seed=5`` (parked store, then a load of the word on the
+       same port and on the other port)
    * - DR-7
      - Load A misses line L and load B on the other port waits for it. The fill
        of L fails, A faults and its entry is freed, but B waits for a fill
@@ -92,7 +95,8 @@ are described until the testbench has named its runs.
      - medium
      - Every release of a miss entry, with or without a line installed, wakes
        every access waiting on a miss.
-     - testbench case of a fill error with a second miss waiting on each port
+     - ``+test=errors +seed=8`` (fill error on each beat with second misses
+       waiting on both ports, parked load and parked store)
    * - DR-8
      - The final revision reruns the floorplan and pin scripts. A moved pin or
        a changed pin order passes every configured check, although acceptance
@@ -101,7 +105,9 @@ are described until the testbench has named its runs.
      - The final revision has its own sign-off configuration with the same
        limits and a ``[frozen]`` table on the base's routed database, and its
        floorplan reads the die, rows and pins from that database.
-     - sign-off of the final revision, frozen check
+     - sign-off's ``frozen`` check on the final revision, against the base's
+       routed database. The final revision's sign-off configuration is not
+       written yet.
    * - DR-9
      - With the tag tier in the spine, ports, PLB, hit, arbiter, control and
        tag wrappers filled 4,400 um2 of spine band to 87%, while the data-row
@@ -113,8 +119,8 @@ are described until the testbench has named its runs.
        link buffers in the east channels, store buffers in the interior
        channels, and miss and write-back entries at the spine's east end. Each
        region has its own density, capped at 65%.
-     - region densities measured by the CI floorplan check on the placed trial,
-       and the layout picture
+     - the CI floorplan check (``make floorplan-check``), which measures the
+       density of each region on the placed design
    * - DR-10
      - The macros alone draw 52 mW, about 1.2 W/mm2. A single feed point per
        bump on a 50 um pitch read 2.7% at 1.6 W/mm2 on this platform, and the
@@ -123,7 +129,8 @@ are described until the testbench has named its runs.
      - Each bump is modelled with its 16 um pad, and every M9 strap segment
        under a pad is a feed point. The grid is designed for 2.5%, and the
        power of each region is given.
-     - sign-off's IR-drop check with that source model, on both revisions
+     - sign-off's ``ir`` check with that source model, on both revisions,
+       once they are routed
    * - DR-11
      - At 0.13 um2 a cell, the 7,000 or more scan flops at 0.3645 um2 each
        leave about 0.09 um2 for each logic cell. At realistic sizes the base
@@ -132,8 +139,8 @@ are described until the testbench has named its runs.
      - The area is sized from the bottom up (flops, logic cells, taps, tree and
        repair), and the register count of the specified design gives a core of
        178 by 249 um.
-     - the first synthesis's area and the placed utilisation, before the
-       outline is fixed
+     - the CI floorplan check's utilisation on the placed design, and the
+       synthesized area, before the outline is fixed
    * - RV-1
      - Port 1 stores byte 0 of word W and port 0 stores byte 1 a cycle later,
        taking port 1's word by forwarding. A fill beat holds W's bank, so both
@@ -143,8 +150,9 @@ are described until the testbench has named its runs.
      - A new buffer entry cancels any older entry for the same word in either
        port's buffer and takes over its dirty update, so only the newest copy
        is written and forwarded.
-     - testbench case of that sequence, with a load of W checking both bytes,
-       and an assertion of at most one buffer entry per word
+     - ``+test=hazard +seed=6`` (that sequence, with a load of W checking
+       both bytes), ``+test=conflict +seed=3`` (random disjoint and
+       overlapping stores of both ports to one word)
    * - RV-2
      - Nothing removes a PLB entry. When the operating system grants write
        access to a read-only page, the old entry still matches and the store
@@ -152,8 +160,8 @@ are described until the testbench has named its runs.
      - high
      - A flush or a write of ``CTRL.PLB_CLEAR`` clears every PLB entry, and the
        refill of a request outstanding at the clear is discarded.
-     - testbench cases of rights granted and revoked around a PLB clear and a
-       flush, and of a clear while a walk is outstanding
+     - ``+test=apb +seed=7`` (rights granted and revoked around a PLB clear
+       and a flush), ``+test=plb +seed=4`` (a stale refill after a clear)
    * - RV-3
      - A store hits dirty line L and waits in the store buffer with no tag
        update. The flush walk writes L back and invalidates it, then the buffer
@@ -161,11 +169,12 @@ are described until the testbench has named its runs.
        the walk passed its set also leaves a dirty line behind a finished flush.
      - high
      - The flush waits for the misses busy at its write, claims each set under
-       the fill's rule, and finishes only when every write-back busy at the end
-       of its walk has been acknowledged. The pipeline model includes the
-       flush.
-     - testbench case of a flush under stores to dirty lines with a store miss
-       outstanding at the write, with memory checked when ``FLUSH`` reads 0
+       the fill's rule, and finishes only when the write-backs it filled have
+       been acknowledged. A dirty line that a fill evicts before the walk
+       reaches its set is not waited for (see `Open`_). The pipeline model
+       includes the flush.
+     - ``+test=apb +seed=7`` (a flush under stores to dirty lines with a store
+       miss outstanding at the write, memory checked when ``FLUSH`` reads 0)
    * - RV-4
      - Both ports store in cycles 1, 2 and 3 to clean lines of way 0. A fill's
        tag write holds way 0, both two-entry buffers fill up, and only one of
@@ -173,9 +182,9 @@ are described until the testbench has named its runs.
        entry, is answered and lost.
      - high
      - A store enters S1 only with a buffer entry reserved, counting the port's
-       stores in S2 and S3, and the buffer has four entries.
-     - testbench case of that sequence, and an assertion that a store never
-       reaches S3 without an entry
+       stores in S2 and store hits in S3, and the buffer has four entries.
+     - ``+test=hazard +seed=6`` (stores on three cycles into clean lines of one
+       way while fills write that way's tags)
    * - RV-5
      - A fill to set 5 waits while port 0 polls a flag in set 5 with a load
        every two cycles, so S2 or S3 always holds an access to the set and the
@@ -184,8 +193,8 @@ are described until the testbench has named its runs.
      - high
      - A fill claims its set when its first beat arrives, and new S1 accesses
        to the set hold from then on.
-     - testbench case of that polling loop with the flag store behind a second
-       miss, under the watchdog
+     - ``+test=hazard +seed=6`` (that polling loop with the flag store behind
+       a second miss, under the watchdog)
    * - RV-6
      - A port accepts A, B, C and D on four edges and A replays. B and C are
        cancelled, D is accepted because ``ready`` was still high, and three
@@ -193,23 +202,53 @@ are described until the testbench has named its runs.
      - high
      - A four-entry queue. An access keeps its entry until its S2 outcome, and
        ``ready`` follows the entries not yet released.
-     - testbench case of that sequence, and an assertion that no accepted
-       access is lost
+     - ``+test=plb +seed=4`` (four accesses in a row, the first replaying on a
+       PLB miss or a second miss, each checked for its response)
    * - SP-1
      - A fill of set s waits for a store-buffer entry that names s. The entry
        may only take macros that no S1 access uses, and the other port reads
        its bank on every cycle, so it is never written. If the entry's port
        waits on the fill (a second miss), the cache hangs.
      - high
-     - An entry whose set is claimed by a fill or a flush step is written in
-       the highest arbiter class.
-     - testbench case of a fill to a set with a buffered store while the other
-       port loads from that bank on every cycle, under the watchdog
+     - An entry whose set is claimed by a fill or a flush step goes to the
+       highest arbiter class from the moment of the claim, even in a buffer
+       that is not full. The buffer's other entries stay in the lowest class
+       until it is full.
+     - ``+test=hazard +seed=6`` (a fill waiting on a buffered store whose bank
+       the other port reads on every cycle, under the watchdog)
    * - SP-2
      - Port 0 loads from one bank on every cycle (a tight polling loop) and
        port 1 stores to that bank. Port 0 goes first in every cycle, so the
        store never passes S1, and the loop waits for that very store.
      - medium
-     - A port whose S1 access was held by the other port's access of the same
-       class goes first in the next cycle.
-     - testbench case of that loop, under the watchdog
+     - Two S1 accesses of one class that want one bank take turns. A flag for
+       each class records whether port 1 lost the last such meeting, and port 1
+       then goes first at the next one. Cycles in which a higher class or a
+       tag write holds both ports leave the turn as it was.
+     - ``+test=hazard +seed=6`` (a store to the bank that the other port polls
+       on every cycle, under the watchdog)
+
+Open
+====
+
+The following is covered by no test.
+
+* The tag parity path. A tag entry with bad parity cannot be made from the ports,
+  because every tag write carries its parity and the initialisation writes every
+  set after ``rst_n``. No testbench run therefore reaches the parity check in S2,
+  a fill's or flush step's treatment of a failing way, the first victim rule, or
+  the error log's kind 2 and its way, and the mutant check leaves mutants of
+  that logic alive. Only checks outside the testbench reach it. Sign-off's
+  ``equiv`` and ``rtl`` checks show that the netlist keeps the logic as the RTL
+  has it, once they run, but not that it behaves as specified.
+* The duplicate line in port 1's copy. When port 0's tag entry of a way fails
+  parity while port 1's copy still holds the line in that way, a fill of that
+  line can choose another way, and port 1's copy then holds the line twice.
+  There is no fix, and since no parity error can be made, no test.
+* A fill's write-back during a flush. The flush also waits for every write-back
+  that is busy when the walk ends, so a dirty line that a fill evicts before the
+  walk reaches its set is in memory when ``FLUSH`` reads 0. The testbench checks
+  memory after each flush, but no run is built to produce this case.
+* DR-8 and DR-10 are covered by sign-off checks that have not run yet, because
+  the final revision has no sign-off configuration and neither revision is
+  routed.

@@ -59,7 +59,8 @@ since each is synchronised inside by two flops of its own clock.
      - 8 ``clk`` cycles
      - The memory-side translation unit, which uses the same ``rst_n`` and
        whose link credits restart with ours. The core's load/store side, since
-       accesses accepted before the reset get no response. The core's
+       accesses in flight get no response once the reset takes effect inside,
+       about two cycles after the pin falls. The core's
        protection walker, which must not answer a request made before the
        reset.
    * - ``presetn``
@@ -67,7 +68,11 @@ since each is synchronised inside by two flops of its own clock.
      - The APB requester. A register access cut by ``presetn`` may or may not
        have taken effect.
 
-After ``rst_n`` rises, the block initialises its tags for 256 cycles and raises
+The block needs each reset low for two cycles of its own clock, and the longer
+minimum lengths above leave a margin and cover the memory side. It keeps running
+for about two cycles after ``rst_n`` falls, so responses, link transfers and
+credits can still appear then. After ``rst_n`` rises, the block initialises its
+tags for 256 cycles and raises
 its load/store ``ready`` about 260 ``clk`` cycles after the pin. Meanwhile it
 takes no transfer on any port, returns no credit and answers APB accesses with
 ``PSLVERR``. ``presetn`` alone restarts only the APB completer, and the cache

@@ -161,8 +161,8 @@ A request is taken at a ``clk`` edge where ``lsN_req_valid`` and
 ``lsN_req_ready`` are both high. While ``ready`` is low the cache takes nothing,
 and the core may change or drop its request. ``ready`` is low during ``rst_n``
 and the tag initialisation after it, while ``CTRL.ENABLE`` is 0, and when four
-accepted accesses of the port are still waiting for their S2 outcome. It never
-falls for any other reason.
+accepted accesses of the port are still waiting for their S2 outcome after the
+previous edge. It never falls for any other reason.
 
 A store with ``be`` of zero is an ordinary store that changes no byte. It needs
 the write right and may miss.
@@ -171,8 +171,9 @@ Responses
 ---------
 
 Every accepted request gets exactly one response on its own port, unless
-``rst_n`` is asserted first. There is no back-pressure, and the core must take
-every response.
+``rst_n`` is asserted first. The block runs on for about two cycles after
+``rst_n`` falls, so responses can still come in those cycles. There is no
+back-pressure, and the core must take every response.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -306,17 +307,18 @@ The walker answers every request with exactly one refill, at an edge after it
 took the request. The refill's domain is the request's, and its page number at
 its size covers the request's page number. A refill that does not cover it is
 still written, and the access then asks again. An address with no mapping is
-answered with a refill that has neither right, and the access faults. In the
-base revision a refill of kind range is written as a page entry of its size,
+answered with a 4 KiB refill that has neither right, and the access faults. In
+the base revision a refill of kind range is written as a page entry of its size,
 page number and domain with both rights clear, so the access faults.
 
 A refill is taken at an edge where ``plb_fill_valid`` and ``plb_fill_ready`` are
-both high, and written into the entry that a round-robin counter names. The
-accesses waiting for the walk then retry and see the new entry. A write of 1 to
-``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every entry, and a request
-outstanding at that moment becomes stale. Its refill is taken and discarded, and
-the access asks again. A refill taken while no request is outstanding is
-written like any other, because the walker is trusted.
+both high, and written at the next edge into the entry that a round-robin
+counter names. The accesses waiting for the walk then retry and see the new
+entry, and an access that still misses asks again. A write of 1 to
+``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every entry in the cycle after the
+register write, and a request outstanding then becomes stale. Its refill is
+taken and discarded, and the access asks again. A refill taken while no request
+is outstanding is written like any other, because the walker is trusted.
 
 Memory links
 ============
@@ -467,7 +469,8 @@ Reads and fills
 ---------------
 
 The cache sends one request for each miss entry, and reuses the id only after
-that request's fill has ended. The memory side answers every request with
+that request's fill has ended. When several entries can send, the lowest id goes
+first. The memory side answers every request with
 exactly one fill of two beats under the request's id. The two beats of a fill
 come in order, beat 0 then beat 1, with any gap between them, and the beats of
 two fills are never interleaved. Fills may come in any order relative to the
@@ -481,7 +484,8 @@ Write-backs
 
 The cache sends each write-back as two beats in order, beat 0 then beat 1, with
 the same id and address on both, and never interleaves the beats of its two
-write-back entries. The memory side answers each write-back with one
+write-back entries. The older entry sends first, and the beats go out back to
+back as far as the credits allow. The memory side answers each write-back with one
 acknowledgement after both beats. The cache reuses the id only after the
 acknowledgement. An acknowledgement with ``mem_wb_ack_error`` frees the entry,
 and the error is logged.
@@ -541,7 +545,7 @@ APB
    * - ``apb_prdata``
      - out
      - 32
-     - read data, zero with an error
+     - read data, zero on a read with an error, not defined on a write
      - 4,000 out
    * - ``apb_pready``
      - out
@@ -555,8 +559,9 @@ APB
      - 4,000 out
 
 The completer follows APB4. Every access crosses into ``clk`` by a handshake, so
-``apb_pready`` is low for a few cycles of the access phase, usually two to five,
-and never more than eight. A write changes only the bytes whose strobe is set.
+``apb_pready`` is low for a few cycles of the access phase. With the clocks at
+900 and 100 MHz a normal access has three wait states, and no access has more
+than eight. A write changes only the bytes whose strobe is set.
 All fields are in byte 0 or byte 1, so a write without ``pstrb[0]`` leaves
 ``CTRL`` and the clear bits of ``ERR_INFO`` alone.
 
@@ -572,6 +577,9 @@ All fields are in byte 0 or byte 1, so a write without ``pstrb[0]`` leaves
      - ``PSLVERR``, no effect
    * - any access while the ``clk`` domain is in reset or initialising
      - ``PSLVERR`` at once, no effect
+   * - access waiting for the ``clk`` domain when ``rst_n`` falls
+     - its own answer if the ``clk`` side had already answered, otherwise
+       ``PSLVERR``
    * - read without privilege
      - completes normally
    * - write to a read-only register or field
@@ -637,7 +645,7 @@ ready. Bits not listed below read 0 and ignore writes.
      - w1, r
      - 0
      - writing 1 starts a flush, reads 1 while it runs. A 1 written during a
-       flush is ignored.
+       flush, or before ``STATUS.READY`` is set, is ignored.
    * - 2
      - ``PLB_CLEAR``
      - w1
@@ -710,11 +718,15 @@ ready. Bits not listed below read 0 and ignore writes.
        saturating at 255
 
 The first error after ``VALID`` was cleared is captured in ``KIND``, ``WAY`` and
-the two address registers, which then hold until ``VALID`` is cleared and another
-error arrives. Every error adds one to ``COUNT``. Several errors in one cycle each
-count, and the one captured is the first of: fill, write-back acknowledgement,
-port 0 parity, port 1 parity, the miss unit's parity check. An error in the cycle
-of a write that clears ``VALID`` is captured as a new first error.
+the two address registers. They keep their values when ``VALID`` is cleared, and
+change only when the next error is captured. Every error adds one to ``COUNT``.
+Several errors in one cycle each count and set ``OVERFLOW``, and the one
+captured is the first of: fill, write-back acknowledgement, port 0 parity, port 1
+parity, the parity check of a fill's or flush step's tag read. An error in the
+cycle of a write that clears ``VALID`` is captured as a new first error. A tag
+parity error is logged each time a port reads the failing entry, replays
+included, and once for each tag read of a fill or flush step, for the
+lowest-numbered failing way.
 
 ``ERR_ADDR_LO`` and ``ERR_ADDR_HI`` give the line byte address, bits 5:0 zero. For
 a tag parity error it is the address that the failing entry names (its stored
@@ -740,11 +752,16 @@ tag and its set).
 Flush
 -----
 
-A flush clears the PLB at the write. When ``FLUSH`` reads 0 again, every store
-answered before the write of ``FLUSH`` started has reached memory (its write-back
-was acknowledged, with an error logged if it failed), and every line that was valid when it was written, or
-installed by a miss that was in flight then, is invalid. Lines installed by
-misses that started later may stay. Accesses go on during the flush.
+A flush clears the PLB in the cycle after the write. When ``FLUSH`` reads 0
+again, every line that was valid when it was written, or installed by a miss
+that was in flight then, is invalid. Every store answered before the write that
+the flush found in a dirty line has reached memory (its write-back was
+acknowledged, with an error logged if it failed). A dirty line that a fill
+evicted during the flush, before the walk reached its set, is written back on
+its own, and the flush also waits for the acknowledgement of every write-back
+that is busy when the walk ends, so every store answered before the write has
+reached memory. Lines installed by misses that started later may stay.
+Accesses go on during the flush.
 
 Resets at the ports
 ===================
@@ -770,9 +787,11 @@ Resets at the ports
      - every access completes at once with ``PSLVERR``
      - ``apb_pready`` low, no access completes
 
-The tag initialisation lasts 256 cycles, and ``ready`` rises about 260 ``clk``
-cycles after ``rst_n`` rises. After ``rst_n`` accesses accepted before it get no
-response, the PLB is empty, every line is invalid and the link credits are back
+The table holds from the internal reset, about two ``clk`` cycles after
+``rst_n`` falls. Until then the block runs on, and responses, link transfers and
+credits can still appear. The tag initialisation lasts 256 cycles, and ``ready``
+rises about 260 ``clk`` cycles after ``rst_n`` rises. After ``rst_n`` accesses
+accepted before it get no response, the PLB is empty, every line is invalid and the link credits are back
 at their initial counts. After ``presetn`` alone the cache runs on with its
 registers unchanged.
 
@@ -814,14 +833,15 @@ Where requests meet
        new request
    * - Both ports missing the PLB in one cycle
      - port 0 asks the walker first, port 1 waits for that walk and then asks
-       if it still misses
+       if it still misses, so one page costs one walk
    * - Two refills
      - one request is outstanding at a time, so two refills answer two
        requests, and each is written into its own entry. Where both match an
        access, the rights are ANDed.
    * - A refill and a PLB clear or flush
-     - the clear wins. A request outstanding at the clear is stale, its refill
-       is taken and discarded, and the access asks again.
+     - the clear wins, also when it falls in the cycle in which the refill is
+       written. A request outstanding at the clear is stale, its refill is
+       taken and discarded, and the access asks again.
    * - A refill without an outstanding request
      - taken and written into the next round-robin entry
    * - A PLB clear and accesses in flight
@@ -836,7 +856,8 @@ Where requests meet
      - see the ``ERR_INFO`` rules above
    * - APB during ``rst_n`` or the tag initialisation
      - ``PSLVERR`` at once, no effect. An access already waiting completes
-       with ``PSLVERR``, and whatever it wrote is reset anyway.
+       with its own answer if the ``clk`` side had answered it, otherwise with
+       ``PSLVERR``, and whatever it wrote is reset anyway.
    * - APB during ``presetn``
      - nothing completes. An access cut by ``presetn`` may or may not have
        taken effect.

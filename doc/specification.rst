@@ -23,7 +23,9 @@ links and registers are specified in the interface document
 (*Hemipode-VDC interface*).
 
 The block is built in ASAP7 at 900 MHz as one flat level, ``hemipode_vdc``, with
-24 SRAM macros and about 47,000 cells. There are two revisions. The base
+24 SRAM macros. The specification asks for about 47,000 cells, and the first
+synthesis gave about 58,000 (see `Units and cell count`_). There are two
+revisions. The base
 revision is described here. The final revision adds four base-and-bound range
 entries to the PLB and keeps the base's outline and pins (see
 `Final revision`_).
@@ -54,8 +56,8 @@ entries to the PLB and keeps the base's outline and pins (see
      - 50 bits
      - ``addr[63:14]``
    * - PLB
-     - 24 page entries
-     - parameter ``PLB_ENTRIES``, legal 16 to 32
+     - 16 page entries
+     - parameter ``PLB_ENTRIES``, legal 16 to 32, set by the cell count
    * - Misses in flight
      - 4 miss entries
      - one link request credit each
@@ -161,15 +163,16 @@ ASAP7 before any synthesis and are replaced by the synthesized counts.
    * - Total
      -
      - 46,500
-     - not yet run
+     - about 58,000
 
 Counts are for all instances of a unit together. The wrappers
 ``vdc_sram_256x128``, ``vdc_sram_256x64``, ``vdc_clock_gate``, ``vdc_sync`` and
-``vdc_reset_sync`` add only a few cells. The first synthesis gives the
-synthesized count of each unit and its area, which go into the last column.
-``PLB_ENTRIES`` is then set within 16 to 32 to bring the total nearest 47,000
-cells, at about 300 cells an entry. Until then the planned figures are
-estimates.
+``vdc_reset_sync`` add only a few cells. ``PLB_ENTRIES`` is set within 16 to 32
+to bring the total nearest 47,000 cells. A PLB entry costs about 300 cells, and
+the first synthesis of the whole design gave about 58,000 cells with 16 entries,
+so 16 is the nearest. The count stays about a quarter over the plan because
+``vdc_miss`` and ``vdc_port`` came out far above their estimates. The count of
+each unit from that synthesis is still to be entered in the last column.
 
 Pipeline
 ========
@@ -275,9 +278,10 @@ is not a replay, and cancels nothing.
      - the write cycle is over
    * - the miss unit takes the port's response slot
      - one cycle later
-   * - it is a store, and the port's used store-buffer entries plus its stores
-       in S2 and S3 are four
-     - a buffer entry is written or a store leaves S2 without an entry
+   * - it is a store, and the port's valid store-buffer entries, its stores in
+       S2 and its store hits in S3 are four together
+     - a buffer entry is written, or a store leaves S2 or S3 without taking an
+       entry
 
 Two ports in S1 on the same bank always conflict, and the order between them is
 given in `Arbitration`_. Two accesses to one word are in one bank, so they never
@@ -319,6 +323,9 @@ S2 registers exactly one outcome for each access, in this order of precedence.
      - otherwise
      - miss, with a miss entry allocated in S3
 
+A misaligned access never asks the walker, whatever its page. When no PLB entry
+matches, both rights read as 0, but the replay comes first.
+
 A faulting access writes nothing and allocates nothing. A store with ``be`` of
 zero is an ordinary store that changes no byte. It needs the write right, and it
 can miss and make a line dirty.
@@ -336,11 +343,13 @@ Replay slot
 -----------
 
 When an access replays, it stays at the head of its port's queue, marked with
-its cause. We call this the replay slot. The port's younger accesses in S1 and
-S2 are cancelled. They stay in their queue entries and enter S1 again in order
-after the slot has drained. While the slot holds an access, the port sends
-nothing into S1. When the cause clears, the access enters S1 again in the replay
-class, ahead of new accesses. It may then hit, miss, fault or replay again.
+its cause. We call this the replay slot. Its state is registered at E2, together
+with the outcome, and the port starts again from the head of its queue. The port's
+younger accesses in S1 and S2 are cancelled. They stay in their queue entries
+and enter S1 again in order after the slot has drained. While the slot holds an
+access, the port sends nothing into S1, and whatever the port has in S2 is
+dropped. When the cause clears, the access enters S1 again in the replay class,
+ahead of new accesses. It may then hit, miss, fault or replay again.
 
 .. list-table:: Replay causes
    :header-rows: 1
@@ -351,18 +360,25 @@ class, ahead of new accesses. It may then hit, miss, fault or replay again.
      - The slot wakes when
    * - PLB
      - no PLB entry matches
-     - a walk is done, with its refill written or discarded
+     - any walk is done, with its refill written or discarded
    * - Second miss
      - the line matches a miss entry, the other port's miss in S2, or either
        port's miss in S3
-     - any miss entry is released
+     - the cycle after any miss entry is released
    * - Miss entries full
      - no miss entry is free
-     - any miss entry is released
+     - the cycle after any miss entry is released
 
-Only one walker request is outstanding at a time. A port whose access misses the
-PLB while the other port's walk is outstanding waits for that walk to be done.
-Its access then replays, and asks the walker itself if it misses again.
+The release of a miss entry reaches the waiting slots as a registered pulse,
+which is why those slots wake a cycle later.
+
+A PLB replay raises its walker request in the cycle after E2, unless a request
+is already outstanding. Only one is outstanding at a time. Every walk done wakes
+every slot that waits on the PLB, also a walk done for a refill that came
+without a request. Each of those accesses replays and asks the walker only if it
+misses again, so two ports that miss one page cost one walk. An access whose
+PLB miss is found in S2 in the cycle in which a walk is done does not ask at all
+and replays at once, because the refill just written may be its page.
 
 A miss whose line is held by a write-back entry that has not been acknowledged
 is not a replay. It allocates a miss entry, and the miss unit holds its link
@@ -371,9 +387,10 @@ request until the acknowledgement.
 Store buffer
 ------------
 
-Each port has a four-entry store buffer. A store may enter S1 only when the
-port's used entries plus its stores in S2 and S3 are fewer than four, so a store
-that hits always finds an entry in S3.
+Each port has a four-entry store buffer, which is full when all four entries
+are valid. A store may enter S1 only when the port's valid entries, its stores
+in S2 and its store hits in S3 are fewer than four together, so a store that
+hits always finds an entry in S3.
 
 .. list-table:: Store buffer entry
    :header-rows: 1
@@ -413,13 +430,31 @@ the newer store read the word through forwarding.
 
 An entry is written in a cycle in which it gets its data macro, and when make
 dirty is set, the tag macros of its way in both copies. The data and the tag are
-written in the same cycle and the entry is then free. A port writes at most one
-entry per cycle, the oldest entry that can have its macros. A buffer whose four
-entries are all in use has the highest class in the arbiter. Otherwise the
-buffer takes only macros that no granted S1 access uses, with one exception. An
-entry whose set is claimed by a fill or a flush step is written in the highest
-class too, because the fill cannot start before it, and a port that reads its
-bank on every cycle would otherwise keep it waiting for ever.
+written in the same cycle and the entry is then free. Each buffer offers the
+arbiter two write candidates, chosen a cycle ahead and held in registers.
+
+* A is the oldest entry, or the oldest entry whose set is claimed by a fill or a
+  flush step when there is one.
+* B is the oldest clean entry (make dirty not set) in another bank than A.
+
+The arbiter grants A or B, never both, so a port writes at most one entry per
+cycle. Because the candidates are registers, every macro's write data comes
+from registers only (the candidates and the miss unit's line), and the grants
+steer enables and addresses but never the data. For the same reason no buffer
+writes in a cycle in which the miss unit may write a macro.
+
+A full buffer writes A in the highest class of the arbiter. In a buffer that is
+not full, only an entry whose set is claimed goes to the highest class, and it
+does so from the moment of the claim, because the fill cannot start before it
+and a port that reads its bank on every cycle would otherwise keep it waiting
+for ever. Otherwise the buffer writes A or B in the lowest class, into macros
+that no S1 access of either port asks for in that cycle. An entry that makes
+its line dirty therefore waits for a cycle without any S1 access, since every
+S1 access reads the tags of its copy.
+
+When both buffers' candidates name one macro, port 0's go first, unless in the
+previous cycle only port 1's buffer was in the highest class. The choice is
+made a cycle ahead, like the candidates.
 
 In S2 every access looks for its word (set, bank and hit way) in both ports'
 buffers and in both ports' stores in S3. A store in S3 is newer than any buffer
@@ -450,15 +485,19 @@ Arbitration
 ===========
 
 The arbiter gives every macro one owner in every cycle. It serves the classes
-below in order, and port 0 before port 1 within a class. A grant is all or
-nothing: an access that cannot have every macro it needs takes none.
+below in order. A grant is all or nothing, so an access that cannot have every
+macro it needs takes none. The order between the two store buffers is given in
+`Store buffer`_.
 
-One exception keeps port 1 from waiting for ever. When a port's S1 access was
-held in the previous cycle because the other port's access of the same class
-took its macros, it goes first in this cycle. Without it, port 0 loading from one
-bank on every cycle (a tight polling loop) would hold off a store of port 1 to
-that bank for as long as it runs, and for ever if port 0 polls for that very
-store.
+Two S1 accesses of one class that want one bank take turns. A flag for each of
+the two S1 classes records whether port 1 lost the last time the ports met on
+one bank in that class. If it did, port 1 goes first at the next such meeting,
+and otherwise port 0 does. The flag changes only at a meeting, so a cycle in
+which a higher class or a tag write holds both ports leaves the turn as it was.
+Without the turns, port 0 loading from one bank on every cycle (a tight polling
+loop) would hold off a store of port 1 to that bank for as long as it runs, and
+for ever if port 0 polls for that very store. The flags are registers, which
+keeps them off the S1 grant path.
 
 .. list-table:: Arbitration classes, highest first
    :header-rows: 1
@@ -468,8 +507,8 @@ store.
      - User
      - Macros
    * - 1
-     - store buffer with all four entries in use, or an entry whose set is
-       claimed by a fill or flush step
+     - store buffer that is full, or holds an entry whose set is claimed by a
+       fill or flush step (candidate A only)
      - data macro of the entry's way and bank, and both tag copies of the way
        when make dirty is set
    * - 2
@@ -482,12 +521,14 @@ store.
      - new access in S1
      - as class 3
    * - 5
-     - store buffer with a free entry
-     - as class 1, only macros that no granted S1 access uses
+     - any other store buffer (candidate A or B)
+     - as class 1, only macros that no S1 access asks for
 
 A tag write always goes to both copies of a way in the same cycle. Every S1
 access reads all four tag macros of its copy, so a tag write holds both ports'
-S1 for that cycle.
+S1 for that cycle. In a cycle in which the miss unit may write a macro (an
+install, or the invalidation of a flush step) no store buffer writes, whatever
+its class.
 
 Memories
 ========
@@ -576,9 +617,6 @@ page number and domain that their S2 registers captured at E1.
    * - Read, write
      - 2
      - rights
-   * - Kind
-     - 1
-     - 0 page, 1 range (the base revision stores it and never reads it)
 
 An entry matches when it is valid, its domain equals the access's domain, and its
 page number equals the access's above the page size. The compared bits are
@@ -586,39 +624,49 @@ page number equals the access's above the page size. The compared bits are
 When several entries match, their rights are ANDed. A load needs read and a
 store needs write, otherwise the access faults with kind 0 and writes nothing.
 
-When no entry matches, the access replays with cause PLB and a walker request is
-raised with its page number and domain, unless one is already outstanding. Port
-0 goes first when both ports ask in the same cycle. Each request is answered by
-exactly one refill. The refill is written into the entry chosen by a round-robin
-counter, which advances on every refill written, whether or not a free entry
-exists. The walk is then done, and the waiting accesses of both ports replay.
+When no entry matches, the access replays with cause PLB and its port asks the
+walker with the page number and domain, as `Replay slot`_ describes. Port 0 goes
+first when both ports ask in the same cycle. No request is started during the
+tag initialisation or in a cycle in which a refill is written. Each request is
+answered by exactly one refill. A refill taken at edge E is written at E+1 into
+the entry chosen by a round-robin counter, which advances on every refill
+written, whether or not a free entry exists. The walk is done in the cycle from
+E to E+1, and the waiting accesses of both ports replay.
 
-A refill of kind range is written in the base revision like a page entry, from
-its size, page number and domain, with both rights clear, so that the access
-faults instead of asking again. The walker answers an address without any
-mapping in the same way, with a refill that has no rights.
+The kind of a refill is not stored. In the base revision a refill of kind range
+is written like a page entry, from its size, page number and domain, with both
+rights clear, so that the access faults instead of asking again. The walker
+answers an address without any mapping in the same way, with a 4 KiB refill
+that has no rights.
 
-A write of 1 to ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every PLB entry at
-once. A walker request that is outstanding at that moment becomes stale. Its
-refill is accepted and discarded, and the walk is still done, so the waiting
-accesses replay, miss again and ask again. A refill that arrives while no request
-is outstanding is written like any other, because the walker is trusted. When a refill and a clear meet in
-one cycle, the clear wins and the refill is not kept.
+A write of 1 to ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every PLB entry in
+the cycle after the register write. A walker request that is outstanding in that
+cycle, or is taken by the walker in it, becomes stale. Its refill is accepted and
+discarded, and the walk is still done, so the waiting accesses replay, miss
+again and ask again. A refill that arrives while no request is outstanding is
+written like any other, because the walker is trusted. When the clear falls in
+the cycle in which a refill is written, the clear wins and the refill is not
+kept.
 
 Replacement
 ===========
 
-A fill chooses its victim from the tags of its set in one copy.
+A fill chooses its victim from the tags of its set in port 0's copy.
 
-#. A way that already holds the fill's line. This can only happen after a tag
-   parity error in the other copy, and the way is overwritten without a
-   write-back, so that a set never holds a line twice.
+#. A way whose entry already holds the fill's line. This can happen only after a
+   tag parity error in port 1's copy, which made port 1 miss on a line that port
+   0's copy still holds. The way is reused without a write-back. Dirty data in
+   it is lost, which we accept because the parity error has been logged.
 #. Otherwise the lowest-numbered way that is invalid or fails parity.
-#. Otherwise the way given by a 2-bit counter, which advances on every line
-   installed.
+#. Otherwise the way given by a 2-bit counter, which advances only when a line
+   is installed.
 
 The counter is common to all sets and starts at 0 after reset. A fill that ends
 in an error installs nothing and does not advance it.
+
+Port 1's copy is not read, which leaves one known gap. When port 0's entry fails
+parity while port 1's copy still holds the line in that way, the fill may choose
+another way, and port 1's copy then holds the line twice.
 
 Misses, fills and write-backs
 =============================
@@ -630,7 +678,9 @@ A miss allocates one of four miss entries in S3. The entry holds the whole acces
 (line address, bank, write, data, byte enables, id and port), so the port goes on
 with later accesses. The miss unit sends the line address on ``mem_rd`` when it
 holds a request credit and the line is not held by a write-back entry that is
-waiting for its acknowledgement. The entry's index is the request's id.
+waiting for its acknowledgement, and never before the cycle after E4 of the
+missing access. When several entries can send, the lowest-numbered goes first.
+The entry's index is the request's id.
 
 Fill buffer and set claim
 -------------------------
@@ -654,22 +704,31 @@ A fill runs as one miss-unit command, step by step, in class 2 of the arbiter.
      - Work
      - Macros
    * - Tag read
-     - read the set's tags in one copy, check parity, choose the victim
-     - the four tag macros of one copy
+     - read the set's tags in port 0's copy
+     - the four tag macros of port 0's copy
+   * - Decide
+     - check parity and choose the victim. With a clean victim and both beats
+       in the slot, this cycle is the install.
+     - as the install, for a clean victim
    * - Victim read-out
      - only for a dirty victim: all four banks of the victim way read in one
-       cycle (512 bits) into a free write-back entry, waiting for one when both
-       are busy
+       cycle (512 bits), waiting for a free write-back entry when both are busy
      - the four data macros of the victim way
+   * - Capture
+     - only for a dirty victim: the read-out line written into the write-back
+       entry
+     - none
    * - Install
      - all four banks of the way written (a parked store's bytes merged in),
-       tag written valid, and dirty when the parked access is a store
-     - the four data macros of the way, its tag macro in both copies
+       tag written valid, and dirty when the parked access is a store, in both
+       copies
+     - all 16 data macros and all 8 tag macros
 
-With a clean victim a fill takes two cycles. The tag read of the next fill
-overlaps the arrival of its second beat, so back-to-back fills reach one every
-two cycles, which is the link's rate. With a dirty victim a fill takes three
-cycles, and the write-back entries and their acknowledgements may slow it
+With a clean victim a fill takes two cycles, the tag read and the install. The
+tag read of the next fill overlaps the arrival of its second beat, so
+back-to-back fills reach one every two cycles, which is the link's rate. With a
+dirty victim a fill takes five cycles (tag read, decide, read-out, capture,
+install), and the write-back entries and their acknowledgements may slow it
 further.
 
 For a clean victim and idle ports the timing is as follows, with cycle ``k``
@@ -684,7 +743,8 @@ running from edge ``k`` to edge ``k+1``.
    * - 0
      - beat 0 on the ``mem_fill`` pins
    * - 1
-     - beat 0 in its slot, set claimed, tag read, beat 1 on the pins
+     - beat 0 in its slot, set claimed, tag read in port 0's copy once the set
+       has drained, beat 1 on the pins
    * - 2
      - beat 1 in the slot, victim chosen, install (response slot for both
        ports), beat 0 of the next fill on the pins
@@ -698,7 +758,8 @@ running from edge ``k`` to edge ``k+1``.
 
 The credit of each beat returns three cycles after the beat, so the memory
 side's four credits carry one beat every cycle only when it sends a beat in the
-cycle after a credit pulse. This loop has no spare cycle.
+cycle after a credit pulse. This loop has no spare cycle. The install waits
+until beat 1 has arrived, so a late second beat delays it cycle by cycle.
 
 Parked responses
 ----------------
@@ -709,15 +770,16 @@ which the port's S3 holds nothing. For this the miss unit takes a response slot:
 the arbiter holds that port's S1 for one cycle, and the response is loaded at
 the edge that would have ended S3 of the held access, at the end of the second
 cycle after the slot. The install step holds both ports' S1 anyway, so it is a
-response slot for both.
-Parked responses come out of order with respect to later accesses of the port.
+response slot for both. Parked responses come out of order with respect to later
+accesses of the port.
 
 Release and wake-up
 -------------------
 
 A miss entry is released after its install step, or after its fill ended in an
 error. Every release, with or without a line installed, wakes every replay slot
-that waits on a miss entry. Those accesses then hit, miss or replay again.
+that waits on a miss entry, in the next cycle. Those accesses then hit, miss or
+replay again.
 
 Write-back entries
 ------------------
@@ -726,7 +788,8 @@ The two write-back entries hold a dirty victim's line address and 512 bits. Each
 sends its two beats in order, beat 0 then beat 1, using one ``mem_wb`` credit per
 beat, and the beats of two write-backs are never interleaved. An entry is freed
 by its ``mem_wb_ack``. An acknowledgement with its error flag set also frees the
-entry, and the error is logged.
+entry, and the error is logged. When both entries hold a line, the older sends
+first, and the four beats go out back to back as far as the credits allow.
 
 A miss whose line is held by a write-back entry waiting for its acknowledgement
 allocates its miss entry, but its ``mem_rd`` is sent only after that
@@ -736,45 +799,49 @@ If the acknowledgement carries an error, the read is still sent.
 Errors
 ------
 
-A fill is in error when either of its beats carries ``mem_fill_error``. Nothing
-is installed, the parked access responds with a fault of kind 2 (memory error),
-the error is logged with the line address, and the entry is released as usual.
-A parked store that faults this way has written nothing.
+A fill is in error when either of its beats carries ``mem_fill_error``. The miss
+unit waits for both beats, and then takes one cycle that holds only the parked
+access's port in S1, as its response slot. Nothing is installed, the parked
+access responds with a fault of kind 2 (memory error), the error is logged with
+the line address, and the entry is released as usual. A parked store that
+faults this way has written nothing.
 
 Flush
 =====
 
-A write of 1 to ``CTRL.FLUSH`` starts a flush. It clears the PLB at once. It then
-waits until the miss entries that were busy at the write have been released, so
-that every parked store is in the cache. It then walks sets 0 to 255. Each set is
-claimed under the fill's rule (new S1 accesses to it hold, and the step starts
-once S2, S3 and both store buffers hold nothing for it). The step reads the
-set's tags, reads out every valid dirty way into a write-back entry, one way per
-cycle and waiting for a free entry, and then writes all four ways invalid in both
-copies. Fills and flush steps run one at a time. The flush is done when every
-write-back entry that is busy at the end of the walk has been acknowledged, and
-``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` then read 0. Waiting for all of them,
-and not only for the flush's own, matters because a fill may have evicted a dirty
-line just before the walk reached its set, and that line's write-back must also
-be in memory when the flush is done.
+A write of 1 to ``CTRL.FLUSH`` starts a flush. A write of 1 while a flush runs,
+or before ``STATUS.READY`` is set, is ignored. The PLB is cleared in the cycle
+after the register write. The flush then waits until the miss entries that were
+busy at the write have been released, so that every parked store is in the
+cache. It then walks sets 0 to 255. Each set is claimed under the fill's rule
+(new S1 accesses to it hold, and the step starts once S2, S3 and both store
+buffers hold nothing for it). The step reads the set's tags, reads out every
+valid dirty way into a write-back entry, a way at a time and waiting for a free
+entry, and then writes all four ways invalid in both copies. A set takes at
+least two cycles. Fills and flush steps run one at a time in the miss unit, and
+take turns when both wait. The flush is done when no set step is in progress,
+every write-back entry that the flush filled has been acknowledged, and every
+write-back entry that was busy when the walk ended has been acknowledged too.
+``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` then read 0.
 
-Accesses go on during a flush. When the flush is done, every store answered
-before the flush was written has reached memory, and every line that was valid at
-that time, or installed by a miss busy at that time, has been invalidated. A line
-installed by a miss that started after the write may stay in the cache. A write
-of 1 to ``CTRL.FLUSH`` during a flush is ignored.
+Accesses go on during a flush. When the flush is done, every line that was valid
+at the write, or installed by a miss busy at that time, has been invalidated,
+and every store answered before the write that the walk found in a dirty line
+has reached memory. A line installed by a miss that started after the write may
+stay in the cache. A fill that evicts a dirty line before the walk reaches its
+set fills a write-back entry of its own, and the flush waits for that entry too,
+because it is still busy when the walk ends. So every store answered before the
+write has reached memory when the flush is done.
 
 Error log
 =========
 
 Three errors are logged: a fill error, a write-back acknowledgement with an error,
 and a tag parity error. The first error is captured in ``ERR_INFO``,
-``ERR_ADDR_LO`` and ``ERR_ADDR_HI`` and held until software clears
-``ERR_INFO.VALID``. Every error, the first included, adds one to the saturating
-``COUNT``, and an error that finds ``VALID`` already set sets ``OVERFLOW``. When
-several errors arrive in one cycle, each counts, and the one captured is the
-first in this order: fill, write-back acknowledgement, port 0's parity error,
-port 1's, the miss unit's. The fields are in the interface document.
+``ERR_ADDR_LO`` and ``ERR_ADDR_HI``, and later ones are counted. A tag parity
+error is found by either port's S2 and by the tag read of a fill or flush step.
+The capture, count and overflow rules, how often a parity error is logged, and
+the fields are in the interface document (section Registers).
 
 .. list-table:: Logged address and way
    :header-rows: 1
@@ -792,9 +859,6 @@ port 1's, the miss unit's. The fields are in the interface document.
    * - Tag parity
      - stored tag and set of the failing way
      - the failing way
-
-The testbench cannot produce a parity error, because it reaches the design only
-through its ports, so no testbench run covers the parity check.
 
 Clocks and resets
 =================
@@ -814,15 +878,20 @@ two-flop synchroniser, performs the access once, and raises the acknowledge,
 which the ``pclk`` side sees through its own synchroniser. The request then
 falls, and the acknowledge follows. The ``pclk`` side also sees the ``clk``
 domain's ready state (reset over and tags initialised) through a synchroniser.
-While it is low, an access completes at once with ``PSLVERR``, and an access
-that is waiting for its acknowledge when it falls is completed the same way.
-After any reset the ``pclk`` side waits for the acknowledge to be low before it
-raises the next request. Register accesses are idempotent, so a handshake that
-repeats after a reset of one side does no harm.
+While it is low, an access completes at once with ``PSLVERR`` and never reaches
+the registers. When ``rst_n`` falls in the middle of a transfer, an access whose
+acknowledge the ``pclk`` side has already seen completes with its own answer,
+and any other is aborted with ``PSLVERR``. After any reset the ``pclk`` side
+waits for the acknowledge to be low before it raises the next request. Register
+accesses are idempotent, so a handshake that repeats after a reset of one side
+does no harm. At 900 and 100 MHz a normal access has three wait states.
 
 The crossings are the request, the acknowledge and the ready state, each through
 ``vdc_sync``, and the address and data, which are held stable while they are
-sampled. No other signal crosses between the domains. Clock gates
+sampled. No other signal crosses between the domains. The three synchronisers
+have no reset, so through a reset of either side they keep showing the other
+side's true level, and a side that comes out of reset can tell a live request
+or acknowledge from one left over from before. Clock gates
 (``vdc_clock_gate`` around the ICG cell) cover every register group with an
 enable: the pipeline stage registers, PLB entries, miss entries, the fill and
 write-back buffers, and the control registers. Their test enable is ``scan_en``,
@@ -838,12 +907,13 @@ and acts inside as a synchronous reset. ASAP7 scan flops have no asynchronous
 reset, so every flop has a synchronous reset or none. In ``test_mode`` the
 synchroniser is bypassed and the pin drives the reset directly.
 
-The minimum lengths follow from the synchroniser. A pin that falls just after an
-edge is sampled at the next edge, a sample that goes metastable costs one more
-edge, and the second flop adds one, so the internal reset is asserted at most
-three edges after the pin falls. One more edge resets every flop, including the
-gated ones and the ``vdc_sync`` flops of the crossings. Four cycles of either
-clock is therefore the least that clears its domain.
+The synchroniser samples the pin as data, so the internal reset follows the pin
+by two edges, or three when a sample goes metastable, and is released the same
+way. The block therefore keeps running for about two cycles after ``rst_n``
+falls, and responses, link transfers and credits can still appear in them. A pin
+held low for two cycles of its clock is sampled low at least once and resets its
+domain, so two cycles is the least that the design itself needs. The minimum
+lengths that we ask for are longer.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -854,13 +924,12 @@ clock is therefore the least that clears its domain.
      - Reason
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - four clear the ``clk`` domain (pipeline, queues, misses, crossings). The
-       memory-side translation unit restarts from the same pin, and its credits
-       restart with ours, so we ask for four more cycles for its synchroniser.
+     - two clear the ``clk`` domain. The memory-side translation unit restarts
+       from the same pin, and its credits restart with ours, so the rest covers
+       its synchroniser and leaves a margin.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - four clear the APB completer and its side of the handshake
-       synchronisers
+     - two clear the APB completer, and the rest is margin
 
 Neither reset has to outlast the other domain's handshake. After ``rst_n`` the
 ``clk`` domain stays not ready for the 256-cycle tag initialisation, which is 28
@@ -878,7 +947,8 @@ waits for the acknowledge to fall before its next request, however long the
    * - ``rst_n``
      - The whole cache restarts. Lines, dirty data, misses, write-backs, PLB
        entries, the error log and ``CTRL`` are lost or return to their reset
-       values, and accesses in flight get no response. No port takes a
+       values, and accesses in flight get no response once the internal reset
+       is asserted. No port takes a
        transfer and no credit is returned until the tag initialisation is
        over, about 260 cycles after the pin rises (up to three for the
        synchroniser, 256 for the initialisation and one for the registered
@@ -952,14 +1022,15 @@ We size the outline from the bottom up.
 The macro area is 16 data macros of 16.72 by 84 um (1,404 um2) and 8 tag macros
 of 16.72 by 42 um (702 um2), 28,090 um2 in all. The first estimate was made
 before the input queues and store buffers grew to four entries. Counting the
-registers of the design as specified here (input queues 1,850, store buffers
-1,540, stage and response registers 1,130, PLB 1,880, miss entries 860, fill
+registers of the design as specified here, with 24 PLB entries (input queues
+1,850, store buffers 1,540, stage and response registers 1,130, PLB 1,880, miss
+entries 860, fill
 buffer 1,030, write-back entries and link registers 1,530, control, APB and
 synchronisers 380) gives about 10,200 flops. Keeping the planned unit totals,
 the remaining cells are logic. The two columns differ by 2 um in each
-direction, and the floorplan uses the register count, 178 by 249 um. The first
-synthesis replaces both estimates, and the outline is fixed at base RTL freeze
-from the final revision's measured area.
+direction, and the floorplan uses the register count, 178 by 249 um. Both
+estimates were made before the first synthesis, whose area replaces them, and the
+outline is fixed at base RTL freeze from the final revision's measured area.
 
 The die is taller than wide, because the two 84 um data rows and the 42 um tag
 tier (210 um together) do not fit across the short side.
@@ -1105,7 +1176,7 @@ path that is not common to launch and capture comes out of the margin.
      - 625
      - 453
    * - S2 PLB
-     - register 45, address fanout to 48 comparators and 8 tag paths 80,
+     - register 45, address fanout to 32 comparators and 8 tag paths 80,
        masked compare 160, rights select 90, outcome 60, setup 25
      - 460
      - 483
@@ -1197,25 +1268,24 @@ Throughput and latency
      - hits, or stores alternating between bank pairs, the two ports on
        different banks
      - 2.0
-     - not yet run
+     - 2.000 (hits), 2.000 (stores)
    * - One access per cycle
-     - both ports storing into the same two banks on every cycle
+     - both ports storing into banks 0 and 1 on every cycle
      - 1.0
-     - not yet run
+     - 1.035
    * - One fill every two cycles
      - clean victims, idle ports, memory side sending a beat in the cycle after
-       each credit
+       each credit, groups of four misses streamed back to back
      - 0.5
-     - not yet run
+     - 0.500
    * - Fills with dirty victims
-     - idle ports, write-back acknowledgement within three cycles of its last
-       beat
-     - 0.33 at most
-     - not yet run
+     - idle ports, a write-back entry free at every read-out
+     - 0.2
+     - 0.200
    * - Hit latency
      - no bank conflict, empty queue
      - 4 cycles
-     - not yet run
+     - 4 cycles
 
 Stores that alternate between bank pairs (a copy or a clear) keep two accesses per
 cycle, because each buffered write finds a bank that the ports are not reading. A
@@ -1226,27 +1296,28 @@ reach one access per cycle. Every store to a clean line also costs one cycle of
 both ports for its tag write.
 
 A fill with a clean victim takes two cycles of the tag macros (tag read and
-install), the same as the link needs for two beats. With a dirty victim the
-read-out adds a cycle, and the two write-back entries are freed only by their
-acknowledgements.
+install), the same as the link needs for two beats. A dirty victim adds the
+decision, read-out and capture cycles, five in all, and the two write-back
+entries are freed only by their acknowledgements.
 
-The testbench measures the rates. The workload run prints ``FIGURE
-accesses_per_cycle``, ``FIGURE fills_per_cycle`` and ``FIGURE
-hit_latency_cycles``, and gives the activity for power. A store-stream run prints
-the rate of two ports storing into the same two banks. The rate of fills with
-dirty victims needs a run of its own, which the testbench has not named yet. The
-measured column is filled in from those runs.
+The testbench measures the rates on the RTL. The workload run prints ``FIGURE
+accesses_per_cycle``, ``FIGURE fills_per_cycle``, ``FIGURE
+dirty_fills_per_cycle`` and ``FIGURE hit_latency_cycles``, and gives the activity
+for power. The store-stream run prints ``FIGURE store_accesses_per_cycle`` (both
+ports storing into banks 0 and 1) and ``FIGURE store_pairs_accesses_per_cycle``
+(alternating bank pairs). The runs are listed in *Hemipode-VDC testbench*,
+section Runs.
 
 Protocol models
 ===============
 
-Two Murphi models check the protocol before the miss unit's RTL. One covers the
-link messages (miss, fill, write-back, acknowledgement with error, credits), and
-one the port pipeline cycle by cycle with its tables (input queue, replay slot,
-store buffers, miss entries, fill and flush set ownership, write-back entries).
-They check ownership, data, order and deadlock at the smallest size at which
-requests collide. What they find, what they leave out and the decisions their
-writing needed are entered here when they have run.
+Two Murphi models check the protocol. One covers the link messages (miss, fill,
+write-back, acknowledgement with error, credits), and one the port pipeline cycle
+by cycle with its tables (input queue, replay slot, store buffers, miss entries,
+fill and flush set ownership, write-back entries). They check ownership, data,
+order and deadlock at the smallest size at which requests collide. What they
+check, what they leave out and what they found are described in
+*Hemipode-VDC protocol models*.
 
 Final revision
 ==============

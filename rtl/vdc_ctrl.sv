@@ -140,6 +140,7 @@ module vdc_ctrl #(
 
   flush_t     flush_state;
   logic [3:0] flush_wait;
+  logic [1:0] drain_wait;
 
   // A write of 1 while a flush runs is ignored
   assign flush_start = write_ctrl && reg_wdata[1] && ready && (flush_state == FLUSH_IDLE);
@@ -149,6 +150,7 @@ module vdc_ctrl #(
     if (rst) begin
       flush_state <= FLUSH_IDLE;
       flush_wait <= '0;
+      drain_wait <= '0;
       flush_set <= '0;
     end else begin
       case (flush_state)
@@ -171,11 +173,15 @@ module vdc_ctrl #(
             flush_set <= flush_set + 8'd1;
             if (flush_set == 8'hff) begin
               flush_state <= FLUSH_DRAIN;
+              drain_wait <= wb_busy;
             end
           end
         end
+        // A fill may have evicted a dirty line just before the walk reached its set, so the
+        // flush also waits for every write-back that was busy when the walk ended
         FLUSH_DRAIN: begin
-          if (!flush_busy && !flush_write_back) begin
+          drain_wait <= drain_wait & wb_busy;
+          if (!flush_busy && !flush_write_back && !(|(drain_wait & wb_busy))) begin
             flush_state <= FLUSH_IDLE;
           end
         end
