@@ -266,15 +266,75 @@ Results
    * - link
      - 3,200,507
      - 19,313,597
-     - RESULT_LINK_TIME
+     - 153
      - pass
    * - pipeline
-     - RESULT_PIPELINE_STATES
-     - RESULT_PIPELINE_RULES
-     - RESULT_PIPELINE_TIME
+     - 1,642,717
+     - 4,195,595
+     - 191
      - pass
 
-RESULT_VARIANTS
+The whole of ``make model``, with compilation and the twelve variants below,
+took 23 minutes. With two threads a variant may report a different first error,
+and a different number of states before it, from one run to the next. The
+patterns that ``model/Makefile`` accepts cover the errors seen.
+
+.. list-table:: Variants in the same run, each of which must fail
+   :header-rows: 1
+   :widths: 34 40 14 12
+
+   * - Variant (rule set false)
+     - First error
+     - States
+     - Time (s)
+   * - link_no_hold (``HOLD_READ_FOR_WB``)
+     - fill returned stale data
+     - 79,138
+     - 3
+   * - pipeline_symmetric_second_miss (``SECOND_MISS_PORT0_WINS``)
+     - deadlock
+     - 253,206
+     - 14
+   * - pipeline_claimed_set_not_top (``CLAIMED_SET_IN_TOP_CLASS``, wait limit 10)
+     - a waiting fill starts within the limit
+     - 1,458,075
+     - 164
+   * - pipeline_no_fairness (``HELD_PORT_GOES_FIRST``)
+     - an S1 access loses to the other port at most twice running
+     - 108,873
+     - 6
+   * - pipeline_early_read_out (``READ_OUT_AFTER_LAST_BEAT``)
+     - a line has at most one write-back entry
+     - 1,067,603
+     - 111
+   * - pipeline_claim_at_start (``CLAIM_AT_FIRST_BEAT``, wait limit 10)
+     - deadlock
+     - 1,529,513
+     - 158
+   * - pipeline_fill_ignores_set (``FILL_WAITS_FOR_SET``)
+     - a store buffer entry names the line in its way
+     - 663,716
+     - 51
+   * - pipeline_second_miss_blind_to_s3 (``SECOND_MISS_SEES_S3``)
+     - a missing line is not cached
+     - 758,262
+     - 54
+   * - pipeline_no_cancel (``CANCEL_OLDER_ENTRY``)
+     - every store is kept
+     - 438,946
+     - 25
+   * - pipeline_no_reservation (``RESERVE_BUFFER_AT_S1``, two buffer entries)
+     - store finds its buffer full
+     - 675,663
+     - 45
+   * - pipeline_flush_ignores_misses (``FLUSH_WAITS_FOR_MISSES``)
+     - flush completes with a store not in memory
+     - 1,213,822
+     - 124
+   * - pipeline_flush_without_claim (``FLUSH_CLAIMS_SET``)
+     - a store buffer entry names the line in its way
+     - 108,336
+     - 6
 
 Counterexamples
 ===============
@@ -430,10 +490,10 @@ checks can fail.
        the buffer for a way that no longer holds line 0.
    * - fill starts without waiting for S2, S3 and the buffers (DR-2)
      - a store buffer entry names the line in its way
-     - Line 0 is clean in way 0 and line 2 in way 1. Port 0's store to line 0
-       is in S2 when the fill of line 1 reads the tags and picks way 0. The
-       fill installs line 1 there in the next cycle, as the store enters its
-       buffer for way 0.
+     - Lines 0 and 2 are clean in set 0. A store to one of them is in S2 when
+       the fill of line 1 reads the tags and picks the store's way as its
+       victim. The fill installs line 1 there in the next cycle, as the store
+       enters its buffer for that way.
    * - second miss blind to S3 (DR-4)
      - a missing line is not cached
      - Port 1 accepts loads of two words of line 1 on consecutive edges. The

@@ -362,8 +362,9 @@ ahead of new accesses. It may then hit, miss, fault or replay again.
      - no PLB entry matches
      - any walk is done, with its refill written or discarded
    * - Second miss
-     - the line matches a miss entry, the other port's miss in S2, or either
-       port's miss in S3
+     - the line matches a miss entry or either port's miss in S3, or, for
+       port 1, port 0's miss in S2 (two ports that miss one line in the same
+       cycle would otherwise both replay)
      - the cycle after any miss entry is released
    * - Miss entries full
      - no miss entry is free
@@ -712,7 +713,10 @@ A fill runs as one miss-unit command, step by step, in class 2 of the arbiter.
      - as the install, for a clean victim
    * - Victim read-out
      - only for a dirty victim: all four banks of the victim way read in one
-       cycle (512 bits), waiting for a free write-back entry when both are busy
+       cycle (512 bits), once both beats are in the slot without an error and a
+       write-back entry is free. A fill that fails leaves its victim in place,
+       so an earlier read-out would put a second write-back of that line in
+       flight
      - the four data macros of the victim way
    * - Capture
      - only for a dirty victim: the read-out line written into the write-back

@@ -40,7 +40,7 @@ variants:
 	./run.sh pipeline_claim_at_start pipeline.m \
 	  'deadlock|within the limit' '$(call flip,CLAIM_AT_FIRST_BEAT); $(long_wait)'
 	./run.sh pipeline_fill_ignores_set pipeline.m \
-	  'store lands in a way being replaced|fill installs while|every store is kept|names the line in its way' \
+	  'store lands in a way being replaced|every store is kept|names the line in its way' \
 	  '$(call flip,FILL_WAITS_FOR_SET)'
 	./run.sh pipeline_second_miss_blind_to_s3 pipeline.m \
 	  'a missing line is not cached|a set holds a line at most once' \

@@ -23,6 +23,8 @@ const
   CLAIMED_SET_IN_TOP_CLASS: true;
   SECOND_MISS_PORT0_WINS: true;
   HELD_PORT_GOES_FIRST: true;
+  -- Without this a fill in error after its victim read-out leaves the victim
+  -- dirty in the cache, and the next eviction sends a second write-back.
   READ_OUT_AFTER_LAST_BEAT: true;
   CLAIM_AT_FIRST_BEAT: true;
   FILL_WAITS_FOR_SET: true;
@@ -966,7 +968,7 @@ begin
   for p: Port do
     squash[p] := port[p].s3.kind = ReplayOut;
     raw_miss[p] := port[p].s2_valid & !squash[p] & !port[p].s2_hit;
-    if InCache(port[p].s3.kind) & port[p].s3.kind = MissOut then
+    if port[p].s3.kind = MissOut then
       free_entries := free_entries - 1;
     end;
   end;
@@ -1255,7 +1257,7 @@ begin
       alias entry: miss[target] do
         a := entry.access;
         s := SetOf(a.line);
-        assert !BufferNames(0, s) & !BufferNames(1, s)
+        assert !FILL_WAITS_FOR_SET | (!BufferNames(0, s) & !BufferNames(1, s))
           "fill installs while a store buffer entry names its set";
         assert entry.fill = ghost[a.line] "fill returned stale data";
         if !a.write then

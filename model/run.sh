@@ -39,12 +39,12 @@ if [ $status -eq 124 ] || [ -z "$explored" ]; then
 fi
 
 if [ "$expect" = pass ]; then
-  if [ $status -ne 0 ] || ! grep -q 'No error found' "$log"; then
-    echo "$name: FAIL, ${found:-exit status $status} (see $log)"
+  if grep -q 'not hit' "$log"; then
+    echo "$name: FAIL, $(grep -m1 'not hit' "$log" | sed 's/^[[:space:]]*//')"
     exit 1
   fi
-  if grep -q 'hit 0 times' "$log"; then
-    echo "$name: FAIL, a cover is never reached: $(grep -m1 'hit 0 times' "$log" | sed 's/^[[:space:]]*//')"
+  if [ $status -ne 0 ] || ! grep -q 'No error found' "$log"; then
+    echo "$name: FAIL, ${found:-exit status $status} (see $log)"
     exit 1
   fi
   echo "$name: pass, $explored (wall $seconds s)"

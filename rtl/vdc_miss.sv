@@ -720,7 +720,7 @@ module vdc_miss (
           cmd_request = 1'b1;
           request_tag = '1;
           request_data = '1;
-        end else if (vic_dirty && wb_free_any) begin
+        end else if (op_complete && !op_error && vic_dirty && wb_free_any) begin
           cmd_request = 1'b1;
           request_data = way_banks(vic_way);
         end
@@ -820,7 +820,9 @@ module vdc_miss (
           cmd_data_ce[vic_way] = 1'b1;
           cmd_data_we[vic_way] = 1'b1;
           finish_install = cmd_grant;
-        end else if (vic_dirty && wb_free_any) begin
+        end else if (op_complete && !op_error && vic_dirty && wb_free_any) begin
+          // The read-out waits for a whole, good line, because a fill that fails
+          // leaves the victim in place and a second write-back of it would follow
           cmd_valid = 1'b1;
           cmd_data_own = way_banks(vic_way);
           cmd_data_ce[vic_way] = 1'b1;
