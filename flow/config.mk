@@ -32,15 +32,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-# Core of 183.114 x 256.5 um (1.40 to 1) for 52% of the area left by the 28,090 um2 of macros.
-# The first placement held 9,794 um2 of cells (7,637 um2 synthesized, 770 um2 from the scan
-# swap, then 16% of buffers, sizing and taps), so the free area is 18,835 um2. The die adds
-# four rows all round. The west and east channels are wider than the three interior ones,
-# because they hold the port queues and the link buffers.
-export CORE_AREA = 1.08 1.08 184.194 257.58
-export DIE_AREA = 0 0 185.274 258.66
-export HEMIPODE_WEST_CHANNEL = 11.5
-export HEMIPODE_EAST_CHANNEL = 11.0
+# Core of 189.054 x 265.14 um (1.40 to 1) for 52% of the area left by the 28,090 um2 of macros.
+# The last placement held 11,455 um2 of cells (8,995 um2 synthesized, 760 um2 from the scan
+# swap, then 17% of buffers, sizing and taps), so the free area is 22,029 um2. The die adds
+# four rows all round. The west and east channels hold the port queues and the link buffers
+# and are sized for about 60% there; the three interior channels share the rest of the width.
+export CORE_AREA = 1.08 1.08 190.134 266.22
+export DIE_AREA = 0 0 191.214 267.3
+export HEMIPODE_WEST_CHANNEL = 15.5
+export HEMIPODE_EAST_CHANNEL = 14.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(HEMIPODE_SCRIPTS)/floorplan.tcl
