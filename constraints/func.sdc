@@ -74,14 +74,15 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# Chains 0 to 6 shift on clk and chain 7 on pclk. scan_en is held at 0, so every scan flop
-# takes D and scan_in reaches no register. scan_out shows the last flop of each chain, which
-# nothing reads in functional mode. The chains are timed in shift mode.
+# Chains 0 to 6 shift on clk and chain 7 on pclk. In functional mode scan_en holds every scan
+# flop on D, so these ports carry no function; a zero external delay keeps the chain ends
+# constrained once the chains are stitched. Shift mode times them at their budget.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay -clock clk 0 $clk_scan_inputs
+set_output_delay -clock clk 0 $clk_scan_outputs
 set_input_delay -clock pclk 0 [get_ports {scan_in[7]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set_output_delay -clock pclk 0 [get_ports {scan_out[7]}]
 
 # Resets
 # rst_n and presetn are asserted asynchronously at the pins and each enters its domain
@@ -94,13 +95,8 @@ set_max_delay 1111 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Crossings between clk and pclk
-# The APB handshake crosses in both directions: the request and the acknowledge through
-# two-flop synchronisers, the held access and the answer as data that is stable while
-# the synchronised handshake selects it. Each direction is bounded to one clk period from
-# the registers of one clock to the endpoints of the other that they reach, and has no
-# hold requirement, since the clocks are asynchronous.
+# Registers of each clock and the endpoints of the other clock that they reach
 set pclk_registers [all_registers -clock pclk]
-set clk_registers [all_registers -clock clk]
 set pclk_data [all_registers -clock pclk -data_pins]
 set clk_data [all_registers -clock clk -data_pins]
 
@@ -130,7 +126,17 @@ foreach pin [sta::get_fanout -from $clk_source_outputs -endpoints_only -flat] {
 if {![llength $pclk_to_clk] || ![llength $clk_to_pclk]} {
   error "clk and pclk crossings not found"
 }
+
+# The APB handshake crosses in both directions: the request and the acknowledge through
+# two-flop synchronisers, the held access and the answer as data that is stable while
+# the synchronised handshake selects it. Each direction is bounded to one clk period from
+# the registers of one clock to the endpoints of the other that they reach, and has no
+# hold requirement, since the clocks are asynchronous.
+
+# pclk to clk: request synchroniser and held access
 set_max_delay 1111 -ignore_clock_latency -from $pclk_registers -to $pclk_to_clk
 set_false_path -hold -from $pclk_registers -to $pclk_to_clk
+
+# clk to pclk: acknowledge and ready synchronisers, and the answer
 set_max_delay 1111 -ignore_clock_latency -from $clk_sources -to $clk_to_pclk
 set_false_path -hold -from $clk_sources -to $clk_to_pclk

@@ -65,11 +65,7 @@ set_output_delay {*}$apb_outside -max 4000 $pclk_outputs
 set_output_delay {*}$apb_outside -min 0 $pclk_outputs
 
 # Crossings between clk and pclk
-# The APB handshake crosses in both directions: the request and the acknowledge through
-# two-flop synchronisers, the held access and the answer as data that is stable while
-# the synchronised handshake selects it. Each direction is bounded to one clk period of the
-# functional mode from the registers of one clock to the endpoints of the other that they
-# reach, and has no hold requirement, since the clocks are asynchronous.
+# Registers of each clock and the endpoints of the other clock that they reach
 set pclk_registers [all_registers -clock pclk]
 set pclk_data [all_registers -clock pclk -data_pins]
 set clk_data [all_registers -clock clk -data_pins]
@@ -100,7 +96,17 @@ foreach pin [sta::get_fanout -from $clk_source_outputs -endpoints_only -flat] {
 if {![llength $pclk_to_clk] || ![llength $clk_to_pclk]} {
   error "clk and pclk crossings not found"
 }
+
+# The APB handshake crosses in both directions: the request and the acknowledge through
+# two-flop synchronisers, the held access and the answer as data that is stable while
+# the synchronised handshake selects it. Each direction is bounded to one clk period of the
+# functional mode from the registers of one clock to the endpoints of the other that they
+# reach, and has no hold requirement, since the clocks are asynchronous.
+
+# pclk to clk: request synchroniser and held access
 set_max_delay 1111 -ignore_clock_latency -from $pclk_registers -to $pclk_to_clk
 set_false_path -hold -from $pclk_registers -to $pclk_to_clk
+
+# clk to pclk: acknowledge and ready synchronisers, and the answer
 set_max_delay 1111 -ignore_clock_latency -from $clk_sources -to $clk_to_pclk
 set_false_path -hold -from $clk_sources -to $clk_to_pclk

@@ -271,6 +271,8 @@ module hemipode_vdc_tb;
   int fill_latency_min = 2;
   int fill_latency_max = 12;
   int beat_gap_pct = 0;
+  int beat_gap_cycles = 0;
+  longint beat1_due = 0;
   bit fills_in_order = 0;
   int credit_delay_min = 1;
   int credit_delay_max = 3;
@@ -307,6 +309,7 @@ module hemipode_vdc_tb;
   bit answer_unsolicited = 0;
   page_t unsolicited [$];
   bit request_pending = 0;
+  longint last_refill_edge = 0;
   logic [51:0] request_vpn;
   logic [11:0] request_domain;
 
@@ -1023,12 +1026,14 @@ module hemipode_vdc_tb;
     if (fill_credits > 0 && !rng.chance(beat_gap_pct)) begin
       if (fill_sending >= 0) begin
         int id = fill_sending;
-        send_beat(id, 1'b1);
-        reads[id].busy = 0;
-        fill_sending = -1;
-        count_fills++;
-        if (reads[id].error0 || reads[id].error1) count_fill_errors++;
-        else resident_install(reads[id].line);
+        if (now >= beat1_due) begin
+          send_beat(id, 1'b1);
+          reads[id].busy = 0;
+          fill_sending = -1;
+          count_fills++;
+          if (reads[id].error0 || reads[id].error1) count_fill_errors++;
+          else resident_install(reads[id].line);
+        end
       end else begin
         int chosen = -1;
         int first = int'(rng.below(4));
@@ -1044,6 +1049,7 @@ module hemipode_vdc_tb;
           send_beat(chosen, 1'b0);
           reads[chosen].sent = 1;
           fill_sending = chosen;
+          beat1_due = now + 1 + longint'(beat_gap_cycles);
           if (reads[chosen].error0 || reads[chosen].error1) begin
             fill_error_event(reads[chosen].line);
             note_log_event(0, reads[chosen].line);
@@ -1202,6 +1208,7 @@ module hemipode_vdc_tb;
         if (!answer_unsolicited) begin
           walk_busy = 0;
           count_refills++;
+          last_refill_edge = now;
         end
       end
     end

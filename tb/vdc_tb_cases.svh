@@ -173,6 +173,11 @@
     flush("workload final flush", 1);
 
     require(measured_hits > 1000, "the hit window measured too few hits");
+
+    // the specification's rates, less 2% for the edges of the measuring windows
+    if (access_rate < 1.96) fail($sformatf("%0.3f accesses per cycle on alternating bank pairs, the rate is 2.0", access_rate));
+    if (fill_rate < 0.49) fail($sformatf("%0.3f fills per cycle with clean victims, the rate is 0.5", fill_rate));
+    if (worst_hit_latency > 4) fail($sformatf("a hit without a bank conflict took %0d cycles, the latency is 4", worst_hit_latency));
     $display("FIGURE accesses_per_cycle %0.3f", access_rate);
     $display("FIGURE fills_per_cycle %0.3f", fill_rate);
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
@@ -219,6 +224,8 @@
 
     read_back(work);
     flush("store stream final flush", 1);
+    if (same_rate < 0.98) fail($sformatf("%0.3f accesses per cycle storing into two banks, the rate is 1.0", same_rate));
+    if (pair_rate < 1.96) fail($sformatf("%0.3f accesses per cycle storing on alternating bank pairs, the rate is 2.0", pair_rate));
     $display("FIGURE store_accesses_per_cycle %0.3f", same_rate);
     $display("FIGURE store_pairs_accesses_per_cycle %0.3f", pair_rate);
   endtask
@@ -303,6 +310,83 @@
   endtask
 
   // ------------------------------------------------------------------ PLB
+
+  // One pass fills every PLB entry after a clear, PLB_ENTRIES refills in a row, each page
+  // with its own domain. Every page must then hit with its own domain on both ports. Then,
+  // oldest first, each page is loaded with its domain one bit off, or its page number one bit
+  // off, which must miss and walk. The refill of that walk replaces the entry just probed, so
+  // the younger entries stay. Domain passes alternate a domain and its inverse and step the
+  // probed bit, so that each entry slot is probed on every domain bit with both values. Page
+  // number passes step through the bits below 2 MiB, between 2 MiB and 1 GiB, and above.
+  task automatic plb_domain_pass(longint unsigned page_list [$], logic [11:0] domain_list [$], int bit_offset, int fill_port,
+                                 bit by_page = 0);
+    int walks_before;
+
+    plb_clear();
+    walks_before = count_walks;
+    foreach (page_list[k]) void'(load(fill_port, page_list[k], 0, domain_list[k]));
+    drain();
+    if (count_walks != walks_before + page_list.size())
+      fail($sformatf("%0d pages of distinct domains took %0d walks", page_list.size(), count_walks - walks_before));
+
+    walks_before = count_walks;
+    foreach (page_list[k]) begin
+      void'(load(0, page_list[k] + 64'h10, 0, domain_list[k]));
+      void'(load(1, page_list[k] + 64'h20, 0, domain_list[k]));
+    end
+    drain();
+    if (count_walks != walks_before)
+      fail($sformatf("%0d walks for pages that are all in the PLB with their own domains", count_walks - walks_before));
+
+    foreach (page_list[k]) begin
+      int flipped = (k + bit_offset) % 12;
+      logic [11:0] near = domain_list[k] ^ (12'h001 << flipped);
+      longint unsigned near_page = page_list[k];
+      if (by_page) begin
+        case ((k + bit_offset) % 3)
+          0: flipped = (k * 5 + bit_offset) % 9;
+          1: flipped = 9 + (k * 5 + bit_offset) % 9;
+          default: flipped = 18 + (k * 7 + bit_offset * 3) % 34;
+        endcase
+        near = domain_list[k];
+        near_page = page_list[k] ^ (64'h1000 << flipped);
+        foreach (page_list[j]) if (page_list[j] == near_page) near_page = page_list[k] ^ (64'h1000 << ((flipped + 1) % 52));
+      end
+      walks_before = count_walks;
+      void'(load((k + bit_offset) % 2, near_page + 64'h30, 0, near));
+      drain();
+      if (count_walks != walks_before + 1)
+        fail($sformatf("page %013h in domain %03h took %0d walks although only page %013h of domain %03h is in the PLB (%s bit %0d differs)",
+                       near_page >> 12, near, count_walks - walks_before, page_list[k] >> 12, domain_list[k],
+                       by_page ? "page number" : "domain", flipped));
+    end
+  endtask
+
+  task automatic plb_domain_sweep();
+    longint unsigned page_list [$];
+    logic [11:0] seed_domain [$];
+    logic [11:0] domain_list [$];
+
+    // Pages with scattered page-number bits, away from the bench's regions. The probes one bit
+    // off find no mapping, so they fault with kind 0.
+    for (int k = 0; k < plb_entries; k++) begin
+      longint unsigned page = 64'h0000_2000_0000_0000 | (rng.next() & 64'h0000_0FFF_FFFE_0000) | (longint'(k) << 12);
+      logic [11:0] domain;
+      do domain = 12'(rng.next());
+      while (domain == DOMAIN_A || domain == DOMAIN_B || domain == ~DOMAIN_A || domain == ~DOMAIN_B);
+      page_list.push_back(page);
+      seed_domain.push_back(domain);
+      void'(pages.map(domain, page, 0, 1, 1));
+      void'(pages.map(~domain, page, 0, 1, 1));
+    end
+    for (int pass = 0; pass < 24; pass++) begin
+      domain_list.delete();
+      foreach (seed_domain[k]) domain_list.push_back(pass % 2 ? ~seed_domain[k] : seed_domain[k]);
+      plb_domain_pass(page_list, domain_list, pass / 2, (pass / 2) % 2);
+    end
+    for (int pass = 0; pass < 12; pass++) plb_domain_pass(page_list, seed_domain, pass, pass % 2, 1);
+    plb_clear();
+  endtask
 
   task automatic test_plb();
     int walks_before;
@@ -438,6 +522,9 @@
     void'(load(0, visited[0]));
     drain();
     if (count_walks != walks_before + 1) fail("the oldest page was not replaced");
+
+    label("domains and page numbers: every entry slot probed one bit off, which misses");
+    plb_domain_sweep();
 
     label("walker back-pressure, both ports missing the PLB");
     plb_clear();
@@ -703,6 +790,7 @@
   // ------------------------------------------------------------------ hazards around fills
 
   task automatic test_hazard();
+    int held_count = 0;
     longint unsigned set_lines [$];
     longint unsigned x;
     longint unsigned w;
@@ -717,27 +805,43 @@
     read_id();
     fast_memory();
 
-    for (int dirty = 0; dirty < 2; dirty++) begin
-      label(dirty ? "DR-2 stores around the start of a fill, dirty victims" : "DR-2 stores around the start of a fill, clean victims");
-      for (int k = -4; k <= 8; k++) begin
-        set = 20 + (dirty * 13 + k + 4);
-        set_lines.delete();
-        for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_A, 70 + t, set));
-        if (dirty) make_dirty(set_lines);
-        else read_back(set_lines);
-        x = line_in(REGION_A, 74, set);
-        hold_line[x >> 6] = 1;
-        void'(load(1, x + 16));
-        wait_reads(1);
-        base = now + 12;
-        void'(queue_access(0, 1, set_lines[0] + longint'((k + 8) % 4) * 16, rng.word(), 16'h00FF, DOMAIN_A, base + k));
-        void'(queue_access(0, 1, set_lines[1] + 16, rng.word(), 16'hFF00, DOMAIN_A, base + k + 1));
-        void'(queue_access(1, 1, set_lines[2] + 32, rng.word(), 16'hFFFF, DOMAIN_A, base + k));
-        void'(queue_access(1, 1, set_lines[3] + 48, rng.word(), 16'h0F0F, DOMAIN_A, base + k + 1));
-        until_edge(base - 1);
-        hold_line.delete(x >> 6);
-        drain();
-        read_back(set_lines);
+    // Other misses held outstanding put the fill in another miss entry
+    for (int others = 0; others < 4; others++) begin
+      for (int dirty = 0; dirty < 2; dirty++) begin
+        label($sformatf("DR-2 stores around the start of a fill, %s victims, %0d other misses outstanding",
+                        dirty ? "dirty" : "clean", others));
+        for (int k = -4; k <= 8; k++) begin
+          longint unsigned region = others == 0 ? REGION_A : REGION_B;
+          int first_tag = others == 0 ? 70 : 700 + others * 5;
+          longint unsigned held [$];
+          set = 20 + (dirty * 13 + k + 4);
+          set_lines.delete();
+          for (int t = 0; t < 4; t++) set_lines.push_back(line_in(region, first_tag + t, set));
+          if (dirty) make_dirty(set_lines);
+          else read_back(set_lines);
+          for (int i = 0; i < others; i++) begin
+            held.push_back(line_in(REGION_B, 800 + held_count, 200 + i));
+            held_count++;
+            hold_line[held[i] >> 6] = 1;
+            void'(load(i % 2, held[i]));
+          end
+          wait_reads(others);
+          x = line_in(region, first_tag + 4, set);
+          hold_line[x >> 6] = 1;
+          void'(load(1, x + 16));
+          wait_reads(others + 1);
+          base = now + 12;
+          void'(queue_access(0, 1, set_lines[0] + longint'((k + 8) % 4) * 16, rng.word(), 16'h00FF, DOMAIN_A, base + k));
+          void'(queue_access(0, 1, set_lines[1] + 16, rng.word(), 16'hFF00, DOMAIN_A, base + k + 1));
+          void'(queue_access(1, 1, set_lines[2] + 32, rng.word(), 16'hFFFF, DOMAIN_A, base + k));
+          void'(queue_access(1, 1, set_lines[3] + 48, rng.word(), 16'h0F0F, DOMAIN_A, base + k + 1));
+          until_edge(base - 1);
+          hold_line.delete(x >> 6);
+          tick(40);
+          foreach (held[i]) hold_line.delete(held[i] >> 6);
+          drain();
+          read_back(set_lines);
+        end
       end
     end
 
@@ -851,36 +955,99 @@
       fast_memory();
     end
 
-    label("SP-1 a fill waits on a buffered store whose bank the other port reads every cycle");
+    // Port 1 loads bank 1 on every cycle, so stores of port 0 to that bank stay in its buffer
+    // unless they are written in the highest class. As many misses as stores ahead are held
+    // outstanding, which puts the fill in another miss entry each time.
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      label($sformatf("SP-1 a fill waits on a buffered store whose bank the other port reads every cycle, %0d stores ahead of it", ahead));
+      begin
+        longint unsigned held [$];
+        longint unsigned x_line = line_in(REGION_A, 122, 9);
+        longint unsigned y_line = ahead == 0 ? line_in(REGION_A, 123, 9) : line_in(REGION_B, 900 + ahead, 9);
+        longint unsigned stream [$];
+        access_t waiting;
+        for (int k = 0; k < 8; k++) stream.push_back(line_in(REGION_A, 124, 100 + k));
+        read_back(stream);
+        read_back('{x_line});
+        for (int i = 0; i < ahead; i++) begin
+          held.push_back(line_in(REGION_B, 800 + held_count, 210 + i));
+          held_count++;
+          hold_line[held[i] >> 6] = 1;
+          void'(load(1, held[i]));
+        end
+        wait_reads(ahead);
+        hold_line[y_line >> 6] = 1;
+        void'(load(0, y_line));
+        wait_reads(ahead + 1);
+        polling_stream(stream);
+        tick(20);
+        for (int i = 0; i < ahead; i++) void'(store(0, stream[i] + 16, 16'h00F0));
+        void'(store(0, x_line + 16, 16'h0FF0));
+        waiting = load(0, y_line + 32);
+        tick(10);
+        hold_line.delete(y_line >> 6);
+        tick(400);
+        if (!waiting.responded) fail("the fill waited for a buffered store while the other port read its bank");
+        generate_on[1] = 0;
+        foreach (held[i]) hold_line.delete(held[i] >> 6);
+        drain();
+        read_back('{x_line, y_line});
+      end
+    end
+
+    label("a full store buffer drains while the other port reads its bank on every cycle");
     begin
-      longint unsigned x_line = line_in(REGION_A, 122, 9);
-      longint unsigned y_line = line_in(REGION_A, 123, 9);
       longint unsigned stream [$];
-      access_t waiting;
+      access_t stores [$];
       for (int k = 0; k < 8; k++) stream.push_back(line_in(REGION_A, 124, 100 + k));
-      read_back(stream);
-      read_back('{x_line});
-      hold_line[y_line >> 6] = 1;
-      void'(load(0, y_line));
-      wait_reads(1);
-      pool = stream;
-      bank_mode = 2;
-      store_pct = 0;
-      misalign_pct = 0;
-      odd_page_pct = 0;
-      other_domain_pct = 0;
-      same_word_pct = 0;
-      request_pct[1] = 100;
-      generate_on[1] = 1;
+      polling_stream(stream);
       tick(20);
-      void'(store(0, x_line + 16, 16'h0FF0));
-      waiting = load(0, y_line + 32);
-      tick(10);
-      hold_line.delete(y_line >> 6);
-      tick(400);
-      if (!waiting.responded) fail("the fill waited for a buffered store while the other port read its bank");
+      for (int i = 0; i < 12; i++) stores.push_back(store(0, stream[i % 8] + 16, 16'h0001 << i));
+      tick(150);
+      foreach (stores[i]) begin
+        if (!stores[i].responded) begin
+          fail($sformatf("%0d of 12 stores answered while the other port read their bank on every cycle", i));
+          break;
+        end
+      end
       generate_on[1] = 0;
       drain();
+    end
+
+    // A set filled after a flush takes its lines in way order, so line t of each set is in
+    // way t. Both ports then store into one way, alternating between two banks, port 1 more
+    // often so that its buffer fills first, and their buffered writes meet on those data
+    // macros. Lines start clean, so the first stores also meet on the tag macros. The flush
+    // after each way checks memory.
+    label("store buffers of both ports on the data macros of one way, every way and bank");
+    for (int way = 0; way < 4; way++) begin
+      longint unsigned lines [8][4];
+      drain();
+      flush("store buffers on one macro, start", 1);
+      for (int s = 0; s < 8; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          lines[s][t] = line_in(REGION_B, 1300 + t, 60 + s);
+          void'(load(t % 2, lines[s][t]));
+          drain();
+        end
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        longint unsigned words [$];
+        int next_bank = (bank + 1) % 4;
+        base = now + 6;
+        for (int s = 0; s < 8; s++) begin
+          words.push_back(lines[s][way] + longint'(s % 2 ? next_bank : bank) * 16);
+          void'(queue_access(1, 1, words[$], rng.word(), random_be(), DOMAIN_A, base));
+        end
+        for (int s = 0; s < 4; s++) begin
+          words.push_back(lines[s][way] + longint'(s % 2 ? bank : next_bank) * 16);
+          void'(queue_access(0, 1, words[$], rng.word(), random_be(), DOMAIN_A, base + way % 3));
+        end
+        drain();
+        foreach (words[k]) void'(load(k % 2, words[k]));
+        drain();
+      end
+      flush($sformatf("store buffers on one macro, way %0d", way));
     end
 
     label("SP-2 a store to the bank that the other port polls on every cycle");
@@ -913,7 +1080,91 @@
       drain();
     end
 
+    label("a replay of port 1 goes before new accesses of port 0 to its bank");
+    for (int cause = 0; cause < 2; cause++) begin
+      for (int bank = 1; bank < 4; bank += 2) begin
+        string after;
+        longint alone;
+        longint polled;
+        int polls_left;
+        if (cause == 0) after = "a walk";
+        else after = "a miss wait";
+        replay_under_polls(cause, bank, 0, alone, polls_left);
+        replay_under_polls(cause, bank, 1, polled, polls_left);
+        note($sformatf("replay after %s, bank %0d: response %0d cycles after its wake-up alone, %0d with port 0 loading the bank (%0d loads still queued)",
+                       after, bank, alone, polled, polls_left));
+        if (polls_left == 0)
+          fail($sformatf("every load of port 0 to bank %0d completed before port 1's replay after %s", bank, after));
+        if (polled != alone)
+          fail($sformatf("port 1's replay after %s responded %0d cycles after its wake-up while port 0 loaded bank %0d on every cycle, %0d without those loads",
+                         after, polled, bank, alone));
+      end
+    end
+
     flush("hazard final flush", 1);
+  endtask
+
+  // Port 1 loads bank 1 of the given lines on every cycle
+  function automatic void polling_stream(longint unsigned stream [$]);
+    pool = stream;
+    bank_mode = 2;
+    store_pct = 0;
+    misalign_pct = 0;
+    odd_page_pct = 0;
+    other_domain_pct = 0;
+    same_word_pct = 0;
+    request_pct[1] = 100;
+    generate_on[1] = 1;
+  endfunction
+
+  // Port 1's access replays, after a walk (cause 0) or after waiting on a miss entry (cause 1),
+  // while port 0 may load a word of the same bank on every cycle. A replay is a higher
+  // arbitration class than a new access, so those loads must not delay it by a single cycle.
+  // Gives the cycles from the wake-up to the replay's response: the refill for a walk, the
+  // parked response of the miss that it waited on for a miss wait.
+  task automatic replay_under_polls(int cause, int bank, bit polling, output longint latency, output int polls_left);
+    longint unsigned poll_line = line_in(REGION_A, 126, 13);
+    longint unsigned target_line;
+    access_t target;
+    access_t first;
+    int refills_before;
+    int waited = 0;
+
+    read_back('{poll_line});
+    if (cause == 0) begin
+      target_line = small_page(32 + bank) + 64'h400;
+      read_back('{target_line});
+      plb_clear();
+      void'(load(0, poll_line));
+      drain();
+      if (polling) for (int i = 0; i < 300; i++) void'(load(0, poll_line + longint'(bank) * 16));
+      tick(12);
+      refills_before = count_refills;
+      target = load(1, target_line + longint'(bank) * 16);
+      while (count_refills == refills_before && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (count_refills == refills_before) fail("no refill for port 1's PLB miss");
+      wait_response(target);
+      latency = target.response_edge - last_refill_edge;
+    end else begin
+      target_line = line_in(REGION_B, 600 + bank * 2 + int'(polling), 91);
+      void'(load(1, line_in(REGION_B, 599, 92)));
+      drain();
+      hold_line[target_line >> 6] = 1;
+      first = load(1, target_line + longint'((bank + 2) % 4) * 16);
+      wait_reads(1);
+      if (polling) for (int i = 0; i < 300; i++) void'(load(0, poll_line + longint'(bank) * 16));
+      tick(8);
+      target = load(1, target_line + longint'(bank) * 16);
+      tick(20);
+      hold_line.delete(target_line >> 6);
+      wait_response(target);
+      latency = target.response_edge - first.response_edge;
+    end
+    polls_left = script[0].size();
+    drain();
   endtask
 
   // ------------------------------------------------------------------ APB
@@ -1204,6 +1455,34 @@
       end
     end
 
+    // Beat 1 comes late and fails. The dirty victim is read out only once the whole line has
+    // come without an error, so nothing is written back, and the victim stays in the cache
+    // with its data intact. A successful fill into another set moves the victim counter on
+    // by one way in each round.
+    label("fill error on a late beat 1 with a dirty victim, a victim in each way");
+    beat_gap_cycles = 12;
+    begin
+      for (int round = 0; round < 4; round++) begin
+        longint unsigned set_lines [$];
+        int set = 150 + round * 3;
+        int writebacks_before;
+        for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_B, 2100 + round * 8 + t, set));
+        make_dirty(set_lines);
+        void'(load(round % 2, line_in(REGION_B, 2100 + round * 8 + 4, set + 1)));
+        drain();
+        writebacks_before = count_writebacks;
+        l = line_in(REGION_B, 2100 + round * 8 + 5, set);
+        error_line[l >> 6] = 2;
+        a = load(round % 2, l + 16);
+        drain();
+        if (!a.memory_fault) fail({"the access whose fill failed on beat 1 did not fault: ", a.describe()});
+        if (count_writebacks != writebacks_before)
+          fail($sformatf("a fill that failed wrote %0d lines back", count_writebacks - writebacks_before));
+        read_back(set_lines);
+      end
+    end
+    beat_gap_cycles = 0;
+
     label("random traffic with fill errors and write-back errors");
     apb_write(REG_ERR_INFO, 32'h3);
     logged_since_clear = 0;
@@ -1362,6 +1641,22 @@
       apb_write(REG_ERR_INFO, 32'h3);
       drain();
     end
+
+    label("test_mode: the reset pins act without their synchronisers");
+    test_mode = 1'b1;
+    apb_read(REG_ID, data);
+    if (data[31:8] !== 24'h564443) fail($sformatf("APB read in test_mode gives %08h", data));
+    pulse_preset(4);
+    apb_read(REG_ID, data);
+    if (data[31:8] !== 24'h564443) fail($sformatf("APB read after presetn in test_mode gives %08h", data));
+    apb_write(REG_CTRL, 32'h0);
+    pulse_rst(8);
+    first_accesses("rst_n in test_mode");
+    wait_until_ready();
+    drain();
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after rst_n in test_mode");
+    test_mode = 1'b0;
+
     flush("reset final flush", 1);
   endtask
 
