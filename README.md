@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Placed base revision, run P3](runs/p3_place.png)
+![Placed base revision, run r04](runs/r04_place.png)
 
-*Placed base revision (run P3): data macros in the north and south rows, tag macros in the middle tier, standard cells in red.*
+*Placed base revision (run r04): data macros in the north and south rows, tag macros in the middle tier, standard cells in red.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -23,7 +23,7 @@ placed on the designed floorplan. It is **not signed off**: no clock tree, routi
 yet, and `signoff/pending` lists every sign-off check that is open, with its reason. Figures below
 come from commit cb53cf8 (RTL of 3db3da5) unless a row says otherwise; the bench figures come from
 `signoff run signoff/hemipode_vdc.toml --only lock,design,bench` on that commit, the placement
-figures from run P3 of [runs/README.rst](runs/README.rst).
+figures from run r04 of [runs/README.rst](runs/README.rst).
 
 Closed:
 - specification, interface, review table with a test or check for every finding, integration notes
@@ -33,7 +33,7 @@ Closed:
 - constraints for both modes, flow through detailed placement with content-hashed stages, floorplan check
 
 Open:
-- placed timing at SS is not yet within 5% of the period (run P3); see below
+- placed timing at SS is not yet within 5% of the period (run r04); see below
 - cell count far above the planned 47,000 at every legal `PLB_ENTRIES` (below)
 - clock trees, scan stitching, routing, GDS and the whole sign-off (all of `signoff/pending`)
 - mutant survivors that still need better tests (tb/README, "Known limits")
@@ -49,18 +49,18 @@ Open:
 | Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | bench `+test=store_stream` |
 | Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload` |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open) and the control bar met | `make ci-bench` |
-| Cells | about 47,000 (ceiling 94,000) | 78,303 after synthesis, 92,962 placed | run P3 |
+| Cells | about 47,000 (ceiling 94,000) | 78,303 after synthesis, 92,962 placed | run r04 |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
-| Placed setup slack, SS, func | -55 ps or better at placement | -25.5 ps (TNS -0.088 ns) | run P3 |
-| Placed hold slack | not negative | +9.5 ps | run P3 |
-| Utilisation, base | about 52% | 52.3% | run P3 |
-| Region density | at most 65% each | spine 51.7%, west 72.1% (open), east 64.5%, interior 35.7% | run P3 |
-| SLVT share | at most 35% of cells | 5.3% | run P3 |
-| Outline | about 1.4 to 1 | 189.1 x 265.1 um core (1.40), die 191.2 x 267.3 um; not frozen | run P3 |
+| Placed setup slack, SS, func | -55 ps or better at placement | -25.5 ps (TNS -0.088 ns) | run r04 |
+| Placed hold slack | not negative | +9.5 ps | run r04 |
+| Utilisation, base | about 52% | 52.3% | run r04 |
+| Region density | at most 65% each | spine 51.7%, west 72.1% (open), east 64.5%, interior 35.7% | run r04 |
+| SLVT share | at most 35% of cells | 5.3% | run r04 |
+| Outline | about 1.4 to 1 | 189.1 x 265.1 um core (1.40), die 191.2 x 267.3 um; not frozen | run r04 |
 | Clock skew, insertion, IR drop, DRC, LVS, sign-off | see `signoff/pending` | not run | none |
 
 The bench figures come from `signoff run signoff/hemipode_vdc.toml --only lock,design,bench` on
-commit 3db3da5 (the RTL of run P3). Run P3 was made from a clean checkout of commit cb53cf8.
+commit 3db3da5 (the RTL of run r04). Run r04 was made from a clean checkout of commit cb53cf8.
 
 ## Open items
 
@@ -74,13 +74,13 @@ Every open item has a row in `signoff/pending` or `tb/pending` with its figure.
   the lowest legal value. `vdc_miss` and `vdc_port` are each about twice their estimates, and the
   S1 rework for timing added registered candidates. The design is neither padded nor cut; the
   ceiling of the locked limits (94,000) holds.
-- **West channel density**: 72.1% against 65% (run P3).
+- **West channel density**: 72.1% against 65% (run r04).
 - **Not yet built**: scan chain stitching, clock trees, routing, GDS, the whole sign-off in both
   modes, the outline freeze, coverage in CI, the final revision's synthesis and placement.
 - **Known design gaps** (doc/design_review.rst, "Open"): a parity error in one tag copy can leave a
   line in two ways of the other copy; the parity path has no test from the ports.
-- The early sign-off run (`make place-early`) was run on run P3's database with the constraints of
-  this commit; run P3 itself was placed with the previous constraints, which differ only in the
+- The early sign-off run (`make place-early`) was run on run r04's database with the constraints of
+  this commit; run r04 itself was placed with the previous constraints, which differ only in the
   comments of their exceptions and in the scan ports, which carry no path in functional mode.
 
 ## Tools
