@@ -169,10 +169,9 @@ Review findings). What no test covers is listed under `Open`_.
        the walk passed its set also leaves a dirty line behind a finished flush.
      - high
      - The flush waits for the misses busy at its write, claims each set under
-       the fill's rule, and finishes only when the write-backs it filled have
-       been acknowledged. A dirty line that a fill evicts before the walk
-       reaches its set is not waited for (see `Open`_). The pipeline model
-       includes the flush.
+       the fill's rule, and finishes only when the write-backs it filled, and
+       every write-back busy when the walk ended, have been acknowledged. The
+       pipeline model includes the flush.
      - ``+test=apb +seed=7`` (a flush under stores to dirty lines with a store
        miss outstanding at the write, memory checked when ``FLUSH`` reads 0)
    * - RV-4

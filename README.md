@@ -65,10 +65,10 @@ commit 3db3da5 (the RTL of run r04). Run r04 was made from a clean checkout of c
 
 ## Open items
 
-Every open item has a row in `signoff/pending` or `tb/pending` with its figure.
+Every open item has a row in `signoff/pending` with its figure.
 
 - **Mutants**: 25 of 30 over all modules are caught (83.3%, the bar is 85%); the control-logic bar
-  is met. The survivors are listed in `tb/pending` and each needs a better test: the miss unit's
+  is met. The survivors are listed in `signoff/pending` and each needs a better test: the miss unit's
   drain compare, the store-buffer candidate overlap, the parity way select (tag parity errors
   cannot be made from the ports), a claimed-entry flag and port 1's walk grant.
 - **Cell count**: 78,303 cells after synthesis against the planned 47,000, with `PLB_ENTRIES` at 16,
