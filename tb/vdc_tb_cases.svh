@@ -995,6 +995,46 @@
       end
     end
 
+    // Only accesses to its own set may hold a fill back. One port loads and stores other sets on
+    // every cycle while a miss of the other port fills, with misses held outstanding so that
+    // the fill is in each miss entry in turn.
+    for (int streamer = 0; streamer < 2; streamer++) begin
+      label($sformatf("a fill completes while port %0d accesses other sets on every cycle, in each miss entry", streamer));
+      for (int others = 0; others < 4; others++) begin
+        longint unsigned held [$];
+        longint unsigned stream [$];
+        longint unsigned y_line = line_in(REGION_B, 950 + streamer * 4 + others, 170);
+        access_t parked;
+        int waited = 0;
+        for (int k = 0; k < 8; k++) stream.push_back(line_in(REGION_A, 124, 100 + k));
+        read_back(stream);
+        for (int i = 0; i < others; i++) begin
+          held.push_back(line_in(REGION_B, 800 + held_count, 220 + i));
+          held_count++;
+          hold_line[held[i] >> 6] = 1;
+          void'(load(1 - streamer, held[i]));
+        end
+        wait_reads(others);
+        hold_line[y_line >> 6] = 1;
+        parked = load(1 - streamer, y_line + 16);
+        wait_reads(others + 1);
+        for (int i = 0; i < 300; i++)
+          void'(queue_access(streamer, i % 3 != 0, stream[i % 8] + longint'(i % 4) * 16, rng.word(), random_be()));
+        tick(20);
+        hold_line.delete(y_line >> 6);
+        while (!parked.responded && waited < 60) begin
+          tick();
+          waited++;
+        end
+        if (!parked.responded)
+          fail($sformatf("a fill did not complete within 60 cycles while port %0d accessed other sets on every cycle", streamer));
+        else if (script[streamer].size() == 0)
+          fail($sformatf("port %0d's accesses to other sets ended before the fill completed", streamer));
+        foreach (held[i]) hold_line.delete(held[i] >> 6);
+        drain();
+      end
+    end
+
     label("a full store buffer drains while the other port reads its bank on every cycle");
     begin
       longint unsigned stream [$];
