@@ -461,7 +461,8 @@ if {$misses} {
   exit 1
 }
 if {[llength $pending_used]} {
-  puts "check_floorplan: open items: [join $pending_used {, }]"
+  puts "check_floorplan: targets met but for the open items [join $pending_used {, }]"
+} else {
+  puts "check_floorplan: all targets met"
 }
-puts "check_floorplan: all targets met"
 exit 0
