@@ -41,6 +41,7 @@ export CORE_AREA = 1.08 1.08 190.134 266.22
 export DIE_AREA = 0 0 191.214 267.3
 export HEMIPODE_WEST_CHANNEL = 15.5
 export HEMIPODE_EAST_CHANNEL = 14.0
+export HEMIPODE_EDGE_DENSITY = 70
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(HEMIPODE_SCRIPTS)/floorplan.tcl
@@ -48,7 +49,8 @@ export PDN_TCL = $(HEMIPODE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(HEMIPODE_SCRIPTS)/check_floorplan_stage.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/release_edges.tcl
 export POST_DETAIL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
 

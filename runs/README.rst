@@ -57,6 +57,33 @@ the utilisation over the core less the macros, from the floorplan check.
      - not run
      - not run
      - 78,303 synthesized; 11,530 um2 placed (52.3%)
+   * - r05 (``r05_r07_edge_channels.rst``)
+     - 3db3da5
+     - placement, post-place repair
+     - -142.4 (-12.4 repaired)
+     - -13.2 (-0.068 repaired)
+     - +9.5
+     - not run
+     - not run
+     - 77,590 synthesized; 11,480 um2 placed (52.1%)
+   * - r06 (``r05_r07_edge_channels.rst``)
+     - 3db3da5
+     - global placement; detailed placement failed (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 77,590 synthesized
+   * - r07 (``r05_r07_edge_channels.rst``)
+     - 3db3da5
+     - placement, post-place repair
+     - -118.5 (-4.5 repaired)
+     - -42.1 (-0.059 repaired)
+     - +9.6
+     - not run
+     - not run
+     - 77,590 synthesized; 11,412 um2 placed (51.8%)
 
 r04
 ===
@@ -121,3 +148,13 @@ S1 registers and response registers sit next to their pins. Scan chains are not
 stitched yet, so the check prints them as skipped. Nothing after placement was
 run. The layout picture is ``r04_place.png`` (cells in red, pins at the edges).
 
+Later runs
+==========
+
+r05 to r07 kept r04's RTL and outline and changed only how the placer fills the channels next
+to the pins (``r05_r07_edge_channels.rst``). r07 caps the edge channels at 70% placement
+density during global placement and releases the cap before buffering and detailed placement.
+It meets every row of the floorplan check, with the west channels at 55.9% and the spine at
+62.6% including the room kept for the final drop, and placed timing of -4.5 ps after repair.
+Its layout picture is ``r07_place.png``. The floorplan check's failing cases are recorded in
+``check_floorplan_bad_inputs.rst``.

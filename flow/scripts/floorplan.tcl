@@ -100,6 +100,23 @@ foreach row [list $north $south $tags] y [list $north_y $core_ly $tag_y] {
 }
 utl::info FLW 910 "macro rows placed with channels of $west_channel, [format %.2f $channel] and $east_channel um"
 
+# Edge channels
+# The pins pull the port queues, the PLB and the miss entries into the west and east channels,
+# and timing-driven placement then raises its own density target, so those channels filled to
+# 70 to 80%. A partial blockage over each one caps what the placer may put there.
+set edge_density $::env(HEMIPODE_EDGE_DENSITY)
+set west_edge [expr {round(($core_lx + $west_channel) * $dbu)}]
+set east_edge [expr {round(($core_ux - $east_channel) * $dbu)}]
+set north_bottom [expr {round($spine_uy * $dbu)}]
+set south_top [expr {round($spine_ly * $dbu)}]
+foreach {lx ux} [list [$core xMin] $west_edge $east_edge [$core xMax]] {
+  foreach {ly uy} [list [$core yMin] $south_top $north_bottom [$core yMax]] {
+    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+    $blockage setMaxDensity $edge_density
+  }
+}
+utl::info FLW 915 "edge channels capped at $edge_density% placement density"
+
 # Pins
 # Each interface takes one stretch of its edge, filled from the spine outwards in the order of
 # its fields, so the request fields lie next to the logic that consumes them first.
