@@ -50,7 +50,7 @@ export POST_PDN_TCL = $(HEMIPODE_SCRIPTS)/check_floorplan_stage.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/release_edges.tcl
+export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
 

@@ -36,7 +36,7 @@ set pending_used {}
 proc result {name measured limit pass} {
   upvar rows rows misses misses pending pending pending_used pending_used
   set key "floorplan_[string map {{ } _} $name]"
-  set verdict [expr {$pass eq "skip" ? "SKIP" : ($pass ? "pass" : "MISS")}]
+  set verdict [expr {$pass ? "pass" : "MISS"}]
   if {$verdict eq "MISS" && [dict exists $pending $key]} {
     set verdict "OPEN"
     lappend pending_used $key
@@ -376,11 +376,48 @@ foreach inst [$block getInsts] {
 }
 result "scan flops" "$plain plain, $enable_faults SE off scan_en, [llength $flops] scanned" "every flop SDFH on scan_en" [expr {!$plain && !$enable_faults && [llength $flops]}]
 
+# Scan flops whose SI a net reaches through buffers and inverters, and whether it reaches the port
+proc scan_successors {net port} {
+  set ended 0
+  set successors {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          set ended 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend successors $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [list $ended $successors]
+}
+
 # Follow each chain from its scan_in through buffers and inverters to the next SI
 set visited {}
 set chain_faults 0
 set lengths {}
+set chain_ends {}
 for {set chain 0} {$chain < 8} {incr chain} {
+  set last_flop ""
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   if {$net eq "NULL"} {
@@ -388,53 +425,74 @@ for {set chain 0} {$chain < 8} {incr chain} {
     continue
   }
   while {1} {
-    set next ""
-    set ended 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set ended 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        if {[dict exists $visited [$inst getName]]} {
-          incr chain_faults
-          set next ""
-        } else {
-          dict set visited [$inst getName] $chain
-          incr length
-        }
-        break
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-        break
-      }
-    }
-    if {$ended || $next eq "" || $next eq "NULL"} {
-      if {!$ended} {
-        incr chain_faults
-      }
+    lassign [scan_successors $net "scan_out\[$chain\]"] ended successors
+    if {$ended && ![llength $successors]} {
       break
     }
-    set net $next
+    if {[llength $successors] != 1 || $ended} {
+      incr chain_faults
+      break
+    }
+    set inst [lindex $successors 0]
+    if {[dict exists $visited [$inst getName]]} {
+      incr chain_faults
+      break
+    }
+    dict set visited [$inst getName] $chain
+    set last_flop [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
   }
   lappend lengths $length
+  lappend chain_ends $last_flop
 }
 set missing [expr {[llength $flops] - [dict size $visited]}]
 if {![dict size $visited]} {
-  result "scan chains" "not stitched (no scan_in reaches an SI)" "8 whole chains" skip
+  result "scan chains" "not stitched (no scan_in reaches an SI)" "8 whole chains" 0
 } else {
   result "scan chains" "lengths [join $lengths /], $missing flops off chain, $chain_faults breaks" "8 whole chains" [expr {!$missing && !$chain_faults}]
+}
+
+# Chain domains
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops. A clock pin is traced back through
+# clock gates and buffers to its port.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input {CLK A} {
+          set pin [[$iterm getInst] findITerm $input]
+          if {$pin ne "NULL"} {
+            set next [$pin getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return "none"
+}
+set domain_faults 0
+set first_stage_ends 0
+dict for {name chain} $visited {
+  set inst [$block findInst $name]
+  set wanted [expr {$chain == 7 ? "pclk" : "clk"}]
+  if {[clock_port [[$inst findITerm CLK] getNet]] ne $wanted} {
+    incr domain_faults
+  }
+}
+foreach last $chain_ends {
+  if {[regexp {\.stage1\$} $last]} {
+    incr first_stage_ends
+  }
+}
+if {[dict size $visited]} {
+  result "scan chain domains" "$domain_faults flops off their chain's clock, $first_stage_ends chains end on a synchroniser" "chains 0-6 clk, 7 pclk" [expr {!$domain_faults && !$first_stage_ends}]
 }
 
 # Table

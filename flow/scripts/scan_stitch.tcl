@@ -1,0 +1,166 @@
+# Scan chains, stitched by location after global placement
+# Seven chains take the clk flops and one takes the pclk flops. Each domain's flops are ordered
+# along horizontal bands, in alternate directions, and cut into chains of equal length. The second
+# stage of every synchroniser follows its first stage, so a first stage feeds only the next flop
+# and no chain ends on one. ASAP7's scan flops have only QN, so every chain inverts at each flop.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clk_chains 7
+set band [expr {round(10.8 * $dbu)}]
+
+# Clock domain of each scan flop, traced back through clock gates and buffers to a port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach input {CLK A} {
+      set iterm [$driver findITerm $input]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $root]} {
+    utl::error FLW 940 "[$inst getName] is clocked from '$root', not clk or pclk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst [expr {$y / $band}] $x]
+}
+
+# Order along the bands, then bring each synchroniser's second stage behind its first
+proc band_order {entries} {
+  set order {}
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $entries]] {
+    lassign $entry inst row x
+    dict lappend rows $row [list $inst $x]
+  }
+  foreach row [lsort -integer [dict keys $rows]] {
+    set cells [lsort -integer -index 1 [dict get $rows $row]]
+    if {$row % 2} {
+      set cells [lreverse $cells]
+    }
+    foreach cell $cells {
+      lappend order [lindex $cell 0]
+    }
+  }
+  return $order
+}
+
+proc pair_synchronisers {order} {
+  set block [ord::get_db_block]
+  set followers {}
+  foreach inst $order {
+    set name [$inst getName]
+    if {[regexp {^(.*)\.stage1\$} $name -> prefix]} {
+      set second ""
+      foreach candidate [list "$prefix.stage2\$_DFF_P_" "$prefix.q\$_DFF_P_"] {
+        set found [$block findInst $candidate]
+        if {$found ne "NULL"} {
+          set second $found
+        }
+      }
+      if {$second eq ""} {
+        utl::error FLW 941 "no second stage found for $name"
+      }
+      dict set followers $name $second
+    }
+  }
+  set seconds [dict values $followers]
+  set paired {}
+  foreach inst $order {
+    if {$inst in $seconds} {
+      continue
+    }
+    lappend paired $inst
+    if {[dict exists $followers [$inst getName]]} {
+      lappend paired [dict get $followers [$inst getName]]
+    }
+  }
+  return $paired
+}
+
+proc first_stage {inst} {
+  return [regexp {\.stage1\$} [$inst getName]]
+}
+
+set clk_order [pair_synchronisers [band_order [dict get $domains clk]]]
+set pclk_order [pair_synchronisers [band_order [dict get $domains pclk]]]
+
+# Cut the clk order into chains of equal length, never behind a first stage
+set chains {}
+set start 0
+set total [llength $clk_order]
+for {set chain 1} {$chain <= $clk_chains} {incr chain} {
+  set end [expr {$chain == $clk_chains ? $total : ($total * $chain) / $clk_chains}]
+  while {$end < $total && [first_stage [lindex $clk_order [expr {$end - 1}]]]} {
+    incr end
+  }
+  lappend chains [lrange $clk_order $start [expr {$end - 1}]]
+  set start $end
+}
+lappend chains $pclk_order
+
+# Stitch scan_in[i] through the chain to scan_out[i]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach chain $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 942 "no scan_in or scan_out bit $index"
+  }
+
+  set net [$scan_in getNet]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # The scan output was tied low; a buffer beside the last flop now drives it
+  set out_net [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      utl::error FLW 943 "scan_out\[$index\] is driven by [$tie getName], not a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $chain end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 944 "scan chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+  incr index
+}
+global_connect
