@@ -74,15 +74,9 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# Chains 0 to 6 shift on clk and chain 7 on pclk. In functional mode scan_en holds every scan
-# flop on D, so these ports carry no function; a zero external delay keeps the chain ends
-# constrained once the chains are stitched. Shift mode times them at their budget.
-set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk 0 $clk_scan_inputs
-set_output_delay -clock clk 0 $clk_scan_outputs
-set_input_delay -clock pclk 0 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk 0 [get_ports {scan_out[7]}]
+# No delay is set on them in functional mode. scan_out is the last flop of its chain ANDed with
+# scan_en, so it stays low, and the SI checks of the scan flops apply only while SE is high.
+# Shift mode times both at their budget.
 
 # Resets
 # rst_n and presetn are asserted asynchronously at the pins and each enters its domain

@@ -57,3 +57,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage
 # Routing layers: M8 and M9 carry the supply grid only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Timing repair runs in POST_CTS_TCL, after the SDC is read again with the built tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HEMIPODE_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(HEMIPODE_SCRIPTS)/post_cts.tcl
+export HEMIPODE_SDC = $(HEMIPODE_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 15

@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 COMMON_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
 
 .PHONY: synth floorplan place floorplan-check place-early synth-units place-report
-.PHONY: synth-stage floorplan-stage place-stage
+.PHONY: clock-report cts cts-stage synth-stage floorplan-stage place-stage
 
 # Synthesis
 # Settings below the Floorplan heading of config.mk leave synthesis alone
@@ -83,6 +83,30 @@ place-stage:
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,3_1_place_gp_skip_io.log 3_2_place_iop.log \
 	  3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log 3_6_place_repair_timing.log)
+
+# Clock tree, with setup and hold repair after it
+cts: place
+	@$(STAGE) cts $(FLOW_STAMPS) -i $(FLOW_RESULTS)/3_place.odb $(COMMON_INPUTS) \
+	  $(FLOW_SCRIPTS)/cts_setup.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/post_cts.tcl \
+	  $(FLOW_ROOT)/constraints/flow.sdc \
+	  -o $(FLOW_RESULTS)/4_cts.odb \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk cts-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+
+cts-stage:
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-cts
+	$(SCAN_LOGS) $(FLOW_LOGS)/4_1_cts.log
+
+# Clock insertion, skew and port register arrival, one corner a session
+CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+clock-report:
+	@set -o pipefail; ( status=0; for corner in slow:WC typical:TC fast:BC; do \
+	  libs="$$($(ORFS) print-$${corner#*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') $$($(ORFS) print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')"; \
+	  CLOCK_LIBS="$$libs" CLOCK_CORNER=$${corner%%:*} CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    CLOCK_SDC=$(FLOW_SDC) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CLOCK_MAX_SLEW_PS=60 \
+	    openroad -exit -no_init -no_splash -threads 4 $(FLOW_ROOT)/scripts/clock_report.tcl \
+	    | grep -v 'WARNING STA-1212' || status=1; \
+	done; exit $$status ) | tee $(FLOW_REPORTS)/clock_report.txt
 
 # Floorplan and scan targets held on the placed design
 floorplan-check: place

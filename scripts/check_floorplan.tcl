@@ -397,7 +397,7 @@ proc scan_successors {net port} {
         set master_name [[$inst getMaster] getName]
         if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend successors $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        } elseif {[regexp {^(BUF|INV|HB|AND2)} $master_name]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next_nets [$output getNet]

@@ -127,7 +127,8 @@ for {set chain 1} {$chain <= $clk_chains} {incr chain} {
 lappend chains $pclk_order
 
 # Stitch scan_in[i] through the chain to scan_out[i]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -144,7 +145,8 @@ foreach chain $chains {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # The scan output was tied low; a buffer beside the last flop now drives it
+  # The scan output was tied low. It now comes from the last flop through an AND with scan_en,
+  # so in functional mode the port stays low and carries no timing path.
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     set tie [$iterm getInst]
@@ -153,12 +155,13 @@ foreach chain $chains {
     }
     odb::dbInst_destroy $tie
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
   lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   utl::info FLW 944 "scan chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
