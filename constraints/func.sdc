@@ -74,9 +74,10 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# No delay is set on them in functional mode. scan_out is the last flop of its chain ANDed with
-# scan_en, so it stays low, and the SI checks of the scan flops apply only while SE is high.
-# Shift mode times both at their budget.
+# In functional mode the tester holds the scan inputs low, and scan_out is the last flop of its
+# chain ANDed with scan_en, so it stays low too. The SI checks of the scan flops apply only while
+# SE is high. No external delay is set here; shift mode times these ports at their budget.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Resets
 # rst_n and presetn are asserted asynchronously at the pins and each enters its domain

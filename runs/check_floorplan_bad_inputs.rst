@@ -32,7 +32,16 @@ and on two inputs spoiled from it, to see it fail. The commands were those of th
    * - a file that is not a database
      - 1
      - none; ``read_db`` stops the script
+   * - global placement with chains stitched (``3_3_place_gp.odb`` of r07 with
+       ``flow/scripts/scan_stitch.tcl`` applied), SI of ``u_port1.g_entry[3].id[5]`` disconnected
+     - 1
+     - scan chains (chain 3 of length 0, 1,480 flops off chain, 1 break)
+   * - the same, with the clock pin of ``u_port1.s2_addr[28]`` (chain 1) moved to ``pclk``
+     - 1
+     - scan chain domains (1 flop off its chain's clock)
 
 The turned tag macro also shows in the quadrant row as passing, because R90 keeps it inside
-the spine; the orientation and pairing rows catch it. Scan chains are not stitched yet, so
-that row prints as skipped in every case.
+the spine; the orientation and pairing rows catch it. The two scan inputs were made from a
+global placement, so their keep-out row also failed (553 cells in a halo before legalisation);
+the table names the rows that the spoiling made fail. Before the chains were stitched, the
+scan chain row failed on every placed database and was listed as open in signoff/pending.

@@ -1,9 +1,9 @@
 # After the clock tree: SRAM clock pins, constraints with the built tree, timing repair
 set block [ord::get_db_block]
 
-# Leaf buffers of the free-running clk tree
-# A leaf drives scan flops, and its input leads back to the clk port through buffers only, so
-# neither a clock gate nor the pclk tree can take a macro.
+# Tree nets that feed clk clock gates
+# Such a net leads back to the clk port through buffers only, and its arrival is one gate delay
+# ahead of the flops behind the gate.
 proc from_clk_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -24,33 +24,24 @@ proc from_clk_port {net} {
   return 0
 }
 
-set leaves {}
+set gate_nets {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  set drives_flops 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_flops 1
-      break
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[from_clk_port $net]} {
+      lassign [$inst getLocation] x y
+      lappend gate_nets [list $net $x $y]
     }
-  }
-  set input [[$inst findITerm A] getNet]
-  if {$drives_flops && [from_clk_port $input]} {
-    set box [$inst getBBox]
-    lappend leaves [list $inst $input [$box xMin] [$box yMin]]
   }
 }
 
 # SRAM clock pins
-# Each macro joins the net that feeds the leaf buffer nearest its clock pin, so its clock comes
-# one buffer ahead of the registers around it. That opens the macros' 55 ps input hold window
-# without delay cells, and costs the S1 paths into the macros the same few tens of ps.
+# Each macro gets a BUFx4 beside the nearest clock gate, on that gate's clock net. The buffer is
+# quicker than the gate, so the macro is clocked a little ahead of the flops around it. That
+# opens the macros' 55 ps input hold window without delay cells, and costs the S1 paths into
+# the macros the same few tens of ps. The buffer also keeps the macro's 25 fF off the tree.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 dict for {name clock} $::sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -59,20 +50,29 @@ dict for {name clock} $::sram_clocks {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf buffer input lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+  foreach candidate $gate_nets {
+    lassign $candidate net gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $candidate
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 951 "no leaf buffer of the clock tree found for $name"
+    utl::error FLW 951 "no clock gate on the clk tree found for $name"
   }
-  $pin connect [lindex $best 1]
+  lassign $best net gx gy
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation $gx $gy
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-utl::info FLW 952 "[dict size $::sram_clocks] SRAM clock pins joined to the register tree"
+utl::info FLW 952 "$index SRAM clock pins joined to the clk tree through their own buffers"
 
 # Constraints with the built tree
 # Port delays now count from the registers' mean clock arrival
@@ -81,7 +81,10 @@ source $::env(HEMIPODE_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
-# Setup and hold repair, then legalisation
+# Slew, capacitance and fanout, then setup and hold
+# scan_en reaches every scan flop and clock gate. It was a constant during placement, so it is
+# buffered only here, where flow.sdc leaves it free.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
