@@ -31,10 +31,15 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include flow/layout.mk
 
 xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --demo-fail
+
+.PHONY: scan-shift
+scan-shift:
+	tests/scan_shift/run.sh build/flow/results/asap7/hemipode_vdc/base/3_place.odb
 
 final-rtl:
 	eco/final_drop/apply.sh

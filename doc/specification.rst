@@ -902,6 +902,31 @@ write-back buffers, and the control registers. Their test enable is ``scan_en``,
 and their enable includes the domain's reset, so a reset reaches gated flops at
 the same edge as the others.
 
+Clock tree
+----------
+
+The RTL has 66 clock gates, and some of them clock a few hundred flops spread
+over half the core (the S3 registers of a port, for example, reach from the
+pins to the data macros). Built as they are, such branches end in long leaf
+wires, and the tree misses both the clock slew limit (60 ps at the typical
+corner) and the port register limit. Before the tree is built, the flow
+therefore splits every gate's flops into groups of at most 24 flops and 40 um of
+half-perimeter, by repeated halving along the wider side, and gives each group
+its own copy of the gate (ICGx4, same clock, enable and test enable) at its
+centre. The free-running ``clk`` flops are grouped the same way behind BUFx4
+buffers. The tree builder then sees about 900 gates and group buffers, each with
+a short local net, and balances them on one tree of BUFx12 with its wire model
+on M5.
+
+The SRAM macros are taken off the clock net while the tree is built, because
+the builder would put them on a tree of their own, clocked well ahead of the
+registers. Afterwards each macro gets a BUFx4 beside the nearest clock gate, on
+that gate's clock net, so it is clocked with the registers around it and its
+25 fF clock pin stays off the tree. Clocking the macros earlier would ease
+their 55 ps input hold, but the store data paths into the macros are among the
+longest after placement, so the few hold misses are mended by delay buffers
+instead.
+
 Resets
 ------
 
@@ -974,9 +999,16 @@ synchronisers. Shift runs at 100 MHz on both clocks, with a budget of 4 ns at th
 scan ports.
 
 In the RTL ``scan_out`` is tied low. The flow swaps every flop for a scan flop
-(``SDFHx1``) after the floorplan and stitches the chains by location after global
-placement. A simulation of our own shifts a pattern through every chain. The
-scan insertion gives the length of each chain.
+(SDFH) after the floorplan and stitches the chains by location after global
+placement. Each domain's flops are ordered along horizontal bands of 10.8 um,
+in alternate directions, and cut into chains of equal length, and the second
+stage of every synchroniser follows its first stage. The last flop of a chain
+drives ``scan_out`` through an AND gate with ``scan_en``, so the port stays low
+in functional mode, where the scan inputs must be held low too. Chains 0 to 6
+hold 1,480 or 1,481 flops and chain 7 holds 59. The scan flops have only an
+inverting output, so a chain of odd length inverts. A simulation of our own
+(``make scan-shift``) shifts a pattern through every chain of the placed
+netlist.
 
 Floorplan
 =========
@@ -1194,8 +1226,11 @@ path that is not common to launch and capture comes out of the margin.
 
 The S2 paths have over 400 ps of margin on paper, so the S2 fallback is held in
 reserve against wire and congestion that these estimates do not see. The macro
-inputs need 55 ps of hold, which we meet by a planned early clock arrival at the
-macros instead of thousands of delay cells. The tree's wire model uses M5.
+inputs need 55 ps of hold. The plan was to clock the macros a little early
+instead of adding thousands of delay cells. After placement the store data paths
+into the macros were among the longest, so the macros are clocked with the
+registers around them (see Clock tree) and the hold misses at their inputs are
+mended by delay buffers. The tree's wire model uses M5.
 
 Every port drives or is driven by a register next to its pin, with no logic in
 between except the ready and valid gating inside that register's enable. Port

@@ -2,8 +2,7 @@
 set block [ord::get_db_block]
 
 # Tree nets that feed clk clock gates
-# Such a net leads back to the clk port through buffers only, and its arrival is one gate delay
-# ahead of the flops behind the gate.
+# Such a net leads back to the clk port through buffers only, and there is one near every macro.
 proc from_clk_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -36,10 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM clock pins
-# Each macro gets a BUFx4 beside the nearest clock gate, on that gate's clock net. The buffer is
-# quicker than the gate, so the macro is clocked a little ahead of the flops around it. That
-# opens the macros' 55 ps input hold window without delay cells, and costs the S1 paths into
-# the macros the same few tens of ps. The buffer also keeps the macro's 25 fF off the tree.
+# Each macro gets a BUFx4 beside the nearest clock gate, on that gate's clock net, so it is
+# clocked with the flops around it (within about 40 ps of their mean) and its 25 fF clock pin
+# stays off the tree. Clocking the macros earlier would ease their 55 ps input hold, but the
+# store data paths into the macros are among the longest, so they keep the register timing.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 dict for {name clock} $::sram_clocks {
