@@ -4,15 +4,15 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/hemipode_vdc.toml
 
-.PHONY: help ci ci-bench bench lint model signoff early xcheck final-rtl
+.PHONY: help ci ci-bench bench lint model signoff xcheck final-rtl
 
 help:
-	@echo "make ci        checks run on every landing (bench, mutants, flow to placement, floorplan check, early sign-off)"
+	@echo "make ci        checks run on every landing (bench, mutants, flow to placement, floorplan check, scan shift, early sign-off)"
 	@echo "make bench     sign-off bench check on the RTL"
 	@echo "make lint      Verilator lint of the RTL"
 	@echo "make model     Murphi protocol models (needs rumur)"
 	@echo "make place     flow through detailed placement"
-	@echo "make signoff   full sign-off run"
+	@echo "make signoff   flow to GDS, clock report, scan shift and the whole sign-off run (hours)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hemipode_vdc sim/models/*.sv $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
@@ -22,7 +22,7 @@ bench:
 
 # Landing checks: bench and mutants, four-state check, flow to placement with its floorplan
 # check, and sign-off's early checks on the placed database
-ci: ci-bench xcheck floorplan-check place-early
+ci: ci-bench xcheck floorplan-check scan-shift place-early
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
@@ -38,8 +38,15 @@ xcheck:
 	tests/xcheck/run.sh --demo-fail
 
 .PHONY: scan-shift
-scan-shift:
-	tests/scan_shift/run.sh build/flow/results/asap7/hemipode_vdc/base/3_place.odb
+scan-shift: place
+	tests/scan_shift/run.sh $(FLOW_RESULTS)/3_place.odb
+	tests/scan_shift/run.sh --demo-fail $(FLOW_RESULTS)/3_place.odb
 
 final-rtl:
 	eco/final_drop/apply.sh
+
+# Whole sign-off of the routed base revision, outside CI
+signoff: final
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
+	tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/hemipode_vdc

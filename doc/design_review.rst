@@ -210,7 +210,7 @@ Review findings). What no test covers is listed under `Open`_.
        waits on the fill (a second miss), the cache hangs.
      - high
      - An entry whose set is claimed by a fill or a flush step goes to the
-       highest arbiter class from the moment of the claim, even in a buffer
+       highest arbiter class from the cycle after the claim, even in a buffer
        that is not full. The buffer's other entries stay in the lowest class
        until it is full.
      - ``+test=hazard +seed=6`` (a fill waiting on a buffered store whose bank

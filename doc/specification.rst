@@ -446,9 +446,10 @@ writes in a cycle in which the miss unit may write a macro.
 
 A full buffer writes A in the highest class of the arbiter. In a buffer that is
 not full, only an entry whose set is claimed goes to the highest class, and it
-does so from the moment of the claim, because the fill cannot start before it
+does so from the cycle after the claim, because the fill cannot start before it
 and a port that reads its bank on every cycle would otherwise keep it waiting
-for ever. Otherwise the buffer writes A or B in the lowest class, into macros
+for ever. The claim flags are registered, so in the first cycle of a claim an
+older unclaimed entry may still be written first in the highest class. Otherwise the buffer writes A or B in the lowest class, into macros
 that no S1 access of either port asks for in that cycle. An entry that makes
 its line dirty therefore waits for a cycle without any S1 access, since every
 S1 access reads the tags of its copy.

@@ -1,6 +1,7 @@
 # Scan chains, stitched by location after global placement
 # Seven chains take the clk flops and one takes the pclk flops. Each domain's flops are ordered
-# along horizontal bands, in alternate directions, and cut into chains of equal length. The second
+# by clock gate, and within a gate along horizontal bands in alternate directions, and cut into
+# chains of equal length. The second
 # stage of every synchroniser follows its first stage, so a first stage feeds only the next flop
 # and no chain ends on one. ASAP7's scan flops have only QN, so every chain inverts at each flop.
 
@@ -50,7 +51,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 940 "[$inst getName] is clocked from '$root', not clk or pclk"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst [expr {$y / $band}] $x]
+  set gate [[[$inst findITerm CLK] getNet] getName]
+  dict lappend domains $root [list $inst [expr {$y / $band}] $x $gate $y]
 }
 
 # Order along the bands, then bring each synchroniser's second stage behind its first
@@ -68,6 +70,32 @@ proc band_order {entries} {
     foreach cell $cells {
       lappend order [lindex $cell 0]
     }
+  }
+  return $order
+}
+
+# The flow later splits every clock gate's flops into local groups, each on a leaf net of its
+# own. Neighbours on a chain that share a leaf net have no skew between them, so each gate's flops
+# are chained together, gate after gate, and the shift paths need few hold buffers.
+proc gate_order {entries band} {
+  set gates {}
+  foreach entry $entries {
+    dict lappend gates [lindex $entry 3] $entry
+  }
+  set centres {}
+  dict for {gate members} $gates {
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 2]
+      incr y [lindex $member 4]
+    }
+    set count [llength $members]
+    lappend centres [list $gate [expr {$y / $count / $band}] [expr {$x / $count}]]
+  }
+  set order {}
+  foreach gate [band_order $centres] {
+    lappend order {*}[band_order [dict get $gates $gate]]
   }
   return $order
 }
@@ -109,8 +137,8 @@ proc first_stage {inst} {
   return [regexp {\.stage1\$} [$inst getName]]
 }
 
-set clk_order [pair_synchronisers [band_order [dict get $domains clk]]]
-set pclk_order [pair_synchronisers [band_order [dict get $domains pclk]]]
+set clk_order [pair_synchronisers [gate_order [dict get $domains clk] $band]]
+set pclk_order [pair_synchronisers [gate_order [dict get $domains pclk] $band]]
 
 # Cut the clk order into chains of equal length, never behind a first stage
 set chains {}
