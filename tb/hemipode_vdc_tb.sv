@@ -234,6 +234,9 @@ module hemipode_vdc_tb;
   longint unsigned pending_error_line [$];
   longint pending_error_edge [$];
 
+  // Lines installed since the last rst_n, which gives the replacement counter
+  int installs = 0;
+
   // Lines certainly held by the cache, for the check that no line is fetched twice.
   // A flush invalidates clean lines unseen, so nothing installed during one is counted.
   longint unsigned resident [256][$];
@@ -707,6 +710,7 @@ module hemipode_vdc_tb;
     case (bank_mode)
       1: word = int'(now[0]) * 2 + p;
       2: word = p;
+      3: word = int'(rng.below(2));
       default: word = int'(rng.below(4));
     endcase
     if (odd_pool.size() > 0 && rng.chance(odd_page_pct)) begin
@@ -1031,8 +1035,12 @@ module hemipode_vdc_tb;
           reads[id].busy = 0;
           fill_sending = -1;
           count_fills++;
-          if (reads[id].error0 || reads[id].error1) count_fill_errors++;
-          else resident_install(reads[id].line);
+          if (reads[id].error0 || reads[id].error1) begin
+            count_fill_errors++;
+          end else begin
+            installs++;
+            resident_install(reads[id].line);
+          end
         end
       end else begin
         int chosen = -1;
@@ -1241,6 +1249,7 @@ module hemipode_vdc_tb;
     resident_empty();
     logged_since_clear = 0;
     logged_first_kind = -1;
+    installs = 0;
   endfunction
 
   // Outputs are judged from the fifth edge of rst_n on: the synchroniser takes up to

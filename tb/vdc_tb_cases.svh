@@ -302,6 +302,30 @@
     other_domain_pct = 8;
     random_chunks(cycles, 5000, 0);
     drain();
+
+    // Each line is alone in its set and therefore sits in way 0. Both ports store into banks
+    // 0 and 1 of these clean lines, which fills both buffers with entries that name the same
+    // data macros and wait for the tags, and the buffers take the highest class in turn.
+    label("conflict traffic: both ports store into two banks of clean lines in one way");
+    flush("conflict one way start", 1);
+    fast_memory();
+    misalign_pct = 0;
+    odd_page_pct = 0;
+    other_domain_pct = 0;
+    bank_mode = 3;
+    for (int round = 0; round < 15; round++) begin
+      pool.delete();
+      for (int s = 0; s < 16; s++) pool.push_back(line_in(REGION_A, 60, 8 + round * 16 + s));
+      read_back(pool);
+      store_pct = rng.range(50, 90);
+      full_be_pct = rng.range(0, 40);
+      same_word_pct = rng.range(10, 60);
+      request_pct[0] = rng.range(60, 100);
+      request_pct[1] = rng.range(60, 100);
+      run_traffic(400);
+      drain();
+      read_back(pool);
+    end
     flush("conflict final flush", 1);
     require(count_overlaps > 50, "too few overlapping stores");
     require(count_second_misses > 100, "too few accesses to lines being fetched");
@@ -841,6 +865,53 @@
           foreach (held[i]) hold_line.delete(held[i] >> 6);
           drain();
           read_back(set_lines);
+        end
+      end
+    end
+
+    // A lone store whose S3 meets the first beat of a fill into its set must land before the
+    // fill chooses its victim. Each set is filled from empty, which puts line t in way t, and
+    // the store goes to the clean line in the way that the replacement counter names. Nothing
+    // else touches the set while the fill waits.
+    label("DR-2 a lone store to the victim line meets the first beat of the fill, each port and miss entry");
+    drain();
+    flush("DR-2 lone store start", 1);
+    set = 40;
+    for (int p = 0; p < 2; p++) begin
+      for (int others = 0; others < 4; others++) begin
+        for (int k = -4; k <= -2; k++) begin
+          longint unsigned held [$];
+          longint unsigned victim;
+          set_lines.delete();
+          for (int t = 0; t < 4; t++) begin
+            set_lines.push_back(line_in(REGION_A, 40 + t, set));
+            void'(load(t % 2, set_lines[t]));
+            drain();
+          end
+          victim = set_lines[installs % 4];
+          for (int i = 0; i < others; i++) begin
+            held.push_back(line_in(REGION_B, 800 + held_count, 230 + i));
+            held_count++;
+            hold_line[held[i] >> 6] = 1;
+            void'(load(i % 2, held[i]));
+          end
+          wait_reads(others);
+          x = line_in(REGION_A, 44, set);
+          hold_line[x >> 6] = 1;
+          void'(load(1 - p, x + 16));
+          wait_reads(others + 1);
+          base = now + 12;
+          void'(queue_access(p, 1, victim + longint'(k + 4) * 16, rng.word(), 16'h0FF0, DOMAIN_A, base + k));
+          until_edge(base - 1);
+          hold_line.delete(x >> 6);
+          tick(40);
+          foreach (held[i]) hold_line.delete(held[i] >> 6);
+          drain();
+          if (writebacks_for(victim) != 1)
+            fail($sformatf("line %016h, stored as the fill of its set began, was written back %0d times, once expected: the store lands first and the counter names its way",
+                           victim, writebacks_for(victim)));
+          read_back(set_lines);
+          set++;
         end
       end
     end
