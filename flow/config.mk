@@ -65,4 +65,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HEMIPODE_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL = $(HEMIPODE_SCRIPTS)/post_cts.tcl
 export HEMIPODE_SDC = $(HEMIPODE_ROOT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's own hold uncertainty (8 ps) and derates are in the SDC already. A 15 ps margin on
+# top made nearly every shift path (a bare QN to SI wire) a miss, and the 7,858 hold buffers
+# that followed could not be legalised next to the input pins (run r10).
+export HOLD_SLACK_MARGIN = 5

@@ -88,7 +88,10 @@ repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_cts_dpl_failed.odb
+  error $message
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
