@@ -48,7 +48,10 @@ Review findings). What no test covers is listed under `Open`_.
        or S3 and no store-buffer entry names it, and S1 accesses to a claimed
        set hold.
      - ``+test=hazard +seed=6`` (stores from 4 cycles before to 8 after the
-       start of a fill, clean and dirty victims)
+       start of a fill, clean and dirty victims; and a lone store to the line
+       that the fill will evict, 2 to 4 cycles before its first beat, on each
+       port and beside each miss entry, which must be written back exactly
+       once)
    * - DR-3
      - Port 0 stores to clean line X (set 10, way 2) and port 1 to clean line Y
        (set 20, way 2) in one cycle. Both must write the dirty bit into the

@@ -109,8 +109,11 @@ An address is split as follows. Tag and set together form the line address
 Units and cell count
 --------------------
 
-Each unit is one module in its own file. The cell figures were estimated for
-ASAP7 before any synthesis and are replaced by the synthesized counts.
+Each unit is one module in its own file. The planned figures were estimated
+for ASAP7 before any synthesis. The synthesized figures come from a second
+mapping of the RTL of 3db3da5 with the hierarchy kept (``make synth-units``),
+which keeps each unit's cells apart. The flow's own flat synthesis of the same
+RTL gives 78,303 cells, because it optimises across the unit boundaries.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -124,55 +127,58 @@ ASAP7 before any synthesis and are replaced by the synthesized counts.
      - input queue, replay slot, stage registers, store merge, store buffer,
        response register
      - 10,000
-     - not yet run
+     - 24,307
    * - ``vdc_plb``
      - ``PLB_ENTRIES`` page entries, two search ports, refill, walker request,
        replacement
      - 10,000
-     - not yet run
+     - 4,786
    * - ``vdc_tag_way`` (x8)
      - one tag macro with its write multiplexer and parity
      - 2,500
-     - not yet run
+     - 2,496
    * - ``vdc_data_way`` (x4)
      - the four bank macros of one way, their write multiplexers, a bank
        select for each port
      - 9,000
-     - not yet run
+     - 22,712
    * - ``vdc_hit`` (x2)
      - tag compare, hit and way select for one port
      - 3,000
-     - not yet run
+     - 1,988
    * - ``vdc_arbiter``
      - one owner for every macro in every cycle
      - 1,500
-     - not yet run
+     - 1,279
    * - ``vdc_miss``
      - miss entries, fill buffer, victim read-out, write-back entries, link
        credits
      - 8,000
-     - not yet run
+     - 24,327
    * - ``vdc_ctrl``
      - registers, tag initialisation, flush walk, error log
      - 2,000
-     - not yet run
+     - 771
    * - ``vdc_apb``
      - APB4 completer in the ``pclk`` domain and its handshake to ``clk``
      - 500
-     - not yet run
+     - 439
    * - Total
      -
      - 46,500
-     - about 58,000
+     - 83,120
 
 Counts are for all instances of a unit together. The wrappers
 ``vdc_sram_256x128``, ``vdc_sram_256x64``, ``vdc_clock_gate``, ``vdc_sync`` and
 ``vdc_reset_sync`` add only a few cells. ``PLB_ENTRIES`` is set within 16 to 32
 to bring the total nearest 47,000 cells. A PLB entry costs about 300 cells, and
-the first synthesis of the whole design gave about 58,000 cells with 16 entries,
-so 16 is the nearest. The count stays about a quarter over the plan because
-``vdc_miss`` and ``vdc_port`` came out far above their estimates. The count of
-each unit from that synthesis is still to be entered in the last column.
+every legal setting is far above the plan, so 16 is the nearest. The count is
+about two thirds over the plan because ``vdc_miss``, ``vdc_port`` and
+``vdc_data_way`` came out at two to three times their estimates: the miss unit
+holds two 512-bit fill slots and two write-back lines in flops, each port holds
+four store-buffer entries and four queue entries of a full 128-bit access, and
+the data ways' write multiplexers select among both ports' candidates and the
+miss unit's line. The S1 rework for timing added registered candidates on top.
 
 Pipeline
 ========
@@ -1001,9 +1007,11 @@ scan ports.
 
 In the RTL ``scan_out`` is tied low. The flow swaps every flop for a scan flop
 (SDFH) after the floorplan and stitches the chains by location after global
-placement. Each domain's flops are ordered along horizontal bands of 10.8 um,
-in alternate directions, and cut into chains of equal length, and the second
-stage of every synchroniser follows its first stage. The last flop of a chain
+placement. Each domain's flops are ordered by clock gate, and the flops of one
+gate along horizontal bands of 10.8 um in alternate directions, so that
+neighbours on a chain mostly share a leaf of the clock tree and the shift paths
+need few hold buffers. The order is cut into chains of equal length, and the
+second stage of every synchroniser follows its first stage. The last flop of a chain
 drives ``scan_out`` through an AND gate with ``scan_en``, so the port stays low
 in functional mode, where the scan inputs must be held low too. Chains 0 to 6
 hold 1,480 or 1,481 flops and chain 7 holds 59. The scan flops have only an

@@ -2,12 +2,12 @@
 Hemipode-VDC runs
 =====================
 
-Each row is a flow run that decided something, with its own record. Timing is the slow corner (SS,
-0.63 V, 100 C) in functional mode with ideal clocks and placement parasitics,
-5% derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage
-named. No run has reached clock tree synthesis or routing yet, so the overflow
-and DRC columns are empty. Area is the standard-cell area (macros left out) and
-the utilisation over the core less the macros, from the floorplan check.
+Each row is a flow run that decided something, with its own record. Timing is the worst of the
+slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
+derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
+clocks up to placement and the built tree after it. No run has reached detailed routing yet,
+so the DRC column is empty. Area is the standard-cell area (macros left out) and the
+utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,60 @@ the utilisation over the core less the macros, from the floorplan check.
      - not run
      - not run
      - 77,590 synthesized; 11,412 um2 placed (51.8%)
+   * - r08 (``r08_r10_scan_and_clock_tree.rst``)
+     - 3db3da5, flow of e8480b0
+     - placement with scan chains, post-place repair
+     - -123.6 (-14.4 repaired)
+     - -14.4 (-0.218 repaired)
+     - +9.5
+     - not run
+     - not run
+     - 11,329 um2 placed (51.4%)
+   * - r09 (``r08_r10_scan_and_clock_tree.rst``)
+     - 3db3da5, flow of e8480b0
+     - clock tree on r08; legalisation failed (DPL-0036) after 11,182 hold buffers
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r10 (``r08_r10_scan_and_clock_tree.rst``)
+     - 3db3da5, flow of 14a10c9
+     - placement with chains by clock gate; clock tree failed as in r09 (7,858 hold buffers)
+     - -122.2 (-6.0 repaired)
+     - -14.4 (-0.051 repaired)
+     - +9.5
+     - not run
+     - not run
+     - 11,368 um2 placed (51.6%)
+   * - r11 (landing check)
+     - 3db3da5, flow of 9070460
+     - placement with chains, as r10; CI's checks from a clean clone
+     - -122.2 (-6.0 repaired)
+     - -14.4 (-0.051 repaired)
+     - +9.5
+     - not run
+     - not run
+     - 91,667 cells, 11,367 um2 placed (51.6%)
+   * - r12 (``r08_r10_scan_and_clock_tree.rst``)
+     - 3db3da5, flow of 9070460
+     - clock tree on r10, setup and hold repair, legal
+     - -47.2
+     - -0.478
+     - +4.1
+     - not run
+     - not run
+     - 96,224 cells, 12,354 um2 (56.1%)
+   * - r13 (``r13_global_route.rst``)
+     - 3db3da5, flow of 9070460
+     - global route of r12, stopped in extra iteration 10 of 30
+     - not read
+     - not read
+     - not read
+     - 29,360 or more (15,867 tiles)
+     - not run
+     - as r12
 
 r04
 ===
@@ -158,3 +212,13 @@ It meets every row of the floorplan check, with the west channels at 55.9% and t
 62.6% including the room kept for the final drop, and placed timing of -4.5 ps after repair.
 Its layout picture is ``r07_place.png``. The floorplan check's failing cases are recorded in
 ``check_floorplan_bad_inputs.rst``.
+
+r08 to r12 added the scan chains after global placement and the clock tree stage
+(``r08_r10_scan_and_clock_tree.rst``). r12 is the first run with a legal database after the
+tree: skew 63 ps at SS and 49 ps at TT, clock pin slew 18 ps at TT, port registers within
+29 ps of the mean, 3,563 hold buffers, setup -47.2 ps with placement parasitics. Its picture
+is ``r12_cts.png``. The clock report's failing case and its figures are in
+``clock_report.rst``. r11 is the landing check of commit 9070460 from a clean clone; its
+placement is the same as r10's. Global routing of r12 (r13, ``r13_global_route.rst``) did not
+converge: two thirds of the overflow lies over the macros, where M6 is the only horizontal
+layer, so the floorplan has to change before routing can go on.

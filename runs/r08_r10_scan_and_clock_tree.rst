@@ -88,3 +88,86 @@ r10: chains ordered by clock gate
 The stitch now orders each domain by clock gate (gates in band order of their centres), and
 the flops of one gate in band order, so that neighbours on a chain mostly share one of the
 gate's later groups and its leaf net.
+
+.. list-table:: Placement, before and after the chains (floorplan check and the stage's report)
+   :header-rows: 1
+
+   * - Run
+     - WNS placed
+     - WNS repaired
+     - TNS repaired
+     - Spine
+     - West
+     - East
+     - Interior
+     - Spine with reserve
+     - Utilisation
+   * - r07 (no chains)
+     - -118.5 ps
+     - -4.5 ps
+     - -59 ps
+     - 55.8%
+     - 55.9%
+     - 48.4%
+     - 39.5%
+     - 62.6%
+     - 51.8%
+   * - r08 (chains by location)
+     - -123.6 ps
+     - -14.4 ps
+     - -218 ps
+     - 55.8%
+     - 53.5%
+     - 47.4%
+     - 39.6%
+     - 62.6%
+     - 51.4%
+   * - r10 (chains by clock gate)
+     - -122.2 ps
+     - -6.0 ps
+     - -51 ps
+     - 56.0%
+     - 53.6%
+     - 47.5%
+     - 39.6%
+     - 62.8%
+     - 51.6%
+
+The chain order cost nothing in placement. On r10's placement the clock tree stage, still
+with a hold margin of 15 ps, found 6,398 hold misses (worst -58.1 ps) and inserted 7,858
+buffers, and legalisation failed again, on 88 cells among the PLB refill registers, port 1's
+input queue and their input buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 7858 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 88 instances:
+   [INFO DPL-0035]  u_plb.fill_vpn_q\[45\]$_DFF_P_
+
+The margin sat on top of sign-off's own hold uncertainty (8 ps) and derates, and turned nearly
+every shift path into a miss. Besides the shift paths, the input ports need about 40 ps of
+hold at their first registers, because their minimum external delay is 0 at the mean clock
+arrival.
+
+r12: hold margin of 5 ps
+------------------------
+
+The clock tree stage of commit 9070460 (hold margin 5 ps) was run by hand (``do-cts`` of
+OpenROAD-flow-scripts, 5 threads) on r10's placed database in the same clone. It found 3,644
+hold misses and inserted 3,563 buffers, and legalisation went through:
+
+.. code-block:: text
+
+   [INFO FLW-0956] 66 clock gates set to ICGx4_ASAP7_75t_L, 795 copies added
+   [INFO FLW-0957] 582 free-running clk flops put behind 72 group buffers
+   [INFO RSZ-0032] Inserted 3563 hold buffers.
+   worst slack max -47.22
+   worst slack min 4.09
+   tns max -477.80
+
+The worst setup paths end at the data macros' inputs (``ce_in``, ``wd_in``) and at port 0's S3
+data registers, 40 to 50 ps short with placement parasitics. The tree added 4.5 points of
+utilisation (51.6% to 56.1%), mostly clock gate copies, hold buffers and the ``scan_en``
+buffer tree, which placement had left alone because ``scan_en`` is a constant in the
+functional SDC. Global routing of r12 was started after this record was written; its result is
+in the runs table when it exists.
