@@ -176,8 +176,9 @@ Power
 =====
 
 The block's grid is on M8 and M9, and its power pins are the M9 straps. We model
-the chip's supply as a bump array. VDD bumps sit on a 50 um grid, and VSS bumps
-on the same grid offset by 25 um in both directions, so each VSS bump lies between
+the chip's supply as a bump array. VDD bumps sit on a 50 um grid whose first
+bump is at (25, 25) um from the die's lower left corner, and VSS bumps on the
+same grid offset by 25 um in both directions, so each VSS bump lies between
 four VDD bumps. Every bump has a 16 um pad, and every M9 strap segment of the
 bump's net under a pad is a feed point. The block's static IR drop is checked with
 these feed points as its sources.

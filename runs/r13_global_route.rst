@@ -50,11 +50,15 @@ with the macro outlines of r12's database:
      - 0
      - 423
 
-Two thirds of the overflow lies over the macros, and three quarters of that is horizontal. The
+Split by macro type, 13,020 of the overflow lies over the data macros (11,814 horizontal) and
+7,431 over the tag macros in the middle of the spine (3,529 horizontal, 3,902 vertical). Two
+thirds of the overflow lies over the macros, and three quarters of that is horizontal. The
 macros block M1 to M4, so over them M6 is the only horizontal layer, and the supply grid and
 the 0.25 adjustment take a third of it (the routing resource table reads 32% less on M6). The
 signals that must cross the macro columns sideways, between the five pin channels and the
-spine, therefore all meet on M6. The interior channels themselves are 8.6 um wide and each
+spine, therefore all meet on M6. The tag tier sits in the middle of the spine, so the spine's
+logic lies in two strips of about 27 um above and below it, and the wires between them cross
+the tags on M5 to M7 only. The interior channels themselves are 8.6 um wide and each
 carries the pins of two data macros (about 270 each), so their vertical layers overflow too.
 
 The placement density of every region is at or under 65%, so the floorplan check could not
@@ -67,7 +71,7 @@ What comes next
 This is a floorplan limit, not a setting: the channels and the layers over the macros cannot
 carry the wiring between 24 macros and a spine of 7,000 um2 of logic. The next floorplan must
 give the crossing wires room, for example wider interior channels (the edge channels now sit
-at 48 to 54%), a supply grid that leaves more of M6 free over the macros, or data macros whose
-pin edges face fewer, wider channels. Each idea is to be judged by global routing of the
+at 48 to 54%), the tag macros out of the middle of the spine, a supply grid that leaves more of
+M6 free over the macros, or data macros whose pin edges face fewer, wider channels. Each idea is to be judged by global routing of the
 placed database, before the clock tree. Routing, GDS and the whole sign-off stay open until
 then.
