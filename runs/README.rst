@@ -221,4 +221,5 @@ is ``r12_cts.png``. The clock report's failing case and its figures are in
 ``clock_report.rst``. r11 is the landing check of commit 9070460 from a clean clone; its
 placement is the same as r10's. Global routing of r12 (r13, ``r13_global_route.rst``) did not
 converge: two thirds of the overflow lies over the macros, where M6 is the only horizontal
-layer, so the floorplan has to change before routing can go on.
+layer. On the placed database the platform's layer reserve of 0.25 accounts for most of it
+(84,958 of overflow against 7,007 with 0.10), and the rest sits on M6 and M4.

@@ -61,17 +61,64 @@ logic lies in two strips of about 27 um above and below it, and the wires betwee
 the tags on M5 to M7 only. The interior channels themselves are 8.6 um wide and each
 carries the pins of two data macros (about 270 each), so their vertical layers overflow too.
 
+A second global route, on r11's placed database without the tree and with the same settings
+but 10 extra iterations, ran to its end (19 minutes, 6 threads) and gives the totals by layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              576194        346505           60.14%             6 /  1 / 9805
+   M3              784093        597135           76.16%             1 /  7 / 1736
+   M4              604790        349072           57.72%             6 /  1 / 37937
+   M5              881041        526998           59.82%             1 /  7 / 2800
+   M6              831168        590293           71.02%            10 /  2 / 31592
+   M7              833947        326500           39.15%             1 /  4 / 1088
+   Total          4511233       2736503           60.66%            25 / 22 / 84958
+
+Nine tenths of the overflow is on the horizontal layers (M2, M4, M6), while M7 is 39% used.
+The load/store ports enter on the west edge and the memory links on the east edge, so much of
+the traffic runs east and west. It can do so on M2 and M4 only in the spine and in the rows'
+channels, and on M6 alone over the four macro columns.
+
 The placement density of every region is at or under 65%, so the floorplan check could not
 see this; the placer's own congestion estimate of r07 (20% of its tiles over capacity) was
 the only early sign.
 
+Layer adjustment
+----------------
+
+The platform's global routing script reserves a quarter of every layer (an adjustment of 0.25)
+for the detailed router. The same global route of r11's placed database with 0.10 on M2 to M7,
+and otherwise the same settings, ended with a twelfth of the overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              677482        352651           52.05%             4 /  1 / 411
+   M3              920779        625469           67.93%             1 /  6 / 67
+   M4              681080        301189           44.22%             5 /  0 / 1695
+   M5             1029985        537925           52.23%             1 /  4 / 96
+   M6             1075214        611247           56.85%             7 /  0 / 4713
+   M7             1088951        300367           27.58%             1 /  2 / 25
+   Total          5473491       2728848           49.86%            19 / 13 / 7007
+
+A trial of the floorplan, in a scratch clone of this commit only, moved the tag tier down
+against the south row, so that the spine's logic lies in one strip of 55 um instead of two of
+27 um. It placed cleanly (utilisation 52.5%, every region under 65%, WNS -4.8 ps after repair),
+and the same global route with the stock 0.25 ended at 74,437 of overflow instead of 84,958:
+M2 fell from 9,805 to 5,789 and M4 from 37,937 to 32,737, while M6 stayed at 31,844.
+
+So the stock reserve, not only the floorplan, accounts for most of the overflow. What is left
+still sits on the horizontal layers (M6 and M4), and a smaller reserve is only safe if the
+detailed router then finds no more violations than it can repair, which no run has tried yet.
+
 What comes next
 ---------------
 
-This is a floorplan limit, not a setting: the channels and the layers over the macros cannot
-carry the wiring between 24 macros and a spine of 7,000 um2 of logic. The next floorplan must
-give the crossing wires room, for example wider interior channels (the edge channels now sit
-at 48 to 54%), the tag macros out of the middle of the spine, a supply grid that leaves more of
-M6 free over the macros, or data macros whose pin edges face fewer, wider channels. Each idea is to be judged by global routing of the
-placed database, before the clock tree. Routing, GDS and the whole sign-off stay open until
-then.
+The next runs are to be judged at global route on the placed database, before the clock tree:
+a per-layer adjustment with less reserve on the horizontal layers M4 and M6 than the stock
+0.25, followed by a detailed route to see whether its violations converge; and floorplan
+relief for the east-west traffic where the residual overflow sits, for example wider interior
+channels (the edge channels now sit at 48 to 54%), the tag macros out of the middle of the
+spine, or a supply grid that leaves more of M6 free over the macros. Routing, GDS and the
+whole sign-off stay open until then.

@@ -42,7 +42,7 @@ Closed:
 Open:
 - cell count far above the planned 47,000 at every legal `PLB_ENTRIES` (below)
 - setup after the clock tree: -47.2 ps with placement parasitics (run r12)
-- routability: global routing overflows over the macros and in the spine (run r13), which needs a floorplan change
+- routability: global routing overflows, mostly on the horizontal layers over the macros and in the spine (run r13)
 - detailed routing, GDS and the whole sign-off (all of `signoff/pending`)
 - utilisation after the tree, 56.1% for the base revision, against about 52% planned
 - coverage in CI, the final revision's synthesis and placement, the RTL freeze and the outline
@@ -87,10 +87,11 @@ Every open item has a row in `signoff/pending` with its figure.
 
 - **Routability**: global routing of run r12 was stopped in its tenth extra iteration with an
   overflow of 29,360 or more on 15,867 tiles (run r13). Two thirds of it lies over the macros,
-  where M6 is the only horizontal layer, and the 8.6 um interior channels overflow on their
-  vertical layers. Every region's placement density is within 65%, so this is a limit of the
-  floorplan (channels and the layers over the macros), to be fixed and judged at global route
-  before the clock tree (runs/r13_global_route.rst).
+  where M6 is the only horizontal layer. On the placed database, the platform's reserve of a
+  quarter of every layer accounts for most of it: 84,958 of overflow with the stock adjustment
+  of 0.25, 7,007 with 0.10, still on M6 and M4. The next runs judge a smaller reserve on the
+  horizontal layers, with a detailed route to see whether it is safe, and floorplan relief for
+  the east-west traffic, at global route before the clock tree (runs/r13_global_route.rst).
 - **Routing and sign-off**: no detailed routing or GDS exists, so every layout and sign-off check
   is open. The routing, final and GDS stages are written (`flow/layout.mk`, `make final`) and
   `make signoff` runs the whole sign-off after them, but only global routing has been started on
@@ -134,6 +135,7 @@ Debian package `rumur` with gcc.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts` | flow stages; a stage reruns only when the content of its inputs changes |
 | `make grt`, `make route`, `make final` | global route, detailed route and GDS (outside CI) |
+| `make synth-units` | cells, flops and area of each unit from a second mapping with the hierarchy kept |
 | `make floorplan-check` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-report` | clock insertion, skew, slew and port register arrival at each corner (`CLOCK_DB`, default the clock tree database) |
 | `make place-early` | `signoff run --early` on the placed database |
