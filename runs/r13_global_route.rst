@@ -9,10 +9,11 @@ barely moved it:
 .. code-block:: text
 
    [INFO GRT-0101] Running extra iterations to remove overflow.
-   congestion report after extra iteration 5:   16,115 tiles over capacity, overflow 31,653
-   congestion report after extra iteration 10:  15,867 tiles over capacity, overflow 29,360
 
-(The report lists at most 10,000 tiles of each direction, so both totals are lower bounds.)
+The congestion reports that the router writes every five extra iterations listed 16,115 tiles
+over capacity with a summed overflow of 31,653 after the fifth, and 15,867 tiles with 29,360
+after the tenth. A report lists at most 10,000 tiles of each direction, so both sums are lower
+bounds.
 The run was stopped in iteration 10 of 30. No detailed routing was attempted.
 
 Where the overflow is
