@@ -107,7 +107,9 @@ A trial of the floorplan, in a scratch clone of this commit only, moved the tag 
 against the south row, so that the spine's logic lies in one strip of 55 um instead of two of
 27 um. It placed cleanly (utilisation 52.5%, every region under 65%, WNS -4.8 ps after repair),
 and the same global route with the stock 0.25 ended at 74,437 of overflow instead of 84,958:
-M2 fell from 9,805 to 5,789 and M4 from 37,937 to 32,737, while M6 stayed at 31,844.
+M2 fell from 9,805 to 5,789 and M4 from 37,937 to 32,737, while M6 stayed at 31,844. With
+both the trial floorplan and the adjustment of 0.10 the overflow was 2,858 (M6 2,129, M4 559,
+M2 96, the vertical layers 74).
 
 So the stock reserve, not only the floorplan, accounts for most of the overflow. What is left
 still sits on the horizontal layers (M6 and M4), and a smaller reserve is only safe if the
