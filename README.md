@@ -89,7 +89,8 @@ Every open item has a row in `signoff/pending` with its figure.
   overflow of 29,360 or more on 15,867 tiles (run r13). Two thirds of it lies over the macros,
   where M6 is the only horizontal layer. On the placed database, the platform's reserve of a
   quarter of every layer accounts for most of it: 84,958 of overflow with the stock adjustment
-  of 0.25, 7,007 with 0.10, still on M6 and M4. The next runs judge a smaller reserve on the
+  of 0.25, 7,007 with 0.10, still on M6 and M4, and 2,858 with 0.10 on a trial floorplan whose
+  tag tier sits against the south row. The next runs judge a smaller reserve on the
   horizontal layers, with a detailed route to see whether it is safe, and floorplan relief for
   the east-west traffic, at global route before the clock tree (runs/r13_global_route.rst).
 - **Routing and sign-off**: no detailed routing or GDS exists, so every layout and sign-off check
