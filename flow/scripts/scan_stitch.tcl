@@ -1,9 +1,9 @@
 # Scan chains, stitched by location after global placement
 # Seven chains take the clk flops and one takes the pclk flops. Each domain's flops are ordered
 # by clock gate, and within a gate along horizontal bands in alternate directions, and cut into
-# chains of equal length. The second
-# stage of every synchroniser follows its first stage, so a first stage feeds only the next flop
-# and no chain ends on one. ASAP7's scan flops have only QN, so every chain inverts at each flop.
+# chains of equal length. The second stage of every synchroniser follows its first stage, so a
+# first stage feeds only the next flop and no chain ends on one. ASAP7's scan flops have only
+# QN, so every chain inverts at each flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
