@@ -8,7 +8,7 @@
     "rtl/vdc_sram_256x128.sv",
     "rtl/vdc_sram_256x64.sv",
     "rtl/vdc_tag_way.sv",
-    "rtl/vdc_data_way.sv",
+    "rtl/vdc_data_bank.sv",
     "rtl/vdc_hit.sv",
     "rtl/vdc_plb.sv",
     "rtl/vdc_arbiter.sv",
@@ -64,7 +64,7 @@
       "+test=miss +seed=5",
       "+test=hazard +seed=6",
       "+test=apb +seed=7",
-      "+test=errors +seed=8",
+      "+test=errors +seed=8 +coverage",
       "+test=reset +seed=9",
       "+test=reset_sweep +seed=10"
     ]

@@ -23,12 +23,11 @@ links and registers are specified in the interface document
 (*Hemipode-VDC interface*).
 
 The block is built in ASAP7 at 900 MHz as one flat level, ``hemipode_vdc``, with
-24 SRAM macros. The specification asks for about 47,000 cells, and the first
-synthesis gave about 58,000 (see `Units and cell count`_). There are two
-revisions. The base
-revision is described here. The final revision adds four base-and-bound range
-entries to the PLB and keeps the base's outline and pins (see
-`Final revision`_).
+24 SRAM macros. The specification asks for about 47,000 cells, and synthesis of
+the bank-column RTL gives about 57,000 (see `Units and cell count`_). There are
+two revisions. The base revision is described here. The final revision adds
+four base-and-bound range entries to the PLB and keeps the base's outline and
+pins (see `Final revision`_).
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -111,9 +110,10 @@ Units and cell count
 
 Each unit is one module in its own file. The planned figures were estimated
 for ASAP7 before any synthesis. The synthesized figures come from a second
-mapping of the RTL of 3db3da5 with the hierarchy kept (``make synth-units``),
-which keeps each unit's cells apart. The flow's own flat synthesis of the same
-RTL gives 78,303 cells, because it optimises across the unit boundaries.
+mapping of the RTL with bank columns, with the hierarchy kept (``make
+synth-units``) so that each unit's cells stay apart. The flow's own flat
+synthesis of the same RTL gives 56,907 cells, because it optimises across the
+unit boundaries.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -127,34 +127,35 @@ RTL gives 78,303 cells, because it optimises across the unit boundaries.
      - input queue, replay slot, stage registers, store merge, store buffer,
        response register
      - 10,000
-     - 24,307
+     - 23,964
    * - ``vdc_plb``
      - ``PLB_ENTRIES`` page entries, two search ports, refill, walker request,
        replacement
      - 10,000
-     - 4,786
+     - 4,819
    * - ``vdc_tag_way`` (x8)
      - one tag macro with its write multiplexer and parity
      - 2,500
      - 2,496
-   * - ``vdc_data_way`` (x4)
-     - the four bank macros of one way, their write multiplexers, a bank
-       select for each port
+   * - ``vdc_data_bank`` (x4)
+     - the four way macros of one word bank, its write multiplexer and set
+       address, its read pre-selection
      - 9,000
-     - 22,712
+     - 5,092
    * - ``vdc_hit`` (x2)
-     - tag compare, hit and way select for one port
+     - tag compare, parity, hit and dirty for one port
      - 3,000
-     - 1,988
+     - 1,092
    * - ``vdc_arbiter``
-     - one owner for every macro in every cycle
+     - one access for every data bank and one owner for every tag macro in
+       every cycle
      - 1,500
-     - 1,279
+     - 529
    * - ``vdc_miss``
      - miss entries, fill buffer, victim read-out, write-back entries, link
        credits
      - 8,000
-     - 24,327
+     - 20,015
    * - ``vdc_ctrl``
      - registers, tag initialisation, flush walk, error log
      - 2,000
@@ -162,23 +163,29 @@ RTL gives 78,303 cells, because it optimises across the unit boundaries.
    * - ``vdc_apb``
      - APB4 completer in the ``pclk`` domain and its handshake to ``clk``
      - 500
-     - 439
+     - 440
+   * - top level
+     - S2 gather of the bank buses for both ports
+     -
+     - 1,465
    * - Total
      -
      - 46,500
-     - 83,120
+     - 60,697
 
 Counts are for all instances of a unit together. The wrappers
 ``vdc_sram_256x128``, ``vdc_sram_256x64``, ``vdc_clock_gate``, ``vdc_sync`` and
 ``vdc_reset_sync`` add only a few cells. ``PLB_ENTRIES`` is set within 16 to 32
 to bring the total nearest 47,000 cells. A PLB entry costs about 300 cells, and
 every legal setting is far above the plan, so 16 is the nearest. The count is
-about two thirds over the plan because ``vdc_miss``, ``vdc_port`` and
-``vdc_data_way`` came out at two to three times their estimates: the miss unit
-holds two 512-bit fill slots and two write-back lines in flops, each port holds
-four store-buffer entries and four queue entries of a full 128-bit access, and
-the data ways' write multiplexers select among both ports' candidates and the
-miss unit's line. The S1 rework for timing added registered candidates on top.
+about a third over the plan because ``vdc_miss`` and ``vdc_port`` came out at
+two to three times their estimates: the miss unit holds two 512-bit fill slots
+and two write-back lines in flops, and each port holds four store-buffer entries
+and four queue entries of a full 128-bit access. The S1 rework for timing added
+registered candidates on top. The bank columns brought the data macros' logic
+down from 22,712 cells, when each of the sixteen macros had its own write
+multiplexer and each way selected a bank for each port, to 5,092, and took the
+way select of the victim line out of the miss unit.
 
 Pipeline
 ========
@@ -197,13 +204,14 @@ next edge.
      - Work
    * - S1
      - E0 to E1
-     - read of the queue entry, arbitration of every macro, address, enable and
-       write data driven to the tag and data macros
+     - read of the queue entry, arbitration of every data bank and tag macro,
+       address, enable and write data driven to the tag and data macros
    * - S2
      - E1 to E2
      - tag read-out, compare and parity, PLB match and rights, alignment check,
-       bank select, forwarding and way select, outcome registered (hit, miss,
-       fault or replay)
+       way pre-selection in the bank columns and gather of the port's column
+       (see `S2 data path`_), forwarding, outcome registered (hit, miss, fault
+       or replay)
    * - S3
      - E2 to E3
      - response register loaded, store merged into the store buffer, miss entry
@@ -214,9 +222,10 @@ next edge.
 
 A hit therefore returns at E4, four cycles after acceptance, against the
 specification's five. The spare cycle is kept for one change only. If the way
-select cannot close in S2, the four bank-selected ways of each port are
-registered at E2 (1,024 flops) and the way select moves into S3. The floorplan
-keeps room for those flops.
+select cannot close in S2, both ways of every pair of facing macros are
+registered at E2 ahead of the pair multiplexers (256 flops a pair, 2,048 in
+all), and the pre-selection, merge and gather move into S3. The floorplan keeps
+room for those flops beside each pair.
 
 In S1 a port reads all four ways of one bank, and its own copy of the four tag
 macros. Two ports therefore proceed together whenever their banks differ.
@@ -262,9 +271,8 @@ access is lost.
 S1 and holds
 ------------
 
-In S1 the access asks the arbiter for every macro that it needs: the four tag
-macros of its own port's copy, and the four data macros of its bank (one for
-each way). A store also needs a store-buffer reservation. When an access cannot
+In S1 the access asks the arbiter for everything that it needs: the four tag
+macros of its own port's copy, and its bank, of which it reads all four ways. A store also needs a store-buffer reservation. When an access cannot
 have all of them in one cycle, it holds S1 and asks again in the next cycle. It
 keeps its place, and nothing younger of that port enters S1 meanwhile. Holding
 is not a replay, and cancels nothing.
@@ -275,9 +283,9 @@ is not a replay, and cancels nothing.
 
    * - The access holds S1 when
      - It proceeds when
-   * - a data macro of its bank, or one of its tag macros, is granted to a
-       higher class or to the other port in the same class
-     - the macro is free in a later cycle
+   * - its bank, or one of its tag macros, is granted to a higher class or to
+       the other port in the same class
+     - the bank and macros are free in a later cycle
    * - its set is claimed by a fill or a flush step
      - the fill or step has written its tags
    * - a tag macro of its copy is written (every tag write goes to both copies)
@@ -292,6 +300,49 @@ is not a replay, and cancels nothing.
 Two ports in S1 on the same bank always conflict, and the order between them is
 given in `Arbitration`_. Two accesses to one word are in one bank, so they never
 pass S1 in the same cycle.
+
+S2 data path
+------------
+
+The data macros stand in four bank columns (``vdc_data_bank``), one for each
+word bank, and a column holds the four ways of its bank. A column has at most
+one reader in S2: the port whose S1 access it served in the cycle before, or
+the miss unit in the cycle after a victim or flush read. The reader's way
+selects the word inside the column, so that one 128-bit bus leaves each column.
+
+.. list-table:: Read selection in a column
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Step
+     - Selection
+     - Placed
+   * - North pair
+     - way 1 or way 0, a 2-to-1 multiplexer per bit
+     - between the facing macros of ways 0 and 1
+   * - South pair
+     - way 3 or way 2, a 2-to-1 multiplexer per bit
+     - between the facing macros of ways 2 and 3
+   * - Merge
+     - the pair that holds the reader's way
+     - under the column
+
+The way is one-hot. For a port it is the hit way of its tag compare
+(``vdc_hit``), taken by the column whose bank the port's S2 registers name. For
+the miss unit it is a register that is loaded with the read's way at the edge
+that ends the read, so it selects in the cycle in which the macros' data is out.
+A column without a reader, or whose reader missed, drives zero.
+
+Each port's S2 word is the OR of the four column buses, each gated by whether
+the port's S2 access is in that bank, which comes from the S2 registers. A
+victim or flush read takes the four column buses side by side as the line, bank
+0 in bits 127:0. Forwarding from the store buffers and the stores in S3 then
+replaces the port's word when a newer copy exists (see `Store buffer`_).
+
+For example, port 0 loads from bank 2 and hits in way 3, while port 1 loads from
+bank 0 and hits in way 0. Column 2 takes way 3 in its south pair and merges the
+south pair, and column 0 takes way 0 in its north pair. Port 0's gather passes
+only column 2's bus and port 1's only column 0's.
 
 S2 outcome
 ----------
@@ -435,8 +486,8 @@ bit. There is therefore at most one entry for a word in both buffers together.
 The cancelled word is never written, but its bytes are in the newer word because
 the newer store read the word through forwarding.
 
-An entry is written in a cycle in which it gets its data macro, and when make
-dirty is set, the tag macros of its way in both copies. The data and the tag are
+An entry is written in a cycle in which it gets its bank, and when make dirty is
+set, the tag macros of its way in both copies. The data and the tag are
 written in the same cycle and the entry is then free. Each buffer offers the
 arbiter two write candidates, chosen a cycle ahead and held in registers.
 
@@ -445,9 +496,9 @@ arbiter two write candidates, chosen a cycle ahead and held in registers.
 * B is the oldest clean entry (make dirty not set) in another bank than A.
 
 The arbiter grants A or B, never both, so a port writes at most one entry per
-cycle. Because the candidates are registers, every macro's write data comes
-from registers only (the candidates and the miss unit's line), and the grants
-steer enables and addresses but never the data. For the same reason no buffer
+cycle. Because the candidates are registers, every bank's write bus comes from
+registers only (the candidates and the miss unit's line), and the grants steer
+enables and addresses but never the data. For the same reason no buffer
 writes in a cycle in which the miss unit may write a macro.
 
 A full buffer writes A in the highest class of the arbiter. In a buffer that is
@@ -455,19 +506,22 @@ not full, only an entry whose set is claimed goes to the highest class, and it
 does so from the cycle after the claim, because the fill cannot start before it
 and a port that reads its bank on every cycle would otherwise keep it waiting
 for ever. The claim flags are registered, so in the first cycle of a claim an
-older unclaimed entry may still be written first in the highest class. Otherwise the buffer writes A or B in the lowest class, into macros
-that no S1 access of either port asks for in that cycle. An entry that makes
+older unclaimed entry may still be written first in the highest class. Otherwise the buffer writes A or B in the lowest class, into a bank
+that no S1 access of either port asks for and no higher class takes in that
+cycle. An entry that makes
 its line dirty therefore waits for a cycle without any S1 access, since every
 S1 access reads the tags of its copy.
 
-When both buffers' candidates name one macro, port 0's go first, unless in the
-previous cycle only port 1's buffer was in the highest class. The choice is
+When both buffers' candidates name one bank, in the same way or not, port 0's go
+first, unless in the previous cycle only port 1's buffer was in the highest
+class. The choice is
 made a cycle ahead, like the candidates.
 
-In S2 every access looks for its word (set, bank and hit way) in both ports'
+In S2 every access looks for its word (set, bank and tag) in both ports'
 buffers and in both ports' stores in S3. A store in S3 is newer than any buffer
-entry, and the newest copy is forwarded. Forwarding is done for each way before
-the way select, so it does not lengthen the path from the hit.
+entry, and the newest copy is forwarded. Forwarding compares addresses only, so
+it does not wait for the hit, and after the column gather it adds one
+multiplexer.
 
 Response register
 -----------------
@@ -492,10 +546,23 @@ keeps the bytes of two stores to one word.
 Arbitration
 ===========
 
-The arbiter gives every macro one owner in every cycle. It serves the classes
-below in order. A grant is all or nothing, so an access that cannot have every
-macro it needs takes none. The order between the two store buffers is given in
-`Store buffer`_.
+The arbiter gives every data bank one access and every tag macro one owner in
+every cycle. A bank access is either a read of one to four of its ways at one
+set (a port's S1 access, a victim read-out or a flush read) or one write (a
+store-buffer entry or an install). The four macros of a bank share one set
+address and one write bus, so two accesses to different ways of one bank are
+never granted together. A store buffer therefore steps aside from the banks of
+a victim or flush read, two store buffers never write one bank in the same
+cycle, and a store buffer never shares a bank with the miss unit. The arbiter
+serves the classes below in order. A grant is all or nothing, so an access that
+cannot have every bank and macro it needs takes none. The order between the two
+store buffers is given in `Store buffer`_.
+
+For example, the miss unit reads the dirty victim in way 1 of set 12, and port
+0's buffer holds a store to way 3 of set 40 in bank 0. Both would drive the
+column of bank 0 with one set address, so the store would land in set 12 and
+the write-back would carry the word of set 40 as set 12's. The store waits for
+a later cycle instead, or, in class 1, goes first and the read-out waits.
 
 Two S1 accesses of one class that want one bank take turns. A flag for each of
 the two S1 classes records whether port 1 lost the last time the ports met on
@@ -513,24 +580,26 @@ keeps them off the S1 grant path.
 
    * - Class
      - User
-     - Macros
+     - Banks and macros
    * - 1
      - store buffer that is full, or holds an entry whose set is claimed by a
        fill or flush step (candidate A only)
-     - data macro of the entry's way and bank, and both tag copies of the way
-       when make dirty is set
+     - the entry's bank, writing its way, and both tag copies of the way when
+       make dirty is set
    * - 2
      - miss-unit command (initialisation, fill step, flush step, response slot)
-     - as the step needs, see `Fill sequence`_ and `Flush`_
+     - as the step needs, see `Fill sequence`_ and `Flush`_. A victim or flush
+       read and an install take all four banks.
    * - 3
      - replayed access in S1
-     - own port's four tag macros, the four data macros of its bank
+     - own port's four tag macros, and its bank, reading all four ways
    * - 4
      - new access in S1
      - as class 3
    * - 5
      - any other store buffer (candidate A or B)
-     - as class 1, only macros that no S1 access asks for
+     - as class 1, only in a bank that no S1 access asks for and no higher
+       class takes
 
 A tag write always goes to both copies of a way in the same cycle. Every S1
 access reads all four tag macros of its copy, so a tag write holds both ports'
@@ -586,9 +655,18 @@ bits carries two banks: beat 0 holds banks 0 and 1 (line bytes 0 to 31), beat 1
 banks 2 and 3 (bytes 32 to 63). Line byte ``32k+j`` is bits ``8j+7:8j`` of beat
 ``k``. Write-back beats use the same order.
 
+The four macros of bank ``b`` form one column (instance
+``g_data_bank[b].u_data_bank``, macro ``g_way[w].u_sram.u_macro`` for way
+``w``). They share one set address and one 128-bit write bus, driven by the
+bank's one owner in the cycle, and each has its own enable and write enable. A
+bank therefore serves either a read of any of its ways at one set or a write of
+one way in a cycle, as `Arbitration`_ grants it. Its read data leaves through
+the pre-selection of `S2 data path`_.
+
 A macro read returns data in the cycle after the read. Its output is not used
 after a cycle in which the macro was not enabled. A read in the cycle of a write
-to the same macro returns the old data, but the arbiter never grants both.
+to the same macro returns the old data, but the arbiter never grants a read and
+a write in one bank.
 
 Initialisation
 --------------
@@ -1029,144 +1107,173 @@ Utilisation is the standard-cell area (taps, buffers and clock tree included,
 fill and decap left out) over the core area less the macro area. The
 specification's two figures fix this reading, because about 4,000 more cells on
 47,000 move the utilisation from 52% to 56% only when the macros are left out.
+The macros take 28,090 um2: 16 data macros of 16.72 by 84 um and 8 tag macros of
+16.72 by 42 um.
 
-We size the outline from the bottom up.
-
-.. list-table:: Bottom-up area
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Item
-     - First estimate
-     - Register count
-   * - Flops (``SDFHx1``, 0.3645 um2)
-     - 7,600, 2,770 um2
-     - 10,200, 3,720 um2
-   * - Logic cells (0.11 um2)
-     - 40,000, 4,400 um2
-     - 36,300, 3,990 um2
-   * - Taps, clock tree, repair (about 10%)
-     - 800 um2
-     - 770 um2
-   * - Base revision
-     - 8,000 um2
-     - 8,500 um2
-   * - Range entries of the final revision
-     - 600 um2
-     - 600 um2
-   * - Final revision
-     - 8,600 um2
-     - 9,100 um2
-   * - Core for 56% (final), with 28,090 um2 of macros
-     - 43,500 um2, 176 by 247 um
-     - 44,340 um2, 178 by 249 um
-   * - Base utilisation in that core
-     - 52.0%
-     - 52.4%
-
-The macro area is 16 data macros of 16.72 by 84 um (1,404 um2) and 8 tag macros
-of 16.72 by 42 um (702 um2), 28,090 um2 in all. The first estimate was made
-before the input queues and store buffers grew to four entries. Counting the
-registers of the design as specified here, with 24 PLB entries (input queues
-1,850, store buffers 1,540, stage and response registers 1,130, PLB 1,880, miss
-entries 860, fill
-buffer 1,030, write-back entries and link registers 1,530, control, APB and
-synchronisers 380) gives about 10,200 flops. Keeping the planned unit totals,
-the remaining cells are logic. The two columns differ by 2 um in each
-direction, and the floorplan uses the register count, 178 by 249 um. Both
-estimates were made before the first synthesis, whose area replaces them, and the
-outline is fixed at base RTL freeze from the final revision's measured area.
-
-The die is taller than wide, because the two 84 um data rows and the 42 um tag
-tier (210 um together) do not fit across the short side.
+The core is 189.054 by 265.14 um (1.40 to 1) inside a die of 191.214 by
+267.3 um. It was sized for the first RTL, whose placed base revision held
+11,455 um2 of cells. With bank columns the placed base holds 9,727 um2, 44.1% of
+the 22,036 um2 left by the macros (run r15). The outline is fixed at RTL freeze
+from the final revision's area after its clock tree, so that the final revision
+sits at 56%, and it is not fixed yet. The die is taller than wide, because the two
+84 um data rows and the 42 um tag tier (210 um together) do not fit across the
+short side.
 
 Arrangement
 -----------
 
 ::
 
-   north  +----+---------------------------+---------------------------+----+
-          | P0 | way 0: banks 0-3          | way 1: banks 0-3          | L  |  data row, 84 um
-          +----+---------------------------+---------------------------+----+
-          | band: port 0 S2 and S3, PLB, hit and way select       | misses   |
-   west   +-------------------------------------------------------------------+  spine, 81 um
-   pins   | tag tier: port 0 copy (ways 0-3) | port 1 copy (ways 0-3)         |  east pins
-          +-------------------------------------------------------------------+
-          | band: port 1 S2 and S3, arbiter, control, APB       | write-backs |
-          +----+---------------------------+---------------------------+----+
-          | P1 | way 2: banks 0-3          | way 3: banks 0-3          | L  |  data row, 84 um
-   south  +----+---------------------------+---------------------------+----+
-                 APB and test pins on the south edge
+   north  +------+-----------------------------------------------------+------+
+          |      | w0 |c| w1 | w0 |c| w1 | w0 |c| w1 | w0 |c| w1 |      |  data row, 84 um
+          |      |  bank 0   |  bank 1   |  bank 2   |  bank 3   |      |
+          |  W   +-----------------------------------------------------+  E   |
+   west   |      | spine: port stages, PLB, compare, arbiter, miss     |      |  east
+   pins   |      | entries, each column's merge and write data         |      |  pins
+          |      +-----------------------------------------------------+      |
+          |      | t0 |c| t1 | t2 |c| t3 | t0 |c| t1 | t2 |c| t3 |      |  tag tier, 42 um
+          |      |  port 0 copy          |  port 1 copy          |      |
+          |      +-----------------------------------------------------+      |
+          |      | w2 |c| w3 | w2 |c| w3 | w2 |c| w3 | w2 |c| w3 |      |  data row, 84 um
+   south  +------+-----------------------------------------------------+------+
+                       APB and test pins on the south edge
 
-Each data row holds the eight bank macros of two ways. Macros are placed in R0 or
-MY and never rotated, so their pins on M4 stay on a vertical edge. In every row
-the macros stand back to back in pairs (R0 then MY), so every pin edge faces a
-channel and each row ends in a channel at the west and east edges. The eight
-macros of a row are 133.76 um wide, which leaves 44.2 um of the 178 um row for
-five channels of 8.85 um. The spine is 249 um less two 84 um rows, 81 um tall. It
-holds the tag tier (the eight 42 um tag macros in one row, port 0's copy in the
-west half and port 1's in the east half) and a band of 19.5 um above and below
-it.
+The data macros are grouped by word bank. Column ``b`` holds bank ``b``: ways 0
+and 1 in the north row and ways 2 and 3 in the south row. Each pair stands face
+to face, MY on the west with its pins on its east face and R0 on the east with
+its pins on its west face, around one channel (c). Bit ``i`` of both macros lies
+at the same height, so the pair's 2-to-1 read multiplexer sits between the two
+pins. Neighbouring pairs abut back to back, since those faces have no pins, so a
+row has four channels and the strips (W, E) face no macro pins. The eight tag
+macros stand as one tier directly on the south row, in the same columns and
+orientations: port 0's copy in columns 0 and 1, port 1's in columns 2 and 3. The
+spine above the tier is then one band, 52.9 um tall, with every horizontal layer
+free. Macros are placed in R0 or MY only, so their M4 pins stay on a vertical
+edge. M8 and M9 carry power only.
 
-Grouping a way's four banks together keeps each port's bank select inside the
-quadrant, so only two 128-bit buses for each way run to the spine, and a fill or
-victim read-out touches one quadrant. Port 0's pins, input queue and response
-register sit in the west channel of the north row (P0), and port 1's in the
-south row (P1). The refill and walker pins, ``clk`` and ``rst_n`` enter at the
-spine's west end. The east channels (L) hold the link registers and the fill
-buffer, and the miss and write-back entries sit at the spine's east end. M1 to
-M4 are blocked over the macros, and M5 to M7 carry the way-select gather and the
-cross wiring over them. M8 and M9 carry power only.
+A column needs one write bus, one set address and one read bus, so nearly all
+of a bank's traffic stays in its column. The spine under each column holds its
+merge, write data and address registers. Port 0's and port 1's pins, input
+queues and response registers are in the west strip (port 0 beside the north
+row, port 1 beside the south row and the tier), the refill, walker, ``clk`` and
+``rst_n`` pins enter at the spine's west end, and the east strip holds the link
+registers, the fill buffer and the write-back entries. The scripts
+``flow/scripts/floorplan.tcl`` and ``flow/scripts/pdn.tcl`` build the floorplan
+by querying the macros by name.
+
+Widths
+------
+
+The core's width is the eight macros of a row (133.76 um), the two strips and
+four channels. A channel faces the pins of two macros that share their write
+data and set address, so about 280 signals leave it towards the spine: the write
+bus (128), the pre-selected read bus (128), the set address and the enables. At
+about 44 free vertical tracks per um on M3, M5 and M7 after the supply grid and
+the router's reserve, that needs 6.4 um. The channel also holds the pair
+multiplexers and, if the S2 fallback is ever taken, 256 flops (93 um2). We use
+7.0 um, which leaves 499 um2 of rows after the 0.5 um keep-outs. The strips take
+the rest: 12.5 um in the west and 14.8 um in the east, where the link registers,
+fill buffer and write-back lines (about 2,800 flops) outnumber the west's input
+queues and response registers (about 1,400 flops).
+
+The tier stands 2.16 um above the south row (one row keep-out of 1.08 um on each
+side). The south row's channel buses turn in that gap and cross the tier on M5
+and M7 over the tag macros, and the tier channels, in line with the data
+channels, carry only the tag pins. Every density below is measured over the rows
+left after keep-outs.
 
 Regions
 -------
 
-Every region is held to its own density, which the CI floorplan check measures.
-The figures below are estimates for the final revision in the 178 by 249 um core,
-from the register count and the planned unit totals.
+Each region is held to 65% by the CI floorplan check. The placer is steered by
+partial placement blockages: the strips are capped at 60% and the data channels
+at 40% during global placement, and the caps are released before detailed
+placement. The channel cap keeps room for the 256 fallback flops at 65%.
 
-.. list-table:: Regions, final revision
+.. list-table:: Regions of the base revision, placed (run r15)
    :header-rows: 1
-   :widths: 15 13 46 13 13
+   :widths: 34 16 16 17 17
 
    * - Region
-     - Free area
-     - Logic placed there
-     - Logic area
+     - Rows
+     - Cells
      - Density
-   * - Spine (tag tier and both bands)
-     - 8,800 um2
-     - PLB with the range entries, S2 and S3 registers, hit and way select,
-       arbiter, tag wrappers, miss and write-back entries, control, APB
-     - 5,550 um2
-     - 63%
-   * - West channels (P0, P1)
-     - 1,490 um2
-     - input queues, response registers
-     - 950 um2
-     - 64%
-   * - East channels (L)
-     - 1,490 um2
-     - fill buffer, link registers
-     - 600 um2
-     - 40%
-   * - Interior channels (six)
-     - 4,460 um2
-     - data-way multiplexers, bank select, store buffers, hold fixing
-     - 2,000 um2
-     - 45%
-   * - Core
-     - 16,240 um2
+     - With reserve
+   * - West strip (north row, spine, south row and tier)
+     - 3,205 um2
+     - 1,696 um2
+     - 52.6, 57.4, 51.2%
      -
-     - 9,100 um2
-     - 56%
+   * - East strip (north row, spine, south row and tier)
+     - 3,807 um2
+     - 1,820 um2
+     - 52.4, 52.5, 42.8%
+     -
+   * - Data channels (8)
+     - 499 to 504 um2 each
+     - 104 to 122 um2 each
+     - 20.8 to 24.2%
+     - 39.5 to 42.7% (256 flops)
+   * - Tier channels (4)
+     - 262 to 265 um2 each
+     - 103 to 141 um2 each
+     - 39.4 to 53.3%
+     -
+   * - Spine
+     - 8,225 um2
+     - 4,793 um2
+     - 58.3%
+     - 64.6% (range entries)
+   * - Core
+     - 22,036 um2
+     - 9,727 um2
+     - 44.1%
+     -
 
-No region may go above 65% once placed. The room for the S2 fallback flops (about
-410 um2) is kept in the interior channels next to the bank select, which would
-raise them to 54%. The west channels are the tightest region. If placement puts
-them above 65%, the response registers move into the west end of the neighbouring
-band, within about 20 um of their pins. The placed trial gives the measured
-density of each region.
+The spine holds most of the logic. The final revision's four range entries
+(about 4,000 cells, 522 um2 at the placed cell size) go there, next to the PLB,
+which brings it to 64.6%.
+
+Crossings
+---------
+
+The script ``scripts/crossing_table.tcl`` counts, on a placed database, the nets
+that cross each vertical cut (the spine's ends, the channel centres and the
+middle), the nets that leave each channel beyond its row, and the nets that
+cross the tag tier, and it sets them against the free routing tracks there after
+the supply grid and a reserve of 0.25. The full tables are in the run record
+(``runs/r14_r15_bank_columns.rst``). Its main figures:
+
+.. list-table:: Crossings, first floorplan (run r10) and bank columns (run r15)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Place
+     - Way quadrants (r10)
+     - Bank columns (r15)
+   * - Middle cut, all bands
+     - 5,395 nets
+     - 2,849 nets
+   * - Middle cut, spine (free tracks)
+     - 2,277 in two bands (2,340)
+     - 2,027 (2,252)
+   * - Leaving a channel (free tracks in it)
+     - 391 to 712 (389 to 403)
+     - 309 to 399 (312 to 326)
+   * - Crossing the tier in a column (free tracks)
+     - no tier on a row
+     - 493 to 600 (1,145 to 1,161)
+
+A channel's own vertical tracks are nearly all taken, and the rest of its nets
+leave over the neighbouring macros on M5 and M7. The middle of the spine is at
+90% of its horizontal tracks from long wires alone. The nets there are mostly
+each port's own logic spread along the spine (373 of port 1, 324 of port 0), the
+victim and fill words between the miss unit and the far banks (about 600), and
+the miss unit's own wiring (268). The nets between a port and the miss unit,
+which carry the parked access's data and byte enables, are about 100, so
+keeping them in the port would not relieve the middle and is not done. The
+global route of the placed design decides whether the middle and the channels
+route.
 
 Power
 -----
@@ -1174,11 +1281,52 @@ Power
 M1 and M2 carry the rails, stripes on M5 to M7 reach the macros' M4 pins, and M8
 and M9 carry the block's grid, whose pins are the M9 straps. The supply model and
 the drop limit are in the integration notes (*Hemipode-VDC integration notes*,
-section Power). The macros alone draw 52 mW (16 at 2.5 mW and 8 at 1.5 mW), about
-1.2 W/mm2 over the core. Each data row carries 20 mW of macros and the spine
-12 mW of tag macros plus most of the logic. The workload's power run gives the
-logic power of each region. We design the grid for a static drop of 2.5% at most,
-which keeps 0.5% of the 3% for the final revision.
+section Power).
+
+.. list-table:: Power by region
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Region
+     - Macros
+     - Logic
+     - Total
+   * - North row and its channels
+     - 20 mW
+     - 1.2 mW
+     - 21.2 mW
+   * - South row, tier and their channels
+     - 32 mW
+     - 2.5 mW
+     - 34.5 mW
+   * - Spine
+     -
+     - 12.7 mW
+     - 12.7 mW
+   * - West strip
+     -
+     - 5.6 mW
+     - 5.6 mW
+   * - East strip
+     -
+     - 6.1 mW
+     - 6.1 mW
+
+The macro figures are the specification's (2.5 mW a data macro, 1.5 mW a tag
+macro). The logic figures come from OpenSTA on the placed design of run r15 at
+the slow corner with an input activity of 0.1 and no clock tree, so they are a
+planning estimate. The sign-off power check uses the workload's activity.
+
+The grid is sized by region. The spine holds most of the logic and gets an M6
+pair every 5.4 um. Over the macro rows and the tier M6 is the only free
+horizontal signal layer, and there the macros' 2.5 or 1.5 mW need little, so the
+M6 pair comes every 16.2 um, which takes 4% of M6 there instead of the first
+grid's 17%. M5 (a pair every 5.4 um) and M7 (every 10.8 um) run over the whole
+core and feed the strips and channels. We plan the static drop at 2.5% on each
+rail, which keeps 0.5% of the 3% for the final revision: 1.5% in the M8 and M9
+mesh from the bump feed points, 0.6% in M7 to M5, and 0.4% in the rails. The
+drop itself is measured only by the sign-off ``ir`` check on the routed design,
+which has not run yet.
 
 Timing budget
 =============

@@ -674,7 +674,7 @@ procedure Clock(present0: 0..2; present1: 0..2; beat_event: 0..2*MISS_ENTRIES;
 var
   claimed: array [SetIndex] of boolean;
   free_of: array [SetIndex] of boolean;
-  data_busy: array [WayIndex] of array [WordIndex] of boolean;
+  bank_busy: array [WordIndex] of boolean;
   tag_busy: array [Port] of array [WayIndex] of boolean;
   drain: array [Port] of boolean;
   drain_index: array [Port] of BufferIndex;
@@ -787,9 +787,9 @@ begin
     parked_response[miss[target].port] := true;
   end;
 
-  -- arbitration, highest class first
+  -- arbitration, highest class first, one read or one write a bank
+  for y: WordIndex do bank_busy[y] := false; end;
   for x: WayIndex do
-    for y: WordIndex do data_busy[x][y] := false; end;
     for p: Port do tag_busy[p][x] := false; end;
   end;
 
@@ -802,14 +802,14 @@ begin
         alias entry: port[q].buffer[i] do
           if port[q].buffer_count = BUFFER_DEPTH
              | (CLAIMED_SET_IN_TOP_CLASS & claimed[SetOf(entry.line)]) then
-            ok := !data_busy[entry.way][entry.word];
+            ok := !bank_busy[entry.word];
             if entry.make_dirty then
               ok := ok & !tag_busy[0][entry.way] & !tag_busy[1][entry.way];
             end;
             if ok then
               drain[q] := true;
               drain_index[q] := i;
-              data_busy[entry.way][entry.word] := true;
+              bank_busy[entry.word] := true;
               if entry.make_dirty then
                 tag_busy[0][entry.way] := true;
                 tag_busy[1][entry.way] := true;
@@ -833,17 +833,17 @@ begin
       for x: WayIndex do tag_busy[0][x] := true; end;
     end;
   case ActFillReadOut, ActFlushReadOut:
-    ok := forall y: WordIndex do !data_busy[action_way][y] end;
+    ok := forall y: WordIndex do !bank_busy[y] end;
     if ok then
       action_go := true;
-      for y: WordIndex do data_busy[action_way][y] := true; end;
+      for y: WordIndex do bank_busy[y] := true; end;
     end;
   case ActFillInstall:
-    ok := (forall y: WordIndex do !data_busy[action_way][y] end)
+    ok := (forall y: WordIndex do !bank_busy[y] end)
           & !tag_busy[0][action_way] & !tag_busy[1][action_way];
     if ok then
       action_go := true;
-      for y: WordIndex do data_busy[action_way][y] := true; end;
+      for y: WordIndex do bank_busy[y] := true; end;
       tag_busy[0][action_way] := true;
       tag_busy[1][action_way] := true;
     end;
@@ -891,13 +891,11 @@ begin
       chosen := order[n_port];
       if !s1_hold[chosen] & !s1_go[chosen] & s1_class[chosen] = level then
         alias x: port[chosen].queue[slot[chosen]] do
-          ok := forall y: WayIndex do
-            !data_busy[y][x.word] & !tag_busy[chosen][y]
-          end;
+          ok := !bank_busy[x.word] & forall y: WayIndex do !tag_busy[chosen][y] end;
           if ok then
             s1_go[chosen] := true;
+            bank_busy[x.word] := true;
             for y: WayIndex do
-              data_busy[y][x.word] := true;
               tag_busy[chosen][y] := true;
             end;
           end;
@@ -922,14 +920,14 @@ begin
     for i: BufferIndex do
       if !drain[q] & i < port[q].buffer_count then
         alias entry: port[q].buffer[i] do
-          ok := !data_busy[entry.way][entry.word];
+          ok := !bank_busy[entry.word];
           if entry.make_dirty then
             ok := ok & !tag_busy[0][entry.way] & !tag_busy[1][entry.way];
           end;
           if ok then
             drain[q] := true;
             drain_index[q] := i;
-            data_busy[entry.way][entry.word] := true;
+            bank_busy[entry.word] := true;
             if entry.make_dirty then
               tag_busy[0][entry.way] := true;
               tag_busy[1][entry.way] := true;

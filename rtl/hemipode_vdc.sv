@@ -135,9 +135,9 @@ module hemipode_vdc #(
   logic [1:0]       s1_grant;
   logic [1:0]       s1_claimed;
   logic [1:0][4:0]  s1_claim_match;
-  logic [1:0][15:0] data_sel_port;
+  logic [1:0][3:0]  data_sel_port;
   logic [1:0][15:0] data_sel_sb;
-  logic [15:0]      data_sel_cmd;
+  logic [3:0]       data_sel_cmd;
   logic [1:0][3:0]  tag_sel_port;
   logic [1:0][3:0]  tag_sel_sb;
   logic [1:0][3:0]  tag_sel_cmd;
@@ -162,8 +162,8 @@ module hemipode_vdc #(
   logic [1:0][127:0]     sb_b_data;
   logic [1:0]            sb_grant_a;
   logic [1:0]            sb_grant_b;
-  logic [15:0]           data_src_port1;
-  logic [1:0][15:0]      data_src_b;
+  logic [3:0]            data_src_port1;
+  logic [1:0][3:0]       data_src_b;
   logic [3:0]            tag_src_port1;
   logic [1:0][3:0]       sb_claimed;
   logic [1:0][3:0]       sb_valid;
@@ -183,6 +183,7 @@ module hemipode_vdc #(
   logic [1:0]            s2_may_alloc;
   logic [1:0][57:0]      s2_line;
   logic [1:0]            hit;
+  logic [1:0][3:0]       hit_ways;
   logic [1:0][1:0]       hit_way;
   logic [1:0]            hit_dirty;
   logic [1:0][127:0]     hit_data;
@@ -244,6 +245,7 @@ module hemipode_vdc #(
   logic [3:0]            cmd_data_ce;
   logic [3:0]            cmd_data_we;
   logic [511:0]          cmd_line;
+  logic [3:0]            line_read;
   logic [1:0]            park_valid;
   logic [5:0]            park_id;
   logic [127:0]          park_rdata;
@@ -265,8 +267,7 @@ module hemipode_vdc #(
 
   // macros
   logic [1:0][3:0][63:0]   tag_entry;
-  logic [1:0][3:0][127:0]  way_rdata;
-  logic [3:0][511:0]       way_line;
+  logic [3:0][127:0]       bank_rdata;
 
   // ------------------------------------------------------------------ ports
 
@@ -585,54 +586,83 @@ module hemipode_vdc #(
     end
   end
 
-  // ------------------------------------------------------------------ data macros
+  // ------------------------------------------------------------------ data banks
 
-  for (genvar w = 0; w < 4; w++) begin : g_data_way
-    vdc_data_way u_data_way (
-      .clk        (clk),
-      .sel_p0     (data_sel_port[0][4*w +: 4]),
-      .sel_p1     (data_sel_port[1][4*w +: 4]),
-      .sel_sb0    (data_sel_sb[0][4*w +: 4]),
-      .sel_sb1    (data_sel_sb[1][4*w +: 4]),
-      .sel_cmd    (data_sel_cmd[4*w +: 4]),
-      .src_cmd    (cmd_window),
-      .src_port1  (data_src_port1[4*w +: 4]),
-      .src_b0     (data_src_b[0][4*w +: 4]),
-      .src_b1     (data_src_b[1][4*w +: 4]),
-      .p0_set     (s1_set[0]),
-      .p1_set     (s1_set[1]),
-      .a0_set     (sb_a_set[0]),
-      .a0_data    (sb_a_data[0]),
-      .b0_set     (sb_b_set[0]),
-      .b0_data    (sb_b_data[0]),
-      .a1_set     (sb_a_set[1]),
-      .a1_data    (sb_a_data[1]),
-      .b1_set     (sb_b_set[1]),
-      .b1_data    (sb_b_data[1]),
-      .cmd_set    (cmd_set),
-      .cmd_ce     (cmd_data_ce[w]),
-      .cmd_we     (cmd_data_we[w]),
-      .cmd_line   (cmd_line),
-      .p0_bank    (s2_bank[0]),
-      .p1_bank    (s2_bank[1]),
-      .p0_rdata   (way_rdata[0][w]),
-      .p1_rdata   (way_rdata[1][w]),
-      .line_rdata (way_line[w])
+  // The reader of each bank in S2, from the S2 registers. The arbiter gives a bank to one
+  // reader at a time, so at most one of them is set for a bank.
+  logic [1:0][3:0] reads_bank;
+
+  for (genvar p = 0; p < 2; p++) begin : g_reads
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign reads_bank[p][b] = s2_live[p] && (s2_bank[p] == 2'(b));
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_data_bank
+    logic [3:0] sel_sb0;
+    logic [3:0] sel_sb1;
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      assign sel_sb0[w] = data_sel_sb[0][4*w + b];
+      assign sel_sb1[w] = data_sel_sb[1][4*w + b];
+    end
+
+    vdc_data_bank u_data_bank (
+      .clk       (clk),
+      .sel_p0    (data_sel_port[0][b]),
+      .sel_p1    (data_sel_port[1][b]),
+      .sel_sb0   (sel_sb0),
+      .sel_sb1   (sel_sb1),
+      .sel_cmd   (data_sel_cmd[b]),
+      .src_cmd   (cmd_window),
+      .src_port1 (data_src_port1[b]),
+      .src_b0    (data_src_b[0][b]),
+      .src_b1    (data_src_b[1][b]),
+      .p0_set    (s1_set[0]),
+      .p1_set    (s1_set[1]),
+      .a0_set    (sb_a_set[0]),
+      .a0_data   (sb_a_data[0]),
+      .b0_set    (sb_b_set[0]),
+      .b0_data   (sb_b_data[0]),
+      .a1_set    (sb_a_set[1]),
+      .a1_data   (sb_a_data[1]),
+      .b1_set    (sb_b_set[1]),
+      .b1_data   (sb_b_data[1]),
+      .cmd_set   (cmd_set),
+      .cmd_ce    (cmd_data_ce),
+      .cmd_we    (cmd_data_we),
+      .cmd_word  (cmd_line[128*b +: 128]),
+      .p0_reads  (reads_bank[0][b]),
+      .p1_reads  (reads_bank[1][b]),
+      .p0_hit    (hit_ways[0]),
+      .p1_hit    (hit_ways[1]),
+      .line_read (line_read),
+      .rdata     (bank_rdata[b])
     );
   end
 
-  // ------------------------------------------------------------------ hit and way select
+  // S2 data of each port: the bank buses, each gated by whether the port reads that bank
+  logic [1:0][3:0][127:0] bank_term;
+
+  for (genvar b = 0; b < 4; b++) begin : g_gather
+    assign bank_term[0][b] = {128{reads_bank[0][b]}} & bank_rdata[b];
+    assign bank_term[1][b] = {128{reads_bank[1][b]}} & bank_rdata[b];
+  end
+
+  assign hit_data[0] = bank_term[0][0] | bank_term[0][1] | bank_term[0][2] | bank_term[0][3];
+  assign hit_data[1] = bank_term[1][0] | bank_term[1][1] | bank_term[1][2] | bank_term[1][3];
+
+  // ------------------------------------------------------------------ tag compare and hit
 
   vdc_hit u_hit0 (
     .live         (s2_live[0]),
     .tag          (s2_tag[0]),
     .tag_parity   (s2_tag_parity[0]),
     .entry        (tag_entry[0]),
-    .way_data     (way_rdata[0]),
     .hit          (hit[0]),
+    .hit_ways     (hit_ways[0]),
     .hit_way      (hit_way[0]),
     .hit_dirty    (hit_dirty[0]),
-    .hit_data     (hit_data[0]),
     .parity_error (parity_error[0]),
     .parity_way   (parity_way[0])
   );
@@ -642,11 +672,10 @@ module hemipode_vdc #(
     .tag          (s2_tag[1]),
     .tag_parity   (s2_tag_parity[1]),
     .entry        (tag_entry[1]),
-    .way_data     (way_rdata[1]),
     .hit          (hit[1]),
+    .hit_ways     (hit_ways[1]),
     .hit_way      (hit_way[1]),
     .hit_dirty    (hit_dirty[1]),
-    .hit_data     (hit_data[1]),
     .parity_error (parity_error[1]),
     .parity_way   (parity_way[1])
   );
@@ -743,7 +772,8 @@ module hemipode_vdc #(
     .cmd_data_we      (cmd_data_we),
     .cmd_line         (cmd_line),
     .tag_entry        (tag_entry[0]),
-    .way_line         (way_line),
+    .line_read        (line_read),
+    .line_rdata       (bank_rdata),
     .park_valid       (park_valid),
     .park_id          (park_id),
     .park_rdata       (park_rdata),

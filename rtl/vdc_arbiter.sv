@@ -1,13 +1,15 @@
-// Macro arbiter. Every cycle it gives each of the 16 data macros and 8 tag macros at most one
-// owner, class by class: initialisation, a store buffer that is full (or must drain for a
-// claimed set), the miss unit command, S1 replays, S1 new accesses, and last the store buffers
-// into whatever is left. Within a class two ports on one bank take turns. A port's S1 access
-// reads its own four tag macros and bank s1_bank of all four data ways. A buffered store writes
-// one data macro and, when it makes the line dirty, that way's tag macro in both copies.
+// Macro arbiter. Every cycle it gives each of the four data banks one access and each of the
+// 8 tag macros at most one owner, class by class: initialisation, a store buffer that is full
+// (or must drain for a claimed set), the miss unit command, S1 replays, S1 new accesses, and
+// last the store buffers into whatever is left. Within a class two ports on one bank take
+// turns. A port's S1 access reads its own four tag macros and all four ways of bank s1_bank. A
+// buffered store writes one way of its bank and, when it makes the line dirty, that way's tag
+// macro in both copies. A bank serves one read of one to four ways or one write, because its
+// four macros share one set address and one write bus, so data conflicts are checked on banks.
 //
-// The write data of every macro is chosen from registers only, so the grants steer enables and
+// The write data of every bank is chosen from registers only, so the grants steer enables and
 // addresses but never the data. Each port offers two registered candidates (A, and B in another
-// bank), a registered flag says which port's candidates own a macro that both name, and a
+// bank), a registered flag says which port's candidates own a bank that both name, and a
 // store buffer never writes while the miss unit may write.
 
 module vdc_arbiter (
@@ -47,33 +49,46 @@ module vdc_arbiter (
   output logic [1:0]            grant_a,
   output logic [1:0]            grant_b,
 
-  // macro owners, data index = way * 4 + bank
-  output logic [1:0][15:0]      data_sel_port,
+  // bank owners, and the data macro that a store buffer writes (index way * 4 + bank)
+  output logic [1:0][3:0]       data_sel_port,
   output logic [1:0][15:0]      data_sel_sb,
-  output logic [15:0]           data_sel_cmd,
+  output logic [3:0]            data_sel_cmd,
   output logic [1:0][3:0]       tag_sel_port,
   output logic [1:0][3:0]       tag_sel_sb,
   output logic [1:0][3:0]       tag_sel_cmd,
   output logic                  tag_sel_init,
 
-  // write data sources, from registers
-  output logic [15:0]           data_src_port1,
-  output logic [1:0][15:0]      data_src_b,
+  // write data sources of each bank, from registers
+  output logic [3:0]            data_src_port1,
+  output logic [1:0][3:0]       data_src_b,
   output logic [3:0]            tag_src_port1
 );
 
+  // The banks that a set of data macros falls in
+  function automatic logic [3:0] banks(input logic [15:0] macros);
+    banks = macros[3:0] | macros[7:4] | macros[11:8] | macros[15:12];
+  endfunction
+
   // The candidates' macros come decoded from registers in the ports
-  logic [1:0][15:0] s1_data_use;
+  logic [1:0][3:0] s1_use;
+  logic [1:0][3:0] a_bank;
+  logic [1:0][3:0] b_bank;
+  logic [3:0]      cmd_bank_own;
+  logic [3:0]      request_bank;
 
   for (genvar p = 0; p < 2; p++) begin : g_use
-    for (genvar w = 0; w < 4; w++) begin : g_way
-      for (genvar b = 0; b < 4; b++) begin : g_bank
-        assign s1_data_use[p][w*4+b] = s1_bank[p] == 2'(b);
-      end
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign s1_use[p][b] = s1_bank[p] == 2'(b);
     end
+
+    assign a_bank[p] = banks(a_data_use[p]);
+    assign b_bank[p] = banks(b_data_use[p]);
   end
 
-  // Which port's candidates own a macro that both name. The flag is a register, so a full
+  assign cmd_bank_own = banks(cmd_data_own);
+  assign request_bank = banks(request_data);
+
+  // Which port's candidates own a bank that both name. The flag is a register, so a full
   // buffer of port 1 waits one cycle before it goes ahead of port 0.
   logic port1_owns;
   logic port1_owns_next;
@@ -88,10 +103,10 @@ module vdc_arbiter (
     end
   end
 
-  // A candidate that names a macro or tag owned by the other port's candidates is blocked.
-  // The check is made a cycle ahead for every pair of next candidates (each port's buffer
-  // prepares three cases, by what it writes now), so the grants only pick the result and no
-  // grant waits on the check.
+  // A candidate that names a bank or tag owned by the other port's candidates is blocked, so
+  // two buffers never write one bank, even in different ways. The check is made a cycle ahead
+  // for every pair of next candidates (each port's buffer prepares three cases, by what it
+  // writes now), so the grants only pick the result and no grant waits on the check.
   logic [1:0] a_blocked;
   logic [1:0] b_blocked;
   logic [1:0] a_blocked_next;
@@ -114,15 +129,15 @@ module vdc_arbiter (
 
     for (genvar own = 0; own < 3; own++) begin : g_own
       for (genvar other = 0; other < 3; other++) begin : g_other
-        logic [15:0] other_data;
-        logic        taken;
+        logic [3:0] other_bank;
+        logic       taken;
 
-        assign other_data = a_data_case[1-p][other] | b_data_case[1-p][other];
+        assign other_bank = banks(a_data_case[1-p][other] | b_data_case[1-p][other]);
         assign taken = case_taken[p][own] && case_taken[1-p][other];
         assign a_meets[own*3+other] = taken
-                                   && ((|(a_data_case[p][own] & other_data))
+                                   && ((|(banks(a_data_case[p][own]) & other_bank))
                                     || (|(a_tag_case[p][own] & a_tag_case[1-p][other])));
-        assign b_meets[own*3+other] = taken && (|(b_data_case[p][own] & other_data));
+        assign b_meets[own*3+other] = taken && (|(banks(b_data_case[p][own]) & other_bank));
       end
     end
 
@@ -140,12 +155,12 @@ module vdc_arbiter (
     end
   end
 
-  logic [15:0] port0_owned;
+  logic [3:0] port0_owned;
 
-  assign port0_owned = {16{!port1_owns}} & (a_data_use[0] | b_data_use[0]);
-  assign data_src_port1 = (a_data_use[1] | b_data_use[1]) & ~port0_owned;
-  assign data_src_b[0] = b_data_use[0];
-  assign data_src_b[1] = b_data_use[1];
+  assign port0_owned = {4{!port1_owns}} & (a_bank[0] | b_bank[0]);
+  assign data_src_port1 = (a_bank[1] | b_bank[1]) & ~port0_owned;
+  assign data_src_b[0] = b_bank[0];
+  assign data_src_b[1] = b_bank[1];
   assign tag_src_port1 = a_tag_use[1] & ~({4{!port1_owns}} & a_tag_use[0]);
 
   // store buffers may write only outside the miss unit's write window
@@ -154,25 +169,26 @@ module vdc_arbiter (
   assign sb_allowed = !init_active && !cmd_window;
 
   // full store buffers
-  logic [1:0]  high_go;
-  logic [15:0] high_data;
-  logic [3:0]  high_tag;
+  logic [1:0] high_go;
+  logic [3:0] high_data;
+  logic [3:0] high_tag;
 
   for (genvar p = 0; p < 2; p++) begin : g_high
     assign high_go[p] = sb_allowed && sb_high[p] && a_valid[p] && !a_blocked[p];
   end
 
-  assign high_data = ({16{high_go[0]}} & a_data_use[0]) | ({16{high_go[1]}} & a_data_use[1]);
+  assign high_data = ({4{high_go[0]}} & a_bank[0]) | ({4{high_go[1]}} & a_bank[1]);
   assign high_tag = ({4{high_go[0]}} & a_tag_use[0]) | ({4{high_go[1]}} & a_tag_use[1]);
 
-  // miss unit command
-  logic [15:0]     cmd_data;
+  // Miss unit command. A victim or flush read takes the banks of its way, so a full buffer
+  // writing another way of one of them goes first.
+  logic [3:0]      cmd_data;
   logic [1:0][3:0] cmd_tag;
 
   assign cmd_grant = !init_active && cmd_valid
-                  && !(|(cmd_data_own & high_data))
+                  && !(|(cmd_bank_own & high_data))
                   && !(|((cmd_tag_own[0] | cmd_tag_own[1]) & high_tag));
-  assign cmd_data = {16{cmd_grant}} & cmd_data_own;
+  assign cmd_data = {4{cmd_grant}} & cmd_bank_own;
   assign cmd_tag[0] = {4{cmd_grant}} & cmd_tag_own[0];
   assign cmd_tag[1] = {4{cmd_grant}} & cmd_tag_own[1];
 
@@ -188,9 +204,9 @@ module vdc_arbiter (
 
   for (genvar p = 0; p < 2; p++) begin : g_s1
     assign cmd_blocks[p] = cmd_request
-                        && (request_hold[p] || (|request_tag[p]) || (|(request_data & s1_data_use[p])));
+                        && (request_hold[p] || (|request_tag[p]) || (|(request_bank & s1_use[p])));
     assign s1_free[p] = s1_req[p] && !init_active && !s1_claimed[p] && !cmd_blocks[p]
-                     && !(|high_tag) && !(|(high_data & s1_data_use[p]));
+                     && !(|high_tag) && !(|(high_data & s1_use[p]));
   end
 
   // Two accesses of one class on one bank take turns. Port 1 goes first when port 0 won the
@@ -216,35 +232,35 @@ module vdc_arbiter (
     end
   end
 
-  // Store buffers into what is left. They step aside for every S1 request, granted or not,
-  // so that their grant does not wait for the S1 grants. Candidate B is clean, so it needs
-  // its data macro only.
-  logic [15:0] taken_data;
-  logic [3:0]  taken_tag;
-  logic        tags_read;
-  logic [1:0]  low_a;
-  logic [1:0]  low_b;
+  // Store buffers into the banks that are left. They step aside for every S1 request, granted
+  // or not, so that their grant does not wait for the S1 grants. Candidate B is clean, so it
+  // needs its bank only.
+  logic [3:0] taken_data;
+  logic [3:0] taken_tag;
+  logic       tags_read;
+  logic [1:0] low_a;
+  logic [1:0] low_b;
 
   assign taken_data = high_data | cmd_data
-                    | ({16{s1_req[0]}} & s1_data_use[0])
-                    | ({16{s1_req[1]}} & s1_data_use[1]);
+                    | ({4{s1_req[0]}} & s1_use[0])
+                    | ({4{s1_req[1]}} & s1_use[1]);
   assign taken_tag = high_tag | cmd_tag[0] | cmd_tag[1];
   assign tags_read = |s1_req;
 
   for (genvar p = 0; p < 2; p++) begin : g_low
     assign low_a[p] = sb_allowed && !high_go[p] && a_valid[p] && !a_blocked[p]
-                   && !(|(a_data_use[p] & taken_data))
+                   && !(|(a_bank[p] & taken_data))
                    && !(a_dirty[p] && (tags_read || |(a_tag_use[p] & taken_tag)));
     assign low_b[p] = sb_allowed && !high_go[p] && !low_a[p] && b_valid[p] && !b_blocked[p]
-                   && !(|(b_data_use[p] & taken_data));
+                   && !(|(b_bank[p] & taken_data));
   end
 
   assign grant_a = high_go | low_a;
   assign grant_b = low_b;
 
-  // macro owners
+  // bank and macro owners
   for (genvar p = 0; p < 2; p++) begin : g_owner
-    assign data_sel_port[p] = {16{s1_grant[p]}} & s1_data_use[p];
+    assign data_sel_port[p] = {4{s1_grant[p]}} & s1_use[p];
     assign data_sel_sb[p] = ({16{grant_a[p]}} & a_data_use[p]) | ({16{grant_b[p]}} & b_data_use[p]);
     assign tag_sel_port[p] = {4{s1_grant[p]}};
     assign tag_sel_sb[p] = {4{grant_a[p]}} & a_tag_use[p];

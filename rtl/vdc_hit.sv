@@ -1,16 +1,16 @@
-// Tag compare with parity check, hit and way select for one port in S2
+// Tag compare with parity check and hit for one port in S2. The hit way goes one-hot to the
+// data banks, which select the word.
 
 module vdc_hit (
   input  logic              live,
   input  logic [49:0]       tag,
   input  logic              tag_parity,
   input  logic [3:0][63:0]  entry,
-  input  logic [3:0][127:0] way_data,
 
   output logic              hit,
+  output logic [3:0]        hit_ways,
   output logic [1:0]        hit_way,
   output logic              hit_dirty,
-  output logic [127:0]      hit_data,
   output logic              parity_error,
   output logic [1:0]        parity_way
 );
@@ -38,16 +38,9 @@ module vdc_hit (
   end
 
   assign hit = |match;
+  assign hit_ways = match;
   assign hit_way = {match[3] | match[2], match[3] | match[1]};
   assign hit_dirty = |(match & dirty);
-
-  // way select
-  always_comb begin
-    hit_data = '0;
-    for (int w = 0; w < 4; w++) begin
-      hit_data = hit_data | ({128{match[w]}} & way_data[w]);
-    end
-  end
 
   assign parity_error = |corrupt;
   assign parity_way = corrupt[0] ? 2'd0 : corrupt[1] ? 2'd1 : corrupt[2] ? 2'd2 : 2'd3;

@@ -62,7 +62,8 @@ module vdc_miss (
   output logic [3:0]             cmd_data_we,
   output logic [511:0]           cmd_line,
   input  logic [3:0][63:0]       tag_entry,
-  input  logic [3:0][511:0]      way_line,
+  output logic [3:0]             line_read,
+  input  logic [511:0]           line_rdata,
 
   // parked responses
   output logic [1:0]             park_valid,
@@ -135,6 +136,46 @@ module vdc_miss (
         way_banks[4*w +: 4] = 4'hf;
       end
     end
+  endfunction
+
+  // The operation the sequencer would start when idle
+  typedef struct packed {
+    logic       any;
+    logic       flush;
+    logic       slot;
+    logic [1:0] entry;
+    logic [7:0] set;
+    logic       failed;
+    logic       hold;
+    logic       go;
+  } choice_t;
+
+  // Fills go in arrival order and take turns with the flush walk. A failed fill needs only
+  // its response slot, and any other step starts once its set has drained.
+  function automatic choice_t choose(
+    input logic [1:0][1:0] beats,
+    input logic [1:0]      errors,
+    input logic            second_older,
+    input logic [1:0][1:0] fill_id,
+    input logic            walking,
+    input logic            walk_turn,
+    input logic [7:0]      walk_set,
+    input logic [3:0][7:0] entry_set,
+    input logic [4:0]      drained
+  );
+    choice_t result;
+    logic    waiting;
+
+    waiting = beats[0][0] || beats[1][0];
+    result.slot = (beats[0][0] && beats[1][0]) ? second_older : beats[1][0];
+    result.flush = walking && (!waiting || walk_turn);
+    result.entry = fill_id[result.slot];
+    result.set = result.flush ? walk_set : entry_set[result.entry];
+    result.any = waiting || walking;
+    result.failed = !result.flush && beats[result.slot][1] && errors[result.slot];
+    result.hold = waiting && (|errors);
+    result.go = result.any && (result.flush ? drained[4] : drained[{1'b0, result.entry}]);
+    return result;
   endfunction
 
   // ------------------------------------------------------------------ miss entries
@@ -242,6 +283,15 @@ module vdc_miss (
     assign e_tag[e] = line[e][57:8];
   end
 
+  // entry sets as they will be after this edge, for the operation choice
+  logic [3:0][7:0] e_set_next;
+
+  for (genvar e = 0; e < 4; e++) begin : g_set_next
+    assign e_set_next[e] = take0[e] ? alloc_line[0][7:0]
+                         : take1[e] ? alloc_line[1][7:0]
+                         : e_set[e];
+  end
+
   assign busy = e_valid;
   assign free_count = 3'(!e_valid[0]) + 3'(!e_valid[1]) + 3'(!e_valid[2]) + 3'(!e_valid[3]);
 
@@ -306,12 +356,14 @@ module vdc_miss (
   // ------------------------------------------------------------------ fill buffer
 
   logic [1:0][1:0]        got;
-  logic [1:0][1:0]        slot_error;
+  logic [1:0][1:0]        got_next;
   logic [1:0][1:0][255:0] slot_data;
   logic [1:0][1:0]        slot_id;
   logic [1:0][1:0]        capture;
   logic [1:0]             slot_done;
   logic                   slot1_older;
+  logic                   slot1_older_next;
+  logic [1:0][1:0]        slot_id_next;
   logic [2:0]             credit_owed;
 
   // Beats are written straight from the pins into their slot. Beat 1 follows beat 0 of the
@@ -326,14 +378,11 @@ module vdc_miss (
       logic         gclk;
       logic         arrived;
       logic [255:0] data;
-      logic         error;
+
+      assign got_next[s][b] = !rst && !slot_done[s] && (arrived || capture[s][b]);
 
       always_ff @(posedge clk) begin
-        if (rst || slot_done[s]) begin
-          arrived <= 1'b0;
-        end else if (capture[s][b]) begin
-          arrived <= 1'b1;
-        end
+        arrived <= got_next[s][b];
       end
 
       vdc_clock_gate u_cg_beat (
@@ -345,12 +394,10 @@ module vdc_miss (
 
       always_ff @(posedge gclk) begin
         data <= mem_fill_data;
-        error <= mem_fill_error;
       end
 
       assign got[s][b] = arrived;
       assign slot_data[s][b] = data;
-      assign slot_error[s][b] = error;
     end
 
     // fill id is taken with beat 0
@@ -361,15 +408,34 @@ module vdc_miss (
     end
 
     assign slot_id[s] = id;
+    assign slot_id_next[s] = capture[s][0] ? mem_fill_id : id;
   end
 
+  assign slot1_older_next = rst ? 1'b0
+                          : (capture[0][0] && got[1][0]) ? 1'b1
+                          : (capture[1][0] && got[0][0]) ? 1'b0
+                          : slot1_older;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      slot1_older <= 1'b0;
-    end else if (capture[0][0] && got[1][0]) begin
-      slot1_older <= 1'b1;
-    end else if (capture[1][0] && got[0][0]) begin
-      slot1_older <= 1'b0;
+    slot1_older <= slot1_older_next;
+  end
+
+  // Slot summaries are registered as the beats land, so that the command never looks at the
+  // beats. A slot is bad once either beat carried an error, ready when both beats are in and
+  // good, and failed when both are in and one was bad.
+  logic [1:0] slot_bad;
+  logic [1:0] slot_bad_next;
+  logic [1:0] slot_ready;
+  logic [1:0] slot_failed;
+
+  for (genvar s = 0; s < 2; s++) begin : g_summary
+    assign slot_bad_next[s] = !rst && !slot_done[s]
+                           && (slot_bad[s] || ((capture[s][0] || capture[s][1]) && mem_fill_error));
+
+    always_ff @(posedge clk) begin
+      slot_bad[s] <= slot_bad_next[s];
+      slot_ready[s] <= got_next[s][1] && !slot_bad_next[s];
+      slot_failed[s] <= got_next[s][1] && slot_bad_next[s];
     end
   end
 
@@ -420,37 +486,10 @@ module vdc_miss (
 
   // ------------------------------------------------------------------ operation choice
 
-  logic       fill_waiting;
-  logic       pick_slot;
-  logic       choose_flush;
-  logic [1:0] pick_entry;
-  logic [7:0] pick_set;
-  logic       pick_any;
-  logic       pick_complete;
-  logic       pick_error;
-  logic       drained;
-  logic [1:0] slot_bad;
-
-  for (genvar s = 0; s < 2; s++) begin : g_bad
-    assign slot_bad[s] = (got[s][0] && slot_error[s][0]) || (got[s][1] && slot_error[s][1]);
-  end
-
-  // Fills go in arrival order and take turns with the flush walk
-  assign fill_waiting = got[0][0] || got[1][0];
-  assign pick_slot = (got[0][0] && got[1][0]) ? slot1_older : got[1][0];
-  assign choose_flush = flush_active && (!fill_waiting || flush_turn);
-  assign pick_entry = slot_id[pick_slot];
-  assign pick_set = choose_flush ? flush_set_q : e_set[pick_entry];
-  assign pick_any = fill_waiting || flush_active;
-  assign pick_complete = pick_slot ? got[1][1] : got[0][1];
-  assign pick_error = slot_bad[pick_slot];
-
   // The set has drained when no access to it is in S2 or S3 and no buffered store names it.
   // The check is made a cycle ahead for every entry's set and the flushed set, from what may
   // be there after this edge: the S1 accesses granted now, S2, S3 (which may become a buffered
-  // store) and the buffers. It is never early, and only a one-bit select follows it on the
-  // way to the arbiter.
-  logic [4:0]      set_drained;
+  // store) and the buffers. It is never early, and it is registered with the operation choice.
   logic [4:0]      drained_next;
   logic [4:0][7:0] claimed_store;
   logic [7:0]      claimed_next;
@@ -492,16 +531,6 @@ module vdc_miss (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      set_drained <= '0;
-    end else begin
-      set_drained <= drained_next;
-    end
-  end
-
-  assign drained = choose_flush ? set_drained[4] : set_drained[{1'b0, pick_entry}];
-
   // Buffered stores on a claimed set are written in the arbiter's highest class, because the
   // fill or flush step waits for them and a port reading their bank on every cycle would
   // otherwise hold them off for good. The flags are a cycle old, which only delays that.
@@ -541,6 +570,8 @@ module vdc_miss (
   logic             vic_dirty;
   logic [49:0]      vic_tag;
   logic [3:0]       flush_dirty;
+  logic [3:0]       flush_dirty_next;
+  logic             flush_dirty_any;
   logic [3:0][49:0] flush_tag;
   logic [1:0]       capture_way;
   logic             capture_wb;
@@ -663,10 +694,9 @@ module vdc_miss (
 
   assign wb_free_any = !(&wb_valid);
   assign wb_free_index = wb_valid[0];
-  assign flush_pick = index4(lowest4(flush_dirty));
 
-  logic       op_complete;
-  logic       op_error;
+  logic       op_ready;
+  logic       op_failed;
   logic       start_op;
   logic       finish_install;
   logic       finish_error;
@@ -675,13 +705,57 @@ module vdc_miss (
   logic       readout;
   logic [1:0] readout_way;
 
-  assign op_complete = (op_slot_select[0] && got[0][1]) || (op_slot_select[1] && got[1][1]);
+  assign op_ready = |(op_slot_select & slot_ready);
+  assign op_failed = |(op_slot_select & slot_failed);
+
+  // The idle choice is made a cycle ahead from the state after this edge, so the idle command
+  // comes from registers. It is worked out for the three ways the sequencer can leave this
+  // cycle (a fill finished, a flush step done, neither) so the grant only picks the result.
+  choice_t         pick;
+  choice_t         pick_next;
+  choice_t         pick_stay;
+  choice_t         pick_finished;
+  choice_t         pick_flushed;
+  logic [1:0][1:0] got_stay;
+  logic [1:0][1:0] got_finished;
+  logic [1:0]      bad_stay;
+  logic [1:0]      bad_finished;
+  logic [1:0]      finish_keep;
+
+  assign finish_keep = {!finish_slot, finish_slot};
+
+  for (genvar s = 0; s < 2; s++) begin : g_stay
+    assign got_stay[s] = got[s] | capture[s];
+    assign got_finished[s] = got_stay[s] & {2{finish_keep[s]}};
+    assign bad_stay[s] = slot_bad[s] || ((capture[s][0] || capture[s][1]) && mem_fill_error);
+    assign bad_finished[s] = bad_stay[s] && finish_keep[s];
+  end
+
+  assign pick_stay = choose(got_stay, bad_stay, slot1_older_next, slot_id_next,
+                            flush_active || flush_ack, flush_turn, claim_sets[4], e_set_next,
+                            drained_next);
+  assign pick_finished = choose(got_finished, bad_finished, slot1_older_next, slot_id_next,
+                                flush_active || flush_ack, 1'b1, claim_sets[4], e_set_next,
+                                drained_next);
+  assign pick_flushed = choose(got_stay, bad_stay, slot1_older_next, slot_id_next,
+                               flush_ack, 1'b0, claim_sets[4], e_set_next, drained_next);
+  assign pick_next = (finish_install || finish_error) ? pick_finished
+                   : flush_done ? pick_flushed
+                   : pick_stay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick <= '0;
+    end else begin
+      pick <= pick_next;
+    end
+  end
 
   // The miss unit may write macros in this cycle. Store buffers then stay off every macro, so
   // that the write data of each macro can be chosen from registers.
-  assign cmd_window = ((state == SEQ_DECIDE) && !op_flush && op_complete && !op_error)
-                   || ((state == SEQ_VICTIM) && !vic_dirty && op_complete && !op_error)
-                   || ((state == SEQ_FLUSH) && !(|flush_dirty));
+  assign cmd_window = ((state == SEQ_DECIDE) && !op_flush && op_ready)
+                   || ((state == SEQ_VICTIM) && !vic_dirty && op_ready)
+                   || ((state == SEQ_FLUSH) && !flush_dirty_any);
 
   // Tag write values, valid whenever the miss unit writes a tag: an install, or an
   // invalidation in a flush step
@@ -689,8 +763,6 @@ module vdc_miss (
   assign cmd_tag_valid = state != SEQ_FLUSH;
   assign cmd_tag_dirty = (state != SEQ_FLUSH) && op_write;
   assign cmd_tag_parity = (state != SEQ_FLUSH) && !(op_parity ^ op_write);
-
-  assign op_error = |(op_slot_select & slot_bad);
 
   // What the command may take in this cycle, for the S1 holds. It comes from registers and
   // covers every command; while idle it assumes the tag read of the waiting fill or flush
@@ -703,30 +775,30 @@ module vdc_miss (
     request_hold = '0;
     case (state)
       SEQ_IDLE: begin
-        cmd_request = pick_any;
+        cmd_request = pick.any;
         request_tag[0] = 4'hf;
-        request_hold = {2{fill_waiting && (|slot_bad)}};
+        request_hold = {2{pick.hold}};
       end
       SEQ_DECIDE: begin
-        cmd_request = !op_flush && op_complete && !op_error;
+        cmd_request = !op_flush && op_ready;
         request_tag = '1;
         request_data = '1;
       end
       SEQ_VICTIM: begin
-        if (op_complete && op_error) begin
+        if (op_failed) begin
           cmd_request = 1'b1;
           request_hold[e_port[op_entry]] = 1'b1;
-        end else if (op_complete && !vic_dirty) begin
+        end else if (op_ready && !vic_dirty) begin
           cmd_request = 1'b1;
           request_tag = '1;
           request_data = '1;
-        end else if (op_complete && !op_error && vic_dirty && wb_free_any) begin
+        end else if (op_ready && vic_dirty && wb_free_any) begin
           cmd_request = 1'b1;
           request_data = way_banks(vic_way);
         end
       end
       SEQ_FLUSH: begin
-        if (|flush_dirty) begin
+        if (flush_dirty_any) begin
           cmd_request = wb_free_any;
           request_data = way_banks(flush_pick);
         end else begin
@@ -762,14 +834,14 @@ module vdc_miss (
 
     case (state)
       SEQ_IDLE: begin
-        cmd_set = pick_set;
-        if (!choose_flush && fill_waiting && pick_complete && pick_error) begin
+        cmd_set = pick.set;
+        if (pick.failed) begin
           // A failed fill installs nothing and only needs the response register
           cmd_valid = 1'b1;
           finish_error = cmd_grant;
-          finish_slot = pick_slot;
-          finish_entry_index = pick_entry;
-        end else if (pick_any && drained) begin
+          finish_slot = pick.slot;
+          finish_entry_index = pick.entry;
+        end else if (pick.go) begin
           cmd_valid = 1'b1;
           cmd_tag_own[0] = 4'hf;
           cmd_tag_ce[0] = 4'hf;
@@ -785,7 +857,7 @@ module vdc_miss (
           state_next = SEQ_FLUSH;
         end else begin
           // The install cycle owns every macro, so its grant never waits on the victim choice
-          if (op_complete && !op_error) begin
+          if (op_ready) begin
             cmd_valid = 1'b1;
             cmd_tag_own = '1;
             cmd_data_own = '1;
@@ -807,10 +879,10 @@ module vdc_miss (
       end
 
       SEQ_VICTIM: begin
-        if (op_complete && op_error) begin
+        if (op_failed) begin
           cmd_valid = 1'b1;
           finish_error = cmd_grant;
-        end else if (op_complete && !vic_dirty) begin
+        end else if (op_ready && !vic_dirty) begin
           cmd_valid = 1'b1;
           cmd_tag_own = '1;
           cmd_data_own = '1;
@@ -820,7 +892,7 @@ module vdc_miss (
           cmd_data_ce[vic_way] = 1'b1;
           cmd_data_we[vic_way] = 1'b1;
           finish_install = cmd_grant;
-        end else if (op_complete && !op_error && vic_dirty && wb_free_any) begin
+        end else if (op_ready && vic_dirty && wb_free_any) begin
           // The read-out waits for a whole, good line, because a fill that fails
           // leaves the victim in place and a second write-back of it would follow
           cmd_valid = 1'b1;
@@ -846,7 +918,7 @@ module vdc_miss (
 
       SEQ_FLUSH: begin
         readout_way = flush_pick;
-        if (|flush_dirty) begin
+        if (flush_dirty_any) begin
           if (wb_free_any) begin
             cmd_valid = 1'b1;
             cmd_data_own = way_banks(flush_pick);
@@ -907,11 +979,11 @@ module vdc_miss (
 
   // op_slot steers the wide fill data, so the control logic reads its own one-hot copy
   always_ff @(posedge op_gclk) begin
-    op_flush <= choose_flush;
-    op_slot <= pick_slot;
-    op_slot_select <= {pick_slot, !pick_slot};
-    op_entry <= pick_entry;
-    op_set <= pick_set;
+    op_flush <= pick.flush;
+    op_slot <= pick.slot;
+    op_slot_select <= {pick.slot, !pick.slot};
+    op_entry <= pick.entry;
+    op_set <= pick.set;
   end
 
   // The tag read-out is valid only in the decide cycle, so the victim is kept for retries.
@@ -926,6 +998,15 @@ module vdc_miss (
     .scan_en (scan_en),
     .gclk    (victim_gclk)
   );
+
+  // The banks select the read way in the cycle after the read, when the macros' data is out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_read <= '0;
+    end else begin
+      line_read <= {4{readout}} & (4'd1 << readout_way);
+    end
+  end
 
   always_ff @(posedge victim_gclk) begin
     if (state == SEQ_DECIDE) begin
@@ -949,13 +1030,23 @@ module vdc_miss (
     .gclk    (flush_gclk)
   );
 
+  // The flush step's next read-out way is kept decoded, off the command path
+  always_comb begin
+    flush_dirty_next = flush_dirty;
+    if (state == SEQ_DECIDE) begin
+      flush_dirty_next = tag_modified;
+    end else if (op_flush) begin
+      flush_dirty_next[capture_way] = 1'b0;
+    end
+  end
+
   always_ff @(posedge flush_gclk) begin
     if (state == SEQ_DECIDE) begin
-      flush_dirty <= tag_modified;
       flush_tag <= tag_value;
-    end else if (op_flush) begin
-      flush_dirty[capture_way] <= 1'b0;
     end
+    flush_dirty <= flush_dirty_next;
+    flush_dirty_any <= |flush_dirty_next;
+    flush_pick <= index4(lowest4(flush_dirty_next));
   end
 
   // ------------------------------------------------------------------ completion
@@ -1109,7 +1200,7 @@ module vdc_miss (
 
     always_ff @(posedge gclk) begin
       address <= {capture_tag, op_set};
-      data <= way_line[capture_way];
+      data <= line_rdata;
       flush <= op_flush;
     end
 

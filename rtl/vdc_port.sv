@@ -575,18 +575,24 @@ module vdc_port #(
     end
   end
 
-  // S3 is newest, then the buffers, then the macros
+  // S3 is newest, then the buffers, then the macros. The forwarded word is chosen from
+  // registers alone, so the macros' word, which arrives last, meets one multiplexer.
+  logic         forward;
+  logic [127:0] forward_data;
+
+  assign forward = own_s3_forward || other_s3_forward || (|{own_forward, other_forward});
+
   always_comb begin
     if (own_s3_forward) begin
-      s2_data = s3_merged;
+      forward_data = s3_merged;
     end else if (other_s3_forward) begin
-      s2_data = other_s3_merged;
-    end else if (|{own_forward, other_forward}) begin
-      s2_data = buffer_data;
+      forward_data = other_s3_merged;
     end else begin
-      s2_data = hit_data;
+      forward_data = buffer_data;
     end
   end
+
+  assign s2_data = forward ? forward_data : hit_data;
 
   // ------------------------------------------------------------------ S3 register
 

@@ -1,0 +1,114 @@
+// One word bank: the four way macros of the bank with one set address and one write bus for
+// the whole column. A bank takes one access per cycle, a read of its ways or one write, so the
+// bank's single owner drives the address and the write data of all four macros. The read data
+// is pre-selected by the way of the bank's reader in S2, first within the north pair (ways 0
+// and 1) and the south pair (ways 2 and 3), then between the pairs, so one word leaves the bank.
+
+module vdc_data_bank (
+  input  logic         clk,
+
+  // bank owner, at most one in a cycle
+  input  logic         sel_p0,
+  input  logic         sel_p1,
+  input  logic [3:0]   sel_sb0,
+  input  logic [3:0]   sel_sb1,
+  input  logic         sel_cmd,
+
+  // write data sources, chosen from registers
+  input  logic         src_cmd,
+  input  logic         src_port1,
+  input  logic         src_b0,
+  input  logic         src_b1,
+
+  input  logic [7:0]   p0_set,
+  input  logic [7:0]   p1_set,
+  input  logic [7:0]   a0_set,
+  input  logic [127:0] a0_data,
+  input  logic [7:0]   b0_set,
+  input  logic [127:0] b0_data,
+  input  logic [7:0]   a1_set,
+  input  logic [127:0] a1_data,
+  input  logic [7:0]   b1_set,
+  input  logic [127:0] b1_data,
+  input  logic [7:0]   cmd_set,
+  input  logic [3:0]   cmd_ce,
+  input  logic [3:0]   cmd_we,
+  input  logic [127:0] cmd_word,
+
+  // reader of the bank in S2
+  input  logic         p0_reads,
+  input  logic         p1_reads,
+  input  logic [3:0]   p0_hit,
+  input  logic [3:0]   p1_hit,
+  input  logic [3:0]   line_read,
+  output logic [127:0] rdata
+);
+
+  logic         sb0_owns;
+  logic         sb1_owns;
+  logic [7:0]   sb0_set;
+  logic [7:0]   sb1_set;
+  logic [127:0] sb0_data;
+  logic [127:0] sb1_data;
+  logic [127:0] sb_data;
+  logic [7:0]   addr;
+  logic [127:0] wdata;
+
+  assign sb0_owns = |sel_sb0;
+  assign sb1_owns = |sel_sb1;
+
+  assign sb0_set = src_b0 ? b0_set : a0_set;
+  assign sb1_set = src_b1 ? b1_set : a1_set;
+  assign sb0_data = src_b0 ? b0_data : a0_data;
+  assign sb1_data = src_b1 ? b1_data : a1_data;
+  assign sb_data = src_port1 ? sb1_data : sb0_data;
+
+  // set address of the column
+  assign addr = ({8{sel_p0}} & p0_set)
+              | ({8{sel_p1}} & p1_set)
+              | ({8{sb0_owns}} & sb0_set)
+              | ({8{sb1_owns}} & sb1_set)
+              | ({8{sel_cmd}} & cmd_set);
+
+  // The data ignores the grants, since it only counts when a write enable is high
+  assign wdata = src_cmd ? cmd_word : sb_data;
+
+  logic [3:0][127:0] way_rdata;
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    logic ce;
+    logic we;
+
+    assign ce = sel_p0 | sel_p1 | sel_sb0[w] | sel_sb1[w] | (sel_cmd & cmd_ce[w]);
+    assign we = sel_sb0[w] | sel_sb1[w] | (sel_cmd & cmd_we[w]);
+
+    vdc_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (way_rdata[w])
+    );
+  end
+
+  // way of the reader, a port's hit or the miss unit's read
+  logic [3:0] read_way;
+
+  assign read_way = ({4{p0_reads}} & p0_hit) | ({4{p1_reads}} & p1_hit) | line_read;
+
+  // Pair multiplexers between facing macros, then the north and south merge. They are kept
+  // as separate terms so that the flat netlist places each pair's multiplexer by its macros.
+  logic [127:0] north_rdata;
+  logic [127:0] south_rdata;
+  logic         north_read;
+  logic         south_read;
+
+  assign north_rdata = read_way[1] ? way_rdata[1] : way_rdata[0];
+  assign south_rdata = read_way[3] ? way_rdata[3] : way_rdata[2];
+
+  assign north_read = read_way[0] | read_way[1];
+  assign south_read = read_way[2] | read_way[3];
+  assign rdata = ({128{north_read}} & north_rdata) | ({128{south_read}} & south_rdata);
+
+endmodule
