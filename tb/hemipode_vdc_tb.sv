@@ -292,6 +292,10 @@ module hemipode_vdc_tb;
   bit ack_error_line [longint unsigned];
   bit hold_ack_line [longint unsigned];
 
+  // Edges of the last write-back beat 0 and acknowledgement of each line
+  longint writeback_edge_of [longint unsigned];
+  longint ack_edge_of [longint unsigned];
+
   // Walker agent
   bit walk_busy = 0;
   logic [51:0] walk_vpn;
@@ -928,6 +932,7 @@ module hemipode_vdc_tb;
       end
       writebacks[id].state = 1;
       writebacks[id].line = line_address;
+      writeback_edge_of[line_address] = now;
       writebacks[id].data[255:0] = data;
       writeback_open = id;
     end else begin
@@ -1079,6 +1084,7 @@ module hemipode_vdc_tb;
       mem_wb_ack_id = 1'(k);
       mem_wb_ack_error = writebacks[k].ack_error;
       writebacks[k].state = 0;
+      ack_edge_of[writebacks[k].line] = now;
       if (writebacks[k].ack_error) begin
         count_ack_errors++;
         writeback_error_event(writebacks[k].line);
@@ -1746,6 +1752,7 @@ module hemipode_vdc_tb;
   endtask
 
   `include "vdc_tb_cases.svh"
+  `include "vdc_tb_coverage.svh"
 
   // ------------------------------------------------------------------ main
 
@@ -1820,8 +1827,10 @@ module hemipode_vdc_tb;
       "errors": test_errors();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
+      "coverage": test_coverage();
       default: fail({"unknown test '", test_name, "'"});
     endcase
+    if ($test$plusargs("coverage")) test_coverage();
     finish_run();
   end
 

@@ -1212,6 +1212,8 @@
       end
     end
 
+    bank_column_case();
+
     flush("hazard final flush", 1);
   endtask
 
@@ -1276,6 +1278,288 @@
     end
     polls_left = script[0].size();
     drain();
+  endtask
+
+  // ------------------------------------------------------------------ bank columns
+
+  // A shot: each port stores three words into its own bank, loads that bank for a while and
+  // then loads another bank. Its buffered words wait while the port's loads hold the bank, and
+  // are written one a cycle once nothing asks for the bank any more.
+  localparam int SHOT_HOLD = 8;
+  localparam int SHOT_AWAY = 20;
+
+  access_t shot [$];
+  int shot_bank [2];
+  int stream_way [longint unsigned];
+
+  task automatic queue_shot(int bank0, longint unsigned store_lines [$], longint unsigned load_lines [$], longint start);
+    shot_bank[0] = bank0;
+    shot_bank[1] = (bank0 + 2) % 4;
+    shot.delete();
+    for (int p = 0; p < 2; p++) begin
+      int away = (shot_bank[p] + 1) % 4;
+      for (int i = 0; i < 3; i++)
+        shot.push_back(queue_access(p, 1, store_lines[i] + longint'(shot_bank[p]) * 16, rng.word(),
+                                    i == 1 ? random_be() : 16'hFFFF, DOMAIN_A, start));
+      for (int i = 0; i < SHOT_HOLD; i++)
+        shot.push_back(load(p, load_lines[(i + p) % load_lines.size()] + longint'(shot_bank[p]) * 16, start));
+      for (int i = 0; i < SHOT_AWAY; i++)
+        shot.push_back(load(p, load_lines[(i + p) % load_lines.size()] + longint'(away) * 16, start));
+    end
+  endtask
+
+  // Fewest entries that port p's store buffer holds for its shot bank outside way skip_way, in
+  // each cycle from first on, from port events alone. A store hit enters the buffer at the
+  // edge of its response. A buffer writes at most one entry a cycle, and none in a cycle in
+  // which an S1 access holds the bank (three cycles before a hit's response) or that is in
+  // quiet. A shot stores three distinct words, and an earlier shot's words were written while
+  // its ports loaded another bank, so no entry is cancelled.
+  function automatic void buffer_floor(int p, int skip_way, longint first, longint last, longint quiet [$],
+                                       output int floor []);
+    int span = int'(last - first) + 1;
+    int entering [];
+    bit closed [];
+    int held = 0;
+    entering = new[span];
+    closed = new[span];
+    floor = new[span];
+    foreach (quiet[k]) if (quiet[k] >= first && quiet[k] <= last) closed[quiet[k] - first] = 1;
+    foreach (shot[k]) begin
+      access_t a = shot[k];
+      longint grant = a.response_edge - 3;
+      if (!a.responded || int'(a.addr[5:4]) != shot_bank[p]) continue;
+      if (grant >= first && grant <= last) closed[grant - first] = 1;
+      if (a.port != p || !a.write || stream_way[a.line_address()] == skip_way) continue;
+      if (a.response_edge >= first && a.response_edge <= last) entering[a.response_edge - first]++;
+    end
+    for (int i = 0; i < span; i++) begin
+      held += entering[i];
+      floor[i] = held;
+      if (!closed[i] && held > 0) held--;
+    end
+  endfunction
+
+  // Port p's buffer surely holds a word of its bank in another way than the read, since the
+  // cycle before, and no S1 access of either port asks for the bank. The word is then due in
+  // the lowest class, and only a rule that keeps a store off a bank under a read holds it back.
+  function automatic bit write_due(int p, int floor [], longint first, longint edge_number);
+    int i = int'(edge_number - first);
+    if (i < 1 || i >= floor.size()) return 0;
+    if (floor[i] < 1 || floor[i - 1] < 1) return 0;
+    foreach (shot[k]) begin
+      access_t a = shot[k];
+      if (int'(a.addr[5:4]) != shot_bank[p] || a.accept_edge + 1 > edge_number) continue;
+      if (!a.responded || a.response_edge - 3 >= edge_number) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit shot_meets(int read_way, longint first, longint from_edge, longint to_edge, longint quiet [$]);
+    int floor0 [];
+    int floor1 [];
+    if (to_edge < from_edge) return 0;
+    buffer_floor(0, read_way, first, now, quiet, floor0);
+    buffer_floor(1, read_way, first, now, quiet, floor1);
+    for (longint e = from_edge; e <= to_edge; e++)
+      if (!write_due(0, floor0, first, e) && !write_due(1, floor1, first, e)) return 0;
+    return 1;
+  endfunction
+
+  // Lines of the given sets, line t of each set in way t. A set filled after a flush takes its
+  // lines in way order.
+  task automatic fill_in_way_order(int first_tag, int set_list [$], int ways, ref longint unsigned filled [$]);
+    foreach (set_list[s]) begin
+      for (int t = 0; t < ways; t++) begin
+        longint unsigned l = line_in(REGION_B, first_tag + t, set_list[s]);
+        void'(load(t % 2, l));
+        drain();
+        stream_way[l >> 6] = t;
+        filled.push_back(l);
+      end
+    end
+  endtask
+
+  // Three lines outside the given way, a different group each time
+  function automatic void pick_store_lines(longint unsigned from [$], int way, int turn, ref longint unsigned picked [$]);
+    longint unsigned others [$];
+    foreach (from[k]) if (stream_way[from[k] >> 6] != way) others.push_back(from[k]);
+    picked.delete();
+    for (int i = 0; i < 3; i++) picked.push_back(others[(turn * 3 + i) % others.size()]);
+  endfunction
+
+  task automatic wait_new_writeback(longint unsigned line_list [$], int prior [$], output longint unsigned written);
+    int waited = 0;
+    written = 0;
+    while (written == 0 && waited < 3000) begin
+      foreach (line_list[k]) if (writebacks_for(line_list[k]) != prior[k]) written = line_list[k];
+      if (written == 0) tick();
+      waited++;
+    end
+    if (written == 0) fail("bench: an expected write-back did not come");
+  endtask
+
+  // A bank column has one set address and one write bus, so a store-buffer write into another
+  // way of a bank must not share a cycle with a victim or flush read of that bank. Each shot
+  // makes a buffered word due in the cycle of the read, which is found from port and link
+  // events: a victim read-out is five cycles before the parked response of its fill, and a
+  // flush read that waits for a write-back entry falls after the acknowledgement that frees
+  // the entry (an input register) and at least two cycles before its own write-back. The
+  // release of the fill or acknowledgement is swept over the cycles around the shot's end.
+  task automatic bank_column_case();
+    int victim_set = 50;
+    longint unsigned all_stream [$];
+    longint unsigned set_lines [$];
+    longint unsigned evicted [$];
+    longint unsigned picked [$];
+    int readouts = 0;
+    int readouts_met = 0;
+    int flush_reads = 0;
+    int flush_reads_met = 0;
+    int turn = 0;
+
+    label("DR-14 buffered stores due in another way of a bank in the cycle of a dirty victim read-out");
+    drain();
+    flush("DR-14 victim start", 1);
+    fast_memory();
+    stream_way.delete();
+    fill_in_way_order(1400, '{180, 181, 182, 183}, 4, all_stream);
+    fill_in_way_order(1410, '{victim_set}, 4, set_lines);
+    make_dirty(all_stream);
+
+    for (int round = 0; round < 18; round++) begin
+      int offset = round % 5 - 1;
+      int predicted = installs % 4;
+      int victim_way = -1;
+      int prior [$];
+      int reads_before;
+      longint unsigned newcomer = line_in(REGION_B, 1420 + round, victim_set);
+      access_t parked;
+      longint start;
+      longint readout;
+      bit met;
+
+      make_dirty(set_lines);
+      foreach (set_lines[t]) prior.push_back(writebacks_for(set_lines[t]));
+      reads_before = count_reads;
+      hold_line[newcomer >> 6] = 1;
+      parked = load(1, newcomer + longint'((round % 2 + 1) % 4) * 16);
+      wait_reads(1);
+      tick(4);
+      start = now + 2;
+      pick_store_lines(all_stream, predicted, turn++, picked);
+      queue_shot(round % 2, picked, all_stream, start);
+      until_edge(start + SHOT_HOLD + offset);
+      hold_line.delete(newcomer >> 6);
+      wait_response(parked);
+      drain();
+
+      if (count_reads != reads_before + 1) fail($sformatf("bench: %0d reads in a round with one miss", count_reads - reads_before));
+      foreach (set_lines[t]) if (writebacks_for(set_lines[t]) != prior[t]) victim_way = t;
+      if (victim_way < 0) begin
+        fail("bench: the fill into the dirty set wrote nothing back");
+        continue;
+      end
+
+      // read-out, capture, install, then two cycles to the response register
+      readout = parked.response_edge - 5;
+      met = shot_meets(victim_way, start, readout, readout, '{parked.response_edge - 3});
+      readouts++;
+      if (met) readouts_met++;
+      if (trace) note($sformatf("DR-14 victim read-out at edge %0d, way %0d, release offset %0d, store due: %0d", readout, victim_way, offset, met));
+      evicted.push_back(set_lines[victim_way]);
+      set_lines[victim_way] = newcomer;
+      read_back(set_lines);
+    end
+    read_back(all_stream);
+    read_back(evicted);
+
+    // Two dirty lines of an earlier set take both write-back entries and their acknowledgements
+    // are held, so each read of the flushed sets waits for the release of one acknowledgement
+    label("DR-14 buffered stores due in another way of a bank in the cycles of flush reads");
+    for (int pass = 0; pass < 2; pass++) begin
+      longint unsigned stream_all [$];
+      longint unsigned blockers [$];
+      longint unsigned targets [$];
+      longint unsigned held [$];
+      bit flush_over = 0;
+      int prior [$];
+      int reads_before;
+
+      drain();
+      flush("DR-14 flush pass start", 1);
+      stream_way.delete();
+      fill_in_way_order(1430, '{232, 233, 234, 235}, 4, stream_all);
+      fill_in_way_order(1440, '{30}, 2, blockers);
+      fill_in_way_order(1450, '{31, 32}, 4, targets);
+      make_dirty(stream_all);
+      make_dirty(blockers);
+      make_dirty(targets);
+      foreach (blockers[k]) hold_ack_line[blockers[k] >> 6] = 1;
+      foreach (targets[k]) hold_ack_line[targets[k] >> 6] = 1;
+      foreach (blockers[k]) prior.push_back(writebacks_for(blockers[k]));
+      fork
+        begin
+          flush($sformatf("DR-14 flush reads, pass %0d", pass), 1);
+          flush_over = 1;
+        end
+      join_none
+      for (int k = 0; k < 2; k++) begin
+        longint unsigned written;
+        wait_new_writeback(blockers, prior, written);
+        held.push_back(written);
+        foreach (blockers[j]) prior[j] = writebacks_for(blockers[j]);
+      end
+
+      // one walk after the flush's PLB clear, before the shots
+      void'(load(0, stream_all[0]));
+      void'(load(1, stream_all[1]));
+      drain(30000, 0);
+      reads_before = count_reads;
+
+      // the walk reads the lowest dirty way first
+      for (int j = 0; j < 8; j++) begin
+        int offset = j % 3 + 1;
+        longint unsigned freed;
+        longint unsigned written;
+        longint start;
+        longint from_edge;
+        longint to_edge;
+        bit met;
+
+        prior.delete();
+        foreach (targets[k]) prior.push_back(writebacks_for(targets[k]));
+        start = now + 2;
+        pick_store_lines(stream_all, j % 4, turn++, picked);
+        queue_shot(pass, picked, stream_all, start);
+        until_edge(start + SHOT_HOLD + offset);
+        freed = held.pop_front();
+        hold_ack_line.delete(freed >> 6);
+        wait_new_writeback(targets, prior, written);
+        held.push_back(written);
+        drain(30000, 0);
+
+        from_edge = ack_edge_of[freed >> 6] + 1;
+        to_edge = writeback_edge_of[written >> 6] - 2;
+        met = shot_meets(stream_way[written >> 6], start, from_edge, to_edge, '{});
+        flush_reads++;
+        if (met) flush_reads_met++;
+        if (trace) note($sformatf("DR-14 flush read of way %0d between edges %0d and %0d, release offset %0d, store due: %0d",
+                                  stream_way[written >> 6], from_edge, to_edge, offset, met));
+      end
+      hold_ack_line.delete();
+      while (!flush_over) tick();
+      if (count_reads != reads_before) fail($sformatf("bench: %0d reads during the flush shots, which should hit", count_reads - reads_before));
+      read_back(stream_all);
+      read_back(blockers);
+      read_back(targets);
+    end
+
+    $display("cover: DR-14 victim read-outs with a buffered store due in another way of a read bank: %0d of %0d",
+             readouts_met, readouts);
+    $display("cover: DR-14 flush reads with a buffered store due in another way of a read bank: %0d of %0d",
+             flush_reads_met, flush_reads);
+    require(readouts_met > 0, "no victim read-out met a buffered store due in another way of its bank");
+    require(flush_reads_met > 0, "no flush read met a buffered store due in another way of its bank");
   endtask
 
   // ------------------------------------------------------------------ APB
