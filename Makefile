@@ -21,11 +21,16 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Landing checks: bench and mutants, four-state check, flow to placement with its floorplan
-# check, and sign-off's early checks on the placed database
-ci: ci-bench xcheck floorplan-check scan-shift place-early
+# check, and sign-off's early checks on the placed database. The bench and the flow run side
+# by side (6 and 8 threads).
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
+
+.PHONY: ci-flow
+ci-flow: xcheck floorplan-check scan-shift place-early
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6
 
 model:
 	$(MAKE) -C model
@@ -44,6 +49,15 @@ scan-shift: place
 
 final-rtl:
 	eco/final_drop/apply.sh
+
+# Final revision synthesized, placed and given its clock tree in the base's floorplan, to
+# measure its area
+FINAL_WORK := $(CURDIR)/build/final/flow
+FINAL_RTL = $(addprefix $(CURDIR)/build/final/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: final-cts
+final-cts: final-rtl
+	$(MAKE) --no-print-directory -f flow/flow.mk cts FLOW_WORK=$(FINAL_WORK) FLOW_RTL='$(FINAL_RTL)'
 
 # Whole sign-off of the routed base revision, outside CI
 signoff: final

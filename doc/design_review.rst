@@ -8,7 +8,9 @@ it (area and pins against the floorplan, budgets, clocks and power, and the
 design's own hazards) and reported only faults that they could show with a
 failing case. Findings DR-1 to DR-11 came from that review. RV-1 to RV-6 came
 from a second reading of the architecture and the requirements, also by cases
-worked on paper. SP-1 and SP-2 turned up while the specification was written.
+worked on paper. DR-12 to DR-16 came from the same kind of review of the bank
+column floorplan, which replaced the first floorplan after global routing of
+run r12 did not converge. SP-1 and SP-2 turned up while the specification was written.
 Every fix is part of the specification.
 
 The last column names the testbench run that covers each finding, by the
@@ -144,6 +146,63 @@ Review findings). What no test covers is listed under `Open`_.
        178 by 249 um.
      - the CI floorplan check's utilisation on the placed design, and the
        synthesized area, before the outline is fixed
+   * - DR-12
+     - A data channel carries about 271 signals (6.2 um at about 44 vertical
+       tracks per um). A tier channel in line with it carries those and its tag
+       pair's 170 to 230, so 10.1 to 11.5 um. Four such channels and three
+       back-to-back gaps leave 11.9 um for both strips, whose flops alone need
+       about 13.2 um at 65%.
+     - high
+     - The tier channels carry the tag pins only. The south row's buses cross
+       the tier on M5 and M7 over the tag macros, and the crossing table counts
+       that supply. Both strips and the channels are sized in the
+       specification (Floorplan).
+     - the crossing table's tier section and the global route of the placed
+       design (runs r14 and r15 in ``runs/r14_r15_bank_columns.rst``)
+   * - DR-13
+     - Halos on the back-to-back faces and the strip-facing backs take about
+       1,050 um2, and the final revision at 56% then fills 65.4% of what is
+       left. Spine logic pushed into channels that carry the through-signals
+       has no room.
+     - high
+     - Back-to-back pairs abut with no halo, the keep-out on the other faces is
+       0.5 um, the channels are logic regions with their own placement cap, and
+       every density is measured net of keep-outs.
+     - the CI floorplan check (columns, pairs, tier, channel widths and the
+       density of 19 regions over the rows left after keep-outs), seen failing
+       on the first floorplan (``runs/check_floorplan_bad_inputs.rst``)
+   * - DR-14
+     - The miss unit reads the dirty victim at set 12, way 1, bank 0 while port
+       0's store buffer writes set 40, way 3, bank 0. With one set address for
+       the column, the store lands in set 12 and the write-back sends set 40's
+       word as set 12's, silently.
+     - high
+     - A bank takes one access per cycle, a read of one to four ways or one
+       write. Store buffers step aside from the banks of a victim or flush
+       read, and one set address serves each column.
+     - ``+test=hazard +seed=6`` (stores buffered for another way of the bank
+       that a dirty victim read-out or a flush read holds, each read counted
+       from port and link events: 7 of 18 read-outs and 6 of 16 flush reads)
+   * - DR-15
+     - With the pre-selection in the channel, moving the way select to S3
+       needs both ways of every channel registered ahead of it: 256 flops a
+       channel, 2,048 in all (about 750 um2), not 1,024.
+     - medium
+     - The fallback is 256 flops a channel ahead of the pre-selection, and each
+       data channel is capped so that they would fit at 65%.
+     - the floorplan check's density of each data channel with 256 flops
+       added, and the placed S2 read path at SS (runs r14 and r15)
+   * - DR-16
+     - About 1,800 signals cross the middle of the die, not 1,100, once the
+       miss allocation of whole accesses, the parked load's word, port 1's
+       compare and the tag writes are counted, so the middle of the spine sits
+       near 75% from long wires alone.
+     - medium
+     - The crossing table counts every net that crosses, grouped by the units
+       at its ends. Keeping a parked access's data in its port was weighed
+       against that table (specification, Floorplan).
+     - the crossing table at the middle cut of the placed design, and the
+       global route's use of M2, M4 and M6 there (runs r14 and r15)
    * - RV-1
      - Port 1 stores byte 0 of word W and port 0 stores byte 1 a cycle later,
        taking port 1's word by forwarding. A fill beat holds W's bank, so both

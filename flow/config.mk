@@ -39,10 +39,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 # and are sized for about 60% there; the three interior channels share the rest of the width.
 export CORE_AREA = 1.08 1.08 190.134 266.22
 export DIE_AREA = 0 0 191.214 267.3
-export HEMIPODE_WEST_CHANNEL = 15.5
-export HEMIPODE_EAST_CHANNEL = 14.0
-export HEMIPODE_EDGE_DENSITY = 70
-export MACRO_ROWS_HALO_X = 1.0
+export HEMIPODE_WEST_STRIP = 12.5
+export HEMIPODE_EAST_STRIP = 14.8
+export HEMIPODE_EDGE_DENSITY = 60
+export HEMIPODE_CHANNEL_DENSITY = 40
+export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(HEMIPODE_SCRIPTS)/floorplan.tcl
 export PDN_TCL = $(HEMIPODE_SCRIPTS)/pdn.tcl
@@ -57,6 +58,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage
 # Routing layers: M8 and M9 carry the supply grid only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(HEMIPODE_SCRIPTS)/fastroute.tcl
 
 # Clock tree
 # Timing repair runs in POST_CTS_TCL, after the SDC is read again with the built tree

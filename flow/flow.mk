@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/co
 COMMON_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
 
 .PHONY: synth floorplan place floorplan-check place-early synth-units place-report
-.PHONY: clock-report cts cts-stage synth-stage floorplan-stage place-stage
+.PHONY: clock-report cts cts-stage synth-stage floorplan-stage place-stage place-route-probe
 
 # Synthesis
 # Settings below the Floorplan heading of config.mk leave synthesis alone
@@ -132,3 +132,8 @@ place-report: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=place_report
 	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash $(FLOW_SCRIPTS)/layout_image.tcl
+
+# Global route of the placed database, before the clock tree, with its congestion map
+place-route-probe: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_route_probe.tcl RUN_LOG_NAME_STEM=place_route_probe
+	$(SCAN_LOGS) $(FLOW_LOGS)/place_route_probe.log

@@ -45,3 +45,76 @@ the spine; the orientation and pairing rows catch it. The two scan inputs were m
 global placement, so their keep-out row also failed (553 cells in a halo before legalisation);
 the table names the rows that the spoiling made fail. Before the chains were stitched, the
 scan chain row failed on every placed database and was listed as open in signoff/pending.
+
+Quadrant floorplan against the bank-column check
+------------------------------------------------
+
+For the bank columns the check holds every macro to its row, column and orientation by
+instance name. Column b holds bank b, with ways 0 and 1 in the north row and ways 2 and 3 in
+the south row, MY on the west and R0 on the east. Each pair must face one channel with the pins
+of both macros, neighbouring columns must abut, and the tag tier must stand on the south row
+with port 0 in columns 0 and 1. Region densities are taken over the rows inside each region,
+so they are net of the macro keep-outs.
+
+To see it fail on the arrangement that it replaces, the check was run on the placed database
+of the quadrant floorplan (``build/flow/results/asap7/hemipode_vdc/base/3_place.odb``). That
+database names its data macros ``g_data_way[w].u_data_way.g_bank[b]``, so an odb script kept
+outside the repository renamed each one to ``g_data_bank[b].u_data_bank.g_way[w]`` and wrote
+a copy. The command was that of the ``floorplan-check`` target with ``CHECK_DB`` on the copy:
+
+.. code-block:: text
+
+   CHECK_DB=old_quadrants_renamed.odb CHECK_CONFIG=flow/config.mk \
+     CHECK_LIMITS=signoff/hemipode_vdc.limits.toml CHECK_PENDING=signoff/pending \
+     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
+It exited with 1. The arrangement rows and some of the fault lines:
+
+.. code-block:: text
+
+   macro orientation                            16 of 24 turned                              MY west and R0 east in each column       MISS
+   macro rows                                   8 of 24 off their row                        ways 0,1 north, 2,3 south, tags on south MISS
+   macro columns                                24 of 24 off their column                    column = bank, tags by port and way      MISS
+   macro pairs face to face                     12 of 12 pairs apart                         pins of both macros into the channel     MISS
+   columns back to back                         9 of 9 joints with a gap or overlap          abutting, no gap                         MISS
+   channel width                                0.000 to 67.356 um in 12 channels            at least 6.2 um (271 signals)            MISS
+   tag tier on south row                        gap 27.552 um, tier level, spine 27.552 um   gap 2.160 to below 2.208 um              MISS
+   tag port halves                              port 0 to 92.058, port 1 from 100.656 um     port 0 west of port 1                    pass
+   cells in regions                             20554 cells outside (2525.8 um2)             every cell in a region                   MISS
+   turned: g_data_bank\[0\].u_data_bank.g_way\[0\].u_sram.u_macro R0 (want MY)
+   off row: g_tag_port\[0\].g_tag_way\[0\].u_tag_way.u_sram.u_macro at y 112.656 (want tier on south row)
+   off column: g_data_bank\[0\].u_data_bank.g_way\[1\].u_sram.u_macro at x 100.656 (want column 0 at 37.299)
+   pairs apart: north column 0: channel 67.356 um, east macro 0.000 um higher, pins at 16.580 to 16.604 and 100.656 to 100.680
+   joints: north columns 0/1: -84.076 um
+   check_floorplan: 20 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the quadrant database
+     - Exit
+     - Rows that failed
+   * - previous check, macro names as placed
+     - 1
+     - scan chains only
+   * - bank-column check, data macros renamed
+     - 1
+     - 20, among them orientation, rows, columns, pairs, joints, channel width and tag tier
+
+In the quadrant floorplan every pair stood back to back with R0 on the west, so 16 macros are
+turned and no pair's pins face each other. Ways 0 and 1 of a bank stand 67.4 um apart in the
+two halves of the die, and the tier stands 27.552 um above the south row in its own back-to-
+back pairs, so the tier channels are 0 um wide and hold no rows. The port halves row passes
+because the quadrant tier also put port 0 in the west half. On this input the density rows are
+taken over regions that span other macros and overlap each other, so their figures mean little,
+and 20,554 cells lie outside every region. The pin side row misses because the quadrant
+floorplan spread the walker, refill, clock, reset and miss link pins over a spine that began at
+the south row, so 197 of them lie below the old tier's top. The scan chain row misses on both
+runs because this database was placed without stitched chains (its placement log has no
+stitching line).
+
+The same check on a placement of the bank-column floorplan (the previous RTL with its macros
+renamed) passes every arrangement row, with channels of 6.998 to 6.999 um and the tier 2.160 um
+above the south row. Its density rows miss, however. Four of the six strip regions and two data
+channels are above 65% there, and seven of the eight data channels once their fallback flops
+are added.

@@ -13,17 +13,17 @@ set die_ly [expr {[$die yMin] / double($dbu)}]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 
 # Macros by instance name
-# Names may carry escaped brackets (g_data_way\[0\]), so the patterns allow a backslash.
+# Names may carry escaped brackets (g_data_bank\[0\]), so the patterns allow a backslash.
 set data_macros {}
 set tag_macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq "fakeram_256x128"} {
-    if {![regexp {g_data_way\\?\[(\d+)\\?\]\.u_data_way\.g_bank\\?\[(\d+)\\?\]\.u_sram\.u_macro$} $name -> way bank]} {
-      utl::error FLW 901 "data macro $name does not follow g_data_way\[w\].u_data_way.g_bank\[b\]"
+    if {![regexp {g_data_bank\\?\[(\d+)\\?\]\.u_data_bank\.g_way\\?\[(\d+)\\?\]\.u_sram\.u_macro$} $name -> bank way]} {
+      utl::error FLW 901 "data macro $name does not follow g_data_bank\[b\].u_data_bank.g_way\[w\]"
     }
-    dict set data_macros $way $bank $inst
+    dict set data_macros $bank $way $inst
   } elseif {$master eq "fakeram_256x64"} {
     if {![regexp {g_tag_port\\?\[(\d+)\\?\]\.g_tag_way\\?\[(\d+)\\?\]\.u_tag_way\.u_sram\.u_macro$} $name -> port way]} {
       utl::error FLW 902 "tag macro $name does not follow g_tag_port\[p\].g_tag_way\[w\]"
@@ -33,10 +33,10 @@ foreach inst [$block getInsts] {
     utl::error FLW 903 "unexpected macro $name ($master)"
   }
 }
-foreach way {0 1 2 3} {
-  foreach bank {0 1 2 3} {
-    if {![dict exists $data_macros $way $bank]} {
-      utl::error FLW 904 "data macro of way $way bank $bank not found"
+foreach bank {0 1 2 3} {
+  foreach way {0 1 2 3} {
+    if {![dict exists $data_macros $bank $way]} {
+      utl::error FLW 904 "data macro of bank $bank way $way not found"
     }
   }
 }
@@ -48,39 +48,24 @@ foreach port {0 1} {
   }
 }
 
-# Macro rows
-# Each row holds eight macros west to east in back-to-back pairs, R0 with its pins to the
-# west and MY with its pins to the east, so every pin edge faces one of five channels: the
-# west and east ones as set, and three equal interior ones.
-# North: way 0 then way 1, banks 0 to 3. South: ways 2 and 3. Tag tier across the middle of
-# the spine: port 0 ways 0 to 3 in the west half, port 1 in the east half.
+# Bank columns
+# Column k holds bank k: ways 0 and 1 in the north row, ways 2 and 3 in the south row. Each
+# pair stands face to face, MY on the west with its pins east and R0 on the east with its pins
+# west, around one channel. Neighbouring pairs abut back to back, since those faces have no
+# pins. The tag tier stands on the south row in the same columns: port 0's ways 0 and 1, then
+# 2 and 3, in columns 0 and 1, and port 1's in columns 2 and 3. The south row's buses cross
+# the tier on M5 and M7 over the tag macros.
 set data_master [[ord::get_db] findMaster fakeram_256x128]
 set tag_master [[ord::get_db] findMaster fakeram_256x64]
 set macro_width [expr {[$data_master getWidth] / double($dbu)}]
 set data_height [expr {[$data_master getHeight] / double($dbu)}]
 set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
-set west_channel $::env(HEMIPODE_WEST_CHANNEL)
-set east_channel $::env(HEMIPODE_EAST_CHANNEL)
-set channel [expr {($core_ux - $core_lx - 8 * $macro_width - $west_channel - $east_channel) / 3.0}]
-if {$channel < 6.0} {
-  utl::error FLW 906 "core is too narrow for the macro rows (channel [format %.2f $channel] um)"
-}
-set spine_ly [expr {$core_ly + $data_height}]
-set spine_uy [expr {$core_uy - $data_height}]
-set tag_y [expr {($spine_ly + $spine_uy - $tag_height) / 2.0}]
-
-set north {}
-set south {}
-set tags {}
-foreach bank {0 1 2 3} {
-  lappend north [dict get $data_macros 0 $bank]
-  lappend south [dict get $data_macros 2 $bank]
-  lappend tags [dict get $tag_macros 0 $bank]
-}
-foreach bank {0 1 2 3} {
-  lappend north [dict get $data_macros 1 $bank]
-  lappend south [dict get $data_macros 3 $bank]
-  lappend tags [dict get $tag_macros 1 $bank]
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set west_strip $::env(HEMIPODE_WEST_STRIP)
+set east_strip $::env(HEMIPODE_EAST_STRIP)
+set channel [expr {($core_ux - $core_lx - 8 * $macro_width - $west_strip - $east_strip) / 4.0}]
+if {$channel < 5.0} {
+  utl::error FLW 906 "core is too narrow for the bank columns (channel [format %.2f $channel] um)"
 }
 
 # place_macro lifts a macro onto the M4 track step, so that its pins sit on tracks. The
@@ -88,34 +73,52 @@ foreach bank {0 1 2 3} {
 set track_step [lindex [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] 2]
 set track_step [expr {$track_step / double($dbu)}]
 set north_y [expr {floor(($core_uy - $data_height) / $track_step) * $track_step}]
-set tag_y [expr {round($tag_y / $track_step) * $track_step}]
-foreach row [list $north $south $tags] y [list $north_y $core_ly $tag_y] {
-  for {set slot 0} {$slot < 8} {incr slot} {
-    set pair [expr {$slot / 2}]
-    set x [expr {$core_lx + $west_channel + $pair * (2 * $macro_width + $channel) + ($slot % 2) * $macro_width}]
-    set x [expr {round($x * $dbu) / double($dbu)}]
-    set orient [expr {$slot % 2 ? "MY" : "R0"}]
-    place_macro -macro_name [[lindex $row $slot] getName] -location [list $x $y] -orientation $orient
-  }
-}
-utl::info FLW 910 "macro rows placed with channels of $west_channel, [format %.2f $channel] and $east_channel um"
+set tier_y [expr {ceil(($core_ly + $data_height + 2 * $halo_y) / $track_step) * $track_step}]
+set spine_ly [expr {$tier_y + $tag_height}]
+set spine_uy $north_y
 
-# Edge channels
-# The pins pull the port queues, the PLB and the miss entries into the west and east channels,
-# and timing-driven placement then raises its own density target, so those channels filled to
-# 70 to 80%. A partial blockage over each one caps what the placer may put there.
-set edge_density $::env(HEMIPODE_EDGE_DENSITY)
-set west_edge [expr {round(($core_lx + $west_channel) * $dbu)}]
-set east_edge [expr {round(($core_ux - $east_channel) * $dbu)}]
-set north_bottom [expr {round($spine_uy * $dbu)}]
-set south_top [expr {round($spine_ly * $dbu)}]
-foreach {lx ux} [list [$core xMin] $west_edge $east_edge [$core xMax]] {
-  foreach {ly uy} [list [$core yMin] $south_top $north_bottom [$core yMax]] {
-    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
-    $blockage setMaxDensity $edge_density
+set column_width [expr {2 * $macro_width + $channel}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set west_x [expr {$core_lx + $west_strip + $bank * $column_width}]
+  set east_x [expr {$west_x + $macro_width + $channel}]
+  set west_x [expr {round($west_x * $dbu) / double($dbu)}]
+  set east_x [expr {round($east_x * $dbu) / double($dbu)}]
+  set tag_port [expr {$bank / 2}]
+  set tag_way [expr {2 * ($bank % 2)}]
+  foreach inst [list [dict get $data_macros $bank 0] [dict get $data_macros $bank 1] \
+                     [dict get $data_macros $bank 2] [dict get $data_macros $bank 3] \
+                     [dict get $tag_macros $tag_port $tag_way] [dict get $tag_macros $tag_port [expr {$tag_way + 1}]]] \
+          x [list $west_x $east_x $west_x $east_x $west_x $east_x] \
+          y [list $north_y $north_y $core_ly $core_ly $tier_y $tier_y] \
+          orient {MY R0 MY R0 MY R0} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
 }
-utl::info FLW 915 "edge channels capped at $edge_density% placement density"
+utl::info FLW 910 "bank columns placed with strips of $west_strip and $east_strip um and channels of [format %.2f $channel] um"
+
+# Strips and channels
+# The pins pull the port queues, the PLB and the miss entries into the west and east strips,
+# and timing-driven placement then raises its own density target there. A partial blockage
+# over each strip, in every band, caps what the placer may put there. Each data channel is
+# capped too, so that 256 flops of the S2 fallback would still fit in it at 65%.
+set edge_density $::env(HEMIPODE_EDGE_DENSITY)
+set channel_density $::env(HEMIPODE_CHANNEL_DENSITY)
+set west_edge [expr {round(($core_lx + $west_strip) * $dbu)}]
+set east_edge [expr {round(($core_ux - $east_strip) * $dbu)}]
+foreach {lx ux} [list [$core xMin] $west_edge $east_edge [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $lx [$core yMin] $ux [$core yMax]]
+  $blockage setMaxDensity $edge_density
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set lx [expr {round(($core_lx + $west_strip + $bank * $column_width + $macro_width) * $dbu)}]
+  set ux [expr {$lx + round($channel * $dbu)}]
+  foreach {ly uy} [list [$core yMin] [expr {round(($core_ly + $data_height) * $dbu)}] \
+                        [expr {round($north_y * $dbu)}] [$core yMax]] {
+    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+    $blockage setMaxDensity $channel_density
+  }
+}
+utl::info FLW 915 "strips capped at $edge_density% and data channels at $channel_density% placement density"
 
 # Pins
 # Each interface takes one stretch of its edge, filled from the spine outwards in the order of
@@ -181,8 +184,9 @@ incr placed [place_stretch $block $dbu $fill east $spine_uy $core_uy M4]
 incr placed [place_stretch $block $dbu $miss east $spine_ly $spine_uy M4]
 incr placed [place_stretch $block $dbu $writeback east $spine_ly $core_ly M4]
 
-# APB and test on the south edge, centred on the middle channel, which leads to the spine
-set middle_channel [expr {$core_lx + $west_channel + 4 * $macro_width + 1.5 * $channel}]
+# APB and test on the south edge, under the middle of the die, from where M5 leads over the
+# south row and the tier to the spine
+set middle_channel [expr {($core_lx + $core_ux) / 2.0}]
 set south_pins {scan_in scan_en test_mode presetn pclk apb_psel apb_penable apb_pwrite apb_pprot apb_paddr apb_pstrb apb_pwdata apb_pready apb_pslverr apb_prdata scan_out}
 incr placed [place_stretch $block $dbu $south_pins south [expr {$middle_channel - 30.0}] [expr {$middle_channel + 30.0}] M5]
 

@@ -6,18 +6,59 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Bands of the floorplan, from the placed macros: the south row with the tag tier on it, the
+# spine, and the north row
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set spine_ly $core_ly
+set spine_uy $core_uy
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { set spine_ly [expr {max($spine_ly, [$box yMax] / double($dbu))}] }
+    fakeram_256x128 {
+      if {[$box yMin] / double($dbu) > ($core_ly + $core_uy) / 2.0} {
+        set spine_uy [expr {min($spine_uy, [$box yMin] / double($dbu))}]
+      }
+    }
+  }
+}
+if {$spine_uy - $spine_ly < 20.0} {
+  utl::error FLW 920 "no spine found between the tag tier and the north row"
+}
+
 # Core grid
-# Rails on M1 and M2 under every row, M5 to M7 stripes that also cross the macros, and an
-# M8/M9 mesh whose M9 straps are the block pins. The M9 pitch of 12 um puts a strap of each
-# net under every 16 um bump pad of the package model.
+# Rails on M1 and M2 under every row, M5 and M7 stripes over the whole core, and an M8/M9
+# mesh whose M9 straps are the block pins. The M9 pitch of 12 um puts a strap of each net
+# under every 16 um bump pad of the package model.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+
+# M6 by band
+# The spine holds most of the logic and gets a pair every 5.4 um. Over the macro rows M6 is
+# the only free horizontal layer, and the macros draw 2.5 or 1.5 mW each, so a pair every
+# 16.2 um serves them and the strips and channels beside them.
+set dense_pitch 5.4
+set sparse_pitch 16.2
+set bands [list \
+  [list $core_ly $spine_ly $sparse_pitch] \
+  [list $spine_ly $spine_uy $dense_pitch] \
+  [list $spine_uy $core_uy $sparse_pitch]]
+foreach band $bands {
+  lassign $band band_ly band_uy pitch
+  set offset [expr {$band_ly - $core_ly + 0.513}]
+  set count [expr {int(($band_uy - $band_ly - 1.0) / $pitch) + 1}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch \
+    -offset $offset -number_of_straps $count
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,19 @@
+# Global route of the placed database before the clock tree, to judge a floorplan: overflow
+# by layer, the congestion report and a picture of the congestion map
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/place_route_probe_congestion.rpt
+report_wire_length -net * -global_route -summary
+
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -resolution 0.5 $::env(REPORTS_DIR)/place_route_probe.png
+}
+gui::show $view false
