@@ -13,10 +13,10 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
  The agents also check the links and the walker port:
  
    - mem_rd and mem_wb transfers need a credit, and fill credits never exceed four
-@@ -92,8 +97,12 @@
-                               memory in turn, STATUS reads, a flush under traffic
-   +test=conflict +seed=3      two sets only, one word on both ports, overlapping
-                               stores of both ports, more pages than PLB entries
+@@ -95,8 +100,12 @@
+                               then both ports storing into banks 0 and 1 of clean
+                               lines that all sit in way 0, so that both store
+                               buffers fill and name the same data macros
 -  +test=plb +seed=4           refills after reset, rights of every kind, range
 -                              entry, unmapped address, alignment before the PLB,
 +  +test=plb +seed=4           refills after reset, rights of every kind, a range
@@ -30,7 +30,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
                                one bit off in every entry slot, walker
 --- a/tb/hemipode_vdc_tb.sv
 +++ b/tb/hemipode_vdc_tb.sv
-@@ -302,6 +302,7 @@
+@@ -309,6 +309,7 @@
    logic answer_kind;
    logic [1:0] answer_size;
    logic [51:0] answer_vpn;
@@ -38,7 +38,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
    logic [11:0] answer_domain;
    logic answer_read;
    logic answer_write;
-@@ -374,7 +375,7 @@
+@@ -381,7 +382,7 @@
        return;
      end
      page = pages.lookup(a.domain, a.addr[63:12]);
@@ -47,7 +47,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
        a.expect_fault = 1;
        a.kinds_allowed = 4'b0001;
      end
-@@ -1114,6 +1115,7 @@
+@@ -1128,6 +1129,7 @@
    function automatic void prepare_answer(logic [11:0] domain, logic [51:0] vpn);
      page_t page = pages.lookup(domain, vpn);
      answer_domain = domain;
@@ -55,7 +55,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
      if (page == null) begin
        answer_kind = 1'b0;
        answer_size = 2'd0;
-@@ -1125,7 +1127,10 @@
+@@ -1139,7 +1141,10 @@
      answer_kind = page.range;
      answer_size = 2'(page.size);
      answer_vpn = page.vpn;
@@ -67,7 +67,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
        logic [51:0] junk = 52'(rng.next());
        if (page.size == 1) answer_vpn[8:0] = junk[8:0];
        else if (page.size >= 2) answer_vpn[17:0] = junk[17:0];
-@@ -1187,6 +1192,7 @@
+@@ -1201,6 +1206,7 @@
          answer_kind = page.range;
          answer_size = 2'(page.size);
          answer_vpn = page.vpn;
@@ -75,7 +75,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
          answer_domain = page.domain;
          answer_read = page.read;
          answer_write = page.write;
-@@ -1198,13 +1204,15 @@
+@@ -1212,13 +1218,15 @@
        plb_fill_kind = answer_kind;
        plb_fill_size = answer_size;
        plb_fill_vpn = answer_vpn;
@@ -93,7 +93,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
          if (!answer_unsolicited) begin
            walk_busy = 0;
            count_refills++;
-@@ -1629,7 +1637,7 @@
+@@ -1644,7 +1652,7 @@
      void'(pages.map(DOMAIN_A, REGION_B, 2, 1, 1));
      void'(pages.map(DOMAIN_A, REGION_H, 1, 1, 1));
      for (int k = 0; k < SMALL_PAGE_COUNT; k++) void'(pages.map(DOMAIN_A, small_page(k), 0, small_read(k), small_write(k)));
@@ -104,7 +104,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
    task automatic read_id();
 --- a/tb/vdc_tb_cases.svh
 +++ b/tb/vdc_tb_cases.svh
-@@ -388,6 +388,120 @@
+@@ -412,6 +412,120 @@
      plb_clear();
    endtask
  
@@ -225,7 +225,7 @@ Final RTL drop bench: the walker answers range refills with base, limit and righ
    task automatic test_plb();
      int walks_before;
      access_t a;
-@@ -416,12 +530,14 @@
+@@ -440,12 +554,14 @@
      drain();
      require(count_faults[0] >= 8, "rights faults missing");
  
