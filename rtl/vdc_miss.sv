@@ -163,18 +163,24 @@ module vdc_miss (
     input logic [3:0][7:0] entry_set,
     input logic [4:0]      drained
   );
-    choice_t result;
-    logic    waiting;
+    choice_t    result;
+    logic       waiting;
+    logic       slot;
+    logic       flush;
+    logic [1:0] entry;
 
     waiting = beats[0][0] || beats[1][0];
-    result.slot = (beats[0][0] && beats[1][0]) ? second_older : beats[1][0];
-    result.flush = walking && (!waiting || walk_turn);
-    result.entry = fill_id[result.slot];
-    result.set = result.flush ? walk_set : entry_set[result.entry];
+    slot = (beats[0][0] && beats[1][0]) ? second_older : beats[1][0];
+    flush = walking && (!waiting || walk_turn);
+    entry = fill_id[slot];
+    result.slot = slot;
+    result.flush = flush;
+    result.entry = entry;
+    result.set = flush ? walk_set : entry_set[entry];
     result.any = waiting || walking;
-    result.failed = !result.flush && beats[result.slot][1] && errors[result.slot];
+    result.failed = !flush && (slot ? beats[1][1] && errors[1] : beats[0][1] && errors[0]);
     result.hold = waiting && (|errors);
-    result.go = result.any && (result.flush ? drained[4] : drained[{1'b0, result.entry}]);
+    result.go = result.any && (flush ? drained[4] : drained[{1'b0, entry}]);
     return result;
   endfunction
 
