@@ -27,7 +27,9 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
 LAYOUT_DONT_USE := $(PLATFORM_DONT_USE) SDFL*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+# The flow's steps on one command line depend on each other's files, so they run one at a time
+# even under make ci's two jobs
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VERILOG_FILES='$(FLOW_RTL)' $(FLOW_ARGS)
 
 COMMON_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
