@@ -111,9 +111,10 @@ Units and cell count
 Each unit is one module in its own file. The planned figures were estimated
 for ASAP7 before any synthesis. The synthesized figures come from a second
 mapping of the RTL with bank columns, with the hierarchy kept (``make
-synth-units``) so that each unit's cells stay apart. The flow's own flat
-synthesis of the same RTL gives 56,907 cells, because it optimises across the
-unit boundaries.
+synth-units``) so that each unit's cells stay apart, before the miss unit's
+command was registered. The flow's own flat synthesis gave 56,907 cells for that
+RTL and gives 55,999 with the registered command (run r16), because it optimises
+across the unit boundaries.
 
 .. list-table:: Cells by unit
    :header-rows: 1

@@ -6,7 +6,7 @@ Each row is a flow run that decided something, with its own record. Timing is th
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
 clocks up to placement and the built tree after it. No run has reached detailed routing yet,
-so the DRC column is empty. Area is the standard-cell area (macros left out) and the
+so the DRC column is empty. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::
@@ -223,3 +223,39 @@ placement is the same as r10's. Global routing of r12 (r13, ``r13_global_route.r
 converge: two thirds of the overflow lies over the macros, where M6 is the only horizontal
 layer. On the placed database the platform's layer reserve of 0.25 accounts for most of it
 (84,958 of overflow against 7,007 with 0.10), and the rest sits on M6 and M4.
+   * - r14 (``r14_r15_bank_columns.rst``)
+     - working tree before 3ec232a (bank columns, port forwarding as before)
+     - placement, post-place repair; crossing table
+     - -343.9 (-158.9 repaired)
+     - -54.4 repaired
+     - not read
+     - not run
+     - not run
+     - 56,907 synthesized; 9,746 um2 placed (44.2%)
+   * - r15 (``r14_r15_bank_columns.rst``)
+     - 3ec232a less its miss-unit command change
+     - placement, global route probe, clock tree with repairs
+     - -435.5 (-176.2 repaired); -226.5 after the tree
+     - -63.9 repaired; -158.3 after the tree
+     - +1.4 after the tree
+     - 313 (placed database, ten extra iterations)
+     - not run
+     - 9,727 um2 placed (44.1%), 11,337 um2 after the tree (51.4%)
+   * - final revision (``r14_r15_bank_columns.rst``)
+     - 3ec232a with eco/final_drop, less the miss-unit command change
+     - placement and clock tree (``make final-cts``)
+     - -163.9 after the tree
+     - -45.9 after the tree
+     - +4.0 after the tree
+     - not run
+     - not run
+     - 60,234 synthesized; 11,955 um2 after the tree (54.2%)
+   * - r16 (``r14_r15_bank_columns.rst``)
+     - b282bf2, clean clone, ``.ci/run``
+     - placement, post-place repair, CI's checks
+     - -428.1 (-165.4 repaired)
+     - -43.2 repaired
+     - not read
+     - not run
+     - not run
+     - 55,999 synthesized; 73,169 cells, 9,646 um2 placed (43.8%)

@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Base revision after the clock tree, run r12](runs/r12_cts.png)
+![Base revision after the clock tree, run r15](runs/r15_cts.png)
 
-*Base revision after the clock tree (run r12): data macros in the north and south rows, tag macros in the middle tier, standard cells in red, clock gates and buffers in green.*
+*Base revision after the clock tree (run r15): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the spine between, standard cells in red, clock gates and buffers in green.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,104 +18,77 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## State
 
-The base revision's RTL is complete at full size and passes its testbench and the mutant bar. It
-is placed on the designed floorplan with its eight scan chains stitched, and its clock tree is
-built and legal (run r12). It is **not signed off**: global routing of r12 did not converge
-(run r13, overflow of 29,360 or more after ten extra iterations, mostly over the macros), so no
-detailed routing, GDS or whole sign-off run exists, and `signoff/pending` lists every sign-off
-check that is open, with its reason. The bench and mutant figures come from
-`signoff run signoff/hemipode_vdc.toml --only lock,design,bench,mutants` on commit 9070460 (run r11),
-the placement figures from run r10 (commit 14a10c9), the clock tree figures from run r12
-(commit 9070460 on r10's placement); [runs/README.rst](runs/README.rst) lists the runs.
+The base revision's RTL is complete at full size, with the data macros grouped in bank columns,
+and passes its testbench, the mutant bar and 100% line and branch coverage. It is placed on the
+bank-column floorplan with its eight scan chains, and its clock tree has been built once on that
+floorplan (run r15). It is **not signed off**: placed setup misses by far, global routing of
+the placed design ends with one track of overflow, and no detailed routing, GDS or whole
+sign-off run exists. `signoff/pending` lists every open sign-off check with its reason.
+
+The bench, mutant and coverage figures and the placement figures come from run r16, the landing
+check of commit b282bf2 from a clean clone (`.ci/run`, 8 threads for the flow), which stopped at
+the spine's density with the range entries' reserve; that miss was then listed in
+`signoff/pending` and `.ci/run` passed on commit 97f1010 with the placed build kept. Later
+commits change documents and records only. The crossing
+table, global route and clock tree figures come from run r15, made in the working tree on the
+RTL of commit 3ec232a less its miss-unit command change;
+[runs/r14_r15_bank_columns.rst](runs/r14_r15_bank_columns.rst) has the record and
+[runs/README.rst](runs/README.rst) lists every run.
 
 Closed:
-- specification, interface, review table with a test or check for every finding, integration notes
-- the two Murphi protocol models (`make model`, 23 minutes, every rule shown to matter by a failing variant)
-- transaction-level reference model and a twelve-run testbench written from the specification
-- full RTL with `PLB_ENTRIES` = 16, four-state check, final drop as a patch (eco/final_drop)
-- mutants: 27 of 30 caught over all modules (90%), 19 of 20 in control logic
-- constraints for both modes, flow through detailed placement with content-hashed stages, floorplan check
-- placed setup slack of -6.0 ps and every region at or under 65% (run r10)
-- eight scan chains stitched after global placement, checked by the floorplan check and by a shift simulation of the placed netlist
-- a clock tree within the clock limits at every corner (run r12, placement parasitics)
+- specification, interface, review table with a test or check for every finding DR-1 to DR-16, RV-1 to RV-6, SP-1 and SP-2, integration notes
+- the two Murphi protocol models (`make model`; the pipeline model now keeps one access per bank)
+- transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case (stores due beside a victim or flush read of their bank)
+- RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check; final drop as a patch (eco/final_drop)
+- coverage 100% of lines and branches with five written exclusions, in CI
+- bank-column floorplan by script, grid by region, and the floorplan check that holds it (fails on the old arrangement)
+- crossing table script, and a global route probe of the placed design
+- CI runs the bench and the flow side by side
+- final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- cell count far above the planned 47,000 at every legal `PLB_ENTRIES` (below)
-- setup after the clock tree: -47.2 ps with placement parasitics (run r12)
-- routability: global routing overflows, mostly on the horizontal layers over the macros and in the spine (run r13)
-- detailed routing, GDS and the whole sign-off (all of `signoff/pending`)
-- utilisation after the tree, 56.1% for the base revision, against about 52% planned
-- coverage in CI, the final revision's synthesis and placement, the RTL freeze and the outline
+- **Setup at placement**: -165.4 ps after repair (TNS -43.2 ns, run r16), against -55 ps. Run r15 showed two causes in the RTL: the miss unit's command as a deep function of the fill flags, and each port's hit reaching the pair multiplexers of all four columns through about 380 ps of fan-out. The miss unit's command now comes from registered per-slot flags (commit 3ec232a), but r16's worst path still runs from one of them (`u_miss.slot_ready`) through the command and the arbiter to a column's set address. The S2 fallback of the specification (way select in S3) is the planned answer to the second if the RTL cannot shorten it.
+- **Setup after the tree**: -226.5 ps with placement parasitics (run r15), against -25 ps.
+- **Routability**: the global route of r15's placed design at the platform's reserve ends with 313 of overflow after ten extra iterations (282 in the spine) and with one, on M6 in the spine, after thirty, down from 84,958 on the first floorplan. Detailed routing waits for a global route with none, after the tree.
+- **Spine density with the range entries' reserve**: 66.8% at r16's placement, listed in `signoff/pending`; the final revision placed with its tree read 68.0%.
+- **Region density after the tree**: the west strip (67.3%, 69.8%), the east strip beside the north row (65.8%) and the spine (66.4%) go over 65% once the tree and 4,198 hold buffers are in (run r15).
+- **Detailed routing, GDS and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`).
+- **Outline and RTL freeze**: the final revision measured 11,955 um2 after its tree (54.2% of the present core), but with setup 160 to 230 ps short its area will still move, so the outline is not derived and the RTL is not frozen. The final revision's floorplan does not yet read the die, rows and pins from the base's routed database, which does not exist yet.
+- **Cell count**: 55,999 cells after synthesis against the planned 47,000 (ceiling 94,000), with `PLB_ENTRIES` at its lowest legal value. The design is neither padded nor cut.
+- **Mutant survivors** (tb/README, "Known limits"): the parity way select, port 1's walk grant, a claimed-entry flag, and two arbiter candidates held back more often than needed (throughput only).
+- **Known design gaps** (doc/design_review.rst, "Open"): a parity error in one tag copy can leave a line in two ways of the other copy; the parity path has no test from the ports.
+- The floorplan check reads scan enables on the `scan_en` net itself, so on a database whose `scan_en` is buffered (after the tree) it reports every flop as off `scan_en`.
+- CI took 29 minutes from a clean clone up to the floorplan check in run r16, against the 20 minutes aimed at. The bench, coverage and mutant checks each spend about 7 minutes building the bench since the DR-14 and coverage cases were added, and they run beside the flow.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Load/store throughput | 2 accesses per cycle to different banks | 2.000 | bench `+test=workload` |
-| Fill rate, clean victims, idle ports | 1 line every 2 cycles | 0.500 fills per cycle | bench `+test=workload` |
-| Hit latency | at most 5 cycles | 4 | bench `+test=workload` |
-| Store stream, two ports into the same two banks | 1 access per cycle (derived) | 1.035 | bench `+test=store_stream` |
-| Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | bench `+test=store_stream` |
-| Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%), 19 of 20 (95%) | `make ci-bench` |
-| Cells | about 47,000 (ceiling 94,000) | 78,303 after synthesis, 91,667 placed, 96,224 after the tree | runs r10, r12 |
+| Load/store throughput | 2 accesses per cycle to different banks | 2.000 | r16, bench `+test=workload` |
+| Fill rate, clean victims, idle ports | 1 line every 2 cycles | 0.500 fills per cycle | r16, bench `+test=workload` |
+| Hit latency | at most 5 cycles | 4 | r16, bench `+test=workload` |
+| Store stream, two ports into the same two banks | 1 access per cycle (derived) | 1.035 | r16, bench `+test=store_stream` |
+| Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | r16, bench `+test=store_stream` |
+| Fill rate, dirty victims | (measured only) | 0.200 | r16, bench `+test=workload` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | r16, `make ci-bench` |
+| Coverage | 90% of lines and branches | 100%: 940 of 940 lines, 396 of 396 branches, with five written exclusions | r16, `make ci-bench` |
+| Cells | about 47,000 (ceiling 94,000) | 55,999 after synthesis, 73,169 placed | r16 |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
-| Placed setup slack, SS, func | -55 ps or better at placement | -6.0 ps (TNS -0.051 ns) | run r10 |
-| Placed hold slack | not negative | +9.5 ps | run r10 |
-| Setup and hold after the tree, placement parasitics | met at sign-off | -47.2 ps (TNS -0.478 ns), hold +4.1 ps | run r12 |
-| Utilisation, base | about 52% | 51.6% placed, 56.1% after the tree | runs r10, r12 |
-| Region density | at most 65% each | spine 56.0%, west 53.6%, east 47.5%, interior 39.6%, spine with reserve 62.8% | run r10 |
-| SLVT share | at most 35% of cells | 5.1% | run r10 |
-| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,480 or 1,481 flops on `clk` chains, 59 on `pclk`; shift simulation passes | run r10 placement, `make scan-shift` |
-| Clock skew, SS / TT / FF | (reported) | 62.9 / 48.7 / 40.7 ps on `clk` | run r12, `scripts/clock_report.tcl` |
-| Clock insertion, SS | (reported) | 419 ps mean on `clk`, 191 ps on `pclk` | run r12 |
-| Clock pin slew, TT | at most 60 ps | 17.6 ps | run r12 |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 29.4 ps (SS), 23.1 ps (TT) | run r12 |
-| Outline | about 1.4 to 1 | 189.1 x 265.1 um core (1.40), die 191.2 x 267.3 um; not frozen | run r10 |
-| Global route overflow | none | 29,360 or more on 15,867 tiles, stopped | run r13 |
+| Placed setup slack, SS, func | -55 ps or better at placement | -165.4 ps (TNS -43.2 ns) | r16 |
+| Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -226.5 ps, hold +1.4 ps | r15 |
+| Utilisation, base | about 52% at the freeze | 43.8% placed; 51.4% after the tree (r15) | r16, r15 |
+| Region density | at most 65% each, net of keep-outs | strips 42.8 to 51.6%, data channels 19.6 to 24.3% (38.3 to 42.9% with the fallback flops), tier channels 49.4 to 54.8%, spine 60.4%; spine with the range entries 66.8%, a miss | r16 |
+| SLVT share | at most 35% of cells | 6.4% of 73,169 cells | r16 |
+| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,483 or 1,484 flops on each `clk` chain, 59 on `pclk`; shift simulation passes | r16 |
+| Clock skew, SS / TT / FF | (reported) | 92.4 / 63.6 / 51.1 ps on `clk` | r15, `make clock-report` |
+| Clock insertion, SS | (reported) | 462 ps mean on `clk`, 189 ps on `pclk` | r15 |
+| Clock pin slew, TT | at most 60 ps | 19.7 ps | r15 |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 47.2 ps (SS), 33.1 ps (TT) | r15 |
+| Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
+| Global route overflow, placed design | none | 313 after ten extra iterations, 1 after thirty | r15, `make place-route-probe` |
+| Final revision, area after its tree | 56% at the freeze | 11,955 um2, 54.2% of the present core | `make final-cts` |
+| Outline | about 1.4 to 1 | 189.1 x 265.1 um core (1.40), die 191.2 x 267.3 um; not frozen | |
 | IR drop, DRC, LVS, routed timing, power, sign-off | see `signoff/pending` | not run | none |
-
-The bench figures come from `signoff run signoff/hemipode_vdc.toml --only lock,design,bench,mutants`
-on commit 9070460 in run r11 (the RTL of 3db3da5 with the bench of 9aa9a18). Runs r08, r10 and r11
-were made from clean clones of the commits named, with 8 threads; r12 ran the clock tree stage
-of commit 9070460 by hand on r10's database (5 threads). Run r10's placement and run r12's tree
-are from the same RTL as the landing.
-
-## Open items
-
-Every open item has a row in `signoff/pending` with its figure.
-
-- **Routability**: global routing of run r12 was stopped in its tenth extra iteration with an
-  overflow of 29,360 or more on 15,867 tiles (run r13). Two thirds of it lies over the macros,
-  where M6 is the only horizontal layer. On the placed database, the platform's reserve of a
-  quarter of every layer accounts for most of it: 84,958 of overflow with the stock adjustment
-  of 0.25, 7,007 with 0.10, still on M6 and M4, and 2,858 with 0.10 on a trial floorplan whose
-  tag tier sits against the south row. The next runs judge a smaller reserve on the
-  horizontal layers, with a detailed route to see whether it is safe, and floorplan relief for
-  the east-west traffic, at global route before the clock tree (runs/r13_global_route.rst).
-- **Routing and sign-off**: no detailed routing or GDS exists, so every layout and sign-off check
-  is open. The routing, final and GDS stages are written (`flow/layout.mk`, `make final`) and
-  `make signoff` runs the whole sign-off after them, but only global routing has been started on
-  this design.
-- **Setup after the tree**: -47.2 ps with placement parasitics (run r12), at the data macros'
-  inputs and port 0's S3 data registers. Timing is repaired again after global routing.
-- **Utilisation**: the tree and its repairs took the base revision from 51.6% to 56.1%, the
-  figure planned for the final revision. The 795 clock gate copies, 3,563 hold buffers and the
-  `scan_en` buffer tree are most of it. The outline is not yet re-derived.
-- **Cell count**: 78,303 cells after synthesis against the planned 47,000, with `PLB_ENTRIES` at 16,
-  the lowest legal value. `vdc_miss` and `vdc_port` are each about twice their estimates, and the
-  S1 rework for timing added registered candidates. The design is neither padded nor cut; the
-  ceiling of the locked limits (94,000) holds.
-- **Mutant survivors** (tb/README, "Known limits"): the parity way select (tag parity errors cannot
-  be made from the ports), port 1's walk grant (changes no output), and a claimed-entry flag of
-  port 0 that only delays a fill by a few cycles, which the specification does not bound.
-- **Not yet built**: coverage in CI, the final revision's synthesis and placement, the RTL freeze
-  and the outline.
-- **Known design gaps** (doc/design_review.rst, "Open"): a parity error in one tag copy can leave a
-  line in two ways of the other copy; the parity path has no test from the ports.
-- The clock report was run by hand on run r12's database, one corner at a time, with placement
-  parasitics; `make clock-report` has so far run only on a database without a tree, where it
-  failed as it should (runs/clock_report.rst).
 
 ## Tools
 
@@ -129,7 +102,7 @@ Debian package `rumur` with gcc.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the landing test: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks; the four-state check; synthesis, floorplan and placement with the floorplan check; the scan shift simulation and its failing demonstration; sign-off's early checks on the placed database |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, side by side with the flow; the four-state check; synthesis, floorplan and placement with the floorplan check; the scan shift simulation and its failing demonstration; sign-off's early checks on the placed database |
 | `make bench` | sign-off's bench check on the RTL |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset, and its failing demonstration |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist, and shows the check failing on a cut chain |
@@ -142,5 +115,8 @@ Debian package `rumur` with gcc.
 | `make place-early` | `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the clock report, the scan shift simulation and the whole sign-off run (hours) |
 | `make final-rtl` | applies the final drop's patch (eco/final_drop) to a copy of the RTL in build/final/rtl |
+| `make final-cts` | synthesizes, places and builds the tree of the final revision in the base floorplan (build/final/flow) |
+| `CROSSING_DB=X.odb openroad -no_init -exit scripts/crossing_table.tcl` | nets across each vertical cut, out of each channel and across the tag tier, against the free tracks there |
+| `make place-route-probe` | global route of the placed design before the tree, with the congestion report and map |
 
 `build/` is a scratch folder. The flow writes into build/flow, sign-off into build/signoff.
