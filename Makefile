@@ -53,7 +53,15 @@ final-rtl:
 # Final revision synthesized, placed and given its clock tree in the base's floorplan, to
 # measure its area
 FINAL_WORK := $(CURDIR)/build/final/flow
-FINAL_RTL = $(addprefix $(CURDIR)/build/final/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FINAL_RTL = $(patsubst $(FLOW_ROOT)/%,$(FLOW_ROOT)/build/final/%,$(FLOW_RTL))
+
+# design_final.json is generated: design.json with every RTL and bench path moved to the
+# patched copies in build/final
+design_final.json: design.json
+	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	  d["files"] = ["build/final/" + f for f in d["files"]]; \
+	  b["files"] = ["build/final/" + f for f in b["files"]]; b["inc"] = ["build/final/" + f for f in b["inc"]]; \
+	  open("$@", "w").write(json.dumps(d, indent=2) + "\n")'
 
 .PHONY: final-cts
 final-cts: final-rtl
