@@ -208,6 +208,14 @@ and 2.000.
 r16: landing check
 ------------------
 
+Two landing checks before it failed early and decided a fix each. On commit aac2c7e the
+four-state check stopped at once, because Icarus refused the miss unit's new choice function
+(``A hierarchical reference (`result.slot') is not allowed in a constant expression``); the
+function was rewritten with plain locals (52b4e70). On 52b4e70 the post-placement repair started
+before detailed placement had written its database (``3_5_place_dp.odb does not exist``),
+because make ci's two jobs reached the flow's own make; the flow's steps now run with -j 1
+(b282bf2).
+
 ``.ci/run`` from a clean clone of commit b282bf2 (the miss unit's command from registered
 per-slot flags, 8 threads for the flow, the bench beside it with 6) took 29 minutes up to the
 floorplan check. Synthesis gave 55,999 cells. Setup was -428.1 ps before repair and -165.4 ps

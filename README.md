@@ -29,7 +29,7 @@ The bench, mutant and coverage figures and the placement figures come from run r
 check of commit b282bf2 from a clean clone (`.ci/run`, 8 threads for the flow), which stopped at
 the spine's density with the range entries' reserve; that miss was then listed in
 `signoff/pending` and `.ci/run` passed on commit 97f1010 with the placed build kept. Later
-commits change documents and records only. The crossing
+commits change documents, records and two Makefile rules that CI does not use. The crossing
 table, global route and clock tree figures come from run r15, made in the working tree on the
 RTL of commit 3ec232a less its miss-unit command change;
 [runs/r14_r15_bank_columns.rst](runs/r14_r15_bank_columns.rst) has the record and
