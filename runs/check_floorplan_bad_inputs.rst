@@ -118,3 +118,18 @@ renamed) passes every arrangement row, with channels of 6.998 to 6.999 um and th
 above the south row. Its density rows miss, however. Four of the six strip regions and two data
 channels are above 65% there, and seven of the eight data channels once their fallback flops
 are added.
+
+Scan enables behind buffers
+---------------------------
+
+After the clock tree, ``scan_en`` reaches the flops through repair buffers, and the check read
+every flop as off ``scan_en``. It now follows each SE net back through buffers and inverters to
+the port, and counts an SE pin as on ``scan_en`` only when an even number of inverters lie on
+the way. On the final revision's tree database (``make final-cts``) the row passes with 10,958
+scanned flops (that database misses its utilisation and five density rows, so the check exits
+1 on it either way). The same database with the SE pins of three scan flops moved to the net of
+``scan_in[0]`` by an odb script fails the row:
+
+.. code-block:: text
+
+   scan flops    0 plain, 3 SE off scan_en, 10958 scanned    every flop SDFH on scan_en    MISS

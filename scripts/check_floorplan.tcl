@@ -535,7 +535,41 @@ foreach bterm [$block getBTerms] {
 result "supply pins" [join [dict keys $supply_pins] ,] $top_supply_layer [expr {[dict keys $supply_pins] eq $top_supply_layer}]
 
 # Scan flops and chains
-set scan_en_net [[$block findBTerm scan_en] getNet]
+# An SE pin counts as on scan_en when buffers, or an even number of inverters, lead back to the port
+proc from_port {net port} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^INV} $master_name]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master_name]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set scan_en_nets [dict create]
 set plain 0
 set enable_faults 0
 set flops {}
@@ -548,8 +582,17 @@ foreach inst [$block getInsts] {
     incr plain
     continue
   }
-  if {[[$inst findITerm SE] getNet] ne $scan_en_net} {
+  set enable_net [[$inst findITerm SE] getNet]
+  if {$enable_net eq "NULL"} {
     incr enable_faults
+  } else {
+    set name [$enable_net getName]
+    if {![dict exists $scan_en_nets $name]} {
+      dict set scan_en_nets $name [from_port $enable_net scan_en]
+    }
+    if {![dict get $scan_en_nets $name]} {
+      incr enable_faults
+    }
   }
   lappend flops $inst
 }
