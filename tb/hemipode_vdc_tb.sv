@@ -1815,22 +1815,25 @@ module hemipode_vdc_tb;
     tick(4);
     rst_n = 1'b1;
 
+    // Each case runs in its own fork, which Verilator emits as a separate coroutine. Verilator
+    // expands every task call in place, and a single coroutine holding all the cases took gcc
+    // over five minutes to compile.
     case (test_name)
-      "workload": test_workload();
-      "store_stream": test_store_stream();
-      "random": test_random();
-      "conflict": test_conflict();
-      "plb": test_plb();
-      "miss": test_miss();
-      "hazard": test_hazard();
-      "apb": test_apb();
-      "errors": test_errors();
-      "reset": test_reset();
-      "reset_sweep": test_reset_sweep();
-      "coverage": test_coverage();
+      "workload": fork test_workload(); join
+      "store_stream": fork test_store_stream(); join
+      "random": fork test_random(); join
+      "conflict": fork test_conflict(); join
+      "plb": fork test_plb(); join
+      "miss": fork test_miss(); join
+      "hazard": fork test_hazard(); join
+      "apb": fork test_apb(); join
+      "errors": fork test_errors(); join
+      "reset": fork test_reset(); join
+      "reset_sweep": fork test_reset_sweep(); join
+      "coverage": fork test_coverage(); join
       default: fail({"unknown test '", test_name, "'"});
     endcase
-    if ($test$plusargs("coverage")) test_coverage();
+    if ($test$plusargs("coverage")) fork test_coverage(); join
     finish_run();
   end
 

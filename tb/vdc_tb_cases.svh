@@ -1212,7 +1212,9 @@
       end
     end
 
-    bank_column_case();
+    // A fork of its own keeps this case out of the hazard run's coroutine, whose compile time
+    // grows faster than its length
+    fork bank_column_case(); join
 
     flush("hazard final flush", 1);
   endtask
