@@ -7,12 +7,14 @@ CONFIG := signoff/hemipode_vdc.toml
 .PHONY: help ci ci-bench bench lint model signoff xcheck final-rtl
 
 help:
-	@echo "make ci        checks run on every landing (bench, mutants, flow to placement, floorplan check, scan shift, early sign-off)"
-	@echo "make bench     sign-off bench check on the RTL"
-	@echo "make lint      Verilator lint of the RTL"
-	@echo "make model     Murphi protocol models (needs rumur)"
-	@echo "make place     flow through detailed placement"
-	@echo "make signoff   flow to GDS, clock report, scan shift and the whole sign-off run (hours)"
+	@echo "make ci             checks run on every landing (bench, mutants, flow to placement, floorplan check, scan shift, early sign-off)"
+	@echo "make bench          sign-off bench check on the RTL"
+	@echo "make lint           Verilator lint of the RTL"
+	@echo "make model          Murphi protocol models (needs rumur)"
+	@echo "make place          flow through detailed placement"
+	@echo "make final-gds      final revision to GDS in the base's outline and pins (BASE_DB)"
+	@echo "make final-outline  die, rows, tracks and pins of the final revision against the base's"
+	@echo "make signoff        both revisions to GDS, clock report, scan shift, outline check and sign-off runs (hours)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hemipode_vdc sim/models/*.sv $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
@@ -50,10 +52,20 @@ scan-shift: place
 final-rtl:
 	eco/final_drop/apply.sh
 
-# Final revision synthesized, placed and given its clock tree in the base's floorplan, to
-# measure its area
+# Final revision
+# The final RTL is implemented again in build/final/flow with flow/config_final.mk, which takes
+# the die, the rows, the tracks and every signal pin from the base's routed database (BASE_DB)
+# through a floorplan DEF. Before the base is routed, BASE_DB may name one of its earlier
+# databases, whose floorplan is the same.
 FINAL_WORK := $(CURDIR)/build/final/flow
+FINAL_RESULTS = $(FINAL_WORK)/results/asap7/hemipode_vdc/base
+FINAL_REPORTS = $(FINAL_WORK)/reports/asap7/hemipode_vdc/base
 FINAL_RTL = $(patsubst $(FLOW_ROOT)/%,$(FLOW_ROOT)/build/final/%,$(FLOW_RTL))
+FINAL_DEF = $(FINAL_WORK)/base_floorplan.def
+BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/layout.mk FLOW_WORK=$(FINAL_WORK) \
+  FLOW_RTL='$(FINAL_RTL)' FLOW_CONFIG=$(FLOW_DIR)/config_final.mk \
+  FLOW_FLOORPLAN_INPUTS='$(FINAL_DEF) $(FLOW_SCRIPTS)/floorplan_final.tcl $(FLOW_SCRIPTS)/base_tracks.tcl'
 
 # design_final.json is generated: design.json with every RTL and bench path moved to the
 # patched copies in build/final
@@ -63,12 +75,47 @@ design_final.json: design.json
 	  b["files"] = ["build/final/" + f for f in b["files"]]; b["inc"] = ["build/final/" + f for f in b["inc"]]; \
 	  open("$@", "w").write(json.dumps(d, indent=2) + "\n")'
 
-.PHONY: final-cts
-final-cts: final-rtl
-	$(MAKE) --no-print-directory -f flow/flow.mk cts FLOW_WORK=$(FINAL_WORK) FLOW_RTL='$(FINAL_RTL)'
+.PHONY: final-floorplan-def final-floorplan final-cts final-gds final-outline
 
-# Whole sign-off of the routed base revision, outside CI
+# Floorplan DEF of the base, written again whenever the base database changes. The final
+# floorplan hashes the DEF, so it reruns only when the die, rows, tracks or pins have moved.
+final-floorplan-def:
+	@$(STAGE) base_floorplan $(FINAL_WORK)/stamps -i $(BASE_DB) $(FLOW_SCRIPTS)/base_floorplan.tcl \
+	  -o $(FINAL_DEF) \
+	  -- env BASE_DB=$(BASE_DB) BASE_FLOORPLAN_DEF=$(FINAL_DEF) \
+	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_SCRIPTS)/base_floorplan.tcl
+
+final-floorplan: final-rtl final-floorplan-def
+	$(FINAL_FLOW) floorplan
+
+# Clock tree of the final revision, to measure its area
+final-cts: final-rtl final-floorplan-def
+	$(FINAL_FLOW) cts
+
+final-gds: final-rtl final-floorplan-def
+	$(FINAL_FLOW) final
+
+# Die, core, rows, tracks and pins of the final revision against the base's
+OUTLINE_REFERENCE ?= $(BASE_DB)
+OUTLINE_DB ?= $(FINAL_RESULTS)/6_final.odb
+final-outline:
+	@mkdir -p $(FINAL_REPORTS)
+	OUTLINE_REFERENCE=$(OUTLINE_REFERENCE) OUTLINE_DB=$(OUTLINE_DB) \
+	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_same_outline.tcl \
+	  | tee $(FINAL_REPORTS)/check_same_outline.txt; exit $${PIPESTATUS[0]}
+
+# Whole sign-off of both revisions, outside CI
+# A miss of the base's sign-off run does not stop the final revision, whose flow needs only the
+# base's routed database. The target fails at the end if either revision missed.
 signoff: final
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
 	tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/hemipode_vdc
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/hemipode_vdc || status=1; \
+	if $(MAKE) --no-print-directory design_final.json final-gds; then \
+	  $(MAKE) --no-print-directory final-outline || status=1; \
+	  $(SIGNOFF) run signoff/hemipode_vdc_final.toml --out build/signoff/hemipode_vdc_final || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status

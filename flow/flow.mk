@@ -16,6 +16,13 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_SDC := $(FLOW_ROOT)/constraints/func.sdc
 FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
 FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+
+# Design settings
+# The final revision passes its own file, which includes config.mk, so both are hashed.
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
+FLOW_CONFIGS := $(strip $(FLOW_DIR)/config.mk $(filter-out $(FLOW_DIR)/config.mk,$(abspath $(FLOW_CONFIG))))
+FLOW_FLOORPLAN_INPUTS ?=
+
 STAGE := bash $(FLOW_SCRIPTS)/stage.sh
 SCAN_LOGS := bash $(FLOW_SCRIPTS)/scan_logs.sh
 
@@ -29,21 +36,21 @@ LAYOUT_DONT_USE := $(PLATFORM_DONT_USE) SDFL*
 
 # The flow's steps on one command line depend on each other's files, so they run one at a time
 # even under make ci's two jobs
-ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VERILOG_FILES='$(FLOW_RTL)' $(FLOW_ARGS)
 
-COMMON_INPUTS := $(FLOW_SDC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
+COMMON_INPUTS := $(FLOW_SDC) $(FLOW_CONFIGS) $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh
 
 .PHONY: synth floorplan place floorplan-check place-early synth-units place-report
 .PHONY: clock-report cts cts-stage synth-stage floorplan-stage place-stage place-route-probe
 
 # Synthesis
-# Settings below the Floorplan heading of config.mk leave synthesis alone
+# Settings below the Floorplan heading of each settings file leave synthesis alone
 SYNTH_SETTINGS := $(FLOW_STAMPS)/synth_settings.mk
 
 synth:
 	@mkdir -p $(FLOW_STAMPS)
-	@sed '/^# Floorplan$$/,$$d' $(FLOW_DIR)/config.mk > $(SYNTH_SETTINGS)
+	@sed -s '/^# Floorplan$$/,$$d' $(FLOW_CONFIGS) > $(SYNTH_SETTINGS)
 	@$(STAGE) synth $(FLOW_STAMPS) -i $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SETTINGS) $(FLOW_DIR)/flow.mk $(FLOW_SCRIPTS)/scan_logs.sh \
 	  -o $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk synth-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
@@ -57,7 +64,7 @@ synth-stage:
 
 # Floorplan, macros, taps and power grid
 floorplan: synth
-	@$(STAGE) floorplan $(FLOW_STAMPS) -i $(FLOW_RESULTS)/1_synth.odb $(COMMON_INPUTS) \
+	@$(STAGE) floorplan $(FLOW_STAMPS) -i $(FLOW_RESULTS)/1_synth.odb $(COMMON_INPUTS) $(FLOW_FLOORPLAN_INPUTS) \
 	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/pdn.tcl \
 	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_floorplan_stage.tcl \
 	  -o $(FLOW_RESULTS)/2_floorplan.odb \

@@ -133,3 +133,58 @@ scanned flops (that database misses its utilisation and five density rows, so th
 .. code-block:: text
 
    scan flops    0 plain, 3 SE off scan_en, 10958 scanned    every flop SDFH on scan_en    MISS
+
+Outline check against the base
+------------------------------
+
+The final revision reads its die, rows, tracks and signal pins from the base's routed database,
+and ``scripts/check_same_outline.tcl`` (``make final-outline``) holds its result to that
+database. It compares die and core area, every row (origin, site, orientation and site count),
+the track patterns of each layer, and every pin's direction, layers and shapes, and exits with 1
+on any difference, listing the first ten of each item.
+
+The base had not been routed yet, so its placed database from the run before stood in as the
+reference (``build/final_fp/base_stand_in.odb``, a copy of ``3_place.odb``). The final
+revision was synthesized and floorplanned with ``flow/config_final.mk`` in its own work area,
+and nothing after the floorplan was run. The command was:
+
+.. code-block:: text
+
+   make final-outline FINAL_WORK=build/final_fp/flow BASE_DB=build/final_fp/base_stand_in.odb \
+     OUTLINE_DB=build/final_fp/flow/results/asap7/hemipode_vdc/base/2_floorplan.odb
+
+To see it fail, the two pins ``ls0_req_addr[3]`` and ``ls0_req_addr[4]`` were swapped in a copy
+of the stand-in by an odb script kept outside the repository. The check then lists both:
+
+.. code-block:: text
+
+   pins             1680 pins                                        1680 pins                                        MISS
+   pins:
+     pin ls0_req_addr[3]: INPUT M4 (0.000 191.808) to (0.200 191.832), reference INPUT M4 (0.000 191.568) to (0.200 191.592)
+     pin ls0_req_addr[4]: INPUT M4 (0.000 191.568) to (0.200 191.592), reference INPUT M4 (0.000 191.808) to (0.200 191.832)
+   check_same_outline: 1 of 6 items differ
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, against the stand-in
+     - Exit
+     - Items that differ
+   * - final revision's ``2_floorplan.odb``
+     - 0
+     - none (1,680 pins, 4,957 rows)
+   * - stand-in with the two pins swapped
+     - 1
+     - pins (2)
+   * - an earlier base floorplan, cut with a 1.0 um row halo beside the macros instead of 0.5 um
+     - 1
+     - rows (8,745 differences, 212 sites against 222 in the west row segments)
+   * - final revision floorplanned from the swapped copy (``BASE_DB`` on it)
+     - 1
+     - pins (the same two); against the swapped copy itself it exits with 0
+
+The last row shows that the pins come from the base database and not from
+``flow/scripts/floorplan.tcl``, which places them again from the outline and would have put the
+two bits back in order. Changing ``BASE_DB`` wrote a new floorplan DEF, and the floorplan stage
+reran while synthesis was kept. The check has not yet been run on the base's routed
+``6_final.odb`` against the final revision's.
