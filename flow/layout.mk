@@ -1,30 +1,44 @@
 # Routing stages of Hemipode-VDC, after flow.mk's clock tree
 # Kept apart from flow.mk, whose content the earlier stages hash.
 
-.PHONY: grt grt-stage route route-stage final final-stage
+.PHONY: grt grt-stage route route-stage eco eco-stage final final-stage
 
 # Global route, with setup and hold repair on its parasitics
+# The placed probe of r15 still lost overflow at its thirtieth extra iteration (313 after ten,
+# 19 after twenty, 1 after thirty), so the router gets up to sixty.
+GRT_ARGS := -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
 grt: cts
 	@$(STAGE) grt $(FLOW_STAMPS) -i $(FLOW_RESULTS)/4_cts.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \
 	  -o $(FLOW_RESULTS)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk grt-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
 grt-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_1_grt
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' GLOBAL_ROUTE_ARGS='$(GRT_ARGS)' do-5_1_grt
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_1_grt.log
 
 # Detailed route and filler cells
 route: grt
 	@$(STAGE) route $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_1_grt.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \
-	  -o $(FLOW_RESULTS)/5_route.odb \
+	  -o $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk route-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
 route-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_2_route.log
 
+# ECO on the routed database, which gives the routed result
+eco: route
+	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/eco.tcl \
+	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+
+eco-stage:
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
+
 # Final database, report and GDS
-final: route
+final: eco
 	@$(STAGE) final $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_route.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/final_report_setup.tcl \
 	  -o $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk final-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'

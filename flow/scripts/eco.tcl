@@ -1,0 +1,140 @@
+# ECO on the routed database: setup and hold repair on extracted parasitics, then an
+# incremental route of the nets that changed
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report [file join $::env(REPORTS_DIR) 5_4_eco.rpt]
+
+# Extracted parasitics
+# The platform has one extraction corner, which serves both timing corners.
+proc extract_and_read {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+proc timing_summary {title} {
+  puts "\n$title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract_and_read 5_4_eco_before
+sta::redirect_file_begin $report
+timing_summary "Before the ECO"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+
+# Cells and connections before the changes
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# Repair
+# Filler cells go first so that new and resized cells find room. Cells that the repair leaves
+# alone stay locked while the placement is legalised, so only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]
+      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
+utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+# Incremental detailed route, fill and supply connections
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Timing after the ECO on new parasitics
+extract_and_read 5_4_eco_after
+sta::redirect_file_append_begin $report
+puts "\nECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
+timing_summary "After the ECO"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+sta::redirect_file_end
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
