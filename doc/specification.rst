@@ -499,7 +499,7 @@ arbiter two write candidates, chosen a cycle ahead and held in registers.
 The arbiter grants A or B, never both, so a port writes at most one entry per
 cycle. Because the candidates are registers, every bank's write bus comes from
 registers only (the candidates and the miss unit's line), and the grants steer
-enables and addresses but never the data. For the same reason no buffer
+the enables but never the data. For the same reason no buffer
 writes in a cycle in which the miss unit may write a macro.
 
 A full buffer writes A in the highest class of the arbiter. In a buffer that is
@@ -508,10 +508,12 @@ does so from the cycle after the claim, because the fill cannot start before it
 and a port that reads its bank on every cycle would otherwise keep it waiting
 for ever. The claim flags are registered, so in the first cycle of a claim an
 older unclaimed entry may still be written first in the highest class. Otherwise the buffer writes A or B in the lowest class, into a bank
-that no S1 access of either port asks for and no higher class takes in that
-cycle. An entry that makes
+that no S1 access of either port and no miss-unit command asks for, and no
+buffer in the highest class takes, in that cycle. The buffer steps aside for such a request even
+when it is not granted. An entry that makes
 its line dirty therefore waits for a cycle without any S1 access, since every
-S1 access reads the tags of its copy.
+S1 access reads the tags of its copy, and without a command on the tags of its
+way.
 
 When both buffers' candidates name one bank, in the same way or not, port 0's go
 first, unless in the previous cycle only port 1's buffer was in the highest
@@ -599,14 +601,31 @@ keeps them off the S1 grant path.
      - as class 3
    * - 5
      - any other store buffer (candidate A or B)
-     - as class 1, only in a bank that no S1 access asks for and no higher
-       class takes
+     - as class 1, only in a bank and tag macros that no S1 access or command
+       asks for and no class 1 buffer takes
 
 A tag write always goes to both copies of a way in the same cycle. Every S1
 access reads all four tag macros of its copy, so a tag write holds both ports'
 S1 for that cycle. In a cycle in which the miss unit may write a macro (an
 install, or the invalidation of a flush step) no store buffer writes, whatever
 its class.
+
+The set address of a bank is not built from the grants, which settle late in
+the cycle. It is taken from the first of these that names the bank: a class 1
+buffer that writes it, the miss-unit command, an S1 access, and otherwise the
+store-buffer owner, which is chosen from registers like the write data. Each
+user in this order keeps off whatever the ones before it ask for, so the first
+one that names a bank is the one granted it. When both ports' S1 accesses name
+the bank, the choice between them uses only the turn and the holds of each port
+alone, because a hold that they share leaves the bank unused. A bank that
+nobody is granted has its enables low, so its address does not matter.
+
+For example, the miss unit asks for all four banks to read a dirty victim,
+while port 0's full buffer writes bank 1 and port 1's buffer, not full, holds
+a word for bank 2. The read-out waits for the full buffer, bank 1 takes the
+full buffer's set, and banks 0, 2 and 3 take the victim's set with their
+enables low. Port 1's buffer waits too, although bank 2 stays unused in that
+cycle.
 
 Memories
 ========

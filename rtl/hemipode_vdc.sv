@@ -165,6 +165,10 @@ module hemipode_vdc #(
   logic [3:0]            data_src_port1;
   logic [1:0][3:0]       data_src_b;
   logic [3:0]            tag_src_port1;
+  logic [3:0]            data_addr_high;
+  logic [3:0]            data_addr_cmd;
+  logic [3:0]            data_addr_s1;
+  logic [3:0]            data_addr_p1;
   logic [1:0][3:0]       sb_claimed;
   logic [1:0][3:0]       sb_valid;
   logic [1:0][3:0][7:0]  sb_set;
@@ -550,7 +554,11 @@ module hemipode_vdc #(
     .tag_sel_init   (tag_sel_init),
     .data_src_port1 (data_src_port1),
     .data_src_b     (data_src_b),
-    .tag_src_port1  (tag_src_port1)
+    .tag_src_port1  (tag_src_port1),
+    .data_addr_high (data_addr_high),
+    .data_addr_cmd  (data_addr_cmd),
+    .data_addr_s1   (data_addr_s1),
+    .data_addr_p1   (data_addr_p1)
   );
 
   // ------------------------------------------------------------------ tag macros
@@ -614,6 +622,10 @@ module hemipode_vdc #(
       .sel_sb0   (sel_sb0),
       .sel_sb1   (sel_sb1),
       .sel_cmd   (data_sel_cmd[b]),
+      .addr_high (data_addr_high[b]),
+      .addr_cmd  (data_addr_cmd[b]),
+      .addr_s1   (data_addr_s1[b]),
+      .addr_p1   (data_addr_p1[b]),
       .src_cmd   (cmd_window),
       .src_port1 (data_src_port1[b]),
       .src_b0    (data_src_b[0][b]),

@@ -7,10 +7,11 @@
 // macro in both copies. A bank serves one read of one to four ways or one write, because its
 // four macros share one set address and one write bus, so data conflicts are checked on banks.
 //
-// The write data of every bank is chosen from registers only, so the grants steer enables and
-// addresses but never the data. Each port offers two registered candidates (A, and B in another
-// bank), a registered flag says which port's candidates own a bank that both name, and a
-// store buffer never writes while the miss unit may write.
+// The write data of every bank is chosen from registers only, so the grants steer the enables
+// but never the data. Each port offers two registered candidates (A, and B in another bank), a
+// registered flag says which port's candidates own a bank that both name, and a store buffer
+// never writes while the miss unit may write. The set address of a bank is picked by priority
+// from the conditions that the grants are built from, so it never waits for a grant.
 
 module vdc_arbiter (
   input  logic                  clk,
@@ -61,7 +62,14 @@ module vdc_arbiter (
   // write data sources of each bank, from registers
   output logic [3:0]            data_src_port1,
   output logic [1:0][3:0]       data_src_b,
-  output logic [3:0]            tag_src_port1
+  output logic [3:0]            tag_src_port1,
+
+  // set address source of each bank, highest first: a full store buffer, the miss unit
+  // command, an S1 access (port 1's when set), else the store buffer owner
+  output logic [3:0]            data_addr_high,
+  output logic [3:0]            data_addr_cmd,
+  output logic [3:0]            data_addr_s1,
+  output logic [3:0]            data_addr_p1
 );
 
   // The banks that a set of data macros falls in
@@ -168,26 +176,34 @@ module vdc_arbiter (
 
   assign sb_allowed = !init_active && !cmd_window;
 
-  // full store buffers
+  // Full store buffers. What they would take is worked out from registers, and sb_allowed is
+  // applied last, so that the command and the other buffers do not wait for the window decode.
+  logic [1:0] high_ready;
+  logic [3:0] high_ready_data;
+  logic [3:0] high_ready_tag;
   logic [1:0] high_go;
   logic [3:0] high_data;
-  logic [3:0] high_tag;
 
   for (genvar p = 0; p < 2; p++) begin : g_high
-    assign high_go[p] = sb_allowed && sb_high[p] && a_valid[p] && !a_blocked[p];
+    assign high_ready[p] = sb_high[p] && a_valid[p] && !a_blocked[p];
   end
 
-  assign high_data = ({4{high_go[0]}} & a_bank[0]) | ({4{high_go[1]}} & a_bank[1]);
-  assign high_tag = ({4{high_go[0]}} & a_tag_use[0]) | ({4{high_go[1]}} & a_tag_use[1]);
+  assign high_ready_data = ({4{high_ready[0]}} & a_bank[0]) | ({4{high_ready[1]}} & a_bank[1]);
+  assign high_ready_tag = ({4{high_ready[0]}} & a_tag_use[0]) | ({4{high_ready[1]}} & a_tag_use[1]);
+  assign high_go = {2{sb_allowed}} & high_ready;
+  assign high_data = {4{sb_allowed}} & high_ready_data;
 
   // Miss unit command. A victim or flush read takes the banks of its way, so a full buffer
-  // writing another way of one of them goes first.
+  // writing another way of one of them goes first. In the write window no buffer goes, so the
+  // conflict is checked against the registered candidates in parallel with the window decode.
   logic [3:0]      cmd_data;
   logic [1:0][3:0] cmd_tag;
+  logic [3:0]      cmd_tag_any;
+  logic            cmd_meets_high;
 
-  assign cmd_grant = !init_active && cmd_valid
-                  && !(|(cmd_bank_own & high_data))
-                  && !(|((cmd_tag_own[0] | cmd_tag_own[1]) & high_tag));
+  assign cmd_tag_any = cmd_tag_own[0] | cmd_tag_own[1];
+  assign cmd_meets_high = (|(cmd_bank_own & high_ready_data)) || (|(cmd_tag_any & high_ready_tag));
+  assign cmd_grant = !init_active && cmd_valid && (cmd_window || !cmd_meets_high);
   assign cmd_data = {4{cmd_grant}} & cmd_bank_own;
   assign cmd_tag[0] = {4{cmd_grant}} & cmd_tag_own[0];
   assign cmd_tag[1] = {4{cmd_grant}} & cmd_tag_own[1];
@@ -199,14 +215,17 @@ module vdc_arbiter (
 
   // A tag write always goes to both copies, so it stops both ports' S1 reads. The miss unit
   // command holds S1 by what it may take, which covers its grant and keeps the command's own
-  // conditions off the S1 grant.
-  logic [1:0] cmd_blocks;
+  // conditions off the S1 grant. The full buffers are taken before sb_allowed: in the window
+  // the command's request holds both ports anyway, so the window decode stays off the S1
+  // grant. s1_ready keeps the conditions that differ between the ports.
+  logic [1:0] s1_ready;
 
   for (genvar p = 0; p < 2; p++) begin : g_s1
-    assign cmd_blocks[p] = cmd_request
-                        && (request_hold[p] || (|request_tag[p]) || (|(request_bank & s1_use[p])));
-    assign s1_free[p] = s1_req[p] && !init_active && !s1_claimed[p] && !cmd_blocks[p]
-                     && !(|high_tag) && !(|(high_data & s1_use[p]));
+    assign s1_ready[p] = s1_req[p] && !s1_claimed[p]
+                      && !(cmd_request && (request_hold[p] || (|request_tag[p])));
+    assign s1_free[p] = s1_ready[p] && !init_active
+                     && !(cmd_request && (|(request_bank & s1_use[p])))
+                     && !(|high_ready_tag) && !(|(high_ready_data & s1_use[p]));
   end
 
   // Two accesses of one class on one bank take turns. Port 1 goes first when port 0 won the
@@ -232,27 +251,33 @@ module vdc_arbiter (
     end
   end
 
-  // Store buffers into the banks that are left. They step aside for every S1 request, granted
-  // or not, so that their grant does not wait for the S1 grants. Candidate B is clean, so it
-  // needs its bank only.
-  logic [3:0] taken_data;
-  logic [3:0] taken_tag;
-  logic       tags_read;
-  logic [1:0] low_a;
-  logic [1:0] low_b;
+  // Store buffers into the banks that are left. They step aside for every S1 request and for
+  // whatever the miss unit command asks for, granted or not, so that their grant waits for
+  // neither the S1 grants nor the command grant. Candidate B is clean, so it needs its bank
+  // only. As for the full buffers, sb_allowed comes last.
+  logic [1:0][3:0] s1_named;
+  logic [3:0]      taken_data;
+  logic [3:0]      taken_tag;
+  logic            tags_read;
+  logic [1:0]      a_fits;
+  logic [1:0]      b_fits;
+  logic [1:0]      low_a;
+  logic [1:0]      low_b;
 
-  assign taken_data = high_data | cmd_data
-                    | ({4{s1_req[0]}} & s1_use[0])
-                    | ({4{s1_req[1]}} & s1_use[1]);
-  assign taken_tag = high_tag | cmd_tag[0] | cmd_tag[1];
+  assign s1_named[0] = {4{s1_req[0]}} & s1_use[0];
+  assign s1_named[1] = {4{s1_req[1]}} & s1_use[1];
+  assign taken_data = high_ready_data | cmd_bank_own | s1_named[0] | s1_named[1];
+  assign taken_tag = high_ready_tag | cmd_tag_any;
   assign tags_read = |s1_req;
 
   for (genvar p = 0; p < 2; p++) begin : g_low
-    assign low_a[p] = sb_allowed && !high_go[p] && a_valid[p] && !a_blocked[p]
-                   && !(|(a_bank[p] & taken_data))
-                   && !(a_dirty[p] && (tags_read || |(a_tag_use[p] & taken_tag)));
-    assign low_b[p] = sb_allowed && !high_go[p] && !low_a[p] && b_valid[p] && !b_blocked[p]
-                   && !(|(b_bank[p] & taken_data));
+    assign a_fits[p] = !high_ready[p] && a_valid[p] && !a_blocked[p]
+                    && !(|(a_bank[p] & taken_data))
+                    && !(a_dirty[p] && (tags_read || |(a_tag_use[p] & taken_tag)));
+    assign b_fits[p] = !high_ready[p] && !a_fits[p] && b_valid[p] && !b_blocked[p]
+                    && !(|(b_bank[p] & taken_data));
+    assign low_a[p] = sb_allowed && a_fits[p];
+    assign low_b[p] = sb_allowed && b_fits[p];
   end
 
   assign grant_a = high_go | low_a;
@@ -269,5 +294,20 @@ module vdc_arbiter (
   assign data_sel_cmd = cmd_data;
   assign tag_sel_cmd = cmd_tag;
   assign tag_sel_init = init_active;
+
+  // Set address sources. A full buffer's bank is kept from the command and from S1, S1 keeps
+  // off whatever the command may take, and the other buffers keep off all three, so the first
+  // source below that names a bank is the one granted it, if anyone is. A bank that nobody is
+  // granted has its enables low, so its address does not matter.
+  assign data_addr_high = high_data;
+  assign data_addr_cmd = cmd_bank_own;
+  assign data_addr_s1 = s1_named[0] | s1_named[1];
+
+  // Where both ports name a bank, port 1's access is picked from the conditions that differ
+  // between the ports, because those they share hold both and leave the bank idle
+  logic port1_wins;
+
+  assign port1_wins = s1_ready[1] && (port1_first || !s1_ready[0]);
+  assign data_addr_p1 = ~s1_named[0] | ({4{port1_wins}} & s1_named[1]);
 
 endmodule

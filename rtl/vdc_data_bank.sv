@@ -1,6 +1,7 @@
 // One word bank: the four way macros of the bank with one set address and one write bus for
 // the whole column. A bank takes one access per cycle, a read of its ways or one write, so the
-// bank's single owner drives the address and the write data of all four macros. The read data
+// bank's single owner drives the address and the write data of all four macros. The address
+// is chosen by priority from early selects and the grants drive only the enables. The read data
 // is pre-selected by the way of the bank's reader in S2, first within the north pair (ways 0
 // and 1) and the south pair (ways 2 and 3), then between the pairs, so one word leaves the bank.
 
@@ -13,6 +14,12 @@ module vdc_data_bank (
   input  logic [3:0]   sel_sb0,
   input  logic [3:0]   sel_sb1,
   input  logic         sel_cmd,
+
+  // set address source, highest first
+  input  logic         addr_high,
+  input  logic         addr_cmd,
+  input  logic         addr_s1,
+  input  logic         addr_p1,
 
   // write data sources, chosen from registers
   input  logic         src_cmd,
@@ -44,31 +51,39 @@ module vdc_data_bank (
   output logic [127:0] rdata
 );
 
-  logic         sb0_owns;
-  logic         sb1_owns;
   logic [7:0]   sb0_set;
   logic [7:0]   sb1_set;
+  logic [7:0]   sb_set;
+  logic [7:0]   port_set;
   logic [127:0] sb0_data;
   logic [127:0] sb1_data;
   logic [127:0] sb_data;
   logic [7:0]   addr;
   logic [127:0] wdata;
 
-  assign sb0_owns = |sel_sb0;
-  assign sb1_owns = |sel_sb1;
-
+  // A store buffer's set and data come from the same register selects, so whichever buffer
+  // writes the bank, full or not, gets its own set
   assign sb0_set = src_b0 ? b0_set : a0_set;
   assign sb1_set = src_b1 ? b1_set : a1_set;
+  assign sb_set = src_port1 ? sb1_set : sb0_set;
   assign sb0_data = src_b0 ? b0_data : a0_data;
   assign sb1_data = src_b1 ? b1_data : a1_data;
   assign sb_data = src_port1 ? sb1_data : sb0_data;
 
   // set address of the column
-  assign addr = ({8{sel_p0}} & p0_set)
-              | ({8{sel_p1}} & p1_set)
-              | ({8{sb0_owns}} & sb0_set)
-              | ({8{sb1_owns}} & sb1_set)
-              | ({8{sel_cmd}} & cmd_set);
+  assign port_set = addr_p1 ? p1_set : p0_set;
+
+  always_comb begin
+    if (addr_high) begin
+      addr = sb_set;
+    end else if (addr_cmd) begin
+      addr = cmd_set;
+    end else if (addr_s1) begin
+      addr = port_set;
+    end else begin
+      addr = sb_set;
+    end
+  end
 
   // The data ignores the grants, since it only counts when a write enable is high
   assign wdata = src_cmd ? cmd_word : sb_data;
