@@ -32,13 +32,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-# Core of 189.054 x 265.14 um (1.40 to 1) for 52% of the area left by the 28,090 um2 of macros.
-# The last placement held 11,455 um2 of cells (8,995 um2 synthesized, 760 um2 from the scan
-# swap, then 17% of buffers, sizing and taps), so the free area is 22,029 um2. The die adds
-# four rows all round. The west and east channels hold the port queues and the link buffers
-# and are sized for about 60% there; the three interior channels share the rest of the width.
-export CORE_AREA = 1.08 1.08 190.134 266.22
-export DIE_AREA = 0 0 191.214 267.3
+# Core of 189.054 x 275.94 um (1.46 to 1). The width comes from the four bank columns and the
+# strips. The height is the two data rows and the tag tier plus a spine of 63.7 um: after the
+# clock tree of r17 the spine held 5,659 um2 of cells on 8,225 um2 of rows (68.8%, 52.9 um
+# tall), and the final revision's range entries add about 540 um2, so the spine needs about
+# 9,540 um2 of rows for 65%. It gets 9,900 um2 (62.6% with the range entries), and its
+# horizontal tracks grow by the same fifth. The die adds four rows all round.
+export CORE_AREA = 1.08 1.08 190.134 277.02
+export DIE_AREA = 0 0 191.214 278.1
 export HEMIPODE_WEST_STRIP = 12.5
 export HEMIPODE_EAST_STRIP = 14.8
 export HEMIPODE_EDGE_DENSITY = 60
