@@ -1130,14 +1130,24 @@ specification's two figures fix this reading, because about 4,000 more cells on
 The macros take 28,090 um2: 16 data macros of 16.72 by 84 um and 8 tag macros of
 16.72 by 42 um.
 
-The core is 189.054 by 265.14 um (1.40 to 1) inside a die of 191.214 by
-267.3 um. It was sized for the first RTL, whose placed base revision held
-11,455 um2 of cells. With bank columns the placed base holds 9,727 um2, 44.1% of
-the 22,036 um2 left by the macros (run r15). The outline is fixed at RTL freeze
-from the final revision's area after its clock tree, so that the final revision
-sits at 56%, and it is not fixed yet. The die is taller than wide, because the two
-84 um data rows and the 42 um tag tier (210 um together) do not fit across the
-short side.
+The core is 189.054 by 275.94 um (1.46 to 1) inside a die of 191.214 by
+278.1 um. The width is set by the eight macros of a row, the strips and the
+channels (see Widths). The height is the two 84 um data rows, the 42 um tag tier
+and the spine, and the spine is sized by its own density rather than by the
+total. After the clock tree of r17 on a spine of 52.9 um, the spine held
+5,659 um2 of cells on 8,225 um2 of rows (68.8%), while the data channels stood
+between 21% and 28%. The final revision's range entries add about 540 um2 there.
+A spine of 63.7 um gives 9,900 um2 of rows, so the final revision's spine comes
+to about 63% and the base's to 57%, and the spine's horizontal tracks grow by a
+fifth, where r17's global route had its overflow.
+
+The price is utilisation. On the 24,078 um2 left by the macros, r17's base after
+its tree (11,267 um2) is at 46.8% and the final revision after its tree
+(11,955 um2) at 49.7%, against about 52% and 56%. The spine binds, so shrinking
+the whole would only overfill it, and moving logic out of the spine into the
+data channels is the way back towards the utilisation figures. The die is taller
+than wide, because the two data rows and the tag tier (210 um together) do not
+fit across the short side.
 
 Arrangement
 -----------
@@ -1167,7 +1177,7 @@ pins. Neighbouring pairs abut back to back, since those faces have no pins, so a
 row has four channels and the strips (W, E) face no macro pins. The eight tag
 macros stand as one tier directly on the south row, in the same columns and
 orientations: port 0's copy in columns 0 and 1, port 1's in columns 2 and 3. The
-spine above the tier is then one band, 52.9 um tall, with every horizontal layer
+spine above the tier is then one band, 63.7 um tall, with every horizontal layer
 free. Macros are placed in R0 or MY only, so their M4 pins stay on a vertical
 edge. M8 and M9 carry power only.
 
