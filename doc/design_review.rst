@@ -188,10 +188,11 @@ Review findings). What no test covers is listed under `Open`_.
        needs both ways of every channel registered ahead of it: 256 flops a
        channel, 2,048 in all (about 750 um2), not 1,024.
      - medium
-     - The fallback is 256 flops a channel ahead of the pre-selection, and each
-       data channel is capped so that they would fit at 65%.
-     - the floorplan check's density of each data channel with 256 flops
-       added, and the placed S2 read path at SS (runs r14 and r15)
+     - The way select moved to S3: each channel holds its pair's 256 word
+       flops ahead of the pre-selection, and each data channel stays under
+       65% with them.
+     - the floorplan check's density of each data channel, which now holds the
+       flops, and the placed S2 and S3 read paths at SS (runs r14, r15 and r19)
    * - DR-16
      - About 1,800 signals cross the middle of the die, not 1,100, once the
        miss allocation of whole accesses, the parked load's word, port 1's

@@ -24,7 +24,7 @@ links and registers are specified in the interface document
 
 The block is built in ASAP7 at 900 MHz as one flat level, ``hemipode_vdc``, with
 24 SRAM macros. The specification asks for about 47,000 cells, and synthesis of
-the bank-column RTL gives about 57,000 (see `Units and cell count`_). There are
+the bank-column RTL gives about 59,000 (see `Units and cell count`_). There are
 two revisions. The base revision is described here. The final revision adds
 four base-and-bound range entries to the PLB and keeps the base's outline and
 pins (see `Final revision`_).
@@ -113,8 +113,9 @@ for ASAP7 before any synthesis. The synthesized figures come from a second
 mapping of the RTL with bank columns, with the hierarchy kept (``make
 synth-units``) so that each unit's cells stay apart, before the miss unit's
 command was registered. The flow's own flat synthesis gave 56,907 cells for that
-RTL and gives 55,999 with the registered command (run r16), because it optimises
-across the unit boundaries.
+RTL and 55,999 with the registered command (run r16), because it optimises
+across the unit boundaries. With the read registers of the bank columns it
+gives 58,944.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -140,7 +141,7 @@ across the unit boundaries.
      - 2,496
    * - ``vdc_data_bank`` (x4)
      - the four way macros of one word bank, its write multiplexer and set
-       address, its read pre-selection
+       address, its read registers and pre-selection
      - 9,000
      - 5,092
    * - ``vdc_hit`` (x2)
@@ -166,7 +167,7 @@ across the unit boundaries.
      - 500
      - 440
    * - top level
-     - S2 gather of the bank buses for both ports
+     - S3 gather of the bank buses for both ports
      -
      - 1,465
    * - Total
@@ -186,7 +187,9 @@ and four queue entries of a full 128-bit access. The S1 rework for timing added
 registered candidates on top. The bank columns brought the data macros' logic
 down from 22,712 cells, when each of the sixteen macros had its own write
 multiplexer and each way selected a bank for each port, to 5,092, and took the
-way select of the victim line out of the miss unit.
+way select of the victim line out of the miss unit. The figures were taken
+before the macros' read data was registered in the columns (see `Read data
+path`_), which adds 2,048 flops and 16 clock gates to ``vdc_data_bank``.
 
 Pipeline
 ========
@@ -210,23 +213,24 @@ next edge.
    * - S2
      - E1 to E2
      - tag read-out, compare and parity, PLB match and rights, alignment check,
-       way pre-selection in the bank columns and gather of the port's column
-       (see `S2 data path`_), forwarding, outcome registered (hit, miss, fault
+       the data macros' words and the reader's way registered in the bank
+       columns, forwarding source chosen, outcome registered (hit, miss, fault
        or replay)
    * - S3
      - E2 to E3
-     - response register loaded, store merged into the store buffer, miss entry
-       allocated
+     - way pre-selection in the bank columns and gather of the port's column
+       (see `Read data path`_), forwarded word taken, response register
+       loaded, store merged into the store buffer, miss entry allocated
    * - Response
      - E3 to E4
      - ``rsp_valid`` high for one cycle, sampled by the core at E4
 
 A hit therefore returns at E4, four cycles after acceptance, against the
-specification's five. The spare cycle is kept for one change only. If the way
-select cannot close in S2, both ways of every pair of facing macros are
-registered at E2 ahead of the pair multiplexers (256 flops a pair, 2,048 in
-all), and the pre-selection, merge and gather move into S3. The floorplan keeps
-room for those flops beside each pair.
+specification's five. The word of a hit is selected in S3, not in S2, because
+the hit way is known only late in S2 (see `Timing budget`_). Both ways of every
+pair of facing macros are registered at E2 ahead of the pair multiplexers (256
+flops a pair, 2,048 in all), so S2 ends at the tag compare and S3 starts from
+registers placed beside the macros.
 
 In S1 a port reads all four ways of one bank, and its own copy of the four tag
 macros. Two ports therefore proceed together whenever their banks differ.
@@ -302,14 +306,32 @@ Two ports in S1 on the same bank always conflict, and the order between them is
 given in `Arbitration`_. Two accesses to one word are in one bank, so they never
 pass S1 in the same cycle.
 
-S2 data path
-------------
+Read data path
+--------------
 
 The data macros stand in four bank columns (``vdc_data_bank``), one for each
 word bank, and a column holds the four ways of its bank. A column has at most
 one reader in S2: the port whose S1 access it served in the cycle before, or
-the miss unit in the cycle after a victim or flush read. The reader's way
-selects the word inside the column, so that one 128-bit bus leaves each column.
+the miss unit in the cycle after a victim or flush read. At E2 the column
+registers the words of its macros and the reader's way, one 128-bit register
+for each macro, next to its pair. In S3 the registered way selects the word
+inside the column, so that one 128-bit bus leaves each column.
+
+.. list-table:: Read registers in a column
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Register
+     - Bits
+     - Loaded at E2
+   * - Word of way ``w``
+     - 128 each
+     - from the macro's output, when the column has a port reader or the miss
+       unit reads way ``w``, else held
+   * - Read way
+     - 4
+     - one-hot way of the reader in S2, zero without a reader or when the
+       reader missed, in every cycle
 
 .. list-table:: Read selection in a column
    :header-rows: 1
@@ -331,19 +353,26 @@ selects the word inside the column, so that one 128-bit bus leaves each column.
 The way is one-hot. For a port it is the hit way of its tag compare
 (``vdc_hit``), taken by the column whose bank the port's S2 registers name. For
 the miss unit it is a register that is loaded with the read's way at the edge
-that ends the read, so it selects in the cycle in which the macros' data is out.
-A column without a reader, or whose reader missed, drives zero.
+that ends the read, so the column registers it with the macros' data one edge
+later. A column whose read way is zero drives zero in S3.
 
-Each port's S2 word is the OR of the four column buses, each gated by whether
-the port's S2 access is in that bank, which comes from the S2 registers. A
+Each port's S3 word is the OR of the four column buses, each gated by a
+register that is set at E2 when the port's S2 access was in that bank. A
 victim or flush read takes the four column buses side by side as the line, bank
-0 in bits 127:0. Forwarding from the store buffers and the stores in S3 then
-replaces the port's word when a newer copy exists (see `Store buffer`_).
+0 in bits 127:0, two cycles after the read. Forwarding from the store buffers
+and the stores in S3 then replaces the port's word when a newer copy exists
+(see `Store buffer`_).
 
 For example, port 0 loads from bank 2 and hits in way 3, while port 1 loads from
-bank 0 and hits in way 0. Column 2 takes way 3 in its south pair and merges the
-south pair, and column 0 takes way 0 in its north pair. Port 0's gather passes
-only column 2's bus and port 1's only column 0's.
+bank 0 and hits in way 0. At E2 column 2 registers its four words and way 3,
+and column 0 its four words and way 0. In S3 column 2 takes way 3 in its south
+pair and merges the south pair, and column 0 takes way 0 in its north pair.
+Port 0's gather passes only column 2's bus and port 1's only column 0's.
+
+The registers decouple the column from the next access. A bank that a port
+reads in S1 while the previous reader's word is selected in S3 loads its
+registers only at the following edge, and a store-buffer write or an install
+into the bank in S3 does not change the registered word.
 
 S2 outcome
 ----------
@@ -392,10 +421,10 @@ S3
 --
 
 In S3 a hit or fault loads the port's response register. A store that hits
-merges its enabled bytes into the word read in S2 (or forwarded to it) and
-leaves the merged word in the port's store buffer, and its response is given at
-the same edge. A miss moves the whole access into its miss entry, and gives no
-response until the fill.
+merges its enabled bytes into the word that the columns registered at E2 (or
+the word forwarded to it) and leaves the merged word in the port's store
+buffer, and its response is given at the same edge. A miss moves the whole
+access into its miss entry, and gives no response until the fill.
 
 Replay slot
 -----------
@@ -523,8 +552,31 @@ made a cycle ahead, like the candidates.
 In S2 every access looks for its word (set, bank and tag) in both ports'
 buffers and in both ports' stores in S3. A store in S3 is newer than any buffer
 entry, and the newest copy is forwarded. Forwarding compares addresses only, so
-it does not wait for the hit, and after the column gather it adds one
-multiplexer.
+it does not wait for the hit. The choice is registered at E2 with its word, and
+in S3 the forwarded word replaces the gathered one with one multiplexer.
+
+.. list-table:: Forwarded word, registered at E2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Newest copy in S2
+     - Taken in S3 from
+   * - own port's store in S3
+     - the own buffer entry that the store takes at E2, chosen by a one-hot
+       register
+   * - other port's store in S3
+     - the other port's buffer entry that the store takes at E2, chosen the
+       same way
+   * - a buffer entry
+     - a 128-bit register loaded at E2 with the entry's word
+   * - none
+     - the column gather
+
+A store in S3 merges its word only late in S3, so a load in S2 behind it does
+not take that word at E2. The store's merged word is written into a free
+buffer entry at that same edge, and the entry cannot be freed and taken again
+before the next edge, so the load reads it there in S3. Every forwarded word
+therefore comes from registers in S3.
 
 Response register
 -----------------
@@ -681,10 +733,11 @@ The four macros of bank ``b`` form one column (instance
 bank's one owner in the cycle, and each has its own enable and write enable. A
 bank therefore serves either a read of any of its ways at one set or a write of
 one way in a cycle, as `Arbitration`_ grants it. Its read data leaves through
-the pre-selection of `S2 data path`_.
+the registers and the pre-selection of `Read data path`_.
 
-A macro read returns data in the cycle after the read. Its output is not used
-after a cycle in which the macro was not enabled. A read in the cycle of a write
+A macro read returns data in the cycle after the read, and the column registers
+it at the end of that cycle. Its output is not used after a cycle in which the
+macro was not enabled. A read in the cycle of a write
 to the same macro returns the old data, but the arbiter never grants a read and
 a write in one bank.
 
@@ -824,8 +877,9 @@ A fill runs as one miss-unit command, step by step, in class 2 of the arbiter.
        flight
      - the four data macros of the victim way
    * - Capture
-     - only for a dirty victim: the read-out line written into the write-back
-       entry
+     - only for a dirty victim: the read-out line registered in the columns.
+       The write-back entry is loaded from the columns at the end of the next
+       cycle, which for a fill is the install
      - none
    * - Install
      - all four banks of the way written (a parked store's bytes merged in),
@@ -893,11 +947,14 @@ replay again.
 Write-back entries
 ------------------
 
-The two write-back entries hold a dirty victim's line address and 512 bits. Each
-sends its two beats in order, beat 0 then beat 1, using one ``mem_wb`` credit per
-beat, and the beats of two write-backs are never interleaved. An entry is freed
-by its ``mem_wb_ack``. An acknowledgement with its error flag set also frees the
-entry, and the error is logged. When both entries hold a line, the older sends
+The two write-back entries hold a dirty victim's line address and 512 bits. An
+entry is loaded from the column registers at the end of the second cycle after
+its read-out, and it counts as busy from that cycle on, so a read-out in the
+same cycle takes the other entry. Each sends its two beats in order, beat 0
+then beat 1, using one ``mem_wb`` credit per beat, and the beats of two
+write-backs are never interleaved. An entry is freed by its ``mem_wb_ack``. An
+acknowledgement with its error flag set also frees the entry, and the error is
+logged. When both entries hold a line, the older sends
 first, and the four beats go out back to back as far as the credits allow.
 
 A miss whose line is held by a write-back entry waiting for its acknowledgement
@@ -1200,7 +1257,7 @@ data and set address, so about 280 signals leave it towards the spine: the write
 bus (128), the pre-selected read bus (128), the set address and the enables. At
 about 44 free vertical tracks per um on M3, M5 and M7 after the supply grid and
 the router's reserve, that needs 6.4 um. The channel also holds the pair
-multiplexers and, if the S2 fallback is ever taken, 256 flops (93 um2). We use
+multiplexers and the pair's 256 read registers (93 um2). We use
 7.0 um, which leaves 499 um2 of rows after the 0.5 um keep-outs. The strips take
 the rest: 12.5 um in the west and 14.8 um in the east, where the link registers,
 fill buffer and write-back lines (about 2,800 flops) outnumber the west's input
@@ -1218,7 +1275,9 @@ Regions
 Each region is held to 65% by the CI floorplan check. The placer is steered by
 partial placement blockages: the strips are capped at 60% and the data channels
 at 40% during global placement, and the caps are released before detailed
-placement. The channel cap keeps room for the 256 fallback flops at 65%.
+placement. The channel cap keeps room for each pair's 256 read registers at 65%.
+The densities below were measured before those registers were added, so the
+last column gives each channel with them.
 
 .. list-table:: Regions of the base revision, placed (run r15)
    :header-rows: 1
@@ -1386,18 +1445,24 @@ path that is not common to launch and capture comes out of the margin.
      - 452
      - 626
    * - S2 tag
-     - macro 240, wire 40, compare and parity 180, way-select fanout 70, way
-       multiplexer 40, setup 25
+     - macro 240, wire 40, compare and parity 180, both ports' hits combined
+       and wired to the four columns' read-way registers 110, setup 25
      - 595
      - 625
      - 453
    * - S2 data
-     - macro 240, wire to the spine (up to 120 um) 90, bank select 45,
-       forwarding 40, ready at 415 and waiting for the hit at 530, way
-       multiplexer 40, setup 25
-     - 595
-     - 625
-     - 453
+     - macro 240, wire to the read registers in the channel 20, setup 25
+     - 285
+     - 299
+     - 779
+   * - S3 data
+     - read-way register 45, select fan-out to 128 pair multiplexers 70, pair
+       multiplexer 30, channel to spine (up to 127 um) 90, merge, bank gate
+       and wire to the port 150, forwarding multiplexer 30, store merge 25,
+       setup 25
+     - 465
+     - 488
+     - 590
    * - S2 PLB
      - register 45, address fanout to 32 comparators and 8 tag paths 80,
        masked compare 160, rights select 90, outcome 60, setup 25
@@ -1411,8 +1476,15 @@ path that is not common to launch and capture comes out of the margin.
      - 593
      - 485
 
-The S2 paths have over 400 ps of margin on paper, so the S2 fallback is held in
-reserve against wire and congestion that these estimates do not see. The macro
+The plan first selected the word in S2, behind the hit, with over 400 ps of
+margin on paper. Placement showed otherwise (run r15): each port's hit way
+reaches the pair multiplexers of all four columns through about 380 ps of
+fan-out, because each column's select combines both ports' hits, which come
+from opposite ends of the tag tier. The 256 S3 data registers of the ports
+missed by up to 126 ps, and the write-back entries, which took the victim line
+from the same column buses, by up to 112 ps. The columns therefore register the
+macros' words and the read way at E2, and the selection runs in S3 from
+registers, as in the table. The hit latency stays at four cycles. The macro
 inputs need 55 ps of hold. The plan was to clock the macros a little early
 instead of adding thousands of delay cells. After placement the store data paths
 into the macros were among the longest, so the macros are clocked with the

@@ -177,6 +177,7 @@ module hemipode_vdc #(
   logic [1:0][3:0][1:0]  sb_bank;
   logic [1:0][3:0]       sb_dirty;
   logic [1:0][3:0][127:0] sb_data;
+  logic [1:0][3:0]       sb_alloc;
 
   // S2
   logic [1:0]            s2_live;
@@ -190,7 +191,6 @@ module hemipode_vdc #(
   logic [1:0][3:0]       hit_ways;
   logic [1:0][1:0]       hit_way;
   logic [1:0]            hit_dirty;
-  logic [1:0][127:0]     hit_data;
   logic [1:0]            parity_error;
   logic [1:0][1:0]       parity_way;
   logic [1:0][51:0]      srch_vpn;
@@ -211,7 +211,7 @@ module hemipode_vdc #(
   logic [1:0][5:0]       s3_id;
   logic [1:0]            s3_store;
   logic [1:0][1:0]       s3_way;
-  logic [1:0][127:0]     s3_merged;
+  logic [1:0][127:0]     hit_data;
   logic [1:0]            s3_parity_error;
   logic [1:0][1:0]       s3_parity_way;
 
@@ -359,13 +359,11 @@ module hemipode_vdc #(
     .s3_id           (s3_id[0]),
     .s3_store        (s3_store[0]),
     .s3_way          (s3_way[0]),
-    .s3_merged       (s3_merged[0]),
     .other_s3_alloc  (s3_alloc[1]),
     .other_s3_store  (s3_store[1]),
     .other_s3_line   (s3_line[1]),
     .other_s3_word   (s3_word[1]),
     .other_s3_way    (s3_way[1]),
-    .other_s3_merged (s3_merged[1]),
     .sb_valid        (sb_valid[0]),
     .sb_set          (sb_set[0]),
     .sb_tag          (sb_tag[0]),
@@ -373,6 +371,7 @@ module hemipode_vdc #(
     .sb_bank         (sb_bank[0]),
     .sb_dirty        (sb_dirty[0]),
     .sb_data         (sb_data[0]),
+    .sb_alloc        (sb_alloc[0]),
     .other_sb_valid  (sb_valid[1]),
     .other_sb_set    (sb_set[1]),
     .other_sb_tag    (sb_tag[1]),
@@ -380,6 +379,7 @@ module hemipode_vdc #(
     .other_sb_bank   (sb_bank[1]),
     .other_sb_dirty  (sb_dirty[1]),
     .other_sb_data   (sb_data[1]),
+    .other_sb_alloc  (sb_alloc[1]),
     .walk_req        (walk_req[0]),
     .walk_vpn        (walk_vpn[0]),
     .walk_domain     (walk_domain[0]),
@@ -478,13 +478,11 @@ module hemipode_vdc #(
     .s3_id           (s3_id[1]),
     .s3_store        (s3_store[1]),
     .s3_way          (s3_way[1]),
-    .s3_merged       (s3_merged[1]),
     .other_s3_alloc  (s3_alloc[0]),
     .other_s3_store  (s3_store[0]),
     .other_s3_line   (s3_line[0]),
     .other_s3_word   (s3_word[0]),
     .other_s3_way    (s3_way[0]),
-    .other_s3_merged (s3_merged[0]),
     .sb_valid        (sb_valid[1]),
     .sb_set          (sb_set[1]),
     .sb_tag          (sb_tag[1]),
@@ -492,6 +490,7 @@ module hemipode_vdc #(
     .sb_bank         (sb_bank[1]),
     .sb_dirty        (sb_dirty[1]),
     .sb_data         (sb_data[1]),
+    .sb_alloc        (sb_alloc[1]),
     .other_sb_valid  (sb_valid[0]),
     .other_sb_set    (sb_set[0]),
     .other_sb_tag    (sb_tag[0]),
@@ -499,6 +498,7 @@ module hemipode_vdc #(
     .other_sb_bank   (sb_bank[0]),
     .other_sb_dirty  (sb_dirty[0]),
     .other_sb_data   (sb_data[0]),
+    .other_sb_alloc  (sb_alloc[0]),
     .walk_req        (walk_req[1]),
     .walk_vpn        (walk_vpn[1]),
     .walk_domain     (walk_domain[1]),
@@ -599,10 +599,19 @@ module hemipode_vdc #(
   // The reader of each bank in S2, from the S2 registers. The arbiter gives a bank to one
   // reader at a time, so at most one of them is set for a bank.
   logic [1:0][3:0] reads_bank;
+  logic [1:0][3:0] s3_reads_bank;
 
   for (genvar p = 0; p < 2; p++) begin : g_reads
     for (genvar b = 0; b < 4; b++) begin : g_bank
       assign reads_bank[p][b] = s2_live[p] && (s2_bank[p] == 2'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_reads_bank <= '0;
+    end else begin
+      s3_reads_bank <= reads_bank;
     end
   end
 
@@ -617,6 +626,8 @@ module hemipode_vdc #(
 
     vdc_data_bank u_data_bank (
       .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
       .sel_p0    (data_sel_port[0][b]),
       .sel_p1    (data_sel_port[1][b]),
       .sel_sb0   (sel_sb0),
@@ -653,12 +664,12 @@ module hemipode_vdc #(
     );
   end
 
-  // S2 data of each port: the bank buses, each gated by whether the port reads that bank
+  // S3 data of each port: the bank buses, each gated by whether the port read that bank
   logic [1:0][3:0][127:0] bank_term;
 
   for (genvar b = 0; b < 4; b++) begin : g_gather
-    assign bank_term[0][b] = {128{reads_bank[0][b]}} & bank_rdata[b];
-    assign bank_term[1][b] = {128{reads_bank[1][b]}} & bank_rdata[b];
+    assign bank_term[0][b] = {128{s3_reads_bank[0][b]}} & bank_rdata[b];
+    assign bank_term[1][b] = {128{s3_reads_bank[1][b]}} & bank_rdata[b];
   end
 
   assign hit_data[0] = bank_term[0][0] | bank_term[0][1] | bank_term[0][2] | bank_term[0][3];

@@ -1,12 +1,15 @@
 // One word bank: the four way macros of the bank with one set address and one write bus for
 // the whole column. A bank takes one access per cycle, a read of its ways or one write, so the
 // bank's single owner drives the address and the write data of all four macros. The address
-// is chosen by priority from early selects and the grants drive only the enables. The read data
-// is pre-selected by the way of the bank's reader in S2, first within the north pair (ways 0
-// and 1) and the south pair (ways 2 and 3), then between the pairs, so one word leaves the bank.
+// is chosen by priority from early selects and the grants drive only the enables. The macros'
+// read data and the way of the bank's reader are registered at the end of S2, and in S3 the
+// word is pre-selected within the north pair (ways 0 and 1) and the south pair (ways 2 and 3),
+// then between the pairs, so one word leaves the bank.
 
 module vdc_data_bank (
   input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
 
   // bank owner, at most one in a cycle
   input  logic         sel_p0,
@@ -48,6 +51,8 @@ module vdc_data_bank (
   input  logic [3:0]   p0_hit,
   input  logic [3:0]   p1_hit,
   input  logic [3:0]   line_read,
+
+  // selected word of the reader in S3
   output logic [127:0] rdata
 );
 
@@ -88,7 +93,7 @@ module vdc_data_bank (
   // The data ignores the grants, since it only counts when a write enable is high
   assign wdata = src_cmd ? cmd_word : sb_data;
 
-  logic [3:0][127:0] way_rdata;
+  logic [3:0][127:0] macro_rdata;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic ce;
@@ -103,14 +108,47 @@ module vdc_data_bank (
       .we    (we),
       .addr  (addr),
       .wdata (wdata),
-      .rdata (way_rdata[w])
+      .rdata (macro_rdata[w])
     );
   end
 
   // way of the reader, a port's hit or the miss unit's read
+  logic       reads;
   logic [3:0] read_way;
 
+  assign reads = p0_reads | p1_reads;
   assign read_way = ({4{p0_reads}} & p0_hit) | ({4{p1_reads}} & p1_hit) | line_read;
+
+  // E2 registers. Each macro's word is held beside its pair, loaded only when the bank has a
+  // reader in S2, so the hit way never meets the macro outputs in one cycle.
+  logic [3:0][127:0] way_rdata;
+  logic [3:0]        way_select;
+
+  for (genvar w = 0; w < 4; w++) begin : g_hold
+    logic         gclk;
+    logic [127:0] word;
+
+    vdc_clock_gate u_cg_word (
+      .clk     (clk),
+      .enable  (reads | line_read[w]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word <= macro_rdata[w];
+    end
+
+    assign way_rdata[w] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      way_select <= '0;
+    end else begin
+      way_select <= read_way;
+    end
+  end
 
   // Pair multiplexers between facing macros, then the north and south merge. They are kept
   // as separate terms so that the flat netlist places each pair's multiplexer by its macros.
@@ -119,11 +157,11 @@ module vdc_data_bank (
   logic         north_read;
   logic         south_read;
 
-  assign north_rdata = read_way[1] ? way_rdata[1] : way_rdata[0];
-  assign south_rdata = read_way[3] ? way_rdata[3] : way_rdata[2];
+  assign north_rdata = way_select[1] ? way_rdata[1] : way_rdata[0];
+  assign south_rdata = way_select[3] ? way_rdata[3] : way_rdata[2];
 
-  assign north_read = read_way[0] | read_way[1];
-  assign south_read = read_way[2] | read_way[3];
+  assign north_read = way_select[0] | way_select[1];
+  assign south_read = way_select[2] | way_select[3];
   assign rdata = ({128{north_read}} & north_rdata) | ({128{south_read}} & south_rdata);
 
 endmodule

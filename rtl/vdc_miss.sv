@@ -692,14 +692,19 @@ module vdc_miss (
   assign fill_word = fill_line[128*op_word +: 128];
   assign cmd_line = merged_line;
 
-  // write-back entry state used by the sequencer
+  // write-back entry state used by the sequencer. An entry counts as taken from the cycle in
+  // which it is loaded, so a read-out in that cycle picks the other one.
   logic       wb_free_any;
   logic       wb_free_index;
   logic       wb_load;
+  logic [1:0] wb_loading;
+  logic [1:0] wb_taken;
   logic [1:0] flush_pick;
 
-  assign wb_free_any = !(&wb_valid);
-  assign wb_free_index = wb_valid[0];
+  assign wb_loading = {wb_load && capture_wb, wb_load && !capture_wb};
+  assign wb_taken = wb_valid | wb_loading;
+  assign wb_free_any = !(&wb_taken);
+  assign wb_free_index = wb_taken[0];
 
   logic       op_ready;
   logic       op_failed;
@@ -836,7 +841,6 @@ module vdc_miss (
     readout = 1'b0;
     readout_way = vic_way;
     flush_done = 1'b0;
-    wb_load = 1'b0;
 
     case (state)
       SEQ_IDLE: begin
@@ -914,7 +918,6 @@ module vdc_miss (
       end
 
       SEQ_CAPTURE: begin
-        wb_load = 1'b1;
         if (op_flush) begin
           state_next = SEQ_FLUSH;
         end else begin
@@ -1005,12 +1008,15 @@ module vdc_miss (
     .gclk    (victim_gclk)
   );
 
-  // The banks select the read way in the cycle after the read, when the macros' data is out
+  // The banks register the macros' data and the read way at the end of the capture cycle
+  // and select the line in the cycle after it, in which the write-back entry is loaded
   always_ff @(posedge clk) begin
     if (rst) begin
       line_read <= '0;
+      wb_load <= 1'b0;
     end else begin
       line_read <= {4{readout}} & (4'd1 << readout_way);
+      wb_load <= state == SEQ_CAPTURE;
     end
   end
 
@@ -1220,7 +1226,7 @@ module vdc_miss (
     assign fresh[k] = wb_valid[k] && !wb_sent[k][0];
   end
 
-  assign wb_busy = wb_valid;
+  assign wb_busy = wb_taken;
   assign flush_write_back = |(wb_valid & wb_flush);
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // One load/store port. Accepted accesses wait in a four-entry input queue, issue from it in
 // order and keep their entry until the S2 outcome is registered. A replayed access stays at the
 // head as the replay slot, and the younger ones are dropped from S2 and issue again once its cause
-// has cleared. S3 loads the response register, merges stores into the four-entry store buffer and
-// hands misses to the miss unit, while S2 forwards from both ports' buffers and S3 stores.
+// has cleared. S2 chooses where the word comes from (both ports' buffers and S3 stores, or the
+// banks), and S3 takes the banks' word, loads the response register, merges stores into the
+// four-entry store buffer and hands misses to the miss unit.
 
 module vdc_port #(
   parameter int PORT = 0
@@ -71,7 +72,6 @@ module vdc_port #(
   input  logic              hit,
   input  logic [1:0]        hit_way,
   input  logic              hit_dirty,
-  input  logic [127:0]      hit_data,
   input  logic              parity_error,
   input  logic [1:0]        parity_way,
   output logic [51:0]       srch_vpn,
@@ -101,13 +101,14 @@ module vdc_port #(
   output logic [5:0]        s3_id,
   output logic              s3_store,
   output logic [1:0]        s3_way,
-  output logic [127:0]      s3_merged,
   input  logic              other_s3_alloc,
   input  logic              other_s3_store,
   input  logic [57:0]       other_s3_line,
   input  logic [1:0]        other_s3_word,
   input  logic [1:0]        other_s3_way,
-  input  logic [127:0]      other_s3_merged,
+
+  // word of the S3 access gathered from the bank columns
+  input  logic [127:0]      hit_data,
 
   // store buffer state, seen by the other port and the miss unit
   output logic [3:0]        sb_valid,
@@ -117,6 +118,7 @@ module vdc_port #(
   output logic [3:0][1:0]   sb_bank,
   output logic [3:0]        sb_dirty,
   output logic [3:0][127:0] sb_data,
+  output logic [3:0]        sb_alloc,
   input  logic [3:0]        other_sb_valid,
   input  logic [3:0][7:0]   other_sb_set,
   input  logic [3:0][49:0]  other_sb_tag,
@@ -124,6 +126,7 @@ module vdc_port #(
   input  logic [3:0][1:0]   other_sb_bank,
   input  logic [3:0]        other_sb_dirty,
   input  logic [3:0][127:0] other_sb_data,
+  input  logic [3:0]        other_sb_alloc,
 
   // walker request of the replay slot
   output logic              walk_req,
@@ -554,7 +557,6 @@ module vdc_port #(
   logic         own_s3_forward;
   logic         other_s3_forward;
   logic [127:0] buffer_data;
-  logic [127:0] s2_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_forward
     assign own_forward[i] = sb_valid[i] && (sb_set[i] == s2_set) && (sb_bank[i] == s2_bank)
@@ -575,31 +577,26 @@ module vdc_port #(
     end
   end
 
-  // S3 is newest, then the buffers, then the macros. The forwarded word is chosen from
-  // registers alone, so the macros' word, which arrives last, meets one multiplexer.
+  // S3 is newest, then the buffers, then the banks. A store in S3 enters its buffer at this
+  // edge, so S3 takes that store's merged word from the entry it allocates, and a load never
+  // waits here for a word that S3 is still merging.
   logic         forward;
-  logic [127:0] forward_data;
+  logic [3:0]   from_own;
+  logic [3:0]   from_other;
 
   assign forward = own_s3_forward || other_s3_forward || (|{own_forward, other_forward});
-
-  always_comb begin
-    if (own_s3_forward) begin
-      forward_data = s3_merged;
-    end else if (other_s3_forward) begin
-      forward_data = other_s3_merged;
-    end else begin
-      forward_data = buffer_data;
-    end
-  end
-
-  assign s2_data = forward ? forward_data : hit_data;
+  assign from_own = {4{own_s3_forward}} & sb_alloc;
+  assign from_other = {4{!own_s3_forward && other_s3_forward}} & other_sb_alloc;
 
   // ------------------------------------------------------------------ S3 register
 
   logic         s3_fault;
   logic [1:0]   s3_fault_kind;
   logic         s3_make_dirty;
-  logic [127:0] s3_data;
+  logic         s3_forward;
+  logic [3:0]   s3_from_own;
+  logic [3:0]   s3_from_other;
+  logic [127:0] s3_buffer_data;
   logic         s3_alloc_flag;
   logic         s3_gclk;
 
@@ -632,7 +629,10 @@ module vdc_port #(
     s3_write <= s2_write;
     s3_way <= hit_way;
     s3_make_dirty <= !hit_dirty;
-    s3_data <= s2_data;
+    s3_forward <= forward;
+    s3_from_own <= from_own;
+    s3_from_other <= from_other;
+    s3_buffer_data <= buffer_data;
     s3_fault_kind <= fault_kind;
     s3_parity_way <= parity_way;
     s3_wdata <= q_wdata[s2_index];
@@ -644,6 +644,24 @@ module vdc_port #(
   assign s3_set = s3_line[7:0];
   assign s3_alloc = s3_valid && s3_alloc_flag;
   assign s3_store = s3_valid && s3_hit && s3_write;
+
+  // S3 word: the forwarded word comes from registers alone, so the banks' word, which
+  // arrives last, meets one multiplexer
+  logic [127:0] entry_data;
+  logic [127:0] forward_data;
+  logic [127:0] s3_data;
+  logic [127:0] s3_merged;
+
+  always_comb begin
+    entry_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      entry_data = entry_data | ({128{s3_from_own[i]}} & sb_data[i])
+                              | ({128{s3_from_other[i]}} & other_sb_data[i]);
+    end
+  end
+
+  assign forward_data = (|{s3_from_own, s3_from_other}) ? entry_data : s3_buffer_data;
+  assign s3_data = s3_forward ? forward_data : hit_data;
 
   // store merge
   for (genvar k = 0; k < 16; k++) begin : g_merge
@@ -690,6 +708,7 @@ module vdc_port #(
   logic [3:0]       cand_b;
 
   assign free_slot = ~sb_valid;
+  assign sb_alloc = alloc_slot;
   assign alloc_slot[0] = s3_store && free_slot[0];
   assign alloc_slot[1] = s3_store && free_slot[1] && !free_slot[0];
   assign alloc_slot[2] = s3_store && free_slot[2] && !(|free_slot[1:0]);

@@ -14,7 +14,6 @@ set utilisation_max 0.54
 set density_max 0.65
 set slvt_share_max 0.35
 set range_entry_cells 4000
-set fallback_flops 256
 
 # A data channel carries about 271 signals (write bus, read bus, set address and controls), and
 # M3, M5 and M7 leave about 44 vertical tracks per um there after the supply grid and the
@@ -424,21 +423,8 @@ foreach region $regions {
 }
 
 # Room kept for later logic
-# Each data channel keeps room for the S2 fallback, which registers both ways ahead of the
-# read pre-selection (256 scan flops a channel). The range entries of the final drop belong
-# to the PLB in the spine, and take the placed design's mean cell area.
-set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
-if {$scan_flop eq "NULL"} {
-  puts "check_floorplan: no SDFHx1_ASAP7_75t_L master in $::env(CHECK_DB)"
-  exit 2
-}
-set fallback_area [expr {$fallback_flops * double([$scan_flop getWidth]) * [$scan_flop getHeight]}]
-for {set column 0} {$column < 4} {incr column} {
-  foreach row {north south} {
-    set name "channel $column $row"
-    density_row $name [dict get $region_area $name] $fallback_area " with fallback"
-  }
-}
+# The range entries of the final drop belong to the PLB in the spine, and take the placed
+# design's mean cell area.
 set range_area [expr {$range_entry_cells * $cell_area / max($cells, 1)}]
 density_row spine [dict get $region_area spine] $range_area " with range entries"
 

@@ -1541,7 +1541,7 @@
         drain(30000, 0);
 
         from_edge = ack_edge_of[freed >> 6] + 1;
-        to_edge = writeback_edge_of[written >> 6] - 2;
+        to_edge = writeback_edge_of[written >> 6] - 3;
         met = shot_meets(stream_way[written >> 6], start, from_edge, to_edge, '{});
         flush_reads++;
         if (met) flush_reads_met++;
