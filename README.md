@@ -19,21 +19,20 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ## State
 
 The base revision's RTL is complete at full size, with the data macros grouped in bank columns,
-and passes its testbench, the mutant bar and 100% line and branch coverage. It is placed on the
-bank-column floorplan with its eight scan chains, and its clock tree has been built once on that
-floorplan (run r15). It is **not signed off**: placed setup misses by far, global routing of
-the placed design ends with one track of overflow, and no detailed routing, GDS or whole
-sign-off run exists. `signoff/pending` lists every open sign-off check with its reason.
+priority address selection in each column and the way select in S3 (the read data registered in
+the columns at E2). It passes its testbench, the mutant bar, 100% line and 99.5% branch
+coverage. It is placed on a taller bank-column floorplan (core 189.054 x 275.94 um) with its eight
+scan chains, its clock tree is built, and it is being globally routed. It is **not signed off**:
+no detailed routing, GDS or whole sign-off run exists. `signoff/pending` lists every open
+sign-off check with its reason.
 
-The bench, mutant and coverage figures and the placement figures come from run r16, the landing
-check of commit b282bf2 from a clean clone (`.ci/run`, 8 threads for the flow), which stopped at
-the spine's density with the range entries' reserve; that miss was then listed in
-`signoff/pending` and `.ci/run` passed on commit 97f1010 with the placed build kept. Later
-commits change documents, records and two Makefile rules that CI does not use. The crossing
-table, global route and clock tree figures come from run r15, made in the working tree on the
-RTL of commit 3ec232a less its miss-unit command change;
-[runs/r14_r15_bank_columns.rst](runs/r14_r15_bank_columns.rst) has the record and
-[runs/README.rst](runs/README.rst) lists every run.
+Figures come from runs r17 to r19, made in the working tree at 8 threads on the commits named in
+[runs/r17_r19_routing.rst](runs/r17_r19_routing.rst). r19 (commit 8f875b2, the RTL and flow of
+this landing) placed at -3.2 ps of setup (TNS -18.4 ps) and reached -18.4 ps setup, +2.8 ps hold
+after its tree (TNS -60 ps, 3,505 hold buffers) with placement parasitics; its global route was
+running at the stop. The bench, mutant and coverage figures are from the same commit
+(`signoff run --only lock,design,bench,mutants,coverage`). [runs/README.rst](runs/README.rst)
+lists the earlier runs.
 
 Closed:
 - specification, interface, review table with a test or check for every finding DR-1 to DR-16, RV-1 to RV-6, SP-1 and SP-2, integration notes
@@ -47,18 +46,17 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Setup at placement**: -165.4 ps after repair (TNS -43.2 ns, run r16), against -55 ps. Run r15 showed two causes in the RTL: the miss unit's command as a deep function of the fill flags, and each port's hit reaching the pair multiplexers of all four columns through about 380 ps of fan-out. The miss unit's command now comes from registered per-slot flags (commit 3ec232a), but r16's worst path still runs from one of them (`u_miss.slot_ready`) through the command and the arbiter to a column's set address. The S2 fallback of the specification (way select in S3) is the planned answer to the second if the RTL cannot shorten it.
-- **Setup after the tree**: -226.5 ps with placement parasitics (run r15), against -25 ps.
-- **Routability**: the global route of r15's placed design at the platform's reserve ends with 313 of overflow after ten extra iterations (282 in the spine) and with one, on M6 in the spine, after thirty, down from 84,958 on the first floorplan. Detailed routing waits for a global route with none, after the tree.
-- **Spine density with the range entries' reserve**: 66.8% at r16's placement, listed in `signoff/pending`; the final revision placed with its tree read 68.0%.
-- **Region density after the tree**: the west strip (67.3%, 69.8%), the east strip beside the north row (65.8%) and the spine (66.4%) go over 65% once the tree and 4,198 hold buffers are in (run r15).
-- **Detailed routing, GDS and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`).
-- **Outline and RTL freeze**: the final revision measured 11,955 um2 after its tree (54.2% of the present core), but with setup 160 to 230 ps short its area will still move, so the outline is not derived and the RTL is not frozen. The final revision's floorplan does not yet read the die, rows and pins from the base's routed database, which does not exist yet.
-- **Cell count**: 55,999 cells after synthesis against the planned 47,000 (ceiling 94,000), with `PLB_ENTRIES` at its lowest legal value. The design is neither padded nor cut.
-- **Mutant survivors** (tb/README, "Known limits"): the parity way select, port 1's walk grant, a claimed-entry flag, and two arbiter candidates held back more often than needed (throughput only).
-- **Known design gaps** (doc/design_review.rst, "Open"): a parity error in one tag copy can leave a line in two ways of the other copy; the parity path has no test from the ports.
-- The floorplan check reads scan enables on the `scan_en` net itself, so on a database whose `scan_en` is buffered (after the tree) it reports every flop as off `scan_en`.
-- CI took 29 minutes from a clean clone up to the floorplan check in run r16, against the 20 minutes aimed at. The bench, coverage and mutant checks each spend about 7 minutes building the bench since the DR-14 and coverage cases were added, and they run beside the flow.
+- **Spine density with the range entries' reserve**: 69.1% at r19's placement (listed in `signoff/pending`); the S3 word registers land in the spine instead of their channels.
+- **Global route after the tree on r19**: not finished at the stop. r18 (same outline, read path still in S2) routed with no overflow and read -145.1 ps at global-route parasitics after repair; r17 (old outline) -918 ps before repair.
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`).
+- **Utilisation**: about 43% placed and 47% after the tree on the taller outline, against about 52% (base) and 56% (final); the spine binds, not the total.
+- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision now reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
+- **Coverage**: two branches of vdc_apb (a refused APB request's answer) are no longer reached (tb/README).
+- **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
+- **Mutant survivors** (tb/README, "Known limits").
+- **Known design gaps** (doc/design_review.rst, "Open").
+
+The tables below still carry r15/r16 figures where no later run replaced them.
 
 ## Targets and results
 
