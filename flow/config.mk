@@ -51,6 +51,8 @@ export PDN_TCL = $(HEMIPODE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(HEMIPODE_SCRIPTS)/check_floorplan_stage.tcl
 
 # Placement
+# The partial blockages leave too little free area for this target, so global placement raises
+# it to 0.60 (GPL-0302, runs r20 and r21).
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl

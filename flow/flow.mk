@@ -82,7 +82,7 @@ floorplan-stage:
 place: floorplan
 	@$(STAGE) place $(FLOW_STAMPS) -i $(FLOW_RESULTS)/2_floorplan.odb $(COMMON_INPUTS) \
 	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_place_stage.tcl $(FLOW_SCRIPTS)/post_global_place.tcl \
-	  $(FLOW_SCRIPTS)/release_edges.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+	  $(FLOW_SCRIPTS)/release_edges.tcl $(FLOW_SCRIPTS)/word_registers.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
 	  -o $(FLOW_RESULTS)/3_place.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 

@@ -259,3 +259,30 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - not run
      - 55,999 synthesized; 73,169 cells, 9,646 um2 placed (43.8%)
+   * - r17 (``r17_r19_routing.rst``)
+     - 5e0a094, old outline
+     - clock tree with repairs, global route with repairs (stopped)
+     - -165.4 placed; -226.4 after the tree; -918.1 at global route, -657.9 when stopped
+     - -43.2 placed; -103.0 after the tree
+     - +3.6 after the tree
+     - 0 after 43 extra iterations (81 minutes)
+     - not run
+     - 4,207 hold buffers; spine 68.8% after the tree
+   * - r18 (``r17_r19_routing.rst``)
+     - bae0e4b, outline of 7fd072f
+     - clock tree, global route with setup repair, hold repair (stopped)
+     - -49.4 placed; -116.2 after the tree; -363.9 at global route, -145.1 repaired
+     - -0.34 placed; -8.4 after the tree
+     - +3.8 after the tree; -73 at global route when stopped
+     - 0 after 20 extra iterations and more (27 minutes)
+     - not run
+     - 3,921 hold buffers; spine 52.1% placed (57.3% with the range entries)
+   * - r19 (``r17_r19_routing.rst``)
+     - 8f875b2
+     - clock tree with repairs; global route stopped at the session's end
+     - -3.2 placed; -18.4 after the tree
+     - -0.018 placed; -0.060 after the tree
+     - +2.8 after the tree
+     - not finished
+     - not run
+     - 59,473 synthesized; 75,096 cells placed (42.6%); 3,505 hold buffers; spine 63.6% placed (69.1% with the range entries)

@@ -106,3 +106,37 @@ A placement of this change alone, before the address change, in a working tree a
 read -6.7 ps and TNS -0.05 ns, with 58,944 cells synthesized and 75,138 placed (47.0% on the
 old outline). Its S2 and S3 read groups, -102 ps over 254 endpoints and -73 ps over 262 before,
 came to one endpoint at -1.6 ps, and the write-back data to +181 ps.
+
+r19 through the tree (commit 8f875b2, taller outline, 8 threads as in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r18
+     - r19
+   * - cells synthesized, placed
+     - not read
+     - 59,473; 75,096 (42.6% of the core less the macros)
+   * - placed setup, after repair
+     - -49.4 ps, TNS -0.34 ns
+     - -3.2 ps, TNS -18.4 ps
+   * - SLVT share placed
+     - not read
+     - 5.4%
+   * - spine density placed, with the range entries
+     - 52.1%, 57.3%
+     - 63.6%, 69.1% (a miss)
+   * - after the tree (placement parasitics)
+     - -116.2 ps, TNS -8.4 ns, hold +3.8 ps
+     - -18.4 ps, TNS -60 ps, hold +2.8 ps
+   * - hold buffers at the tree
+     - 3,921
+     - 3,505
+
+The spine grew by 11.5 points against r18 because the placer puts the 2,048 E2 word registers
+of the columns, which now feed the S3 logic, in the spine rather than in their channels (11 to
+17% full). A region per channel for them (129 instances a way) made global placement diverge
+(GPL-0304, target density too low for the free area) with the channels' partial blockages over
+the same boxes; that try was dropped. r19's global route was stopped unfinished at the end of
+the session.
