@@ -335,6 +335,11 @@ module hemipode_vdc_tb;
   longint unsigned odd_pool [$];
   longint unsigned last_word [2];
 
+  // Fixed stream of each port, a store or load and a bank per step, one step per access
+  bit stream_write [2][$];
+  int stream_bank [2][$];
+  int stream_step [2];
+
   // ------------------------------------------------------------------ reporting
 
   function automatic void fail(string message);
@@ -705,6 +710,7 @@ module hemipode_vdc_tb;
     access_t a;
     longint unsigned addr;
     int word;
+    int half = pool.size() / 2;
     if (!rng.chance(request_pct[p]) || pool.size() == 0) return null;
     a = new;
     a.port = p;
@@ -717,7 +723,14 @@ module hemipode_vdc_tb;
       3: word = int'(rng.below(2));
       default: word = int'(rng.below(4));
     endcase
-    if (odd_pool.size() > 0 && rng.chance(odd_page_pct)) begin
+    if (stream_bank[p].size() > 0) begin
+      // Each port walks its own half of the pool, so no word is stored again while an older
+      // store to it may still be buffered, which would cancel that store's write.
+      a.write = stream_write[p][stream_step[p] % stream_bank[p].size()];
+      word = stream_bank[p][stream_step[p] % stream_bank[p].size()];
+      addr = pool[p * half + stream_step[p] % half] + longint'(word) * 16;
+      stream_step[p]++;
+    end else if (odd_pool.size() > 0 && rng.chance(odd_page_pct)) begin
       addr = odd_pool[rng.below(odd_pool.size())] + longint'(word) * 16;
     end else if (rng.chance(same_word_pct)) begin
       addr = last_word[1 - p] << 4;
@@ -1783,6 +1796,7 @@ module hemipode_vdc_tb;
       count_responses[p] = 0;
       held_since[p] = 0;
       last_word[p] = 0;
+      stream_step[p] = 0;
       drive_idle_port(p);
       for (int id = 0; id < 64; id++) begin
         by_id[p][id] = null;

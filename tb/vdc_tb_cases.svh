@@ -187,10 +187,23 @@
 
   // ------------------------------------------------------------------ store stream
 
+  // A port's stream from steps such as "S0L3": S stores, L loads, and the digit is the bank
+  function automatic void set_stream(int p, string steps);
+    stream_write[p].delete();
+    stream_bank[p].delete();
+    stream_step[p] = 0;
+    for (int k = 0; k + 1 < steps.len(); k += 2) begin
+      stream_write[p].push_back(steps[k] == "S");
+      stream_bank[p].push_back(int'(steps[k + 1]) - int'("0"));
+    end
+  endfunction
+
   task automatic test_store_stream();
     longint unsigned work [$];
     real same_rate;
     real pair_rate;
+    real shared_rate;
+    real crossed_rate;
     real clean_rate;
 
     wait_until_ready();
@@ -216,6 +229,18 @@
     bank_mode = 1;
     measure_window(600, pair_rate);
 
+    label("store stream: crossed, both ports storing into bank 1");
+    set_stream(0, "S0S1S0S1L3");
+    set_stream(1, "S3S1S3S1L0");
+    measure_window(600, shared_rate);
+
+    label("store stream: crossed over three banks in step");
+    set_stream(0, "S1S2S3L0");
+    set_stream(1, "S2S1S0L3");
+    measure_window(600, crossed_rate);
+    set_stream(0, "");
+    set_stream(1, "");
+
     label("store stream: stores to clean lines");
     flush("store stream flush", 1);
     read_back(work);
@@ -226,8 +251,14 @@
     flush("store stream final flush", 1);
     if (same_rate < 0.98) fail($sformatf("%0.3f accesses per cycle storing into two banks, the rate is 1.0", same_rate));
     if (pair_rate < 1.96) fail($sformatf("%0.3f accesses per cycle storing on alternating bank pairs, the rate is 2.0", pair_rate));
+    if (shared_rate < 1.225)
+      fail($sformatf("%0.3f accesses per cycle on crossed streams sharing bank 1, the rate is 1.25", shared_rate));
+    if (crossed_rate < 1.96)
+      fail($sformatf("%0.3f accesses per cycle on crossed streams over three banks, the rate is 2.0", crossed_rate));
     $display("FIGURE store_accesses_per_cycle %0.3f", same_rate);
     $display("FIGURE store_pairs_accesses_per_cycle %0.3f", pair_rate);
+    $display("FIGURE store_shared_bank_accesses_per_cycle %0.3f", shared_rate);
+    $display("FIGURE store_crossed_accesses_per_cycle %0.3f", crossed_rate);
   endtask
 
   // ------------------------------------------------------------------ random traffic
@@ -1945,6 +1976,45 @@
     if (!cache_ready && waited > 4) fail($sformatf("APB read during the initialisation waited %0d cycles", waited));
   endtask
 
+  // At the 1.111 ns period, rst_n falls offset_ns after a pclk edge P, and psel rises at P + 15 ns,
+  // so the pclk side raises its request at P + 20 ns. The clk side's ready falls on the third
+  // clk edge after rst_n, before P + 10 ns for offsets up to 6.6 ns, so the pclk side sees it low
+  // only after P + 20 ns. The request rises and reaches the clk side after the internal reset
+  // has ended (by P + 18 ns), in the tag initialisation, which refuses it. The pclk side then
+  // ends the transfer with PSLVERR a cycle later, once it sees the clk side not ready.
+  task automatic refused_request(bit write, real offset_ns);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waited;
+
+    drain();
+    @(posedge pclk);
+    fork
+      begin
+        #(offset_ns);
+        pulse_rst(8);
+      end
+      begin
+        @(negedge pclk);
+        #0.1;
+        apb_access(write, write ? REG_CTRL : REG_ID, 32'h0, 4'hF, 3'b001, data, error, aborted, waited);
+      end
+    join
+    if (aborted) fail("APB access raised as the clk side went down was aborted");
+    else if (!error) fail($sformatf("APB %s raised as the clk side went down completed without PSLVERR",
+                                    write ? "write" : "read"));
+    if (waited > 4) fail($sformatf("APB access refused by the initialising clk side took %0d wait states", waited));
+    require(waited > 0, "the pclk side refused the access before raising its request");
+
+    // the refused write of 0 must not reach CTRL, and the next access gets its own answer
+    first_accesses("an APB request refused by the clk side");
+    wait_until_ready();
+    drain();
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after a refused APB write");
+    read_id();
+  endtask
+
   task automatic test_reset();
     logic [31:0] data;
     longint unsigned l;
@@ -2005,6 +2075,9 @@
       if (!error && data[0] !== 1'b1) fail("APB read across rst_n returned neither PSLVERR nor STATUS");
       wait_until_ready();
     end
+
+    label("APB request raised as the clk side goes down");
+    for (int k = 0; k < 4; k++) refused_request(k % 2, 0.5 + 1.5 * k);
 
     for (int r = 0; r < 4; r++) begin
       label($sformatf("presetn alone in mid-APB transfer with traffic, %0d", r));
