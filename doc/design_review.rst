@@ -189,10 +189,11 @@ Review findings). What no test covers is listed under `Open`_.
        channel, 2,048 in all (about 750 um2), not 1,024.
      - medium
      - The way select moved to S3: each channel holds its pair's 256 word
-       flops ahead of the pre-selection, and each data channel stays under
-       65% with them.
+       flops ahead of the pre-selection, moved beside their read pins after
+       global placement, and each data channel stays under 65% with them.
      - the floorplan check's density of each data channel, which now holds the
-       flops, and the placed S2 and S3 read paths at SS (runs r14, r15 and r19)
+       flops (25.0 to 27.8%, run r23), and the placed S2 and S3 read paths at
+       SS (runs r14, r15, r19 and r23)
    * - DR-16
      - About 1,800 signals cross the middle of the die, not 1,100, once the
        miss allocation of whole accesses, the parked load's word, port 1's

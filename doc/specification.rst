@@ -1275,11 +1275,13 @@ Regions
 Each region is held to 65% by the CI floorplan check. The placer is steered by
 partial placement blockages: the strips are capped at 60% and the data channels
 at 40% during global placement, and the caps are released before detailed
-placement. The channel cap keeps room for each pair's 256 read registers at 65%.
-The densities below were measured before those registers were added, so the
-last column gives each channel with them.
+placement. Global placement pulls the pairs' read registers towards the S3 logic
+that reads them, into the spine, so after global placement each of them is moved
+to the height of its macro's ``rd_out`` pin against the macro's face of the
+channel, and its clock gate to the middle of its registers
+(``flow/scripts/word_registers.tcl``). Detailed placement then legalises them.
 
-.. list-table:: Regions of the base revision, placed (run r15)
+.. list-table:: Regions of the base revision, placed (run r23)
    :header-rows: 1
    :widths: 34 16 16 17 17
 
@@ -1289,39 +1291,43 @@ last column gives each channel with them.
      - Density
      - With reserve
    * - West strip (north row, spine, south row and tier)
-     - 3,205 um2
-     - 1,696 um2
-     - 52.6, 57.4, 51.2%
+     - 3,340 um2
+     - 1,278 um2
+     - 37.6, 41.2, 37.2%
      -
    * - East strip (north row, spine, south row and tier)
-     - 3,807 um2
-     - 1,820 um2
-     - 52.4, 52.5, 42.8%
+     - 3,967 um2
+     - 1,452 um2
+     - 37.6, 41.3, 33.6%
      -
    * - Data channels (8)
      - 499 to 504 um2 each
-     - 104 to 122 um2 each
-     - 20.8 to 24.2%
-     - 39.5 to 42.7% (256 flops)
+     - 125 to 140 um2 each
+     - 25.0 to 27.8%
+     -
    * - Tier channels (4)
      - 262 to 265 um2 each
-     - 103 to 141 um2 each
-     - 39.4 to 53.3%
+     - 98 to 120 um2 each
+     - 37.3 to 45.6%
      -
    * - Spine
-     - 8,225 um2
-     - 4,793 um2
-     - 58.3%
-     - 64.6% (range entries)
+     - 9,972 um2
+     - 6,050 um2
+     - 60.7%
+     - 66.2% (range entries)
    * - Core
-     - 22,036 um2
-     - 9,727 um2
-     - 44.1%
+     - 24,078 um2
+     - 10,287 um2
+     - 42.7%
      -
 
 The spine holds most of the logic. The final revision's four range entries
-(about 4,000 cells, 522 um2 at the placed cell size) go there, next to the PLB,
-which brings it to 64.6%.
+(about 4,000 cells, 547 um2 at the placed cell size) go there, next to the PLB,
+which brings it to 66.2%, over the 65% limit. Holding the read registers in
+their channels during global placement, rather than moving them after it, drew
+the pair multiplexers out of the spine as well and read 57.7% (63.2% with the
+range entries) in a trial placement (run r24). That run's hold repair after the
+tree stopped at -6.2 ps (RSZ-0064), so the change is not in the flow yet.
 
 Crossings
 ---------

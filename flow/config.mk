@@ -62,6 +62,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HEMIPODE_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HEMIPODE_SCRIPTS)/pre_global_route.tcl
 
 # Clock tree
 # Timing repair runs in POST_CTS_TCL, after the SDC is read again with the built tree

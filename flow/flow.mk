@@ -65,7 +65,7 @@ synth-stage:
 # Floorplan, macros, taps and power grid
 floorplan: synth
 	@$(STAGE) floorplan $(FLOW_STAMPS) -i $(FLOW_RESULTS)/1_synth.odb $(COMMON_INPUTS) $(FLOW_FLOORPLAN_INPUTS) \
-	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/pdn.tcl \
+	  $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/fastroute.tcl \
 	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_floorplan_stage.tcl \
 	  -o $(FLOW_RESULTS)/2_floorplan.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk floorplan-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'

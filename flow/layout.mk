@@ -9,7 +9,7 @@
 GRT_ARGS := -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 grt: cts
-	@$(STAGE) grt $(FLOW_STAMPS) -i $(FLOW_RESULTS)/4_cts.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \
+	@$(STAGE) grt $(FLOW_STAMPS) -i $(FLOW_RESULTS)/4_cts.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/pre_global_route.tcl \
 	  -o $(FLOW_RESULTS)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk grt-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 

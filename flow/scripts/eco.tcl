@@ -122,7 +122,14 @@ utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # Incremental detailed route, fill and supply connections
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Base revision after the clock tree, run r15](runs/r15_cts.png)
+![Base revision after the clock tree, run r23](runs/r23_cts.png)
 
-*Base revision after the clock tree (run r15): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the spine between, standard cells in red, clock gates and buffers in green.*
+*Base revision after the clock tree (run r23): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the spine between, standard cells in red, clock gates and buffers in green.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
