@@ -1327,7 +1327,8 @@ which brings it to 66.2%, over the 65% limit. Holding the read registers in
 their channels during global placement, rather than moving them after it, drew
 the pair multiplexers out of the spine as well and read 57.7% (63.2% with the
 range entries) in a trial placement (run r24). That run's hold repair after the
-tree stopped at -6.2 ps (RSZ-0064), so the change is not in the flow yet.
+tree gave up after 25 buffers (RSZ-0064) with four endpoints short, the worst by
+6.2 ps, so the change is not in the flow yet.
 
 Crossings
 ---------

@@ -286,3 +286,57 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not finished
      - not run
      - 59,473 synthesized; 75,096 cells placed (42.6%); 3,505 hold buffers; spine 63.6% placed (69.1% with the range entries)
+   * - r20 (``r20_r24_word_registers.rst``)
+     - 416edd2 (r19 built again)
+     - global route (stopped)
+     - -3.2 placed; -18.4 after the tree
+     - -0.018 placed; -0.060 after the tree
+     - +2.8 after the tree
+     - 433 / 292 / 106 congestion reports after 10 / 20 / 30 extra iterations
+     - not run
+     - as r19
+   * - r21 (``r20_r24_word_registers.rst``)
+     - 416edd2 with the word registers moved, working tree, 6 threads
+     - placement, post-place repair
+     - -12.9 placed
+     - -0.026 placed
+     - not read
+     - not run
+     - not run
+     - 75,214 cells placed (42.7%); spine 60.7% (66.2% with the range entries)
+   * - r22 (``r20_r24_word_registers.rst``)
+     - working tree: spine capped at 85%, word registers held
+     - placement, post-place repair
+     - -535.9 placed
+     - not read
+     - not read
+     - not run
+     - not run
+     - spine 52.8% after global placement; routability inflation +46%
+   * - r23 (``r20_r24_word_registers.rst``)
+     - a00728a, 8 threads
+     - clock tree with repairs, global route (not converged, stopped)
+     - -12.9 placed; -44.2 after the tree
+     - -0.026 placed; -0.199 after the tree
+     - +4.2 after the tree
+     - 268 / 130 / 35 / 61 / 36 congestion reports after 10 to 50 extra iterations
+     - not run
+     - 59,473 synthesized; 75,214 cells placed (42.7%); 3,844 hold buffers; spine 60.7% (66.2% with the range entries)
+   * - r24 (``r20_r24_word_registers.rst``)
+     - working tree: word registers held during global placement, 4 threads
+     - clock tree with repairs
+     - -3.5 placed; -35.6 after the tree
+     - -0.012 placed; -0.573 after the tree
+     - -6.2 after the tree (RSZ-0064)
+     - not run
+     - not run
+     - 76,147 cells placed (43.2%); spine 57.7% (63.2% with the range entries)
+   * - r25 (``r20_r24_word_registers.rst``)
+     - r23's tree database, reserve of 423a618 (M4 and M6 at 0.20)
+     - global route with repairs
+     - -70.6 at global route before repair
+     - about -215 at global route, early in its repair
+     - not read
+     - 0 after 28 extra iterations (31 minutes)
+     - not run
+     - wirelength 1,488,432 um

@@ -140,8 +140,12 @@ hold repair stopped early:
    worst slack max -35.55
    worst slack min -6.17
 
-r24 was stopped at the global route, and r23 went on as the base. Why hold repair gave up on
-r24 has not been read yet.
+Read again with the flow's constraints and clock wire setting, only four endpoints were short
+after the tree, the worst by 6.2 ps (``u_miss.flush_tag[32]/SI``, then ``u_miss.ack_id_q/SI``,
+a column word register's scan enable and a fill beat register, each within 1 ps). Many more
+stand between zero and the repair's 5 ps margin, where r23 placed 3,844 buffers. Why the
+repair gave up has not been read. r24 was stopped at the global route, and r23 went on as the
+base; with its better spine density and setup, r24's placement is the next candidate.
 
 r23's global route
 ------------------
@@ -186,3 +190,7 @@ placement is unchanged. The router converged by the 28th extra iteration (31 min
 On global-route parasitics, after the slew repair, 1,554 endpoints missed setup, the worst by
 -70.6 ps at the arbiter (``u_arbiter.a_blocked[0]``); r18 had read -363.9 ps at the same point.
 The lower reserve stands only if the detailed route of this floorplan converges with it.
+
+The repairs at global route then brought setup to -28.6 ps over 8 endpoints (TNS -89 ps; the
+worst at ``u_miss.pick[0]``). Hold repair stood at -28.3 ps on a scan input
+(``u_port0.g_buffer[3].set[7]/SI``) for hundreds of its iterations, as r18's had at -73 ps.

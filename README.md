@@ -20,72 +20,70 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 The base revision's RTL is complete at full size, with the data macros grouped in bank columns,
 priority address selection in each column and the way select in S3 (the read data registered in
-the columns at E2). It passes its testbench, the mutant bar, 100% line and 99.5% branch
-coverage. It is placed on a taller bank-column floorplan (core 189.054 x 275.94 um) with its eight
-scan chains, its clock tree is built, and it is being globally routed. It is **not signed off**:
-no detailed routing, GDS or whole sign-off run exists. `signoff/pending` lists every open
-sign-off check with its reason.
+the columns at E2). It passes its testbench, the mutant bar, and 100% line and branch coverage.
+It is placed on the bank-column floorplan (core 189.054 x 275.94 um) with its eight scan chains
+and the columns' read registers beside their macros, its clock tree is built, and it is globally
+routed with no overflow. It is **not signed off**: no detailed route, GDS or whole sign-off run
+exists yet. `signoff/pending` lists every open sign-off check with its reason.
 
-Figures come from runs r17 to r19, made in the working tree at 8 threads on the commits named in
-[runs/r17_r19_routing.rst](runs/r17_r19_routing.rst). r19 (commit 8f875b2, the RTL and flow of
-this landing) placed at -3.2 ps of setup (TNS -18.4 ps) and reached -18.4 ps setup, +2.8 ps hold
-after its tree (TNS -60 ps, 3,505 hold buffers) with placement parasitics; its global route was
-running at the stop. The bench, mutant and coverage figures are from the same commit
-(`signoff run --only lock,design,bench,mutants,coverage`). [runs/README.rst](runs/README.rst)
-lists the earlier runs.
+The layout figures come from run r23 (commit a00728a, built from an empty folder at 8 threads
+through the tree) and run r25 (r23's tree database routed globally with the router's reserve of
+commit 423a618), both recorded in [runs/r20_r24_word_registers.rst](runs/r20_r24_word_registers.rst).
+The RTL is that of commit 8f875b2 in all of them. The bench, mutant and coverage figures come
+from `make ci-bench` on commit b8d720b. [runs/README.rst](runs/README.rst) lists every run.
 
 Closed:
 - specification, interface, review table with a test or check for every finding DR-1 to DR-16, RV-1 to RV-6, SP-1 and SP-2, integration notes
-- the two Murphi protocol models (`make model`; the pipeline model now keeps one access per bank)
-- transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case (stores due beside a victim or flush read of their bank)
+- the two Murphi protocol models (`make model`; the pipeline model keeps one access per bank)
+- transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case and the crossed store streams
 - RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check; final drop as a patch (eco/final_drop)
 - coverage 100% of lines and branches with five written exclusions, in CI
-- bank-column floorplan by script, grid by region, and the floorplan check that holds it (fails on the old arrangement)
+- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement)
 - crossing table script, and a global route probe of the placed design
-- CI runs the bench and the flow side by side
+- global route of the base after its tree with no overflow (r25), at a reserve of 0.20 on M4 and M6
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Spine density with the range entries' reserve**: 69.1% at r19's placement (listed in `signoff/pending`); the S3 word registers land in the spine instead of their channels.
-- **Global route after the tree on r19**: not finished at the stop. r18 (same outline, read path still in S2) routed with no overflow and read -145.1 ps at global-route parasitics after repair; r17 (old outline) -918 ps before repair.
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`).
-- **Utilisation**: about 43% placed and 47% after the tree on the taller outline, against about 52% (base) and 56% (final); the spine binds, not the total.
-- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision now reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
-- **Coverage**: two branches of vdc_apb (a refused APB request's answer) are no longer reached (tb/README).
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route had not finished when this was written. The reserve of 0.20 on M4 and M6 stands only if that route converges with it.
+- **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps; -70.6 ps on global-route parasitics before repair (r25).
+- **Spine density with the range entries' reserve**: 66.2% at r23's placement against 65% (listed in `signoff/pending`). Holding the read registers in their channels during global placement read 63.2% (r24) and -35.6 ps after the tree, but its hold repair there gave up after 25 buffers (four endpoints short, the worst by 6.2 ps); it is the next candidate.
+- **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
+- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
+- **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement).
+- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at; the flow through placement is most of it.
 - **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
-
-The tables below still carry r15/r16 figures where no later run replaced them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Load/store throughput | 2 accesses per cycle to different banks | 2.000 | r16, bench `+test=workload` |
-| Fill rate, clean victims, idle ports | 1 line every 2 cycles | 0.500 fills per cycle | r16, bench `+test=workload` |
-| Hit latency | at most 5 cycles | 4 | r16, bench `+test=workload` |
-| Store stream, two ports into the same two banks | 1 access per cycle (derived) | 1.035 | r16, bench `+test=store_stream` |
-| Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | r16, bench `+test=store_stream` |
-| Fill rate, dirty victims | (measured only) | 0.200 | r16, bench `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | r16, `make ci-bench` |
-| Coverage | 90% of lines and branches | 100%: 940 of 940 lines, 396 of 396 branches, with five written exclusions | r16, `make ci-bench` |
-| Cells | about 47,000 (ceiling 94,000) | 55,999 after synthesis, 73,169 placed | r16 |
+| Load/store throughput | 2 accesses per cycle to different banks | 2.000 | bench `+test=workload`, commit b8d720b |
+| Fill rate, clean victims, idle ports | 1 line every 2 cycles | 0.500 fills per cycle | bench `+test=workload`, commit b8d720b |
+| Hit latency | at most 5 cycles | 4 | bench `+test=workload`, commit b8d720b |
+| Store stream, two ports into the same two banks | 1 access per cycle (derived) | 1.035 | bench `+test=store_stream`, commit b8d720b |
+| Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | bench `+test=store_stream`, commit b8d720b |
+| Crossed store streams (tb/README) | 1.25 and 2.0 (derived) | 1.250 and 2.000 | bench `+test=store_stream`, commit b8d720b |
+| Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload`, commit b8d720b |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | `make ci-bench`, commit b8d720b |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with five written exclusions | `make ci-bench`, commit b8d720b |
+| Cells | about 47,000 (ceiling 94,000) | 59,473 after synthesis, 75,214 placed | r23 |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
-| Placed setup slack, SS, func | -55 ps or better at placement | -165.4 ps (TNS -43.2 ns) | r16 |
-| Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -226.5 ps, hold +1.4 ps | r15 |
-| Utilisation, base | about 52% at the freeze | 43.8% placed; 51.4% after the tree (r15) | r16, r15 |
-| Region density | at most 65% each, net of keep-outs | strips 42.8 to 51.6%, data channels 19.6 to 24.3% (38.3 to 42.9% with the fallback flops), tier channels 49.4 to 54.8%, spine 60.4%; spine with the range entries 66.8%, a miss | r16 |
-| SLVT share | at most 35% of cells | 6.4% of 73,169 cells | r16 |
-| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,483 or 1,484 flops on each `clk` chain, 59 on `pclk`; shift simulation passes | r16 |
-| Clock skew, SS / TT / FF | (reported) | 92.4 / 63.6 / 51.1 ps on `clk` | r15, `make clock-report` |
-| Clock insertion, SS | (reported) | 462 ps mean on `clk`, 189 ps on `pclk` | r15 |
-| Clock pin slew, TT | at most 60 ps | 19.7 ps | r15 |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 47.2 ps (SS), 33.1 ps (TT) | r15 |
+| Placed setup slack, SS, func | -55 ps or better at placement | -12.9 ps (TNS -25.7 ps) | r23 |
+| Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -44.2 ps (TNS -198.6 ps), hold +4.2 ps, 3,844 hold buffers | r23 |
+| Global route overflow after the tree | none | 0 after 28 extra iterations; setup -70.6 ps on its parasitics before repair | r25 |
+| Utilisation, base | about 52% at the freeze | 42.7% placed | r23 |
+| Region density | at most 65% each, net of keep-outs | strips 33.6 to 41.3%, data channels 25.0 to 27.8%, tier channels 37.3 to 45.6%, spine 60.7%; spine with the range entries 66.2%, a miss | r23 |
+| SLVT share | at most 35% of cells | 5.4% of 75,214 cells | r23 |
+| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk` | r23 |
+| Clock skew, SS / TT / FF | (reported) | 99.3 / 73.9 / 62.4 ps on `clk` | r23 after the tree, `make clock-report` |
+| Clock insertion, SS | (reported) | 471.5 ps mean on `clk`, 278.2 ps on `pclk` | r23 after the tree |
+| Clock pin slew | at most 60 ps | 25.8 ps (SS), 20.1 ps (TT) | r23 after the tree |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 50.2 ps (SS), 38.2 ps (TT) | r23 after the tree |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
-| Global route overflow, placed design | none | 313 after ten extra iterations, 1 after thirty | r15, `make place-route-probe` |
-| Final revision, area after its tree | 56% at the freeze | 11,955 um2, 54.2% of the present core | `make final-cts` |
-| Outline | about 1.4 to 1 | 189.1 x 265.1 um core (1.40), die 191.2 x 267.3 um; not frozen | |
+| Final revision, area after its tree | 56% at the freeze | 12,694 um2, 52.7% of the present core; setup -174.8 ps, hold +3.9 ps | `make final-cts` on r23's placement, commit a00728a |
+| Outline | about 1.4 to 1 | 189.054 x 275.94 um core (1.46), die 191.214 x 278.1 um; not frozen | |
 | IR drop, DRC, LVS, routed timing, power, sign-off | see `signoff/pending` | not run | none |
 
 ## Tools
@@ -106,7 +104,7 @@ Debian package `rumur` with gcc.
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist, and shows the check failing on a cut chain |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts` | flow stages; a stage reruns only when the content of its inputs changes |
-| `make grt`, `make route`, `make final` | global route, detailed route and GDS (outside CI) |
+| `make grt`, `make route`, `make eco`, `make final` | global route, detailed route, the ECO on the routed database and GDS (outside CI) |
 | `make synth-units` | cells, flops and area of each unit from a second mapping with the hierarchy kept |
 | `make floorplan-check` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-report` | clock insertion, skew, slew and port register arrival at each corner (`CLOCK_DB`, default the clock tree database) |
