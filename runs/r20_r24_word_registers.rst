@@ -194,3 +194,17 @@ The lower reserve stands only if the detailed route of this floorplan converges 
 The repairs at global route then brought setup to -28.6 ps over 8 endpoints (TNS -89 ps; the
 worst at ``u_miss.pick[0]``). Hold repair stood at -28.3 ps on a scan input
 (``u_port0.g_buffer[3].set[7]/SI``) for hundreds of its iterations, as r18's had at -73 ps.
+It ended with 31 hold buffers (RSZ-0064) and -8.6 ps on that endpoint. The stage's own report,
+made after the incremental global route that follows the repairs, read far worse:
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws   -900.495
+   globalroute__timing__hold__ws      -8.56853
+   place20418/Y -> place20414/A     slew 1435 ps, wire 479 ps   (u_miss.op_entry[0] to a column's wd_in)
+   _061553_/Y  -> place15618/A      slew 1277 ps, wire 372 ps
+
+Two nets of the miss unit's write data to the columns carry most of the 1.8 ns, each with a
+wire delay of several hundred picoseconds, which points at long detours in the
+rerouted guides rather than at the logic. Detailed routing was started from this database (at
+14 threads, r25 continued); the ECO stage repairs on extracted parasitics.

@@ -45,7 +45,7 @@ Closed:
 
 Open:
 - **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route had not finished when this was written. The reserve of 0.20 on M4 and M6 stands only if that route converges with it.
-- **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps; -70.6 ps on global-route parasitics before repair (r25).
+- **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps. At global route (r25), -70.6 ps before repair and -28.6 ps after it, but -900.5 ps in the stage's report after the incremental reroute that follows the repairs, on two detoured nets of the miss unit's write data; hold -8.6 ps on one scan input.
 - **Spine density with the range entries' reserve**: 66.2% at r23's placement against 65% (listed in `signoff/pending`). Holding the read registers in their channels during global placement read 63.2% (r24) and -35.6 ps after the tree, but its hold repair there gave up after 25 buffers (four endpoints short, the worst by 6.2 ps); it is the next candidate.
 - **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
@@ -72,7 +72,8 @@ Open:
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
 | Placed setup slack, SS, func | -55 ps or better at placement | -12.9 ps (TNS -25.7 ps) | r23 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -44.2 ps (TNS -198.6 ps), hold +4.2 ps, 3,844 hold buffers | r23 |
-| Global route overflow after the tree | none | 0 after 28 extra iterations; setup -70.6 ps on its parasitics before repair | r25 |
+| Global route overflow after the tree | none | 0 after 28 extra iterations (M4 and M6 reserve 0.20) | r25 |
+| Setup and hold at global route | (toward sign-off) | setup -70.6 ps before repair, -28.6 ps after it, -900.5 ps after the reroute; hold -8.6 ps | r25 |
 | Utilisation, base | about 52% at the freeze | 42.7% placed | r23 |
 | Region density | at most 65% each, net of keep-outs | strips 33.6 to 41.3%, data channels 25.0 to 27.8%, tier channels 37.3 to 45.6%, spine 60.7%; spine with the range entries 66.2%, a miss | r23 |
 | SLVT share | at most 35% of cells | 5.4% of 75,214 cells | r23 |
