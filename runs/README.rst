@@ -333,8 +333,8 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - 76,147 cells placed (43.2%); spine 57.7% (63.2% with the range entries)
    * - r25 (``r20_r24_word_registers.rst``)
      - r23's tree database, reserve of 423a618 (M4 and M6 at 0.20)
-     - global route with repairs
-     - -70.6 at global route before repair
+     - global route with repairs; detailed route started, ended in its first iteration
+     - -70.6 at global route before repair, -28.6 after it, -900.5 after the reroute
      - about -215 at global route, early in its repair
      - not read
      - 0 after 28 extra iterations (31 minutes)

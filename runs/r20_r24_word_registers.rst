@@ -208,3 +208,7 @@ Two nets of the miss unit's write data to the columns carry most of the 1.8 ns, 
 wire delay of several hundred picoseconds, which points at long detours in the
 rerouted guides rather than at the logic. Detailed routing was started from this database (at
 14 threads, r25 continued); the ECO stage repairs on extracted parasitics.
+
+r25's detailed route (14 threads, ORFS defaults) took 27 minutes to reach 80% of its first
+iteration, with 56,005 violations counted there, as is usual before the repair iterations. It
+was ended with the session, so no violation count after the repair iterations exists yet.

@@ -44,7 +44,7 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route had not finished when this was written. The reserve of 0.20 on M4 and M6 stands only if that route converges with it.
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route was started and ended with the session during its first iteration. The reserve of 0.20 on M4 and M6 stands only if that route converges with it.
 - **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps. At global route (r25), -70.6 ps before repair and -28.6 ps after it, but -900.5 ps in the stage's report after the incremental reroute that follows the repairs, on two detoured nets of the miss unit's write data; hold -8.6 ps on one scan input.
 - **Spine density with the range entries' reserve**: 66.2% at r23's placement against 65% (listed in `signoff/pending`). Holding the read registers in their channels during global placement read 63.2% (r24) and -35.6 ps after the tree, but its hold repair there gave up after 25 buffers (four endpoints short, the worst by 6.2 ps); it is the next candidate.
 - **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
