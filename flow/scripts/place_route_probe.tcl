@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/place_route_probe_congestion.rpt
