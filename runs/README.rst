@@ -5,8 +5,8 @@ Hemipode-VDC runs
 Each row is a flow run that decided something, with its own record. Timing is the worst of the
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
-clocks up to placement and the built tree after it. No run has reached detailed routing yet,
-so the DRC column is empty. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
+clocks up to placement and the built tree after it. No run has finished detailed routing yet
+(r25's was ended in its first iteration), so the DRC column is empty. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::

@@ -1,5 +1,5 @@
-r20 to r24: the word registers in their channels
-================================================
+r20 to r25: the word registers in their channels and the global route
+=====================================================================
 
 r20 is r19 built again from an empty build folder (commit 416edd2, 8 threads). Placement and
 the tree gave exactly r19's figures (-3.2 ps placed, -18.4 ps and +2.8 ps after the tree, 3,505
