@@ -50,6 +50,7 @@ Open:
 - **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
 - **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement).
+- **Congestion picture**: none is committed for r23's or r25's global route; the newest is r15's placed probe (`runs/r15_congestion.png`).
 - **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at; the flow through placement is most of it.
 - **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
 - **Mutant survivors** (tb/README, "Known limits").
