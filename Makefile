@@ -22,14 +22,19 @@ lint:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Landing checks: bench and mutants, four-state check, flow to placement with its floorplan
-# check, and sign-off's early checks on the placed database. The bench and the flow run side
-# by side (6 and 8 threads).
+# Landing checks: bench and mutants, four-state check, flow through global placement and
+# legalisation with its floorplan check, and sign-off's early checks on the legalised database.
+# The bench and the flow run side by side (6 and 8 threads), and the four-state check beside
+# the flow, as do the three checks on the placed database. The flow has a folder of its own, so
+# that a landing never reuses or replaces the full flow's placement.
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
 
-.PHONY: ci-flow
-ci-flow: xcheck floorplan-check scan-shift place-early
+.PHONY: ci-flow ci-flow-checks
+ci-flow:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow-checks FLOW_WORK=$(CURDIR)/build/ci_flow FLOW_PLACE=legalized
+
+ci-flow-checks: xcheck floorplan-check scan-shift place-early
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6

@@ -79,19 +79,33 @@ floorplan-stage:
 	  2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log)
 
 # Global and detailed placement
+# The landing checks take global placement and legalisation only (FLOW_PLACE = legalized),
+# without the repairs of 3_4 and 3_6, which take about nine of the placement's 25 minutes.
+FLOW_PLACE ?= full
+
 place: floorplan
 	@$(STAGE) place $(FLOW_STAMPS) -i $(FLOW_RESULTS)/2_floorplan.odb $(COMMON_INPUTS) \
 	  $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/check_place_stage.tcl $(FLOW_SCRIPTS)/post_global_place.tcl \
 	  $(FLOW_SCRIPTS)/release_edges.tcl $(FLOW_SCRIPTS)/word_registers.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
 	  -o $(FLOW_RESULTS)/3_place.odb \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
+	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)' \
+	  FLOW_PLACE=$(FLOW_PLACE)
 
+ifeq ($(FLOW_PLACE),legalized)
+place-stage:
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,3_1_place_gp_skip_io.log 3_2_place_iop.log \
+	  3_3_place_gp.log 3_5_place_dp.log)
+else
 # Setup repair after detailed placement, whose result stands as the placed database
 place-stage:
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-place do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,3_1_place_gp_skip_io.log 3_2_place_iop.log \
 	  3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log 3_6_place_repair_timing.log)
+endif
 
 # Clock tree, with setup and hold repair after it
 cts: place
