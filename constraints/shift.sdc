@@ -37,17 +37,14 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 # Every port takes the 4 ns shift budget. Chains 0 to 6 shift on clk, and rst_n is driven by
 # the tester like any other input while test_mode bypasses its synchroniser.
 set outside [at_mean_arrival clk]
-set pclk_ports {apb_* presetn scan_in[7] scan_out[7]}
-set held_ports {clk pclk scan_en test_mode}
-set clk_inputs [get_ports -filter {direction == input} *]
-set clk_inputs [lmap port $clk_inputs {
-  set name [get_full_name $port]
-  if {[lsearch -glob [concat $pclk_ports $held_ports] $name] >= 0} continue
+set pclk_names [lmap port [get_ports {apb_* presetn scan_in[7] scan_out[7]}] {get_full_name $port}]
+set held_names {clk pclk scan_en test_mode}
+set clk_inputs [lmap port [get_ports -filter {direction == input} *] {
+  if {[get_full_name $port] in [concat $pclk_names $held_names]} continue
   set port
 }]
 set clk_outputs [lmap port [all_outputs] {
-  set name [get_full_name $port]
-  if {[lsearch -glob $pclk_ports $name] >= 0} continue
+  if {[get_full_name $port] in $pclk_names} continue
   set port
 }]
 set_input_delay {*}$outside -max 4000 $clk_inputs
