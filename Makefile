@@ -14,6 +14,8 @@ help:
 	@echo "make place          flow through detailed placement"
 	@echo "make final-gds      final revision to GDS in the base's outline and pins (BASE_DB)"
 	@echo "make final-outline  die, rows, tracks and pins of the final revision against the base's"
+	@echo "make views          hand-off views of the base from its routed database, into build/views/base"
+	@echo "make views-final    hand-off views of the final revision, into build/views/final"
 	@echo "make signoff        both revisions to GDS, clock report, scan shift, outline check and sign-off runs (hours)"
 
 lint:
@@ -108,6 +110,69 @@ final-outline:
 	OUTLINE_REFERENCE=$(OUTLINE_REFERENCE) OUTLINE_DB=$(OUTLINE_DB) \
 	  openroad -exit -no_init -no_splash -threads 1 $(FLOW_ROOT)/scripts/check_same_outline.tcl \
 	  | tee $(FINAL_REPORTS)/check_same_outline.txt; exit $${PIPESTATUS[0]}
+
+# Hand-off views
+# VIEWS_DB, VIEWS_GDS and VIEWS_SYNTH may name files of an earlier stage to try the targets.
+# An unrouted database then needs VIEWS_PARASITICS=placement, and an empty VIEWS_GDS leaves the
+# GDS out.
+VIEWS_NAME ?= base
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_SYNTH ?= $(VIEWS_RESULTS)/1_2_yosys.v
+VIEWS_PARASITICS ?= extracted
+VIEWS_OUT = $(CURDIR)/build/views/$(VIEWS_NAME)
+VIEWS_WORK = $(CURDIR)/build/views/work/$(VIEWS_NAME)
+VIEWS_FILES = hemipode_vdc.v hemipode_vdc_pg.v hemipode_vdc_synth.v hemipode_vdc.lef \
+  hemipode_vdc_slow.lib hemipode_vdc_fast.lib hemipode_vdc_slow.spef hemipode_vdc_fast.spef \
+  hemipode_vdc_func.sdc hemipode_vdc_shift.sdc $(if $(VIEWS_GDS),hemipode_vdc.gds)
+VIEWS_SESSION = openroad -exit -no_init -no_splash -threads 2
+
+.PHONY: views views-final views-check
+
+views:
+	@test -s $(VIEWS_DB) || { echo "views: no database at $(VIEWS_DB)"; exit 1; }
+	@rm -rf $(VIEWS_OUT) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	cp $(VIEWS_SYNTH) $(VIEWS_OUT)/hemipode_vdc_synth.v
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_OUT)/hemipode_vdc.gds,@echo "views: VIEWS_GDS is empty, so the GDS view is absent")
+	@set -e; \
+	run() { log=$(VIEWS_WORK)/$$1.log; shift; echo "views: $${log#$(CURDIR)/}"; \
+	  "$$@" > $$log 2>&1 || { tail -n 20 $$log; echo "views: failed, see $$log"; exit 1; }; }; \
+	slow="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	fast="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	export VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_OUT=$(VIEWS_OUT) VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_CONSTRAINTS=$(CURDIR)/constraints VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  VIEWS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  VIEWS_SLOW_LIBS="$$slow" VIEWS_FAST_LIBS="$$fast"; \
+	run views $(VIEWS_SESSION) $(FLOW_SCRIPTS)/views.tcl; \
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode run sdc_$$mode $(VIEWS_SESSION) $(FLOW_SCRIPTS)/views_sdc.tcl; \
+	done; \
+	VIEWS_CORNER=slow VIEWS_LIBS="$$slow" run model_slow $(VIEWS_SESSION) $(FLOW_SCRIPTS)/views_model.tcl; \
+	VIEWS_CORNER=fast VIEWS_LIBS="$$fast" run model_fast $(VIEWS_SESSION) $(FLOW_SCRIPTS)/views_model.tcl
+	@$(MAKE) --no-print-directory views-check
+
+views-final:
+	$(MAKE) --no-print-directory views VIEWS_NAME=final VIEWS_RESULTS=$(FINAL_RESULTS)
+
+# Every view present and not empty, and both clock pins in each timing model
+views-check:
+	@status=0; \
+	for view in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_OUT)/$$view || { echo "views-check: $$view is missing or empty"; status=1; }; \
+	done; \
+	for corner in slow fast; do \
+	  for clock in clk pclk; do \
+	    grep -Es -A2 "^\s*pin\s*\(\"?$$clock\"?\)" $(VIEWS_OUT)/hemipode_vdc_$$corner.lib | grep -q "clock : true" || \
+	      { echo "views-check: hemipode_vdc_$$corner.lib has no clock pin $$clock"; status=1; }; \
+	  done; \
+	done; \
+	$(if $(VIEWS_GDS),,echo "views-check: no GDS view, since VIEWS_GDS is empty";) \
+	$(if $(filter extracted,$(VIEWS_PARASITICS)),,echo "views-check: SPEF from placement estimates, not extracted";) \
+	ls -l $(VIEWS_OUT); \
+	if [ $$status = 0 ]; then echo "views-check: $(VIEWS_NAME) pass"; else echo "views-check: $(VIEWS_NAME) FAIL"; fi; \
+	exit $$status
 
 # Whole sign-off of both revisions, outside CI
 # A miss of the base's sign-off run does not stop the final revision, whose flow needs only the

@@ -236,32 +236,55 @@ held low, and ``scan_out`` stays low while ``scan_en`` is low.
 Hand-off views
 ==============
 
-The Makefile builds every view from the routed database of each revision. The
-views are built on demand and are not kept in the repository.
+``make views`` builds the views of the base revision from its routed database
+into ``build/views/base``, and ``make views-final`` those of the final revision
+into ``build/views/final``. The views are built on demand and are not kept in
+the repository. Both targets end with ``make views-check``, which fails when a
+view is missing or empty or when a timing model lacks the clock pins ``clk``
+and ``pclk``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 14 30 56
 
    * - View
+     - Files
      - Content
-     - Notes
    * - GDS
-     - layout
-     - ASAP7 layers, macros referenced by name
+     - ``hemipode_vdc.gds``
+     - the flow's layout, with the macros referenced by name
    * - LEF
-     - abstract
-     - outline, pins with layers, obstructions on M1 to M7, power pins on M9
+     - ``hemipode_vdc.lef``
+     - abstract with the outline, every signal pin with its layer, VDD and VSS
+       on M9, and obstructions
    * - Liberty
-     - timing model
-     - slow, typical and fast corners. The SRAM models are typical only, so
-       every slow or fast figure that rests on them is an estimate.
+     - ``hemipode_vdc_slow.lib``, ``hemipode_vdc_fast.lib``
+     - timing model of mode ``func`` at SS and FF, with the clock insertion
+       delay in every arc. The SRAM models are typical only, so every figure
+       that rests on them is an estimate. VDD and VSS appear as plain input
+       pins.
    * - Netlist
-     - Verilog, with scan
-     - the netlist that sign-off checks
+     - ``hemipode_vdc.v``, ``hemipode_vdc_pg.v``
+     - Verilog with scan, as sign-off checks it. The second file also holds
+       the filler and tap cells and every supply connection.
+   * - Netlist
+     - ``hemipode_vdc_synth.v``
+     - the synthesized netlist, before scan insertion
    * - SPEF
-     - extracted parasitics
-     - of the routed block
+     - ``hemipode_vdc_slow.spef``, ``hemipode_vdc_fast.spef``
+     - extracted parasitics of the routed block. ASAP7 has one extraction
+       model, so both files hold the same extraction.
    * - SDC
-     - constraints of modes ``func`` and ``shift``
-     - clocks, port budgets and the exceptions with their reasons
+     - ``hemipode_vdc_func.sdc``, ``hemipode_vdc_shift.sdc``
+     - constraints of each mode as read on the layout, with the reference pins
+       of the port budgets resolved, so they need no helper script. The
+       reasons for the exceptions are in the source files in ``constraints/``.
+
+Each timing model is written in an openroad session of its own, from the
+functional SDC with its driving cell on the data inputs only. On the clock-tree
+database of run r23, a session with both corners loaded gave the fast model the
+slow corner's clock-to-output times (729 ps instead of 442 ps from ``clk`` to
+``ls0_rsp_valid``), which hides hold misses at the next level. The driving cell
+on the clock ports moved every arc of that model by 15 to 18 ps (the input hold
+of ``ls0_req_valid`` fell from 25 to 7 ps), because ``write_timing_model``
+counts it into each one.
