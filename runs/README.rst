@@ -6,7 +6,8 @@ Each row is a flow run that decided something, with its own record. Timing is th
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
 clocks up to placement and the built tree after it. No run has finished detailed routing yet
-(r25's was ended in its first iteration), so the DRC column is empty. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
+(r25's was stopped after three iterations with 30,178 violations), so the DRC column gives
+only that count. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::
@@ -333,10 +334,10 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - 76,147 cells placed (43.2%); spine 57.7% (63.2% with the range entries)
    * - r25 (``r20_r24_word_registers.rst``)
      - r23's tree database, reserve of 423a618 (M4 and M6 at 0.20)
-     - global route with repairs; detailed route started, ended in its first iteration
+     - global route with repairs; detailed route at 8 threads stopped after three iterations (80,558, 31,513 and 30,178 violations, 4 h 47 min)
      - -70.6 at global route before repair, -28.6 after it, -900.5 after the reroute
      - about -215 at global route, early in its repair
      - not read
      - 0 after 28 extra iterations (31 minutes)
-     - not run
+     - 30,178 router violations after its third iteration (no deck run)
      - wirelength 1,488,432 um

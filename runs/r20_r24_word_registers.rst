@@ -209,6 +209,39 @@ wire delay of several hundred picoseconds, which points at long detours in the
 rerouted guides rather than at the logic. Detailed routing was started from this database (at
 14 threads, r25 continued); the ECO stage repairs on extracted parasitics.
 
-r25's detailed route (14 threads, ORFS defaults) took 27 minutes to reach 80% of its first
-iteration, with 56,005 violations counted there, as is usual before the repair iterations. It
-was ended with the session, so no violation count after the repair iterations exists yet.
+r25's detailed route
+--------------------
+
+The first start (14 threads) was ended in its first iteration. The second ran from the same
+global-route database at 8 threads with the platform's settings and was stopped at the start
+of its fourth iteration, after 4 hours 47 minutes, to land the records. Its counts:
+
+.. code-block:: text
+
+   iteration       0         1         2
+   violations  80,558    31,513    30,178
+   elapsed     72 min   122 min    92 min      peak memory 35.1 GB
+
+   iteration 2     M2     M3     M4     M5     M6   V3..V6
+   Short         2197   1650   1449    224     92      206
+   eolKeepOut    5466   2803   4240    933    170        0
+   Metal Spac.    706   3269    954    220     43        0
+   EOL           1287    870    823    193     33        0
+   CutSpcTbl        0      0      0      0      0     1753
+
+The repair passes took 61% off in iteration 1 and only 4% in iteration 2. The violations are
+pin access and spacing on M2 to M4, where the global route used 47%, 68% and 44% of its
+tracks on average and much more in the spine. At this rate the route would not have ended
+within a session, so no routed database, DRC count or ECO run exists. The congestion map of
+the same global route (``r25_congestion.png``, from ``flow/scripts/place_route_probe.tcl`` run by the flow's
+``run`` target with ``PROBE_STAGE=4_cts`` on r23's tree database, at 2 threads, which reaches
+the same 1,488,432 um) shows the
+spine band and the tag tier as the hottest part of the die, with the strips and channels
+beside the columns cool:
+
+.. image:: r25_congestion.png
+
+The 0.20 reserve on M4 and M6 is therefore not confirmed, and the floorplan's spine needs more
+room or less traffic before the next detailed route. The guides also hold 542 nets whose
+route leaves their pins' bounding box by more than 20 um (the two worst of the miss unit's
+capture tag by 234 and 198 um), read from the database's guides.

@@ -23,7 +23,8 @@ priority address selection in each column and the way select in S3 (the read dat
 the columns at E2). It passes its testbench, the mutant bar, and 100% line and branch coverage.
 It is placed on the bank-column floorplan (core 189.054 x 275.94 um) with its eight scan chains
 and the columns' read registers beside their macros, its clock tree is built, and it is globally
-routed with no overflow. It is **not signed off**: no detailed route, GDS or whole sign-off run
+routed with no overflow. Its detailed route (r25) was stopped after three iterations with 30,178
+violations. It is **not signed off**: no routed database, GDS or whole sign-off run
 exists yet. `signoff/pending` lists every open sign-off check with its reason.
 
 The layout figures come from run r23 (commit a00728a, built from an empty folder at 8 threads
@@ -39,19 +40,19 @@ Closed:
 - RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check; final drop as a patch (eco/final_drop)
 - coverage 100% of lines and branches with five written exclusions, in CI
 - bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement)
-- crossing table script, and a global route probe of the placed design
+- crossing table script, and a global route probe of the placed design or of the tree's database, with its congestion picture (`runs/r25_congestion.png`)
+- hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), tried only on r23's tree database with placement parasitics, since no routed database exists
 - global route of the base after its tree with no overflow (r25), at a reserve of 0.20 on M4 and M6
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route was started and ended with the session during its first iteration. The reserve of 0.20 on M4 and M6 stands only if that route converges with it.
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route at 8 threads read 80,558, 31,513 and 30,178 violations after its first three iterations (4 h 47 min, pin access and spacing on M2 to M4) and was stopped: it would not end within a session. The spine is the hottest part of the global route (`runs/r25_congestion.png`) and needs more room or less traffic. The reserve of 0.20 on M4 and M6 is not confirmed.
 - **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps. At global route (r25), -70.6 ps before repair and -28.6 ps after it, but -900.5 ps in the stage's report after the incremental reroute that follows the repairs, on two detoured nets of the miss unit's write data; hold -8.6 ps on one scan input.
 - **Spine density with the range entries' reserve**: 66.2% at r23's placement against 65% (listed in `signoff/pending`). Holding the read registers in their channels during global placement read 63.2% (r24) and -35.6 ps after the tree, but its hold repair there gave up after 25 buffers (four endpoints short, the worst by 6.2 ps); it is the next candidate.
 - **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
 - **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement).
-- **Congestion picture**: none is committed for r23's or r25's global route; the newest is r15's placed probe (`runs/r15_congestion.png`).
-- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at; the flow through placement is most of it.
+- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at. From commit 82958db the landing's flow stops at global placement and legalisation in its own folder and its checks run side by side. That flow took 24 minutes at 4 threads beside a detailed route (its checks 3 minutes), so the landing should take about 22. No landing time of it is on record yet.
 - **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
@@ -74,6 +75,7 @@ Open:
 | Placed setup slack, SS, func | -55 ps or better at placement | -12.9 ps (TNS -25.7 ps) | r23 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -44.2 ps (TNS -198.6 ps), hold +4.2 ps, 3,844 hold buffers | r23 |
 | Global route overflow after the tree | none | 0 after 28 extra iterations (M4 and M6 reserve 0.20) | r25 |
+| Detailed route violations | none | 30,178 after three iterations, then stopped | r25 |
 | Setup and hold at global route | (toward sign-off) | setup -70.6 ps before repair, -28.6 ps after it, -900.5 ps after the reroute; hold -8.6 ps | r25 |
 | Utilisation, base | about 52% at the freeze | 42.7% placed | r23 |
 | Region density | at most 65% each, net of keep-outs | strips 33.6 to 41.3%, data channels 25.0 to 27.8%, tier channels 37.3 to 45.6%, spine 60.7%; spine with the range entries 66.2%, a miss | r23 |
