@@ -228,8 +228,8 @@ Test
 Every flop is scanned. Eight chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 to 6 are in ``clk``, chain 7 in ``pclk``. Shift runs
 at 100 MHz on both clocks with ``scan_en`` high and ``test_mode`` high. The
-clock gates open while ``scan_en`` is high. Chains 0 to 6 hold 1,480 or 1,481
-flops (chains 0 and 3 hold 1,480) and chain 7 holds 59. Each flop inverts, so
+clock gates open while ``scan_en`` is high. Chains 0 to 6 hold 1,782 or 1,783
+flops (chains 3 and 6 hold 1,783) and chain 7 holds 59 (run r23). Each flop inverts, so
 chains 1, 2, 4, 5, 6 and 7 invert. In functional mode the scan inputs must be
 held low, and ``scan_out`` stays low while ``scan_en`` is low.
 
