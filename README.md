@@ -52,7 +52,7 @@ Open:
 - **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
 - **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement).
-- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at. From commit 82958db the landing's flow stops at global placement and legalisation in its own folder and its checks run side by side. That flow took 24 minutes at 4 threads beside a detailed route (its checks 3 minutes), so the landing should take about 22. No landing time of it is on record yet.
+- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at. From commit 82958db the landing's flow stops at global placement and legalisation in its own folder and its checks run side by side. A clean-checkout `.ci/run` of commit 0cc8255 took 25 minutes 11 seconds, with the bench and the flow side by side, and stopped at the scan check, which needed FLOW_HOME in its environment (exported by `.ci/run` from commit 42cd41c). Run again on that build with the flow's stages kept, it passed in 5 minutes.
 - **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
