@@ -2,14 +2,7 @@
 set design hemipode_vdc
 set out $::env(VIEWS_OUT)
 
-define_corners slow fast
-foreach lib $::env(VIEWS_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(VIEWS_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(VIEWS_DB)
+source [file join [file dirname [info script]] views_load.tcl]
 set block [ord::get_db_block]
 
 # Netlists

@@ -4,14 +4,7 @@
 # sources.
 set design hemipode_vdc
 
-define_corners slow fast
-foreach lib $::env(VIEWS_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(VIEWS_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(VIEWS_DB)
+source [file join [file dirname [info script]] views_load.tcl]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(VIEWS_OUT)/${design}_$corner.spef
 }
