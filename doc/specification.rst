@@ -1187,20 +1187,28 @@ specification's two figures fix this reading, because about 4,000 more cells on
 The macros take 28,090 um2: 16 data macros of 16.72 by 84 um and 8 tag macros of
 16.72 by 42 um.
 
-The core is 189.054 by 275.94 um (1.46 to 1) inside a die of 191.214 by
-278.1 um. The width is set by the eight macros of a row, the strips and the
+The core is 189.054 by 289.44 um (1.53 to 1) inside a die of 191.214 by
+291.6 um. The width is set by the eight macros of a row, the strips and the
 channels (see Widths). The height is the two 84 um data rows, the 42 um tag tier
-and the spine, and the spine is sized by its own density rather than by the
-total. After the clock tree of r17 on a spine of 52.9 um, the spine held
-5,659 um2 of cells on 8,225 um2 of rows (68.8%), while the data channels stood
-between 21% and 28%. The final revision's range entries add about 540 um2 there.
-A spine of 63.7 um gives 9,900 um2 of rows, so the final revision's spine comes
-to about 63% and the base's to 57%, and the spine's horizontal tracks grow by a
-fifth, where r17's global route had its overflow.
+and the spine, and the spine is sized by its own density and by what the
+detailed router can finish, rather than by the total. On a spine of 63.7 um
+(run r23) the spine held 6,050 um2 of cells on 9,972 um2 of rows (60.7%, and
+66.2% with the final revision's range entries, which add about 545 um2), while
+the data channels stood between 25% and 28%. That floorplan routed globally
+with no overflow only at a lower reserve on M4 and M6, and its detailed route
+did not converge (r25: 30,178 violations after three iterations, pin access and
+spacing on M2 to M4, where the spine was hottest). A spine of 77.2 um gives
+12,156 um2 of rows: r26 placed 49.3% there (53.8% with the range entries), and
+the spine's horizontal tracks grow by a fifth. Its global route after the tree
+had no overflow after three extra iterations at the platform's reserve (with
+M4 and M6 at 0.20) and 1,419,041 um of wire, against 28 iterations and
+1,488,432 um on the lower spine. A spine of 90.7 um (r27) read 43.9% but
+placed 5% more wire, since the placer then spreads the spine's logic.
 
-The price is utilisation. On the 24,078 um2 left by the macros, r17's base after
-its tree (11,267 um2) is at 46.8% and the final revision after its tree
-(11,955 um2) at 49.7%, against about 52% and 56%. The spine binds, so shrinking
+The price is utilisation. On the 26,630 um2 left by the macros, r26's placed
+base (10,298 um2) is at 38.7%, against about 52% for the base and 56% for the
+final revision at the freeze (on the lower spine, r23 placed 42.7%). The spine
+and the router bind, so shrinking
 the whole would only overfill it, and moving logic out of the spine into the
 data channels is the way back towards the utilisation figures. The die is taller
 than wide, because the two data rows and the tag tier (210 um together) do not
@@ -1234,7 +1242,7 @@ pins. Neighbouring pairs abut back to back, since those faces have no pins, so a
 row has four channels and the strips (W, E) face no macro pins. The eight tag
 macros stand as one tier directly on the south row, in the same columns and
 orientations: port 0's copy in columns 0 and 1, port 1's in columns 2 and 3. The
-spine above the tier is then one band, 63.7 um tall, with every horizontal layer
+spine above the tier is then one band, 77.2 um tall, with every horizontal layer
 free. Macros are placed in R0 or MY only, so their M4 pins stay on a vertical
 edge. M8 and M9 carry power only.
 

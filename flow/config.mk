@@ -32,14 +32,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-# Core of 189.054 x 275.94 um (1.46 to 1). The width comes from the four bank columns and the
-# strips. The height is the two data rows and the tag tier plus a spine of 63.7 um: after the
-# clock tree of r17 the spine held 5,659 um2 of cells on 8,225 um2 of rows (68.8%, 52.9 um
-# tall), and the final revision's range entries add about 540 um2, so the spine needs about
-# 9,540 um2 of rows for 65%. It gets 9,900 um2 (62.6% with the range entries), and its
-# horizontal tracks grow by the same fifth. The die adds four rows all round.
-export CORE_AREA = 1.08 1.08 190.134 277.02
-export DIE_AREA = 0 0 191.214 278.1
+# Core of 189.054 x 289.44 um (1.53 to 1). The width comes from the four bank columns and the
+# strips. The height is the two data rows and the tag tier plus a spine of 77.2 um. On a spine
+# of 63.7 um (run r23) the spine held 6,050 um2 of cells on 9,972 um2 of rows (60.7%, 66.2%
+# with the final revision's range entries), and the detailed route of that floorplan did not
+# converge (r25: 30,178 violations after three iterations, pin access and spacing on M2 to M4
+# where the spine was hottest). 13.5 um more (50 rows) gives 12,156 um2 of rows, on which r26
+# placed 49.3% (53.8% with the range entries), and a fifth more horizontal tracks across the
+# spine, where r23's global route had its overflow. 27 um more (r27) read 43.9% but 5% more
+# wire. The die adds four rows all round.
+export CORE_AREA = 1.08 1.08 190.134 290.52
+export DIE_AREA = 0 0 191.214 291.6
 export HEMIPODE_WEST_STRIP = 12.5
 export HEMIPODE_EAST_STRIP = 14.8
 export HEMIPODE_EDGE_DENSITY = 60
