@@ -174,7 +174,12 @@ foreach chain $chains {
   }
 
   # The scan output was tied low. It now comes from the last flop through an AND with scan_en,
-  # so in functional mode the port stays low and carries no timing path.
+  # so in functional mode the port stays low and carries no timing path. The gate goes to its
+  # pin's x on the core's first row, and legalisation moves it to the nearest free site (into a
+  # channel where a macro stands). A chain can end anywhere on the die, and from a gate at the
+  # chain's end the wire to the pin is an output port's net that the repairs leave unbuffered
+  # (run r26: 436 ps of wire from a gate 290 um from its pin, where setup repair after the tree
+  # stopped). From the pin, the long wire is the flop's own net, which they buffer.
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     set tie [$iterm getInst]
@@ -187,7 +192,9 @@ foreach chain $chains {
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm Y] connect $out_net
-  lassign [[lindex $chain end] getLocation] x y
+  set pin [$scan_out getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$gate_master getWidth] / 2}]
+  set y [[$block getCoreArea] yMin]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
