@@ -233,6 +233,13 @@ flops (chains 3 and 6 hold 1,783) and chain 7 holds 59 (run r23). Each flop inve
 chains 1, 2, 4, 5, 6 and 7 invert. In functional mode the scan inputs must be
 held low, and ``scan_out`` stays low while ``scan_en`` is low.
 
+``scan_en`` reaches every scan flop and clock gate through a buffer tree that
+the flow sizes for one shift period: the tester changes it only between shift
+and capture, and it must settle within 10 ns before the next clock edge. The
+block offers no at-speed launch from ``scan_en`` (launch off shift). Sign-off
+holds ``scan_en`` constant in both of its modes, so this settling time is
+checked only by the flow's own constraints (``constraints/flow.sdc``).
+
 Hand-off views
 ==============
 
