@@ -18,13 +18,16 @@ grt-stage:
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_1_grt.log
 
 # Detailed route and filler cells
+# The platform's arguments, with a DRC report after every iteration rather than every fifth, so
+# that flow/scripts/drc_map.py can show where a route that does not converge stands.
+DRT_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 route: grt
 	@$(STAGE) route $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_1_grt.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \
 	  -o $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk route-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
 route-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' DETAILED_ROUTE_ARGS='$(DRT_ARGS)' do-5_2_route do-5_3_fillcell
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_2_route.log
 
 # ECO on the routed database, which gives the routed result

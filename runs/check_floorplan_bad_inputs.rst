@@ -188,3 +188,12 @@ The last row shows that the pins come from the base database and not from
 two bits back in order. Changing ``BASE_DB`` wrote a new floorplan DEF, and the floorplan stage
 reran while synthesis was kept. The check has not yet been run on the base's routed
 ``6_final.odb`` against the final revision's.
+
+DRC map on bad inputs
+---------------------
+
+``flow/scripts/drc_map.py`` reads a detailed route's DRC report and counts its violations by
+type, layer, band and grid square. It was run on three small reports written by hand: one in
+the router's format (two violations, exit 0, both counted in their bands and squares), one with
+a line that it does not know (exit 1, ``line not understood``), and an empty one (exit 1, ``no
+violations read; an empty report is not taken as a clean route``).
