@@ -6,8 +6,8 @@ Each row is a flow run that decided something, with its own record. Timing is th
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
 clocks up to placement and the built tree after it. No run has finished detailed routing yet
-(r25's was stopped after three iterations with 30,178 violations), so the DRC column gives
-only that count. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
+(r25's was stopped after three iterations with 30,178 violations, r29's after three iterations with 7,123), so the
+DRC column gives only the router's own count. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::
@@ -341,3 +341,48 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - 0 after 28 extra iterations (31 minutes)
      - 30,178 router violations after its third iteration (no deck run)
      - wirelength 1,488,432 um
+   * - r26 (``r26_r29_taller_spine.rst``)
+     - 320f6eb's floorplan (spine 77.2 um), 8 threads
+     - clock tree with repairs; global route (stopped in its repairs); global route without repairs and detailed route (stopped at 70% of iteration 0, 25,289 violations)
+     - -3.3 placed; -334.6 after the tree (scan-out gate's wire)
+     - -0.011 placed
+     - not read
+     - 0 after 3 extra iterations (platform's reserve, M4 and M6 at 0.20); 0 after 12 with the reserve by layer
+     - 25,289 at 70% of iteration 0 (r25: 39,900)
+     - 75,564 cells placed (38.7%); spine 49.3% (53.8% with the range entries); wirelength 1,419,041 um
+   * - r27 (``r26_r29_taller_spine.rst``)
+     - spine 90.7 um, 6 threads
+     - placement (stopped)
+     - -4.9 placed
+     - -0.017 placed
+     - not read
+     - not run
+     - not run
+     - 76,467 cells placed (35.7%); spine 43.9% (47.7% with the range entries); legalised wirelength 1,134,785 um
+   * - r28 (``r26_r29_taller_spine.rst``)
+     - r26's global placement with the scan-out gates at their pins (9e8eae2), 6 threads
+     - placement; clock tree (stopped in its setup repair)
+     - -7.0 placed; -202.7 in the repair after the tree (scan_en)
+     - -0.009 placed
+     - not read
+     - not run
+     - not run
+     - 75,583 cells placed (38.7%)
+   * - r29 (``r26_r29_taller_spine.rst``)
+     - r28's placement, flow.sdc of 805146a, reserve by layer of dfb5c74, 6 threads (detailed route 10)
+     - clock tree with repairs, global route with repairs, detailed route stopped after three iterations
+     - -45.4 after the tree; -57.2 at global route after the repairs
+     - -0.200 after the tree; -0.544 at global route
+     - +4.3 after the tree (4,221 hold buffers); met at global route (75 more)
+     - 0 after 8 extra iterations (22 minutes with the repairs)
+     - 37,872, 8,095 and 7,123 router violations after its iterations (no deck run)
+     - wirelength 1,450,703 um (global), 1,282,429 um after iteration 0
+   * - r30 (``r26_r29_taller_spine.rst``)
+     - r29 with one site of padding each side in detailed placement (working tree), 4 threads
+     - placement; clock tree (stopped in its setup repair, to keep memory for r29's detailed route)
+     - -4.0 placed
+     - -0.021 placed
+     - not read
+     - not run
+     - not run
+     - legalised wirelength 1,083,807 um (r29: 1,079,512 um)
