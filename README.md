@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Base revision after the clock tree, run r23](runs/r23_cts.png)
+![Base revision after the clock tree, run r29](runs/r29_cts.png)
 
-*Base revision after the clock tree (run r23): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the spine between, standard cells in red, clock gates and buffers in green.*
+*Base revision after the clock tree (run r29): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the 77.2 um spine between, standard cells in red, clock gates and buffers in green.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -21,16 +21,18 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 The base revision's RTL is complete at full size, with the data macros grouped in bank columns,
 priority address selection in each column and the way select in S3 (the read data registered in
 the columns at E2). It passes its testbench, the mutant bar, and 100% line and branch coverage.
-It is placed on the bank-column floorplan (core 189.054 x 275.94 um) with its eight scan chains
-and the columns' read registers beside their macros, its clock tree is built, and it is globally
-routed with no overflow. Its detailed route (r25) was stopped after three iterations with 30,178
-violations. It is **not signed off**: no routed database, GDS or whole sign-off run
-exists yet. `signoff/pending` lists every open sign-off check with its reason.
+It is placed on the bank-column floorplan (core 189.054 x 289.44 um, with a spine of 77.2 um)
+with its eight scan chains and the columns' read registers beside their macros, its clock tree
+is built, and it is globally routed with no overflow. Its detailed route (r29) was stopped
+after three iterations with 7,123 violations. It is **not signed off**: no routed database, GDS or
+whole sign-off run exists yet. `signoff/pending` lists every open sign-off check with its reason.
 
-The layout figures come from run r23 (commit a00728a, built from an empty folder at 8 threads
-through the tree) and run r25 (r23's tree database routed globally with the router's reserve of
-commit 423a618), both recorded in [runs/r20_r24_word_registers.rst](runs/r20_r24_word_registers.rst).
-The RTL is that of commit 8f875b2 in all of them. The bench, mutant and coverage figures come
+The layout figures come from run r29 (commit dfb5c74's flow in a working tree of the same
+content: r26's global placement of that floorplan at 8 threads, then the remaining placement
+steps, the tree, the global route and the detailed route at 6 and 10 threads), recorded in
+[runs/r26_r29_taller_spine.rst](runs/r26_r29_taller_spine.rst) with r26 to r28; older runs are
+in [runs/r20_r24_word_registers.rst](runs/r20_r24_word_registers.rst). The RTL is that of
+commit 8f875b2 in all of them. The bench, mutant and coverage figures come
 from `make ci-bench` on commit b8d720b. [runs/README.rst](runs/README.rst) lists every run.
 
 Closed:
@@ -39,21 +41,22 @@ Closed:
 - transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case and the crossed store streams
 - RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check; final drop as a patch (eco/final_drop)
 - coverage 100% of lines and branches with five written exclusions, in CI
-- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement)
+- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement); the spine at 49.3% (53.8% with the range entries' reserve) on the taller core (r26)
 - crossing table script, and a global route probe of the placed design or of the tree's database, with its congestion picture (`runs/r25_congestion.png`)
 - hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), tried only on r23's tree database with placement parasitics, since no routed database exists
-- global route of the base after its tree with no overflow (r25), at a reserve of 0.20 on M4 and M6
+- global route of the base after its tree with no overflow after 8 extra iterations, in 22 minutes with its repairs (r29), at the reserve by layer of `flow/scripts/pre_global_route.tcl`
+- scan-out gates beside their pins, and scan_en's settling time of one shift period in the flow's constraints, with its reason (r26 and r28 found both)
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r25's detailed route at 8 threads read 80,558, 31,513 and 30,178 violations after its first three iterations (4 h 47 min, pin access and spacing on M2 to M4) and was stopped: it would not end within a session. The spine is the hottest part of the global route (`runs/r25_congestion.png`) and needs more room or less traffic. The reserve of 0.20 on M4 and M6 is not confirmed.
-- **Setup after the tree**: -44.2 ps with placement parasitics (r23) against -25 ps. At global route (r25), -70.6 ps before repair and -28.6 ps after it, but -900.5 ps in the stage's report after the incremental reroute that follows the repairs, on two detoured nets of the miss unit's write data; hold -8.6 ps on one scan input.
-- **Spine density with the range entries' reserve**: 66.2% at r23's placement against 65% (listed in `signoff/pending`). Holding the read registers in their channels during global placement read 63.2% (r24) and -35.6 ps after the tree, but its hold repair there gave up after 25 buffers (four endpoints short, the worst by 6.2 ps); it is the next candidate.
-- **Utilisation**: 42.7% placed (r23) and 52.7% for the final revision after its tree, against about 52% (base) and 56% (final).
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). r29's detailed route at 10 threads read 37,872, 8,095 and 7,123 violations after its iterations (3 h 22 min, mostly pin access and spacing on M2 to M4) and was stopped to land; r25's, on the lower spine, had read 80,558, 31,513 and 30,178. After iteration 1, 7,336 of its 8,095 violations lay in the spine, gathered in a few 10 um squares in its middle (`runs/r29_drt_iteration1_map.txt`), so the spine's middle needs spreading next; r30 (one site of padding in detailed placement) is placed but not routed. The reserve below 0.25 on M4 to M7 stands only once a detailed route converges with it.
+- **Setup after the tree**: -45.4 ps with placement parasitics (r29; r23: -44.2 ps) against -25 ps, at the miss unit's victim choice (`u_miss.pick`). At global route -57.2 ps after the repairs (r29), with hold met.
+- **pclk clock pin slew**: 107.1 ps at the typical corner on one leaf net of four APB flops spread over 100 um (r29's tree, `make clock-report`), against 60 ps; `clk` reads 19.7 ps.
+- **Utilisation**: 38.7% placed on the taller core (r29; 42.7% on the lower one, r23) and 52.7% for the final revision after its tree on the lower core, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
-- **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement).
-- **CI time**: about 30 minutes (1,793 s on commit 416edd2) against the 20 aimed at. From commit 82958db the landing's flow stops at global placement and legalisation in its own folder and its checks run side by side. A clean-checkout `.ci/run` of commit 0cc8255 took 25 minutes 11 seconds, with the bench and the flow side by side, and stopped at the scan check, which needed FLOW_HOME in its environment (exported by `.ci/run` from commit 42cd41c). Run again on that build with the flow's stages kept, it passed in 5 minutes.
-- **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000).
+- **Final revision timing**: -174.8 ps of setup after its tree (`make final-cts` on r23's placement, on the lower core; not rebuilt on the taller one).
+- **CI time**: 24 minutes 56 seconds for a clean-checkout `.ci/run` of commit dfb5c74 at 4 flow threads, beside a detailed route at 10 threads (the CI of the previous landing took 1,460 s), against the 20 aimed at; global placement is most of it.
+- **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000); 75,583 placed in r29.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
 
@@ -70,24 +73,24 @@ Open:
 | Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload`, commit b8d720b |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | `make ci-bench`, commit b8d720b |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with five written exclusions | `make ci-bench`, commit b8d720b |
-| Cells | about 47,000 (ceiling 94,000) | 59,473 after synthesis, 75,214 placed | r23 |
+| Cells | about 47,000 (ceiling 94,000) | 59,473 after synthesis, 75,583 placed | r29 |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
-| Placed setup slack, SS, func | -55 ps or better at placement | -12.9 ps (TNS -25.7 ps) | r23 |
-| Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -44.2 ps (TNS -198.6 ps), hold +4.2 ps, 3,844 hold buffers | r23 |
-| Global route overflow after the tree | none | 0 after 28 extra iterations (M4 and M6 reserve 0.20) | r25 |
-| Detailed route violations | none | 30,178 after three iterations, then stopped | r25 |
-| Setup and hold at global route | (toward sign-off) | setup -70.6 ps before repair, -28.6 ps after it, -900.5 ps after the reroute; hold -8.6 ps | r25 |
-| Utilisation, base | about 52% at the freeze | 42.7% placed | r23 |
-| Region density | at most 65% each, net of keep-outs | strips 33.6 to 41.3%, data channels 25.0 to 27.8%, tier channels 37.3 to 45.6%, spine 60.7%; spine with the range entries 66.2%, a miss | r23 |
-| SLVT share | at most 35% of cells | 5.4% of 75,214 cells | r23 |
-| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk` | r23 |
-| Clock skew, SS / TT / FF | (reported) | 99.3 / 73.9 / 62.4 ps on `clk` | r23 after the tree, `make clock-report` |
-| Clock insertion, SS | (reported) | 471.5 ps mean on `clk`, 278.2 ps on `pclk` | r23 after the tree |
-| Clock pin slew | at most 60 ps | 25.8 ps (SS), 20.1 ps (TT) | r23 after the tree |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 50.2 ps (SS), 38.2 ps (TT) | r23 after the tree |
+| Placed setup slack, SS, func | -55 ps or better at placement | -7.0 ps (TNS -8.6 ps) | r29 (placement of r28) |
+| Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -45.4 ps (TNS -199.9 ps), hold +4.3 ps, 4,221 hold buffers | r29 |
+| Global route overflow after the tree | none | 0 after 8 extra iterations, 1,450,703 um (reserve by layer) | r29 |
+| Detailed route violations | none | 7,123 after three iterations, then stopped | r29 |
+| Setup and hold at global route | (toward sign-off) | setup -57.2 ps (TNS -544 ps) after the repairs and the reroute; hold met (75 hold buffers) | r29 |
+| Utilisation, base | about 52% at the freeze | 38.7% placed | r29 |
+| Region density | at most 65% each, net of keep-outs | strips 21.2 to 45.1%, data channels 26.7 to 32.1%, tier channels 29.4 to 38.6%, spine 49.3%; spine with the range entries 53.8% | r29 |
+| SLVT share | at most 35% of cells | 5.4% of 75,583 cells | r29 |
+| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk` | r29 |
+| Clock skew, SS / TT / FF | (reported) | 106.7 / 77.0 / 60.5 ps on `clk` | r29 after the tree, `make clock-report` |
+| Clock insertion, SS | (reported) | 480.8 ps mean on `clk`, 273.8 ps on `pclk` | r29 after the tree |
+| Clock pin slew | at most 60 ps | `clk` 24.9 ps (SS), 19.7 ps (TT); `pclk` 113.2 ps (SS), 107.1 ps (TT), a miss | r29 after the tree |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 53.3 ps (SS), 39.9 ps (TT) | r29 after the tree |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
-| Final revision, area after its tree | 56% at the freeze | 12,694 um2, 52.7% of the present core; setup -174.8 ps, hold +3.9 ps | `make final-cts` on r23's placement, commit a00728a |
-| Outline | about 1.4 to 1 | 189.054 x 275.94 um core (1.46), die 191.214 x 278.1 um; not frozen | |
+| Final revision, area after its tree | 56% at the freeze | 12,694 um2, 52.7% of the present core; setup -174.8 ps, hold +3.9 ps | `make final-cts` on r23's placement (lower core), commit a00728a |
+| Outline | about 1.4 to 1 | 189.054 x 289.44 um core (1.53), die 191.214 x 291.6 um; not frozen | commit 320f6eb |
 | IR drop, DRC, LVS, routed timing, power, sign-off | see `signoff/pending` | not run | none |
 
 ## Tools
