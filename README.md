@@ -120,6 +120,7 @@ Debian package `rumur` with gcc.
 | `make final-rtl` | applies the final drop's patch (eco/final_drop) to a copy of the RTL in build/final/rtl |
 | `make final-cts` | synthesizes, places and builds the tree of the final revision in the base floorplan (build/final/flow) |
 | `CROSSING_DB=X.odb openroad -no_init -exit scripts/crossing_table.tcl` | nets across each vertical cut, out of each channel and across the tag tier, against the free tracks there |
+| `python3 flow/scripts/drc_map.py REPORT --band NAME:LOW:HIGH` | where a detailed route's violations lie, by type and layer, band and 10 um square, from the router's report after any iteration |
 | `make place-route-probe` | global route of the placed design before the tree, with the congestion report and map |
 
 `build/` is a scratch folder. The flow writes into build/flow, sign-off into build/signoff.
