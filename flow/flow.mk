@@ -111,6 +111,7 @@ endif
 cts: place
 	@$(STAGE) cts $(FLOW_STAMPS) -i $(FLOW_RESULTS)/3_place.odb $(COMMON_INPUTS) \
 	  $(FLOW_SCRIPTS)/cts_setup.tcl $(FLOW_SCRIPTS)/clock_gate_split.tcl $(FLOW_SCRIPTS)/post_cts.tcl \
+	  $(FLOW_SCRIPTS)/clock_leaves.tcl \
 	  $(FLOW_ROOT)/constraints/flow.sdc \
 	  -o $(FLOW_RESULTS)/4_cts.odb \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk cts-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'

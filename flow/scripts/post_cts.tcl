@@ -73,6 +73,10 @@ dict for {name clock} $::sram_clocks {
 }
 utl::info FLW 952 "$index SRAM clock pins joined to the clk tree through their own buffers"
 
+# Clock leaf nets spread over more than 40 um get a second buffer (clock_leaves.tcl)
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_wide_leaves $block 40
+
 # Constraints with the built tree
 # Port delays now count from the registers' mean clock arrival
 set ::clock_tree_built 1
