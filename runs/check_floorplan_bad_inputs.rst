@@ -197,3 +197,21 @@ type, layer, band and grid square. It was run on three small reports written by 
 the router's format (two violations, exit 0, both counted in their bands and squares), one with
 a line that it does not know (exit 1, ``line not understood``), and an empty one (exit 1, ``no
 violations read; an empty report is not taken as a clean route``).
+
+Guide map on bad inputs
+-----------------------
+
+``flow/scripts/guide_map.py`` reads the global route's ``route.guide`` and the platform's
+``make_tracks.tcl``. It was run on four small guide files written by hand, with M3 and M4 asked
+for: one well formed (two nets, three rectangles, exit 0), one with a rectangle that lacks a
+coordinate (exit 1, ``expected a guide rectangle``), one that ends inside a net (exit 1, ``ends
+inside a net``) and an empty one (exit 1, ``no guide on the layers asked for``); and on the good
+file with a track file from which the M4 lines were taken out (exit 1, ``no tracks for M4``).
+
+Density map on bad inputs
+-------------------------
+
+``flow/scripts/density_map.tcl`` stops with exit 1 when ``DENSITY_DB`` names no file (``no
+database``) and on r29's ``2_2_floorplan_macro.odb``, whose 59,448 standard cells are not yet
+placed (``standard cells not placed``); on r29's ``4_cts.odb`` it prints its two tables (75,240
+standard cells).
