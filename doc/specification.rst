@@ -1187,27 +1187,30 @@ specification's two figures fix this reading, because about 4,000 more cells on
 The macros take 28,090 um2: 16 data macros of 16.72 by 84 um and 8 tag macros of
 16.72 by 42 um.
 
-The core is 189.054 by 289.44 um (1.53 to 1) inside a die of 191.214 by
-291.6 um. The width is set by the eight macros of a row, the strips and the
+The core is 189.054 by 302.94 um (1.60 to 1) inside a die of 191.214 by
+305.1 um. The width is set by the eight macros of a row, the strips and the
 channels (see Widths). The height is the two 84 um data rows, the 42 um tag tier
-and the spine, and the spine is sized by its own density and by what the
-detailed router can finish, rather than by the total. On a spine of 63.7 um
-(run r23) the spine held 6,050 um2 of cells on 9,972 um2 of rows (60.7%, and
-66.2% with the final revision's range entries, which add about 545 um2), while
-the data channels stood between 25% and 28%. That floorplan routed globally
-with no overflow only at a lower reserve on M4 and M6, and its detailed route
-did not converge (r25: 30,178 violations after three iterations, pin access and
-spacing on M2 to M4, where the spine was hottest). A spine of 77.2 um gives
-12,156 um2 of rows: r26 placed 49.3% there (53.8% with the range entries), and
-the spine's horizontal tracks grow by a fifth. Its global route after the tree
-had no overflow after three extra iterations at the platform's reserve (with
-M4 and M6 at 0.20) and 1,419,041 um of wire, against 28 iterations and
-1,488,432 um on the lower spine. A spine of 90.7 um (r27) read 43.9% but
-placed 5% more wire, since the placer then spreads the spine's logic.
+and the spine, and the spine is sized by what the detailed router can finish in
+its middle, rather than by the total. On a spine of 63.7 um (run r23) the spine
+held 6,050 um2 of cells on 9,972 um2 of rows (60.7%, and 66.2% with the final
+revision's range entries, which add about 545 um2), and its detailed route did
+not converge (r25: 30,178 violations after three iterations). A spine of 77.2 um
+(r26 to r32) held 49.3%, yet its middle stayed full: all through traffic
+between the two ports' halves and the columns crosses it, beside the densest
+logic, and the global route's guides took 80% to 102% of the M2 to M4 tracks
+there. Its detailed route stopped at 7,123 violations after three iterations
+(r29), nearly all in that middle; more reserve over the middle (r31) left
+12,193 of overflow, and a density cap there (r32) only moved the peak to the
+spine's west end. A spine of 90.72 um (r33) gives the middle a sixth more
+horizontal tracks: the spine holds 43.8% (47.6% with the range entries), its
+global route after the tree had no overflow after three extra iterations
+(1,488,778 um of wire), the guides leave 9 squares of M4 at 80% or more
+against 23, and setup after the tree reads -13.3 ps.
 
-The price is utilisation. On the 26,630 um2 left by the macros, r26's placed
-base (10,298 um2) is at 38.7%, against about 52% for the base and 56% for the
-final revision at the freeze (on the lower spine, r23 placed 42.7%). The spine
+The price is utilisation. On the 29,182 um2 left by the macros, r33's placed
+base (10,422 um2) is at 35.7%, against about 52% for the base and 56% for the
+final revision at the freeze (r26 placed 38.7% on the 77.2 um spine, r23 42.7%
+on the 63.7 um spine). The spine
 and the router bind, so shrinking
 the whole would only overfill it, and moving logic out of the spine into the
 data channels is the way back towards the utilisation figures. The die is taller
@@ -1242,7 +1245,7 @@ pins. Neighbouring pairs abut back to back, since those faces have no pins, so a
 row has four channels and the strips (W, E) face no macro pins. The eight tag
 macros stand as one tier directly on the south row, in the same columns and
 orientations: port 0's copy in columns 0 and 1, port 1's in columns 2 and 3. The
-spine above the tier is then one band, 77.2 um tall, with every horizontal layer
+spine above the tier is then one band, 90.72 um tall, with every horizontal layer
 free. Macros are placed in R0 or MY only, so their M4 pins stay on a vertical
 edge. M8 and M9 carry power only.
 

@@ -32,17 +32,20 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-# Core of 189.054 x 289.44 um (1.53 to 1). The width comes from the four bank columns and the
-# strips. The height is the two data rows and the tag tier plus a spine of 77.2 um. On a spine
+# Core of 189.054 x 302.94 um (1.60 to 1). The width comes from the four bank columns and the
+# strips. The height is the two data rows and the tag tier plus a spine of 90.72 um. On a spine
 # of 63.7 um (run r23) the spine held 6,050 um2 of cells on 9,972 um2 of rows (60.7%, 66.2%
 # with the final revision's range entries), and the detailed route of that floorplan did not
-# converge (r25: 30,178 violations after three iterations, pin access and spacing on M2 to M4
-# where the spine was hottest). 13.5 um more (50 rows) gives 12,156 um2 of rows, on which r26
-# placed 49.3% (53.8% with the range entries), and a fifth more horizontal tracks across the
-# spine, where r23's global route had its overflow. 27 um more (r27) read 43.9% but 5% more
-# wire. The die adds four rows all round.
-export CORE_AREA = 1.08 1.08 190.134 290.52
-export DIE_AREA = 0 0 191.214 291.6
+# converge (r25: 30,178 violations after three iterations). At 77.2 um (r26 to r32) the spine
+# read 49.3%, yet the global route's guides still took 80% to 102% of the M2 to M4 tracks in its
+# middle, where the through traffic of both ports and every column meets the densest logic, and
+# the detailed route stopped at 7,123 violations after three iterations (r29). Neither more
+# reserve over the middle (r31) nor a density cap there (r32) made room. 90.72 um (r33) gives
+# the middle a sixth more horizontal tracks: its guides leave 9 squares of M4 at 80% or more
+# (r30: 23), global route needs 3 extra iterations, and setup after the tree reads -13.3 ps.
+# The die adds four rows all round.
+export CORE_AREA = 1.08 1.08 190.134 304.02
+export DIE_AREA = 0 0 191.214 305.1
 export HEMIPODE_WEST_STRIP = 12.5
 export HEMIPODE_EAST_STRIP = 14.8
 export HEMIPODE_EDGE_DENSITY = 60
@@ -54,9 +57,14 @@ export PDN_TCL = $(HEMIPODE_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(HEMIPODE_SCRIPTS)/check_floorplan_stage.tcl
 
 # Placement
-# The partial blockages leave too little free area for this target, so global placement raises
-# it to 0.60 (GPL-0302, runs r20 and r21).
+# On the lower spines the partial blockages left too little free area for this target, and
+# global placement raised it to 0.60 (GPL-0302, runs r20 to r23). From r26 on it keeps 0.55
+# (r32, with a further cap over the spine's middle, raised it to 0.57).
 export PLACE_DENSITY = 0.55
+# One site each side of every cell in detailed placement keeps neighbouring cells' M1 pins
+# apart. Alone, on r29's placement (r30), it did not lower the first detailed-route iteration's
+# count (39,039 against 37,872); it stands with r33's taller spine, which was routed with it.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl
