@@ -377,12 +377,39 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - 0 after 8 extra iterations (22 minutes with the repairs)
      - 37,872, 8,095 and 7,123 router violations after its iterations (no deck run)
      - wirelength 1,450,703 um (global), 1,282,429 um after iteration 0
-   * - r30 (``r26_r29_taller_spine.rst``)
-     - r29 with one site of padding each side in detailed placement (working tree), 4 threads
-     - placement; clock tree (stopped in its setup repair, to keep memory for r29's detailed route)
-     - -4.0 placed
-     - -0.021 placed
+   * - r30 (``r26_r29_taller_spine.rst``, ``r30_r33_spine_middle.rst``)
+     - r29 with one site of padding each side in detailed placement (working tree), 4 threads (global route 6, detailed route 8)
+     - placement, clock tree with repairs, global route with repairs, detailed route iteration 0 (stopped in iteration 1)
+     - -4.0 placed; -50.3 after the tree; -86.0 at global route after the repairs
+     - -0.021 placed; -0.384 after the tree; -4.709 at global route
+     - +4.2 after the tree (4,002 hold buffers); -29.7 TNS at global route (173 more)
+     - 0 after 11 extra iterations
+     - 39,039 router violations after iteration 0 (r29: 37,872)
+     - legalised wirelength 1,083,807 um; 1,471,722 um global
+   * - r31 (``r30_r33_spine_middle.rst``)
+     - r30's tree, more reserve over the spine's middle (M2 0.60, M3 0.50, M4 0.35), 6 threads
+     - global route (stopped at its 14th extra iteration)
      - not read
+     - not read
+     - not read
+     - 12,193 after 10 extra iterations, in the region; GRT-0113 underflow with the region at the macro edges
      - not run
+     - not read
+   * - r32 (``r30_r33_spine_middle.rst``)
+     - r29's floorplan with a partial blockage of 80% over the spine from x = 40 to 150 um, padding, wide clock leaves split, 6 threads
+     - placement, clock tree with repairs, global route with repairs
+     - -19.3 after the tree; -90.0 at global route after the repairs
+     - -0.158 after the tree; -2.763 at global route
+     - +4.0 after the tree (4,080 hold buffers); met at global route (290 more)
+     - 0 after 10 extra iterations (9,901 after 10 with r31's region reserve, stopped)
      - not run
-     - legalised wirelength 1,083,807 um (r29: 1,079,512 um)
+     - legalised wirelength 1,101,108 um; 1,524,132 um global
+   * - r33 (``r30_r33_spine_middle.rst``)
+     - 8f875b2; flow of 9a3618c with the core 13.5 um taller again (spine 90.72 um) and padding, 6 threads (detailed route 12)
+     - synthesis to global route with repairs; detailed route (see the record)
+     - -4.6 placed; -13.3 after the tree; -26.7 at global route after the repairs
+     - -0.034 placed; -0.045 after the tree; -0.138 at global route
+     - +4.0 after the tree (3,480 hold buffers); +0.65 at global route (647 more)
+     - 0 after 3 extra iterations
+     - see the record
+     - 76,482 cells placed (35.7%); 1,488,778 um global

@@ -208,6 +208,7 @@ spacing on M2, between the pins of neighbouring cells. r30 is r29's resized plac
 legalised again with one site of padding on each side of every cell
 (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``, working tree, 4 threads): -4.0 ps placed (TNS
 -20.9 ps), 1,083,807 um of legalised wire (+0.4%), largest displacement 19.2 um. It was
-stopped in the setup repair after its tree (then at -31.8 ps), so that r29's detailed route
-kept its memory (35 GB of 47). It is a candidate for the next detailed route, not yet judged
-there.
+stopped in the setup repair of its global route (then at about -31 ps), after its tree had
+been built, so that r29's detailed route kept its memory (35 GB of 47); an earlier version of
+this paragraph placed the stop in the tree's repair, which r30's log does not bear out. Its
+tree, global route and first detailed-route iteration are in ``r30_r33_spine_middle.rst``.
