@@ -90,3 +90,47 @@ should, with exit status 2 from make:
 
 A diagnostic tree with the macros left off their clock failed on ``has no clock`` for each of
 the 24 macros.
+
+r30, r32 and r33 after the tree, placement parasitics
+------------------------------------------------------
+
+``make clock-report`` on the ``4_cts.odb`` of each (records in ``r30_r33_spine_middle.rst``).
+r30's tree was built before the split of wide clock leaves (``flow/scripts/clock_leaves.tcl``),
+r32's and r33's with it. Skew and slew in ps, SS / TT / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk skew
+     - clk pin slew
+     - pclk pin slew
+     - port registers from the mean, clk
+     - Result
+   * - r30
+     - 115.3 / 85.6 / 69.2
+     - 26.8 / 20.6 / 18.0
+     - 121.6 / 116.0 / 114.3
+     - 60.0 / 44.9 / 36.6
+     - fails at SS (a port register 60.0 ps from the mean) and TT (pclk slew)
+   * - r30 with the split applied to its database
+     - 115.3 / 85.6 / 69.2
+     - 26.8 / 20.6 / 18.0
+     - 25.7 / 19.2 / 16.1
+     - 60.0 / 44.9 / 36.6
+     - fails at SS (the same port register)
+   * - r32
+     - 70.2 / 62.4 / 62.3
+     - 25.1 / 19.9 / 18.0
+     - 18.1 / 12.8 / 10.2
+     - 31.3 / 24.6 / 23.9
+     - passes
+   * - r33
+     - 86.3 / 62.4 / 51.7
+     - 23.7 / 18.5 / 16.5
+     - 19.2 / 14.3 / 12.0
+     - 47.0 / 30.8 / 26.1
+     - passes
+
+r33's mean insertion on clk is 470.1 ps at SS (423.1 to 509.5 ps), on pclk 283.9 ps; its
+SRAM clock pins arrive from 425.5 to 533.4 ps at SS.
