@@ -135,11 +135,14 @@ placed wire; here it is judged at global route and in the detailed route.
    * - guide squares at 80% or more on M2, M3, M4 (r30)
      - 18, 20, 23
      - 6, 2, 9; highest M4 square 88%
+   * - crossing table after the tree, middle cut in the spine
+     - 2,154 signals on 3,033 free tracks (71.0%)
+     - 2,185 signals on 3,569 free tracks (61.2%)
 
 r33 is the first floorplan whose global route leaves no square of the spine's M3 above 80%,
 and its tree meets the -25 ps target with 11.7 ps to spare. It costs three points of
-utilisation (35.7%, target about 52%). It was taken on (commit that follows this record's
-first version), and its detailed route at 12 threads is below.
+utilisation (35.7%, target about 52%). It was taken on in commit c381074, whose flow it is
+(the floorplan settings' comments aside), and its detailed route at 12 threads is below.
 
 Split of wide clock leaves
 --------------------------
@@ -155,3 +158,62 @@ slew fell from 116.0 to 19.2 ps at TT, with clk unchanged. A first try with
 ``repair_clock_nets -max_wire_length 40`` instead buffered 44 clock nets, trunk included, and
 raised clk's skew at SS from 115.3 to 158.6 ps; it was not taken. r32's and r33's trees were
 built with the split (three and one leaves split).
+
+Final revision on r33's floorplan
+---------------------------------
+
+``make final-cts BASE_DB=<r33's 4_cts.odb> FLOW_CORES=3`` on commit 038e50b (beside r33's
+detailed route) synthesised the final drop again and placed it and built its tree in r33's die,
+rows and pins. The same target on r30's floorplan (the 77.2 um spine, commit 9a3618c's scripts
+with the split of wide clock leaves) is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final revision after its tree
+     - r30's floorplan
+     - r33's floorplan
+   * - setup, SS, placement parasitics
+     - -73.2 ps (TNS -336.2 ps)
+     - -64.2 ps (TNS -1,640.8 ps)
+   * - hold
+     - +2.7 ps, 4,159 hold buffers
+     - +3.7 ps, 4,029 hold buffers
+   * - cells, standard-cell area
+     - 84,800, 12,163.3 um2
+     - 85,001, 12,151.6 um2
+   * - utilisation
+     - 45.7%
+     - 41.6%
+
+On the lower core before (``make final-cts`` on r23's placement) it read -174.8 ps and
+12,694 um2. The final revision misses the base's -25 ps after the tree by 39.2 ps. The setup
+repair after its tree ended at -62.7 ps with 62 endpoints short, the worst the enable of a
+clock gate of the miss unit's fill beats (``u_miss.g_slot[1].g_beat[0].u_cg_beat``, one of its
+split copies); the paths themselves were not read further.
+
+r33's detailed route
+--------------------
+
+``make route-stage`` at 12 threads (``-drc_report_iter_step 1``), from r33's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - r29 (10 threads)
+     - r33 (12 threads)
+   * - 0
+     - 37,872 (45.6 min)
+     - 33,879 (41.7 min, peak 34.1 GB)
+   * - 1
+     - 8,095 (82.6 min)
+     - 5,544 (71.1 min, peak 37.6 GB)
+   * - 2
+     - 7,123 (66.5 min)
+     - running when this table was written
+
+After iteration 1 (``runs/r33_drt_iteration1_map.txt``), 4,877 of the 5,544 violations lie in
+the spine (r29: 7,336 of 8,095); the hottest 10 um square holds 159 (r29: 415), at x = 90 um,
+y = 160 um, and the spine's middle columns (x = 80 to 100 um) and x = 130 um still carry most
+of them. M2 end-of-line keep-outs (1,530) and M3 spacing (855) lead, as in r29.
