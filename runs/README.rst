@@ -6,7 +6,7 @@ Each row is a flow run that decided something, with its own record. Timing is th
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
 clocks up to placement and the built tree after it. No run has finished detailed routing yet
-(r25's was stopped after three iterations with 30,178 violations, r29's after three iterations with 7,123), so the
+(r25's was stopped after three iterations with 30,178 violations, r29's after three with 7,123, r33's after five with 51), so the
 DRC column gives only the router's own count. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
@@ -406,10 +406,10 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - legalised wirelength 1,101,108 um; 1,524,132 um global
    * - r33 (``r30_r33_spine_middle.rst``)
      - 8f875b2; flow of 9a3618c with the core 13.5 um taller again (spine 90.72 um) and padding, 6 threads (detailed route 12)
-     - synthesis to global route with repairs; detailed route (see the record)
+     - synthesis to global route with repairs; detailed route stopped in iteration 5
      - -4.6 placed; -13.3 after the tree; -26.7 at global route after the repairs
      - -0.034 placed; -0.045 after the tree; -0.138 at global route
      - +4.0 after the tree (3,480 hold buffers); +0.65 at global route (647 more)
      - 0 after 3 extra iterations
-     - see the record
+     - 33,879, 5,544, 4,514, 267 and 51 router violations after iterations 0 to 4 (no deck run)
      - 76,482 cells placed (35.7%); 1,488,778 um global

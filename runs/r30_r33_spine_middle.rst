@@ -211,9 +211,26 @@ r33's detailed route
      - 5,544 (71.1 min, peak 37.6 GB)
    * - 2
      - 7,123 (66.5 min)
-     - running when this table was written
+     - 4,514 (44.7 min)
+   * - 3
+     - stopped at its start
+     - 267 (24.2 min)
+   * - 4
+     -
+     - 51 (5.6 min)
+   * - 5
+     -
+     - 42 at 70% of the iteration after 26 minutes (stopped)
 
 After iteration 1 (``runs/r33_drt_iteration1_map.txt``), 4,877 of the 5,544 violations lie in
 the spine (r29: 7,336 of 8,095); the hottest 10 um square holds 159 (r29: 415), at x = 90 um,
 y = 160 um, and the spine's middle columns (x = 80 to 100 um) and x = 130 um still carry most
-of them. M2 end-of-line keep-outs (1,530) and M3 spacing (855) lead, as in r29.
+of them. M2 end-of-line keep-outs (1,530) and M3 spacing (855) lead, as in r29. After
+iteration 2 (``runs/r33_drt_iteration2_map.txt``) 4,198 of 4,514 were in the spine, the
+hottest square (x = 90 um, y = 160 um) at 193. Iteration 3, which r29 never reached, then
+took the count to 267 in 24 minutes, and iteration 4 to 51 in 6.
+Iteration 5 then ran mostly on one thread, stood at 70% with 42 violations after 26 minutes,
+and the route was stopped to land, 3 h 32 min after it began (its databases stay in the build
+cache only).
+With 51 violations left, the next run takes this floorplan's detailed route to the end and
+reads where the last ones are, before the ECO stage, GDS and the whole sign-off.

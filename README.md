@@ -24,7 +24,7 @@ the columns at E2). It passes its testbench, the mutant bar, and 100% line and b
 It is placed on the bank-column floorplan (core 189.054 x 302.94 um, with a spine of 90.72 um)
 with its eight scan chains and the columns' read registers beside their macros, its clock tree
 is built and passes the clock report, and it is globally routed with no overflow. Its detailed
-route (r33) is not finished: see Open. It is **not signed off**: no routed database, GDS or
+route (r33) came down to 51 violations after five iterations (0 to 4) and was stopped in the next: see Open. It is **not signed off**: no routed database, GDS or
 whole sign-off run exists yet. `signoff/pending` lists every open sign-off check with its reason.
 
 The layout figures come from run r33 (commit c381074's flow, synthesis to global route at 6
@@ -51,7 +51,7 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
 
 Open:
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). The spine's middle is where the detailed route fails: its guides took 80% to 102% of the M2 to M4 tracks on the 77.2 um spine (r29, r30), with the through traffic of both ports and every column meeting the densest logic there. More reserve over the middle (r31) and a density cap there (r32) did not make room; the 90.72 um spine (r33) lowered the peaks (guide squares at 80% or more on M4 from 23 to 9) and the first detailed-route iteration from 37,872 (r29) to 33,879 violations. After iteration 1 it read 5,544 (r29: 8,095), 4,877 of them in the spine (`runs/r33_drt_iteration1_map.txt`); iteration 2 was running when this was written (the run record has the later figures) The reserve below 0.25 on M4 to M7 stands only once a detailed route converges with it.
+- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). The spine's middle is where the detailed route fails: its guides took 80% to 102% of the M2 to M4 tracks on the 77.2 um spine (r29, r30), with the through traffic of both ports and every column meeting the densest logic there. More reserve over the middle (r31) and a density cap there (r32) did not make room; the 90.72 um spine (r33) lowered the peaks (guide squares at 80% or more on M4 from 23 to 9) and the first detailed-route iteration from 37,872 (r29) to 33,879 violations. Its later iterations read 5,544, 4,514, 267 and 51 (r29 was stopped at 7,123 after iteration 2); the fifth stood at 70% with 42 after 26 minutes, much of it on one thread, and the route was stopped to land, 3 h 32 min after it began, so there is still no routed database (`runs/r33_drt_iteration1_map.txt`, `runs/r33_drt_iteration2_map.txt`). The reserve below 0.25 on M4 to M7 stands only once a detailed route converges with it.
 - **Utilisation**: 35.7% placed on the core with the 90.72 um spine (r33; 38.7% on the 77.2 um spine, r29) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
 - **Final revision timing**: -64.2 ps of setup after its tree (TNS -1,641 ps), hold +3.7 ps (`make final-cts` on r33's floorplan), against the base's -25 ps target.
@@ -78,7 +78,7 @@ Open:
 | Placed setup slack, SS, func | -55 ps or better at placement | -4.6 ps (TNS -34.3 ps) | r33 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -13.3 ps (TNS -45.4 ps), hold +4.0 ps, 3,480 hold buffers | r33 |
 | Global route overflow after the tree | none | 0 after 3 extra iterations, 1,488,778 um (reserve by layer) | r33 |
-| Detailed route violations | none | 33,879 and 5,544 after iterations 0 and 1 (r29: 37,872 and 8,095); iteration 2 was running when this was written (the run record has the later figures) | r33 |
+| Detailed route violations | none | 33,879, 5,544, 4,514, 267 and 51 after iterations 0 to 4 (r29: 37,872, 8,095, 7,123 after 0 to 2); stopped in iteration 5 | r33 |
 | Setup and hold at global route | (toward sign-off) | setup -26.7 ps (TNS -137.9 ps) after the repairs and the reroute; hold +0.65 ps (647 hold buffers) | r33 |
 | Utilisation, base | about 52% at the freeze | 35.7% placed | r33 |
 | Region density | at most 65% each, net of keep-outs | strips 22.4 to 39.7%, data channels 26.7 to 32.8%, tier channels 25.4 to 36.2%, spine 43.8%; spine with the range entries 47.6% | r33 |
