@@ -63,7 +63,8 @@ export POST_PDN_TCL = $(HEMIPODE_SCRIPTS)/check_floorplan_stage.tcl
 export PLACE_DENSITY = 0.55
 # One site each side of every cell in detailed placement keeps neighbouring cells' M1 pins
 # apart. Alone, on r29's placement (r30), it did not lower the first detailed-route iteration's
-# count (39,039 against 37,872); it stands with r33's taller spine, which was routed with it.
+# count (39,039 against 37,872); it stands with r33's taller spine, whose detailed route used it
+# (51 violations after five iterations, then stopped).
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HEMIPODE_SCRIPTS)/check_place_stage.tcl

@@ -405,7 +405,7 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - legalised wirelength 1,101,108 um; 1,524,132 um global
    * - r33 (``r30_r33_spine_middle.rst``)
-     - 8f875b2; flow of 9a3618c with the core 13.5 um taller again (spine 90.72 um) and padding, 6 threads (detailed route 12)
+     - 8f875b2; flow of 9a3618c with the core 13.5 um taller again (spine 90.72 um) and padding, committed as c381074, 6 threads (detailed route 12)
      - synthesis to global route with repairs; detailed route stopped in iteration 5
      - -4.6 placed; -13.3 after the tree; -26.7 at global route after the repairs
      - -0.034 placed; -0.045 after the tree; -0.138 at global route

@@ -162,9 +162,9 @@ built with the split (three and one leaves split).
 Final revision on r33's floorplan
 ---------------------------------
 
-``make final-cts BASE_DB=<r33's 4_cts.odb> FLOW_CORES=3`` on commit 038e50b (beside r33's
-detailed route) synthesised the final drop again and placed it and built its tree in r33's die,
-rows and pins. The same target on r30's floorplan (the 77.2 um spine, commit 9a3618c's scripts
+``make final-cts BASE_DB=<r33's 4_cts.odb> FLOW_CORES=3`` with the flow files of commit c381074
+(beside r33's detailed route) synthesised the final drop again and placed it and built its tree in r33's die,
+rows and pins. The same target on r30's floorplan (the 77.2 um spine, the scripts of commit 5f5a8e9,
 with the split of wide clock leaves) is given beside it.
 
 .. list-table::

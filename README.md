@@ -32,7 +32,7 @@ threads, detailed route at 12), recorded in
 [runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) with r30 to r32; older runs are
 in [runs/r26_r29_taller_spine.rst](runs/r26_r29_taller_spine.rst) and before. The RTL is that of
 commit 8f875b2 in all of them. The final revision's figures come from `make final-cts` with
-r33's tree database as `BASE_DB`, on commit 038e50b. The bench, mutant and coverage figures come
+r33's tree database as `BASE_DB`, with the flow files of commit c381074. The bench, mutant and coverage figures come
 from `make ci-bench` on commit b8d720b. [runs/README.rst](runs/README.rst) lists every run.
 
 Closed:
@@ -89,7 +89,7 @@ Open:
 | Clock pin slew | at most 60 ps | `clk` 23.7 ps (SS), 18.5 ps (TT); `pclk` 19.2 ps (SS), 14.3 ps (TT) | r33 after the tree |
 | Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 47.0 ps (SS), 30.8 ps (TT) | r33 after the tree |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
-| Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, commit 038e50b |
+| Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, flow of commit c381074 |
 | Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um; not frozen | commit c381074 |
 | IR drop, DRC, LVS, routed timing, power, sign-off | see `signoff/pending` | not run | none |
 
