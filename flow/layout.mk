@@ -20,7 +20,12 @@ grt-stage:
 # Detailed route and filler cells
 # The platform's arguments, with a DRC report after every iteration rather than every fifth, so
 # that flow/scripts/drc_map.py can show where a route that does not converge stands.
-DRT_ARGS := -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+# The route ends after iteration 4 (five iterations). On r33's layout at 12 threads they took
+# 3 h 7 min and left 51 violations; iteration 5 (the first guide-tiles iteration) had run
+# 15 min on mostly one thread and left 42. No database is written until the route ends, so an
+# open-ended route can leave nothing to sign off. The ECO stage's detailed route (eco.tcl)
+# repairs the violations that remain, and the sign-off's drc check judges the result.
+DRT_ARGS := -droute_end_iter 5 -verbose 1 -drc_report_iter_step 1
 route: grt
 	@$(STAGE) route $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_1_grt.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \
 	  -o $(FLOW_RESULTS)/5_3_fillcell.odb \
@@ -36,8 +41,11 @@ eco: route
 	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
+# Its detailed route is bounded as the main route is, at ten iterations.
+ECO_ROUTE_END_ITER := 10
 eco-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
 
 # Final database, report and GDS

@@ -107,27 +107,63 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
+set destroyed [destroy_wires $block [dict keys $touched]]
 set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
 utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # Incremental detailed route, fill and supply connections
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
+# The route is bounded like the main route (layout.mk). An incremental route on a routed
+# database can stop with DRT-1231 (no access point) on a pin of a net that the ECO did not
+# touch, beside a new or moved cell: those nets lose their wires too and the route runs again,
+# up to three times. Any other error, or a fourth stop, ends the stage.
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+proc eco_route {block route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set pins [regexp -all -inline {No access point for ([^ /]+(?:/[^ /]+)*)/([^ /(]+)} $message]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
+      error $message
+    }
+    set nets {}
+    foreach {all inst_name term_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "ECO route: DRT-1231 names $inst_name/$term_name, which is not in the block"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+    set count [destroy_wires $block [lsort -unique $nets]]
+    utl::warn FLW 962 "ECO route stopped with DRT-1231 (attempt $attempt): $count more wires removed ([join [lsort -unique $nets] {, }])"
+  }
+}
+eco_route $block $route_args
 
 # Rerouted long nets can break the antenna rules again
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  eco_route $block $route_args
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
