@@ -46,7 +46,7 @@ ECO_ROUTE_END_ITER := 10
 eco-stage:
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
+	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
 
 # Final database, report and GDS
 final: eco
