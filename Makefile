@@ -47,6 +47,9 @@ model:
 include flow/flow.mk
 include flow/layout.mk
 
+# The test scripts find the kit through it
+export FLOW_HOME
+
 xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --demo-fail
