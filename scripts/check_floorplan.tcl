@@ -521,10 +521,12 @@ foreach bterm [$block getBTerms] {
 result "supply pins" [join [dict keys $supply_pins] ,] $top_supply_layer [expr {[dict keys $supply_pins] eq $top_supply_layer}]
 
 # Scan flops and chains
-# An SE pin counts as on scan_en when buffers, or an even number of inverters, lead back to the port
+# An SE pin counts as on scan_en when buffers, or an even number of inverters, lead back to the port.
+# Hold repair of the shift mode strings up to 39 buffers on scan_en in the routed base (r33), so
+# the walk only stops a loop, at 1,000 cells.
 proc from_port {net port} {
   set inverted 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return [expr {!$inverted}]

@@ -49,7 +49,24 @@ def read_netlist(path):
     return text, modules[0], instances, assigns
 
 
-def trace(index, instances, assigns, drivers, sequential):
+def enable_nets(instances, assigns):
+    """scan_en and every net that buffers alone drive from it"""
+    nets = {"scan_en"}
+    grown = True
+    while grown:
+        grown = False
+        for cell, pins, _ in instances.values():
+            if re.match(r"(BUF|HB)", cell) and pins.get("A") in nets and pins.get("Y") and pins["Y"] not in nets:
+                nets.add(pins["Y"])
+                grown = True
+        for target, source in assigns.items():
+            if source in nets and target not in nets:
+                nets.add(target)
+                grown = True
+    return nets
+
+
+def trace(index, instances, assigns, drivers, sequential, enables):
     """Follow scan_out[index] back to scan_in[index]; return flops, inverters, break."""
     flops = []
     inverters = 0
@@ -80,9 +97,9 @@ def trace(index, instances, assigns, drivers, sequential):
         elif cell.startswith("INV") and "A" in pins:
             inverters += 1
             net = pins["A"]
-        elif cell.startswith("AND2") and pins.get("B") == "scan_en" and "A" in pins:
+        elif cell.startswith("AND2") and pins.get("B") in enables and "A" in pins:
             net = pins["A"]
-        elif cell.startswith("AND2") and pins.get("A") == "scan_en" and "B" in pins:
+        elif cell.startswith("AND2") and pins.get("A") in enables and "B" in pins:
             net = pins["B"]
         else:
             return flops, inverters, f"passes through {cell} {name}"
@@ -151,8 +168,9 @@ def main():
     members = {}
     chains = []
     intact_chains = []
+    enables = enable_nets(instances, assigns)
     for index in range(CHAINS):
-        flops, inverters, problem = trace(index, instances, assigns, drivers, sequential)
+        flops, inverters, problem = trace(index, instances, assigns, drivers, sequential, enables)
         chains.append(flops)
         shared = [name for name in flops if name in members]
         if problem is None and shared:
