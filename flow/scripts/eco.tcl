@@ -13,8 +13,8 @@ proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
   }
 }
 
