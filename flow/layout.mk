@@ -20,9 +20,9 @@ grt-stage:
 # Detailed route and filler cells
 # The platform's arguments, with a DRC report after every iteration rather than every fifth, so
 # that flow/scripts/drc_map.py can show where a route that does not converge stands.
-# The route ends after iteration 4 (five iterations). On r33's layout at 12 threads they took
-# 3 h 7 min and left 51 violations; iteration 5 (the first guide-tiles iteration) had run
-# 15 min on mostly one thread and left 42. No database is written until the route ends, so an
+# The route ends after its five search-and-repair iterations (0 to 4) and the guide-tiles
+# iteration that follows them. On r33's layout at 12 threads that took 3 h 30 min and left 36
+# violations (51 after iteration 4). No database is written until the route ends, so an
 # open-ended route can leave nothing to sign off. The ECO stage's detailed route (eco.tcl)
 # repairs the violations that remain, and the sign-off's drc check judges the result.
 DRT_ARGS := -droute_end_iter 5 -verbose 1 -drc_report_iter_step 1
