@@ -193,9 +193,13 @@ own, outside this limit. A chip that puts a grid of its own between the bumps an
 the block must take that grid's drop out of the same 3%.
 
 The analysis assumes 2.5 mW for each data macro and 1.5 mW for each tag macro,
-52 mW for the 24 macros, plus the logic power from the workload's activity. The
-routed base revision gives the block's total power and worst drop, which are
-entered here.
+52 mW for the 24 macros, plus the logic power from the workload's activity. On
+the routed base revision (sign-off run s1) the workload gives 135.5 mW in all,
+of which the sign-off counts 113.6 mW in the macros from their Liberty views and
+the stated figures, about twice the 52 mW assumed. The cause of the difference
+has not been read yet. At that power the static drop is 3.32% on VDD and 4.54%
+on VSS, above the 3% limit, so these figures are not yet signed off. Both rest on
+the typical-only SRAM views and are estimates.
 
 Pins
 ====

@@ -5,9 +5,10 @@ Hemipode-VDC runs
 Each row is a flow run that decided something, with its own record. Timing is the worst of the
 slow (SS, 0.63 V, 100 C) and fast corners in functional mode with placement parasitics, 5%
 derate and 33 ps of setup uncertainty, from ORFS's own reports of the stage named, with ideal
-clocks up to placement and the built tree after it. No run has finished detailed routing yet
-(r25's was stopped after three iterations with 30,178 violations, r29's after three with 7,123, r33's after five with 51), so the
-DRC column gives only the router's own count. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
+clocks up to placement and the built tree after it. r33 is the first run routed to the end
+(r25's route was stopped after three iterations with 30,178 violations, r29's after three with
+7,123); its routed rows give the sign-off's own figures, with extracted parasitics, and the
+router's count of violations. Overflow is the global router's total for the database named. Area is the standard-cell area (macros left out) and the
 utilisation over the core less the macros, from the floorplan check or the stage's metrics.
 
 .. list-table::
@@ -413,3 +414,21 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - 0 after 3 extra iterations
      - 33,879, 5,544, 4,514, 267 and 51 router violations after iterations 0 to 4 (no deck run)
      - 76,482 cells placed (35.7%); 1,488,778 um global
+   * - r33 routed (``r33_route_signoff.rst``)
+     - 8f875b2; r33's global route, route bounded as in fe38ee5, 12 threads, no ECO stage
+     - detailed route, fill, GDS; sign-off run s1 (commit 5e52bce)
+     - -67.8 at SS, extracted
+     - -3.47
+     - -4.5 at FF
+     - 0
+     - 36 router violations after the guide-tiles iteration (3 h 30 min); s1: 24 rule violations, 2 shorts, 1 deck violation
+     - 87,159 cells (41.9%); 1,327,403 um routed
+   * - r33e (``r33_route_signoff.rst``)
+     - 8f875b2; ECO stage of 09fb094 on a copy of r33's detailed route, 12 threads
+     - ECO stage
+     - -8.7 after the repair, on the stage's own extraction
+     - -0.021 after the repair
+     - +5.0 after the repair (240 hold buffers)
+     - not run
+     - its detailed route was running at the record (see the record)
+     - 35 repair and 240 hold buffers added, 96 cells resized

@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Base revision after the clock tree, run r33](runs/r33_cts.png)
+![Base revision routed, run r33](runs/r33_routed.png)
 
-*Base revision after the clock tree (run r33): bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row, the 90.72 um spine between, standard cells in red, clock gates and buffers in green.*
+*Base revision routed, with fill (run r33): the bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row and the 90.72 um spine between, under the routing.*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -21,42 +21,51 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 The base revision's RTL is complete at full size, with the data macros grouped in bank columns,
 priority address selection in each column and the way select in S3 (the read data registered in
 the columns at E2). It passes its testbench, the mutant bar, and 100% line and branch coverage.
-It is placed on the bank-column floorplan (core 189.054 x 302.94 um, with a spine of 90.72 um)
-with its eight scan chains and the columns' read registers beside their macros, its clock tree
-is built and passes the clock report, and it is globally routed with no overflow. Its detailed
-route (r33) came down to 51 violations after five iterations (0 to 4) and was stopped in the next: see Open. It is **not signed off**: no routed database, GDS or
-whole sign-off run exists yet. `signoff/pending` lists every open sign-off check with its reason.
+It is placed on the bank-column floorplan (core 189.054 x 302.94 um, with a spine of 90.72 um),
+its clock tree passes the clock report, and it is routed to the end with fill and GDS (run r33).
+The first whole sign-off run on it (run s1) passes 24 checks and leaves six open: routing,
+drc and lvs (36 router violations, with 2 shorts, in one 5 um square of the spine), slack
+(setup -67.8 ps, hold -4.5 ps), electrical (slew on 105 pins at SS) and ir (3.32% and 4.54%
+against 3%). It is **not signed off**. `signoff/pending` lists each open check with its figure.
 
-The layout figures come from run r33 (commit c381074's flow, synthesis to global route at 6
-threads, detailed route at 12), recorded in
-[runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) with r30 to r32; older runs are
-in [runs/r26_r29_taller_spine.rst](runs/r26_r29_taller_spine.rst) and before. The RTL is that of
+The layout figures come from run r33: commit c381074's flow from synthesis to global route at
+6 threads, the detailed route at 12 threads bounded as in commit fe38ee5, and the final stage
+directly on the detailed route, without the ECO stage. Sign-off run s1 is `signoff run
+signoff/hemipode_vdc.toml -j 12 --record` at commit 5e52bce on that database, which gave
+`runs/signoff.csv`; the project's own checks on the same database ran beside it, the scan
+checks again after commit c7dc1be. The ECO stage ran afterwards on a copy (r33e). All are
+recorded in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst), earlier runs in
+[runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) and before. The RTL is that of
 commit 8f875b2 in all of them. The final revision's figures come from `make final-cts` with
-r33's tree database as `BASE_DB`, with the flow files of commit c381074. The bench, mutant and coverage figures come
-from `make ci-bench` on commit b8d720b. [runs/README.rst](runs/README.rst) lists every run.
+r33's tree database as `BASE_DB`, with the flow files of commit c381074. The bench, mutant and
+coverage figures come from run s1 and equal those of `make ci-bench` on commit b8d720b.
+[runs/README.rst](runs/README.rst) lists every run.
 
 Closed:
 - specification, interface, review table with a test or check for every finding DR-1 to DR-16, RV-1 to RV-6, SP-1 and SP-2, integration notes
 - the two Murphi protocol models (`make model`; the pipeline model keeps one access per bank)
 - transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case and the crossed store streams
-- RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check; final drop as a patch (eco/final_drop)
+- RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check, on the RTL and on the routed netlist; final drop as a patch (eco/final_drop)
 - coverage 100% of lines and branches with five written exclusions, in CI
-- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement); the spine at 43.8% (47.6% with the range entries' reserve) on the core with the 90.72 um spine (r33)
-- crossing table script, and a global route probe of the placed design or of the tree's database, with its congestion picture (`runs/r25_congestion.png`); guide and density maps by 10 um square (`flow/scripts/guide_map.py`, `flow/scripts/density_map.tcl`), which placed the detailed route's violations in the spine's full middle
-- hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), tried only on r23's tree database with placement parasitics, since no routed database exists
-- global route of the base after its tree with no overflow after 3 extra iterations (r33), at the reserve by layer of `flow/scripts/pre_global_route.tcl`
-- setup after the tree: -13.3 ps with placement parasitics (r33) against -25 ps; -26.7 ps at global route after the repairs, hold met
-- clock report of the tree at every corner (r33): wide clock leaves are split after the tree (`flow/scripts/clock_leaves.tcl`), which took pclk's pin slew from 116.0 ps to 19.2 ps at TT
-- scan-out gates beside their pins, and scan_en's settling time of one shift period in the flow's constraints, with its reason (r26 and r28 found both)
-- final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`
+- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement), passing on the routed base (r33)
+- crossing table script, global route probe, guide and density maps by 10 um square, detailed-route maps (`flow/scripts/drc_map.py`)
+- global and detailed route of the base to the end (r33), fill and GDS
+- clock report at every corner on the routed base: clk skew 98.6 ps at SS, port registers within 54.3 ps of the mean against 55.6 ps
+- scan shift through all eight chains of the routed netlist, and the scan checks following `scan_en` through its buffer tree
+- sign-off on the routed base, passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (with the APB handshake's entries), placement, macros, grid, antenna, power (135.5 mW at the workload), corners, parasitics, clocks, sdc, constrained, exceptions, goals, record
+- hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), tried only on r23's tree database
+- final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Detailed routing, GDS, the ECO stage (written, not run) and the whole sign-off**: every layout and sign-off check (all of `signoff/pending`). The spine's middle is where the detailed route fails: its guides took 80% to 102% of the M2 to M4 tracks on the 77.2 um spine (r29, r30), with the through traffic of both ports and every column meeting the densest logic there. More reserve over the middle (r31) and a density cap there (r32) did not make room; the 90.72 um spine (r33) lowered the peaks (guide squares at 80% or more on M4 from 23 to 9) and the first detailed-route iteration from 37,872 (r29) to 33,879 violations. Its later iterations read 5,544, 4,514, 267 and 51 (r29 was stopped at 7,123 after iteration 2); the fifth stood at 70% with 42 after 26 minutes, much of it on one thread, and the route was stopped to land, 3 h 32 min after it began, so there is still no routed database (`runs/r33_drt_iteration1_map.txt`, `runs/r33_drt_iteration2_map.txt`). The reserve below 0.25 on M4 to M7 stands only once a detailed route converges with it.
-- **Utilisation**: 35.7% placed on the core with the 90.72 um spine (r33; 38.7% on the 77.2 um spine, r29) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
-- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision reads die, rows, tracks and pins from the base's database (`make final-gds`, `make final-outline`), not yet run on a routed base.
-- **Final revision timing**: -64.2 ps of setup after its tree (TNS -1,641 ps), hold +3.7 ps (`make final-cts` on r33's floorplan), against the base's -25 ps target.
-- **CI time**: 30 minutes 41 seconds for a clean-checkout `.ci/run` of commit 038e50b at 4 flow threads, beside a detailed route at 12 threads and the final revision's tree (the CI of the previous landing took 1,447 s), against the 20 aimed at; global placement is most of it.
-- **Cell count**: 59,473 cells after synthesis against the planned 47,000 (ceiling 94,000); 76,482 placed in r33.
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, all but two in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, did not finish in this run (r33e).
+- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction before its reroute (r33e); no sign-off run has judged an ECO result.
+- **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
+- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
+- **Utilisation**: 41.9% routed (r33) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
+- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
+- **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
+- **CI time**: 32 minutes 22 seconds for a clean-checkout `.ci/run` of commit 5e52bce at 4 flow threads and lowest priority beside a detailed route at 12 threads (the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
+- **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
 
@@ -71,27 +80,33 @@ Open:
 | Store stream, alternating bank pairs | 2 accesses per cycle | 2.000 | bench `+test=store_stream`, commit b8d720b |
 | Crossed store streams (tb/README) | 1.25 and 2.0 (derived) | 1.250 and 2.000 | bench `+test=store_stream`, commit b8d720b |
 | Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload`, commit b8d720b |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | `make ci-bench`, commit b8d720b |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with five written exclusions | `make ci-bench`, commit b8d720b |
-| Cells | about 47,000 (ceiling 94,000) | 59,473 after synthesis, 76,482 placed | r33 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | s1 (as `make ci-bench` on commit b8d720b) |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with five written exclusions | s1 (as `make ci-bench` on commit b8d720b) |
+| Cells | about 47,000 (ceiling 94,000) | 59,449 after synthesis, 87,159 routed | s1, r33 |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
 | Placed setup slack, SS, func | -55 ps or better at placement | -4.6 ps (TNS -34.3 ps) | r33 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -13.3 ps (TNS -45.4 ps), hold +4.0 ps, 3,480 hold buffers | r33 |
 | Global route overflow after the tree | none | 0 after 3 extra iterations, 1,488,778 um (reserve by layer) | r33 |
-| Detailed route violations | none | 33,879, 5,544, 4,514, 267 and 51 after iterations 0 to 4 (r29: 37,872, 8,095, 7,123 after 0 to 2); stopped in iteration 5 | r33 |
+| Detailed route violations | none | 36 after the guide-tiles iteration (33,879, 5,544, 4,514, 267, 51 after iterations 0 to 4), 3 h 30 min at 12 threads | r33 |
+| Routing, sign-off | no violation or short | 24 rule violations, 2 shorts, in one 5 um square | s1 |
+| DRC and LVS, sign-off | none | 1 deck violation (V4.S.1-2-3); the 2 shorts | s1 |
 | Setup and hold at global route | (toward sign-off) | setup -26.7 ps (TNS -137.9 ps) after the repairs and the reroute; hold +0.65 ps (647 hold buffers) | r33 |
-| Utilisation, base | about 52% at the freeze | 35.7% placed | r33 |
-| Region density | at most 65% each, net of keep-outs | strips 22.4 to 39.7%, data channels 26.7 to 32.8%, tier channels 25.4 to 36.2%, spine 43.8%; spine with the range entries 47.6% | r33 |
-| SLVT share | at most 35% of cells | 5.3% of 76,482 cells | r33 |
-| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk` | r33 |
-| Clock skew, SS / TT / FF | (reported) | 86.3 / 62.4 / 51.7 ps on `clk` | r33 after the tree, `make clock-report` |
-| Clock insertion, SS | (reported) | 470.1 ps mean on `clk`, 283.9 ps on `pclk` | r33 after the tree |
-| Clock pin slew | at most 60 ps | `clk` 23.7 ps (SS), 18.5 ps (TT); `pclk` 19.2 ps (SS), 14.3 ps (TT) | r33 after the tree |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 47.0 ps (SS), 30.8 ps (TT) | r33 after the tree |
+| Setup, routed, SS, func | 0 or better | -67.8 ps (203 endpoints, TNS -3.47 ns) without the ECO stage | s1 |
+| Hold, routed | 0 or better | -4.5 ps at FF in func and shift (20 endpoints); +3.1 ps at SS | s1 |
+| Slew and capacitance | Liberty's and the SDC's limits | 105 pins over 320 ps at SS (worst 447 ps), 1 pin over capacitance | s1 |
+| Power at the workload | (reported) | 135.5 mW, of it 113.6 mW in the macros (their stated figures) | s1 |
+| IR drop, static | at most 3% | VDD 3.32%, VSS 4.54% | s1 |
+| Utilisation, base | about 52% at the freeze | 41.9% routed (35.7% placed) | r33 |
+| Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.4%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.0%; spine with the range entries 54.9% | r33 routed |
+| SLVT share | at most 35% of cells | 5.7% of 87,159 cells | r33 routed |
+| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk`; shift simulation passes on the routed netlist | r33 routed |
+| Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.5 ps on `clk`, with SPEF | r33 routed, `make clock-report` |
+| Clock insertion, SS | (reported) | 464.4 ps mean on `clk`, 256.3 ps on `pclk` | r33 routed |
+| Clock pin slew | at most 60 ps | `clk` 29.4 ps (SS), 24.5 ps (TT); `pclk` 21.0 ps (SS), 16.0 ps (TT) | r33 routed |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.0 ps (TT) | r33 routed |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
 | Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, flow of commit c381074 |
 | Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um; not frozen | commit c381074 |
-| IR drop, DRC, LVS, routed timing, power, sign-off | see `signoff/pending` | not run | none |
 
 ## Tools
 
