@@ -123,7 +123,13 @@ proc destroy_wires {block names} {
   return $count
 }
 set destroyed [destroy_wires $block [dict keys $touched]]
-set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
+# Fillers are out of the block here, so new cells are counted by name
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} {
+    incr added
+  }
+}
 utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
