@@ -430,5 +430,5 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - -0.021 after the repair
      - +5.0 after the repair (240 hold buffers)
      - not run
-     - its detailed route was running at the record (see the record)
+     - its detailed route rerouted the whole block (1,682,011 at 40% of iteration 0) and was stopped
      - 35 repair and 240 hold buffers added, 96 cells resized

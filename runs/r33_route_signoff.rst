@@ -6,7 +6,8 @@ r33's global route (the flow of commit c381074, 90.72 um spine) was routed in de
 end at 12 threads, with the route bounded at its five search-and-repair iterations and the
 guide-tiles iteration that follows (``flow/layout.mk``, commit fe38ee5). The final stage then
 ran directly on the detailed route, and one whole ``signoff run`` (run s1, commit 5e52bce,
-``--record``) judged the result. The ECO stage ran afterwards on a copy (r33e).
+``--record``) judged the result. The ECO stage ran afterwards on a copy (r33e) and was
+stopped in its route.
 
 Detailed route
 --------------
@@ -134,9 +135,15 @@ copy of r33's detailed route, 12 threads) read the same timing as s1 before its 
    * - reroute
      - 825 nets touched, 550 wires removed
 
-Its detailed route then started on the whole database at 12 threads (42 GB resident, against
-31 GB for the main route), and was still in its first iteration when this record was written,
-so no routed ECO result and no sign-off run on one exist yet.
+Its detailed route did not stay incremental. The incremental global route handed the router
+guides for every net (945,160 guides), the router's region query at its start was the size
+it had been on the unrouted global-route database (118,938 M2 shapes against 118,950), and its
+first iteration counted 1,682,011 violations at 40%, after 25 minutes
+at 12 threads and 42 GB resident (the main route peaked at 37.7 GB). It was routing the whole
+block again, about 3.5 hours, and was stopped. No routed ECO result and no sign-off run on one
+exist. The stage has to route only the touched nets, with the other nets' wires kept as they
+are, before it can serve (next step: guides for the touched nets alone, or the route of the
+changed nets in a scratch session spliced back, as the sign-off's own notes on ECOs describe).
 
 Final revision: fill capture cells moved to their pins
 ------------------------------------------------------

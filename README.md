@@ -33,7 +33,7 @@ The layout figures come from run r33: commit c381074's flow from synthesis to gl
 directly on the detailed route, without the ECO stage. Sign-off run s1 is `signoff run
 signoff/hemipode_vdc.toml -j 12 --record` at commit 5e52bce on that database, which gave
 `runs/signoff.csv`; the project's own checks on the same database ran beside it, the scan
-checks again after commit c7dc1be. The ECO stage ran afterwards on a copy (r33e). All are
+checks again after commit c7dc1be. The ECO stage ran afterwards on a copy (r33e) and was stopped in its route. All are
 recorded in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst), earlier runs in
 [runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) and before. The RTL is that of
 commit 8f875b2 in all of them. The final revision's figures come from `make final-cts` with
@@ -57,8 +57,8 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, all but two in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, did not finish in this run (r33e).
-- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction before its reroute (r33e); no sign-off run has judged an ECO result.
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, all but two in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e).
+- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction, but its route is not yet incremental (r33e), so no ECO result has been routed or signed off.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
 - **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
 - **Utilisation**: 41.9% routed (r33) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
