@@ -135,6 +135,8 @@ utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # Incremental detailed route, fill and supply connections
+# On r33's routed base this route was not incremental: the global route above gave the router
+# guides for every net, and its first iteration rerouted the whole block (run r33e, stopped).
 # The route is bounded like the main route (layout.mk). An incremental route on a routed
 # database can stop with DRT-1231 (no access point) on a pin of a net that the ECO did not
 # touch, beside a new or moved cell: those nets lose their wires too and the route runs again,
