@@ -1206,7 +1206,7 @@ horizontal tracks: the spine holds 43.8% (47.6% with the range entries), its
 global route after the tree had no overflow after three extra iterations
 (1,488,778 um of wire), the guides leave 9 squares of M4 at 80% or more
 against 23, and setup after the tree reads -13.3 ps. Its detailed route ended
-with 36 violations, all but two in one 5 um square of the spine's middle.
+with 36 violations, 33 of them in one 5 um square of the spine's middle.
 
 The price is utilisation. On the 29,182 um2 left by the macros, r33's placed
 base (10,422 um2) is at 35.7%, against about 52% for the base and 56% for the

@@ -40,11 +40,11 @@ thread count was the same.
      - 36
      - 25.7 min, mostly on one thread
 
-The whole step took 3 h 30 min. All 36 violations are in the spine, and all but two of them in
-one 5 um square at x = 86.9 to 92.0 um, y = 147.2 to 148.0 um (``runs/r33_drt_final_map.txt``).
+The whole step took 3 h 30 min. All 36 violations are in the spine, and 33 of them in one
+5 um square at x = 86.9 to 92.0 um, y = 147.2 to 148.0 um (``runs/r33_drt_final_map.txt``).
 The nets there are the gated clocks of port 0's store-buffer entries
 (``clknet_0_u_port0.g_buffer[*].gclk``), the clk leaf ``clknet_5_12_0_clk`` and signal nets
-between them. After iteration 3 the same square held 77 of 267, so the router worked on it for
+between them. After iteration 3 the 10 um square around it held 77 of 267, so the router worked on it for
 the last three iterations without clearing it. The cause (cell and clock-buffer density in that
 square, or the double-spaced clock nets of the split gates meeting there) has not been read yet.
 
@@ -52,9 +52,11 @@ Sign-off run s1
 ---------------
 
 ``signoff run signoff/hemipode_vdc.toml -j 12 --record`` took 19 min. Seventeen checks that
-were pending passed (gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
-antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, record) and
-their rows were removed, together with lock, design, bench, coverage, mutants, size and goals.
+had pending rows passed (gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, record), and their
+rows were removed. The antenna check passes because the kit has no antenna rules. Lock,
+design, bench, coverage, mutants, size and goals passed too, and frozen, rebuilt, levels and
+faults had nothing to judge.
 The unread inputs and the APB crossings had first been listed with reasons
 (``signoff/hemipode_vdc_common.toml``), after a partial run on r33's global-route netlist
 found 89 unread inputs and 52 crossings without an entry. Six checks stay open:
@@ -80,7 +82,7 @@ found 89 unread inputs and 52 crossings without an entry. Six checks stay open:
 The worst setup path runs from bank 2's way select (``way_select[2]``) across the spine to port
 1's response data (``u_port1.rsp_rdata[101]``), 1,008 ps of data path, launched by a clock
 that reaches ``way_select`` at 512.4 ps while the capture register's arrives at 396.1 ps
-(11.2 ps of it given back as common path). The next are port 1's store-buffer selects to bank 3's
+(with 11.2 ps of common-path pessimism removed). The next are port 1's store-buffer selects to bank 3's
 macro inputs. Global route had read -26.7 ps, so the parasitics of the detailed route cost
 about 41 ps here. The drop is worst at a tag macro (VDD) and at a data macro in the north-west
 corner (VSS), where the grid is thinned over the macros.
@@ -183,6 +185,7 @@ A trial (not taken) moved the 15 cells on the paths from the two fill pins to th
 beat-gate enables next to the pins after global placement, by a final-only
 ``POST_GLOBAL_PLACE_TCL`` hook, and ran ``make final-cts`` again at 3 threads. Every beat-gate
 enable then met timing (+5.3 ps), but the worst path moved to ``u_miss.pick[4]`` and grew.
+The trial's hook is not kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,7 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, all but two in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e).
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e).
 - **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction, but its route is not yet incremental (r33e), so no ECO result has been routed or signed off.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
 - **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
