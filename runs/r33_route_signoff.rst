@@ -141,8 +141,9 @@ Its detailed route did not stay incremental. The incremental global route handed
 guides for every net (945,160 guides), the router's region query at its start was the size
 it had been on the unrouted global-route database (118,938 M2 shapes against 118,950), and its
 first iteration counted 1,682,011 violations at 40%, after 25 minutes
-at 12 threads and 42 GB resident (the main route peaked at 37.7 GB). It was routing the whole
-block again, about 3.5 hours, and was stopped. No routed ECO result and no sign-off run on one
+at 12 threads and 42 GB resident (the main route peaked at 37.7 GB). Its pace matched the main
+route's first iteration, so it would have taken about as long as the main route, and it was
+stopped. Why the router took the routed nets for new work was not read further. No routed ECO result and no sign-off run on one
 exist. The stage has to route only the touched nets, with the other nets' wires kept as they
 are, before it can serve (next step: guides for the touched nets alone, or the route of the
 changed nets in a scratch session spliced back, as the sign-off's own notes on ECOs describe).
