@@ -45,8 +45,11 @@ The whole step took 3 h 30 min. All 36 violations are in the spine, and 33 of th
 The nets there are the gated clocks of port 0's store-buffer entries
 (``clknet_0_u_port0.g_buffer[*].gclk``), the clk leaf ``clknet_5_12_0_clk`` and signal nets
 between them. After iteration 3 the 10 um square around it held 77 of 267, so the router worked on it for
-the last three iterations without clearing it. The cause (cell and clock-buffer density in that
-square, or the double-spaced clock nets of the split gates meeting there) has not been read yet.
+the last three iterations without clearing it. By ``flow/scripts/density_map.tcl`` on the global-route database, the 10 um
+squares at x = 80 and 90 um, y = 140 um hold 55% and 73% cell area and 1,892 and 2,576 pins.
+Squares further north hold up to 2,833 pins and routed clean, so density alone does not explain
+the spot. Whether the double-spaced clock nets of the split store-buffer gates meeting there do
+has not been read yet.
 
 Sign-off run s1
 ---------------
