@@ -222,6 +222,37 @@ of it (+76 ps); that was not tried. Registering the fill handshake ahead of the 
 remove the input-to-``pick`` path, but it changes the miss unit's timing and is left for the
 RTL freeze decision.
 
+Log scan of the ECO stage
+-------------------------
+
+``eco.tcl`` catches a DRT-1231 stop of its route, removes the named pins' wires, says so with
+FLW-0962 and routes again. ``flow/scripts/scan_logs.sh`` with ``SCAN_RETRIED=DRT-1231:FLW-0962``
+then allows those errors, one warning for each. It was run on three small logs: ``good.log``
+(one DRT-1231 and one FLW-0962), ``bad1.log`` (two DRT-1231, one FLW-0962) and ``bad2.log``
+(one of each and a GRT error). The ECO stage's runs above never reached the point where the
+retry could happen.
+
+.. code-block:: text
+
+   $ SCAN_RETRIED=DRT-1231:FLW-0962 scan_logs.sh good.log
+   scan_logs: 1 DRT-1231 errors in good.log, each caught and retried (FLW-0962)
+   scan_logs: 1 logs clean
+   exit 0
+   $ SCAN_RETRIED=DRT-1231:FLW-0962 scan_logs.sh bad1.log
+   bad1.log:1:[ERROR DRT-1231] No access point
+   bad1.log:2:[ERROR DRT-1231] No access point
+   scan_logs: 2 errors or warnings in bad1.log
+   exit 1
+   $ SCAN_RETRIED=DRT-1231:FLW-0962 scan_logs.sh bad2.log
+   scan_logs: 1 DRT-1231 errors in bad2.log, each caught and retried (FLW-0962)
+   bad2.log:3:[ERROR GRT-0001] other
+   scan_logs: 1 errors or warnings in bad2.log
+   exit 1
+   $ scan_logs.sh good.log
+   good.log:2:[ERROR DRT-1231] No access point for x/A (y).
+   scan_logs: 1 errors or warnings in good.log
+   exit 1
+
 Records
 -------
 
