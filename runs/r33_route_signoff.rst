@@ -230,7 +230,9 @@ FLW-0962 and routes again. ``flow/scripts/scan_logs.sh`` with ``SCAN_RETRIED=DRT
 then allows those errors, one warning for each. It was run on three small logs: ``good.log``
 (one DRT-1231 and one FLW-0962), ``bad1.log`` (two DRT-1231, one FLW-0962) and ``bad2.log``
 (one of each and a GRT error). The ECO stage's runs above never reached the point where the
-retry could happen.
+retry could happen. The retry itself was tried only with a stand-in for ``detailed_route`` on
+r33's tree database, which stopped once with a DRT-1231 naming a real pin: the retry looked up
+the pin's net, routed again and passed, and an error of another kind ended the stage.
 
 .. code-block:: text
 
