@@ -146,10 +146,15 @@ it had been on the unrouted global-route database (118,938 M2 shapes against 118
 first iteration counted 1,682,011 violations at 40%, after 25 minutes
 at 12 threads and 42 GB resident (the main route peaked at 37.7 GB). Its pace matched the main
 route's first iteration, so it would have taken about as long as the main route, and it was
-stopped. Why the router took the routed nets for new work was not read further. No routed ECO result and no sign-off run on one
-exist. The stage has to route only the touched nets, with the other nets' wires kept as they
-are, before it can serve (next step: guides for the touched nets alone, or the route of the
-changed nets in a scratch session spliced back, as the sign-off's own notes on ECOs describe).
+stopped. A probe on a copy of r33's final database then unrouted 20 nets, cleared the guides of
+all other nets and ran ``detailed_route`` at 8 threads: its first iteration stood at 2,409
+violations at 30%, against 1,682,011 with every net's guides, with no warning about the nets
+without guides, but at the same pace (about 6 minutes for each tenth of the die), so one
+iteration of an incremental route still takes about an hour on this block. ``eco.tcl`` now
+clears the guides of every net it did not touch after its global route, keeps them aside, and
+gives them back to a net whose wires the DRT-1231 retry removes (commit of this record). The
+stage has not run with that change. No routed ECO result and no sign-off run on one
+exist.
 
 Final revision: fill capture cells moved to their pins
 ------------------------------------------------------
@@ -231,8 +236,10 @@ then allows those errors, one warning for each. It was run on three small logs: 
 (one DRT-1231 and one FLW-0962), ``bad1.log`` (two DRT-1231, one FLW-0962) and ``bad2.log``
 (one of each and a GRT error). The ECO stage's runs above never reached the point where the
 retry could happen. The retry itself was tried only with a stand-in for ``detailed_route`` on
-r33's tree database, which stopped once with a DRT-1231 naming a real pin: the retry looked up
-the pin's net, routed again and passed, and an error of another kind ended the stage.
+r33's final database, which stopped once through ``utl::error`` with a DRT-1231 naming a real
+pin. That showed that the caught error carries only its id, so the retry now reads the pin
+from the route's own messages (``utl::teeFileBegin``). It then removed the wire of the pin's
+net (``net21517``), gave back its 152 guides and routed again.
 
 .. code-block:: text
 

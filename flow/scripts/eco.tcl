@@ -134,21 +134,58 @@ utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
+# The global route leaves guides on every net, and the detailed route then routes every net with
+# guides again over its old wires (r33e). Only the touched nets keep their guides; the others'
+# are kept aside for a net that the route's retry below unroutes.
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+  }
+}
+
+proc restore_guides {block kept_guides names} {
+  foreach name $names {
+    if {![dict exists $kept_guides $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]]} {
+      continue
+    }
+    foreach guide [dict get $kept_guides $name] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+
 # Incremental detailed route, fill and supply connections
-# On r33's routed base this route was not incremental: the global route above gave the router
-# guides for every net, and its first iteration rerouted the whole block (run r33e, stopped).
 # The route is bounded like the main route (layout.mk). An incremental route on a routed
 # database can stop with DRT-1231 (no access point) on a pin of a net that the ECO did not
 # touch, beside a new or moved cell: those nets lose their wires too and the route runs again,
 # up to three times. Any other error, or a fourth stop, ends the stage.
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-proc eco_route {block route_args} {
+proc eco_route {block route_args kept_guides} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    # The error carries only its id, so the pins are read from the route's messages
+    set route_log [file join $::env(REPORTS_DIR) 5_4_eco_route_$attempt.log]
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
       return
     }
-    set pins [regexp -all -inline {No access point for ([^ /]+(?:/[^ /]+)*)/([^ /(]+)} $message]
+    set source [open $route_log]
+    set text [read $source]
+    close $source
+    set pins [regexp -all -inline {No access point for ([^ /]+(?:/[^ /]+)*)/([^ /(]+)} $text]
     if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
       error $message
     }
@@ -164,14 +201,15 @@ proc eco_route {block route_args} {
       }
     }
     set count [destroy_wires $block [lsort -unique $nets]]
+    restore_guides $block $kept_guides [lsort -unique $nets]
     utl::warn FLW 962 "ECO route stopped with DRT-1231 (attempt $attempt): $count more wires removed ([join [lsort -unique $nets] {, }])"
   }
 }
-eco_route $block $route_args
+eco_route $block $route_args $kept_guides
 
 # Rerouted long nets can break the antenna rules again
 if {[repair_antennas]} {
-  eco_route $block $route_args
+  eco_route $block $route_args $kept_guides
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
 filler_placement $::env(FILL_CELLS)

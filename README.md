@@ -57,14 +57,14 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e).
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e); `eco.tcl` now keeps guides only on the touched nets, which a probe showed the router accepts, but one iteration still walks the whole die (about an hour), and the stage has not run with the change.
 - **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction, but its route is not yet incremental (r33e), so no ECO result has been routed or signed off.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
 - **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
 - **Utilisation**: 41.9% routed (r33) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 32 minutes 22 seconds for a clean-checkout `.ci/run` of commit 5e52bce at 4 flow threads and lowest priority beside a detailed route at 12 threads (the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
+- **CI time**: 23 minutes 1 second for a clean-checkout `.ci/run` of commit 912a833 at 4 flow threads, beside an 8-thread route probe for part of it (32 min 22 s for commit 5e52bce at lowest priority beside a 12-thread detailed route; the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
