@@ -64,7 +64,7 @@ Open:
 - **Utilisation**: 41.9% routed (r33) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
 - **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 23 minutes 1 second for a clean-checkout `.ci/run` of commit 912a833 at 4 flow threads, beside an 8-thread route probe for part of it (32 min 22 s for commit 5e52bce at lowest priority beside a 12-thread detailed route; the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
+- **CI time**: 24 minutes 31 seconds for a clean-checkout `.ci/run` of commit 9691b74 at 4 flow threads with nothing else running (23 min 1 s for commit 912a833 beside an 8-thread route probe for part of it, 32 min 22 s for commit 5e52bce at lowest priority beside a 12-thread detailed route; the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
