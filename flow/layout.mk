@@ -23,8 +23,8 @@ grt-stage:
 # The route ends after its five search-and-repair iterations (0 to 4) and the guide-tiles
 # iteration that follows them. On r33's layout at 12 threads that took 3 h 30 min and left 36
 # violations (51 after iteration 4). No database is written until the route ends, so an
-# open-ended route can leave nothing to sign off. The ECO stage's detailed route (eco.tcl)
-# repairs the violations that remain, and the sign-off's drc check judges the result.
+# open-ended route can leave nothing to sign off. The ECO stage's detailed route (eco.tcl) is
+# meant to work on the violations that remain, and the sign-off's drc check judges the result.
 DRT_ARGS := -droute_end_iter 5 -verbose 1 -drc_report_iter_step 1
 route: grt
 	@$(STAGE) route $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_1_grt.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk \

@@ -49,24 +49,26 @@ def read_netlist(path):
     return text, modules[0], instances, assigns
 
 
-def enable_nets(instances, assigns):
-    """scan_en and every net that buffers alone drive from it"""
-    nets = {"scan_en"}
-    grown = True
-    while grown:
-        grown = False
-        for cell, pins, _ in instances.values():
-            if re.match(r"(BUF|HB)", cell) and pins.get("A") in nets and pins.get("Y") and pins["Y"] not in nets:
-                nets.add(pins["Y"])
-                grown = True
-        for target, source in assigns.items():
-            if source in nets and target not in nets:
-                nets.add(target)
-                grown = True
-    return nets
+def from_scan_en(net, instances, assigns, drivers):
+    """Whether buffers alone lead from net back to the scan_en port"""
+    seen = set()
+    while net != "scan_en":
+        if net in seen:
+            return False
+        seen.add(net)
+        if net in assigns:
+            net = assigns[net]
+            continue
+        if net not in drivers:
+            return False
+        cell, pins, _ = instances[drivers[net][0]]
+        if not re.match(r"(BUF|HB)", cell) or "A" not in pins:
+            return False
+        net = pins["A"]
+    return True
 
 
-def trace(index, instances, assigns, drivers, sequential, enables):
+def trace(index, instances, assigns, drivers, sequential):
     """Follow scan_out[index] back to scan_in[index]; return flops, inverters, break."""
     flops = []
     inverters = 0
@@ -97,9 +99,9 @@ def trace(index, instances, assigns, drivers, sequential, enables):
         elif cell.startswith("INV") and "A" in pins:
             inverters += 1
             net = pins["A"]
-        elif cell.startswith("AND2") and pins.get("B") in enables and "A" in pins:
+        elif cell.startswith("AND2") and from_scan_en(pins.get("B", ""), instances, assigns, drivers) and "A" in pins:
             net = pins["A"]
-        elif cell.startswith("AND2") and pins.get("A") in enables and "B" in pins:
+        elif cell.startswith("AND2") and from_scan_en(pins.get("A", ""), instances, assigns, drivers) and "B" in pins:
             net = pins["B"]
         else:
             return flops, inverters, f"passes through {cell} {name}"
@@ -168,9 +170,8 @@ def main():
     members = {}
     chains = []
     intact_chains = []
-    enables = enable_nets(instances, assigns)
     for index in range(CHAINS):
-        flops, inverters, problem = trace(index, instances, assigns, drivers, sequential, enables)
+        flops, inverters, problem = trace(index, instances, assigns, drivers, sequential)
         chains.append(flops)
         shared = [name for name in flops if name in members]
         if problem is None and shared:
