@@ -432,3 +432,21 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - its detailed route rerouted the whole block (1,682,011 at 40% of iteration 0) and was stopped
      - 35 repair and 240 hold buffers added, 96 cells resized
+   * - ECO guide probe (``r33_route_signoff.rst``)
+     - 8f875b2; copy of r33's final database, 20 nets unrouted, guides only on them, 8 threads
+     - detailed route, stopped at 30% of iteration 0
+     - not read
+     - not read
+     - not read
+     - not run
+     - 2,409 router violations at 30% (1,682,011 in r33e with every net's guides), same pace
+     - unchanged
+   * - final revision, fill capture moved (``r33_route_signoff.rst``)
+     - 8f875b2 with eco/final_drop; final-only placement hook, not kept, 3 threads
+     - placement and clock tree (``make final-cts``), not taken
+     - -86.7 after the tree (-64.2 before the move)
+     - -0.885 after the tree
+     - +3.2 after the tree
+     - not run
+     - not run
+     - 12,160.7 um2 after the tree
