@@ -10,9 +10,12 @@ are delivered, base and final, in the same outline and with the same pins. The
 ports and registers are specified in *Hemipode-VDC interface*, and the design in
 *Hemipode-VDC specification*.
 
-The outline is fixed at base RTL freeze from the final revision's measured area.
-Until then the floorplan uses a core of 178 by 249 um (about 44,300 um2, 1.4 to
-1). The RTL freeze gives the die and core sizes that replace these figures.
+The outline is frozen with the base RTL (the RTL of commit 8f875b2): a die of
+191.214 by 305.1 um (58,339.3914 um2) with a core of 189.054 by 302.94 um from
+(1.08, 1.08) um. It is taller than the 1.4 to 1 first planned, because the
+spine between the macro rows is sized by what the router can finish in it
+(*Hemipode-VDC specification*, "Utilisation and outline"). Both revisions keep
+this outline and every pin of the tables below.
 
 Clocks
 ======

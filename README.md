@@ -41,6 +41,29 @@ r33's tree database as `BASE_DB`, with the flow files of commit c381074. The ben
 coverage figures come from run s1 and equal those of `make ci-bench` on commit b8d720b.
 [runs/README.rst](runs/README.rst) lists every run.
 
+## RTL freeze and outline
+
+The base revision's RTL is frozen at commit 8f875b2: `rtl/` has not changed since, and every
+layout run from r33 on uses it. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. The outline is frozen with it:
+
+| Item | Frozen value |
+|---|---|
+| Die | 191.214 x 305.1 um, `die_area_um2` = 58,339.3914 |
+| Core | 189.054 x 302.94 um from (1.08, 1.08) um, 1.60 to 1 |
+| Macros | 16 `fakeram_256x128` and 8 `fakeram_256x64` in bank columns, tag tier on the south row (`flow/scripts/floorplan.tcl`) |
+| Pins | every signal pin placed by `flow/scripts/floorplan.tcl` in the order of its fields (doc/integration.rst); supply pins are the M9 straps |
+
+These are the values of `flow/config.mk` (`DIE_AREA`, `CORE_AREA`) and of r33's routed
+database, from which the final revision takes its die, rows and pins. The outline misses two
+targets of the specification, which stay open: utilisation (41.9% routed for the base, 41.6%
+for the final revision after its tree, against about 52% and 56%) and the aspect ratio (1.60
+against about 1.4). The cause is the spine's routing demand, not its cell area: three outlines
+with lower spines were built, 63.7 um (r23, whose detailed route stood at 30,178 violations
+after three iterations in r25), 77.2 um (r26 to r32: 7,123 after three iterations in r29) and
+90.72 um (r33: 36 after the bounded route), and only the tallest routed (specification,
+"Utilisation and outline").
+
 Closed:
 - specification, interface, review table with a test or check for every finding DR-1 to DR-16, RV-1 to RV-6, SP-1 and SP-2, integration notes
 - the two Murphi protocol models (`make model`; the pipeline model keeps one access per bank)
@@ -61,8 +84,7 @@ Open:
 - **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction, but its route is not yet incremental (r33e), so no ECO result has been routed or signed off.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
 - **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
-- **Utilisation**: 41.9% routed (r33) and 41.6% for the final revision after its tree, against about 52% (base) and 56% (final).
-- **Outline and RTL freeze**: the outline was derived from the spine's density (specification, Floorplan) but is not declared frozen; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
+- **Utilisation and outline**: the frozen outline (above) gives 41.9% and 1.60 to 1 against about 52% (56% for the final revision) and 1.4 to 1, after three outlines with lower spines did not route; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
 - **CI time**: 24 minutes 31 seconds for a clean-checkout `.ci/run` of commit 9691b74 at 4 flow threads with nothing else running (23 min 1 s for commit 912a833 beside an 8-thread route probe for part of it, 32 min 22 s for commit 5e52bce at lowest priority beside a 12-thread detailed route; the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
@@ -106,7 +128,7 @@ Open:
 | Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.0 ps (TT) | r33 routed |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
 | Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, flow of commit c381074 |
-| Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um; not frozen | commit c381074 |
+| Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um (58,339.3914 um2), frozen with the RTL of commit 8f875b2 | commit c381074 |
 
 ## Tools
 
