@@ -36,8 +36,11 @@ route-stage:
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_2_route.log
 
 # ECO on the routed database, which gives the routed result
+# Setup, hold and design repair on extracted parasitics, then a detailed route of the nets that
+# the repair touched and of those the main route left in violation (its last report), with
+# every other net held as fixed shapes (eco.tcl).
 eco: route
-	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/eco.tcl \
+	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/eco.tcl \
 	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 

@@ -122,6 +122,29 @@ proc destroy_wires {block names} {
   }
   return $count
 }
+# Nets that the main route left in violation are routed again with them
+set violated 0
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {![file exists $drc_report]} {
+  utl::error FLW 963 "ECO: no report of the main route's violations at $drc_report"
+}
+set source [open $drc_report]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} {
+        utl::error FLW 964 "ECO: the route's report names net $name, which is not in the block"
+      }
+      if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr violated
+      }
+    }
+  }
+}
+close $source
+utl::info FLW 965 "ECO: $violated nets left in violation by the main route are routed again"
 set destroyed [destroy_wires $block [dict keys $touched]]
 # Fillers are out of the block here, so new cells are counted by name
 set added 0
@@ -172,13 +195,69 @@ proc restore_guides {block kept_guides names} {
 # up to three times. Any other error, or a fourth stop, ends the stage.
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-proc eco_route {block route_args kept_guides} {
+#
+# Every other routed net is held for the route: it becomes a special net whose wires are
+# copied as special wires, which the router reads as fixed shapes and does not route. With
+# them as ordinary nets, the router took every routed net into its first iteration and grew to
+# 44 GB at a quarter of the die (r34e's first attempt). Its own wires stay as they were, and the
+# copies go again once the route is done.
+proc hold_nets {block touched} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $net setSpecial
+    lappend held [list $net $swire]
+  }
+  utl::info FLW 966 "ECO route: [llength $held] nets held with $shapes shapes"
+  return $held
+}
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+  }
+}
+
+proc eco_route {block route_args kept_guides touched_name} {
+  upvar 1 $touched_name touched
   for {set attempt 1} {1} {incr attempt} {
     # The error carries only its id, so the pins are read from the route's messages
     set route_log [file join $::env(REPORTS_DIR) 5_4_eco_route_$attempt.log]
+    set held [hold_nets $block $touched]
     utl::teeFileBegin $route_log
     set failed [catch {detailed_route {*}$route_args} message]
     utl::teeFileEnd
+    release_nets $held
     if {!$failed} {
       return
     }
@@ -202,14 +281,36 @@ proc eco_route {block route_args kept_guides} {
     }
     set count [destroy_wires $block [lsort -unique $nets]]
     restore_guides $block $kept_guides [lsort -unique $nets]
+    foreach name $nets {
+      dict set touched $name 1
+    }
     utl::warn FLW 962 "ECO route stopped with DRT-1231 (attempt $attempt): $count more wires removed ([join [lsort -unique $nets] {, }])"
   }
 }
-eco_route $block $route_args $kept_guides
+eco_route $block $route_args $kept_guides touched
 
-# Rerouted long nets can break the antenna rules again
+# Rerouted long nets can break the antenna rules again. A net that gets a diode is routed again
+# in full, with the touched nets.
+set antenna_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set antenna_pins [$net getName] [net_pins $net]
+  }
+}
 if {[repair_antennas]} {
-  eco_route $block $route_args $kept_guides
+  set diode_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $antenna_pins $name]
+                              || [dict get $antenna_pins $name] ne [net_pins $net])} {
+      lappend diode_nets $name
+      dict set touched $name 1
+    }
+  }
+  destroy_wires $block $diode_nets
+  restore_guides $block $kept_guides $diode_nets
+  utl::info FLW 967 "ECO: [llength $diode_nets] nets changed by antenna repair are routed again"
+  eco_route $block $route_args $kept_guides touched
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
