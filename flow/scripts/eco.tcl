@@ -132,7 +132,11 @@ set source [open $drc_report]
 foreach line [split [read $source] "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
     foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      # The report writes names as the database holds them, brackets escaped
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net eq "NULL"} {
         utl::error FLW 964 "ECO: the route's report names net $name, which is not in the block"
       }
