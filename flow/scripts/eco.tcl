@@ -252,11 +252,31 @@ proc release_nets {held} {
   }
 }
 
+# The main route left its pin access points in the database. With held nets, the router
+# stopped on them when it wrote its own back (signal 11 in dbITerm::setAccessPoint, r34e's
+# second attempt, after its last iteration), so they go before each route, as in a database
+# that never was routed. The router computes them again.
+proc clear_access_points {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst setPinAccessIdx -1
+  }
+  set count 0
+  foreach ap [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $ap
+    incr count
+  }
+  utl::info FLW 968 "ECO route: $count access points of the earlier route removed"
+}
+
 proc eco_route {block route_args kept_guides touched_name} {
   upvar 1 $touched_name touched
   for {set attempt 1} {1} {incr attempt} {
     # The error carries only its id, so the pins are read from the route's messages
     set route_log [file join $::env(REPORTS_DIR) 5_4_eco_route_$attempt.log]
+    clear_access_points $block
     set held [hold_nets $block $touched]
     utl::teeFileBegin $route_log
     set failed [catch {detailed_route {*}$route_args} message]
