@@ -32,22 +32,29 @@ if {$spine_uy - $spine_ly < 20.0} {
 
 # Core grid
 # Rails on M1 and M2 under every row, M5 and M7 stripes over the whole core, and an M8/M9
-# mesh whose M9 straps are the block pins. The M9 pitch of 12 um puts a strap of each net
-# under every 16 um bump pad of the package model.
+# mesh whose M9 straps are the block pins. The package model's VDD bumps stand at x = 25 + 50k
+# um of the die and its VSS bumps at 50 + 50k, each with a 16 um pad. M9 straps every 10 um,
+# VSS at x = 5 + 10k and VDD at 10 + 10k, put two straps of its net under every pad, where the
+# 12 um pitch put one or two and left the VSS bumps 18 feed points for 36 on VDD. On r33's
+# routed base with only its M8 and M9 drawn again (irB), that took the drop at sign-off's power
+# from 3.32% and 4.54% to 2.83% and 3.03%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.92
 
 # M6 by band
 # The spine holds most of the logic and gets a pair every 5.4 um. Over the macro rows M6 is
-# the only free horizontal layer, and the macros draw 2.5 or 1.5 mW each, so a pair every
-# 16.2 um serves them and the strips and channels beside them.
+# the only free horizontal layer, so it gets a pair only every 10.8 um (5% of its tracks). At
+# 16.2 um the macros' M4 pins reached M6 over up to 8 um of the thin M5 stripes, and with the
+# 10 um M9 pitch the worst VSS drop still stood at a tag macro on the west edge (3.03%, irB);
+# at 10.8 um it is 2.74%, and the worst points move off the macros (irG). A denser M6 over
+# the tag tier alone left 2.95% at the west data macros (irF).
 set dense_pitch 5.4
-set sparse_pitch 16.2
+set sparse_pitch 10.8
 set bands [list \
   [list $core_ly $spine_ly $sparse_pitch] \
   [list $spine_ly $spine_uy $dense_pitch] \
