@@ -123,31 +123,39 @@ proc destroy_wires {block names} {
   return $count
 }
 # Nets that the main route left in violation are routed again with them
-set violated 0
-set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {![file exists $drc_report]} {
-  utl::error FLW 963 "ECO: no report of the main route's violations at $drc_report"
-}
-set source [open $drc_report]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^\s*srcs:} $line]} {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-      # The report writes names as the database holds them, brackets escaped
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 964 "ECO: the route's report names net $name, which is not in the block"
-      }
-      if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        incr violated
+# The router's reports write names as the database holds them, brackets escaped.
+proc report_nets {block report} {
+  if {![file exists $report]} {
+    utl::error FLW 963 "ECO: no violation report at $report"
+  }
+  set names {}
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 964 "ECO: $report names net $name, which is not in the block"
+        }
+        if {![$net isSpecial]} {
+          lappend names [$net getName]
+        }
       }
     }
   }
+  close $source
+  return [lsort -unique $names]
 }
-close $source
+set violated 0
+foreach name [report_nets $block [file join $::env(REPORTS_DIR) 5_route_drc.rpt]] {
+  if {![dict exists $touched $name]} {
+    dict set touched $name 1
+    incr violated
+  }
+}
 utl::info FLW 965 "ECO: $violated nets left in violation by the main route are routed again"
 set destroyed [destroy_wires $block [dict keys $touched]]
 # Fillers are out of the block here, so new cells are counted by name
@@ -197,7 +205,8 @@ proc restore_guides {block kept_guides names} {
 # database can stop with DRT-1231 (no access point) on a pin of a net that the ECO did not
 # touch, beside a new or moved cell: those nets lose their wires too and the route runs again,
 # up to three times. Any other error, or a fourth stop, ends the stage.
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1 \
+set ::env(ECO_DRC_REPORT) [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
 #
 # Every other routed net is held for the route: it becomes a special net whose wires are
@@ -283,7 +292,24 @@ proc eco_route {block route_args kept_guides touched_name} {
     utl::teeFileEnd
     release_nets $held
     if {!$failed} {
-      return
+      # A held net cannot give way, so a violation that names one is routed again with it, up
+      # to the same bound of attempts
+      set named {}
+      foreach name [report_nets $block $::env(ECO_DRC_REPORT)] {
+        if {![dict exists $touched $name]} {
+          lappend named $name
+        }
+      }
+      if {![llength $named] || $attempt > 3} {
+        return
+      }
+      set count [destroy_wires $block $named]
+      restore_guides $block $kept_guides $named
+      foreach name $named {
+        dict set touched $name 1
+      }
+      utl::info FLW 969 "ECO route (attempt $attempt): violations name [llength $named] held nets, routed again ([join $named {, }])"
+      continue
     }
     set source [open $route_log]
     set text [read $source]
