@@ -169,35 +169,37 @@ utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
-# The global route leaves guides on every net, and the detailed route then routes every net with
-# guides again over its old wires (r33e). Only the touched nets keep their guides; the others'
-# are kept aside for a net that the route's retry below unroutes.
-set kept_guides [dict create]
+# The database holds the main global route's guides on every net, and the detailed route
+# routes every net with guides again (r33e). Only the touched nets keep theirs; held nets
+# (below) need none. The others' are kept aside for nets that are routed again later.
+set ::kept_guides [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
     }
-    dict set kept_guides [$net getName] $guides
+    dict set ::kept_guides [$net getName] $guides
     $net clearGuides
   }
 }
 
-proc restore_guides {block kept_guides names} {
+# Nets to be routed again after a route lose their wires and get their guides back
+proc unroute_nets {block names touched_name} {
+  upvar 1 $touched_name touched
+  set count [destroy_wires $block $names]
   foreach name $names {
-    if {![dict exists $kept_guides $name]} {
-      continue
-    }
+    dict set touched $name 1
     set net [$block findNet $name]
-    if {[llength [$net getGuides]]} {
+    if {![dict exists $::kept_guides $name] || [llength [$net getGuides]]} {
       continue
     }
-    foreach guide [dict get $kept_guides $name] {
+    foreach guide [dict get $::kept_guides $name] {
       lassign $guide layer via_layer box congested
       odb::dbGuide_create $net $layer $via_layer $box $congested
     }
   }
+  return $count
 }
 
 # Incremental detailed route, fill and supply connections
@@ -212,8 +214,10 @@ set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
 # Every other routed net is held for the route: it becomes a special net whose wires are
 # copied as special wires, which the router reads as fixed shapes and does not route. With
 # them as ordinary nets, the router took every routed net into its first iteration and grew to
-# 44 GB at a quarter of the die (r34e's first attempt). Its own wires stay as they were, and the
-# copies go again once the route is done.
+# 44 GB at a quarter of the die (r34e's first attempt). The net's own wire is detached for the
+# route, since the router removed the wires of special nets when it wrote its result back
+# (r34e's fourth attempt: no net was left to hold for its second route), and attached again,
+# unchanged, once the copies are gone.
 proc hold_nets {block touched} {
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -247,17 +251,28 @@ proc hold_nets {block touched} {
         incr shapes
       }
     }
+    $wire detach
     $net setSpecial
-    lappend held [list $net $swire]
+    lappend held [list $net $swire $wire]
   }
   utl::info FLW 966 "ECO route: [llength $held] nets held with $shapes shapes"
   return $held
 }
 proc release_nets {held} {
+  set replaced 0
   foreach entry $held {
-    lassign $entry net swire
+    lassign $entry net swire wire
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    set written [$net getWire]
+    if {$written ne "NULL"} {
+      odb::dbWire_destroy $written
+      incr replaced
+    }
+    $wire attach $net
+  }
+  if {$replaced} {
+    utl::warn FLW 970 "ECO route: the router wrote wires on $replaced held nets; their own were put back"
   }
 }
 
@@ -280,7 +295,7 @@ proc clear_access_points {block} {
   utl::info FLW 968 "ECO route: $count access points of the earlier route removed"
 }
 
-proc eco_route {block route_args kept_guides touched_name} {
+proc eco_route {block route_args touched_name} {
   upvar 1 $touched_name touched
   for {set attempt 1} {1} {incr attempt} {
     # The error carries only its id, so the pins are read from the route's messages
@@ -303,11 +318,7 @@ proc eco_route {block route_args kept_guides touched_name} {
       if {![llength $named] || $attempt > 3} {
         return
       }
-      set count [destroy_wires $block $named]
-      restore_guides $block $kept_guides $named
-      foreach name $named {
-        dict set touched $name 1
-      }
+      unroute_nets $block $named touched
       utl::info FLW 969 "ECO route (attempt $attempt): violations name [llength $named] held nets, routed again ([join $named {, }])"
       continue
     }
@@ -329,15 +340,11 @@ proc eco_route {block route_args kept_guides touched_name} {
         lappend nets [$net getName]
       }
     }
-    set count [destroy_wires $block [lsort -unique $nets]]
-    restore_guides $block $kept_guides [lsort -unique $nets]
-    foreach name $nets {
-      dict set touched $name 1
-    }
+    set count [unroute_nets $block [lsort -unique $nets] touched]
     utl::warn FLW 962 "ECO route stopped with DRT-1231 (attempt $attempt): $count more wires removed ([join [lsort -unique $nets] {, }])"
   }
 }
-eco_route $block $route_args $kept_guides touched
+eco_route $block $route_args touched
 
 # Rerouted long nets can break the antenna rules again. A net that gets a diode is routed again
 # in full, with the touched nets.
@@ -354,13 +361,11 @@ if {[repair_antennas]} {
     if {![$net isSpecial] && (![dict exists $antenna_pins $name]
                               || [dict get $antenna_pins $name] ne [net_pins $net])} {
       lappend diode_nets $name
-      dict set touched $name 1
     }
   }
-  destroy_wires $block $diode_nets
-  restore_guides $block $kept_guides $diode_nets
+  unroute_nets $block $diode_nets touched
   utl::info FLW 967 "ECO: [llength $diode_nets] nets changed by antenna repair are routed again"
-  eco_route $block $route_args $kept_guides touched
+  eco_route $block $route_args touched
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
