@@ -171,32 +171,53 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 
 # The database holds the main global route's guides on every net, and the detailed route
 # routes every net with guides again (r33e). Only the touched nets keep theirs; held nets
-# (below) need none. The others' are kept aside for nets that are routed again later.
-set ::kept_guides [dict create]
+# (below) need none.
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set ::kept_guides [$net getName] $guides
     $net clearGuides
   }
 }
 
-# Nets to be routed again after a route lose their wires and get their guides back
+# Nets to be routed again after a route lose their wires and get guides over the box of their
+# pins, one gcell wider on each side, on M1 to M4 and between them. The main global route's
+# guides, kept aside, did not cover every pin again (r34e's fifth attempt: DRT-0215 on
+# u_miss.q1_rdata[48]'s D pin and then DRT-0218 for net _013650_).
 proc unroute_nets {block names touched_name} {
   upvar 1 $touched_name touched
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set step_x [lindex [$grid getGridX] 1]
+  set step_y [lindex [$grid getGridY] 1]
+  set die [$block getDieArea]
+  set layers [lmap name {M1 M2 M3 M4} {$tech findLayer $name}]
   set count [destroy_wires $block $names]
   foreach name $names {
     dict set touched $name 1
     set net [$block findNet $name]
-    if {![dict exists $::kept_guides $name] || [llength [$net getGuides]]} {
-      continue
+    $net clearGuides
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
-    foreach guide [dict get $::kept_guides $name] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step_x - 1) * $step_x)}]
+    set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step_y - 1) * $step_y)}]
+    set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step_x + 2) * $step_x)}]
+    set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step_y + 2) * $step_y)}]
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    for {set i 0} {$i < [llength $layers]} {incr i} {
+      set layer [lindex $layers $i]
+      odb::dbGuide_create $net $layer $layer $box 0
+      if {$i + 1 < [llength $layers]} {
+        odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] $box 0
+      }
     }
   }
   return $count
