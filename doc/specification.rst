@@ -1427,56 +1427,76 @@ planning estimate. The sign-off power check uses the workload's activity.
 
 The grid is sized by region. The spine holds most of the logic and gets an M6
 pair every 5.4 um. Over the macro rows and the tier M6 is the only free
-horizontal signal layer, so the M6 pair comes every 10.8 um there, which takes
-5% of M6 instead of the first grid's 17%. M5 (a pair every 5.4 um) and M7
-(every 10.8 um) run over the whole core and feed the strips and channels. The
-M9 straps come every 10 um, VSS at x = 5 + 10k um and VDD at 10 + 10k um of the
-die, so that every 16 um bump pad of the package model covers two straps of its
-net. We plan the static drop at 2.5% on each rail, which keeps 0.5% of the 3%
-for the final revision: 1.5% in the M8 and M9 mesh from the bump feed points,
-0.6% in M7 to M5, and 0.4% in the rails.
+horizontal signal layer, and there the macros' 2.5 or 1.5 mW need little, so the
+M6 pair comes every 16.2 um, which takes 4% of M6 there instead of the first
+grid's 17%. M5 (a pair every 5.4 um) and M7 (every 10.8 um) run over the whole
+core and feed the strips and channels. The M9 straps come every 10 um, VSS at
+x = 5 + 10k um and VDD at 10 + 10k um of the die, so that every 16 um bump pad of
+the package model covers two straps of its net. We plan the static drop at 2.5%
+on each rail, which keeps 0.5% of the 3% for the final revision: 1.5% in the M8
+and M9 mesh from the bump feed points, 0.6% in M7 to M5, and 0.4% in the rails.
 
-The first routed base (r33, sign-off run s1) had M6 every 16.2 um over the
-macros and M9 every 12 um, which gave one or two straps under a pad and left the
-VSS bumps 18 feed points against 36 for VDD. Its drop was 3.32% on VDD and
-4.54% on VSS at the sign-off's 135.5 mW, the worst at the west macros, which
-have no VSS bump within 23 um. The grid above was chosen on r33's routed
-database with only its M6 to M9 supply wires drawn again (runs irB to irG in the
-run table, each a sign-off ``power`` and ``ir`` run at the same 135.5 mW):
+The first routed base (r33, sign-off run s1) had M9 every 12 um, which put one
+or two straps under a pad and left the VSS bumps 18 feed points against 36 for
+VDD. Its drop was 3.32% on VDD and 4.54% on VSS at the sign-off's 135.5 mW, the
+worst at the west macros, which have no VSS bump within 23 um. The grid was
+tried on r33's routed database with only its supply wires drawn again (runs irB
+to irH in the run table, each a sign-off ``power`` and ``ir`` run):
 
 .. list-table::
    :header-rows: 1
 
    * - Grid
+     - Power
      - VDD
      - VSS
    * - as r33 (s1)
+     - 135.5 mW
      - 3.32%
      - 4.54%
-   * - M9 every 10 um (irB)
+   * - M9 every 10 um (irB, taken)
+     - 135.5 mW
      - 2.83%
      - 3.03%
    * - and M8 every 10 um (irD)
+     - 135.5 mW
      - 2.57%
      - 3.61%
    * - and M8 and M9 2.0 um wide (irE)
+     - 135.5 mW
      - 2.21%
      - 3.06%
-   * - M9 every 10 um, M6 every 5.4 um over the tag tier (irF)
+   * - irB and M6 every 5.4 um over the tag tier (irF)
+     - 135.5 mW
      - 2.66%
      - 2.95%
-   * - M9 every 10 um, M6 every 10.8 um over both rows (irG, taken)
+   * - irB and M6 every 10.8 um over both rows (irG)
+     - 135.5 mW
      - 2.61%
      - 2.74%
+   * - as r33 (irC)
+     - 83.5 mW
+     - 2.09%
+     - 2.90%
+   * - irB (irH)
+     - 83.5 mW
+     - 1.76%
+     - 1.97%
 
-In irB to irF the worst VSS point stayed at a west-edge macro; the macros' M4
-pins reached M6 over up to 8 um of the thin M5 stripes, and only the denser M6
-over both rows took it off them. Why the denser M8 of irD raised the VSS drop
-has not been read. The 135.5 mW is about twice the specification's power: the
-sign-off adds the 2.5 and 1.5 mW a macro of the limits to the 2.55 mW a macro
-that the macros' Liberty views already state (run irC, without the addition,
-gave 83.5 mW and 2.09% and 2.90% on r33's grid). The grid has not yet been
-through a global or detailed route.
+The denser M6 of irG cost routing: a build with it (r35) needed 5 extra
+global-route iterations against r33's 3, and its global route after the timing
+repair ended in congestion (GRT-0116), so M6 stays at 16.2 um. The M9 change
+touches no signal layer. Why the denser M8 of irD raised the VSS drop has not
+been read.
+
+The 135.5 mW is not the specification's power. The sign-off adds the 2.5 and
+1.5 mW a macro of the limits (52 mW) to the 2.55 mW a macro that the macros'
+Liberty views already state, from their clock pins (61.6 mW), so it counts
+113.6 mW in the macros against the 52 mW that this section plans for. irC and
+irH leave the addition out: 83.5 mW, with the macros still at 61.6 mW, above the
+plan. At that power the taken grid drops 1.76% and 1.97%, within the 2.5% planned.
+At the sign-off's power its VSS drop is 3.03%, over the limit, and the ``ir``
+check stays open (``signoff/pending``).
 
 Timing budget
 =============

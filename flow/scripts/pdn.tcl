@@ -48,13 +48,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
 
 # M6 by band
 # The spine holds most of the logic and gets a pair every 5.4 um. Over the macro rows M6 is
-# the only free horizontal layer, so it gets a pair only every 10.8 um (5% of its tracks). At
-# 16.2 um the macros' M4 pins reached M6 over up to 8 um of the thin M5 stripes, and with the
-# 10 um M9 pitch the worst VSS drop still stood at a tag macro on the west edge (3.03%, irB);
-# at 10.8 um it is 2.74%, and the worst points move off the macros (irG). A denser M6 over
-# the tag tier alone left 2.95% at the west data macros (irF).
+# the only free horizontal signal layer, and the macros draw 2.5 or 1.5 mW each, so a pair
+# every 16.2 um serves them and the strips and channels beside them (4% of M6 there). A pair
+# every 10.8 um (5%) took the drop at sign-off's power from 3.03% to 2.74% on VSS (irG), but
+# that build's global route ended in congestion after its timing repair (r35, GRT-0116).
 set dense_pitch 5.4
-set sparse_pitch 10.8
+set sparse_pitch 16.2
 set bands [list \
   [list $core_ly $spine_ly $sparse_pitch] \
   [list $spine_ly $spine_uy $dense_pitch] \
