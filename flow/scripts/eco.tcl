@@ -328,20 +328,19 @@ proc eco_route {block route_args touched_name} {
     utl::teeFileEnd
     release_nets $held
     if {!$failed} {
-      # A held net cannot give way, so a violation that names one is routed again with it, up
-      # to the same bound of attempts
+      # A held net cannot give way. A second route in the same session, to route such nets
+      # again, grew to 47.6 GB and was killed for memory (r34e's sixth attempt), so the
+      # violations that name held nets are reported, and sign-off judges what is left.
       set named {}
       foreach name [report_nets $block $::env(ECO_DRC_REPORT)] {
         if {![dict exists $touched $name]} {
           lappend named $name
         }
       }
-      if {![llength $named] || $attempt > 3} {
-        return
+      if {[llength $named]} {
+        utl::warn FLW 969 "ECO route: violations remain against [llength $named] held nets ([join $named {, }])"
       }
-      unroute_nets $block $named touched
-      utl::info FLW 969 "ECO route (attempt $attempt): violations name [llength $named] held nets, routed again ([join $named {, }])"
-      continue
+      return
     }
     set source [open $route_log]
     set text [read $source]
