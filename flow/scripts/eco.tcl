@@ -2,6 +2,9 @@
 # incremental route of the nets that changed
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+# As in the flow's own repair stages. Without it the repair put HB1xp67 delay cells in as wire
+# and slew buffers, which read -346.6 ps after the route (r34e's seventh attempt).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [file join $::env(REPORTS_DIR) 5_4_eco.rpt]
