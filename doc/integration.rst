@@ -198,11 +198,15 @@ the block must take that grid's drop out of the same 3%.
 The analysis assumes 2.5 mW for each data macro and 1.5 mW for each tag macro,
 52 mW for the 24 macros, plus the logic power from the workload's activity. On
 the routed base revision (sign-off run s1) the workload gives 135.5 mW in all,
-of which the sign-off counts 113.6 mW in the macros from their Liberty views and
-the stated figures, about twice the 52 mW assumed. The cause of the difference
-has not been read yet. At that power the static drop is 3.32% on VDD and 4.54%
-on VSS, above the 3% limit, so these figures are not yet signed off. Both rest on
-the typical-only SRAM views and are estimates.
+of which the sign-off counts 113.6 mW in the macros. The macros' Liberty views
+give each macro 2.42 mW from its clock pin at 900 MHz, whatever its enables do,
+and 0.13 mW of leakage, 61.6 mW for the 24, and the sign-off adds the assumed
+2.5 or 1.5 mW a macro on top of that. The logic draws about 22 mW. At that power
+the static drop on r33's grid is 3.32% on VDD and 4.54% on VSS, above the 3%
+limit. The grid now puts two M9 straps of each net under every bump pad; on
+r33's database that reads 2.83% and 3.03% at 135.5 mW, and 1.76% and 1.97% at
+83.5 mW, the sign-off's power without the addition. None of these figures is
+signed off, and all rest on the typical-only SRAM views and are estimates.
 
 Pins
 ====

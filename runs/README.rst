@@ -450,3 +450,39 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - not run
      - 12,160.7 um2 after the tree
+   * - r34e (``r34_eco_grid.rst``)
+     - 8f875b2; ECO stage of d007ef5 to c144e95 on a copy of r33's detailed route, 10 threads (6 in the ninth attempt)
+     - ECO stage, nine attempts; none gave a routed database to sign off
+     - -8.7 after the repair, on estimates; -346.6 after the seventh attempt's route, with delay cells as buffers
+     - -0.021 after the repair
+     - +5.0 after the repair
+     - not run
+     - 5 router violations after the route of the touched nets with 77,546 nets held (third and seventh attempts); 40 after iteration 4 in the eighth, killed for memory in the guide-tiles iteration
+     - 294 cells added (eighth attempt)
+   * - irB to irH (``r34_eco_grid.rst``)
+     - 8f875b2; r33's final database with its supply wires drawn again, one grid each
+     - sign-off ``power`` and ``ir`` only
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - VSS drop 3.03% (irB, taken) to 3.61% at 135.5 mW; 1.97% at 83.5 mW (irH)
+   * - r35 (``r34_eco_grid.rst``)
+     - 8f875b2; flow of e8ff0d0 (M6 every 10.8 um over the macro rows, M9 every 10 um), 4 threads
+     - synthesis to global route, which ended in congestion after its repair (GRT-0116)
+     - -19.35 after the tree
+     - -0.167 after the tree
+     - +0.58 after the tree (3,800 hold buffers)
+     - 0 after 5 extra iterations before the repair; congestion after it
+     - not run
+     - 1,499,644 um global
+   * - views on r33 (``r34_eco_grid.rst``)
+     - 8f875b2; ``make views`` on r33's final database, commit d007ef5
+     - hand-off views, ``views-check`` passed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - unchanged

@@ -33,7 +33,11 @@ The layout figures come from run r33: commit c381074's flow from synthesis to gl
 directly on the detailed route, without the ECO stage. Sign-off run s1 is `signoff run
 signoff/hemipode_vdc.toml -j 12 --record` at commit 5e52bce on that database, which gave
 `runs/signoff.csv`; the project's own checks on the same database ran beside it, the scan
-checks again after commit c7dc1be. The ECO stage ran afterwards on a copy (r33e) and was stopped in its route. All are
+checks again after commit c7dc1be. The ECO stage ran afterwards on copies (r33e, and r34e in
+nine attempts) and has not yet given a routed result; r34e, the grid trials irB to irH and r35
+are recorded in [runs/r34_eco_grid.rst](runs/r34_eco_grid.rst). The committed grid (M9 straps
+on the bump grid, commit 76ef119) differs from r33's, so `make` no longer rebuilds r33's
+database exactly; its supply wires above M7 are the only difference. All are
 recorded in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst), earlier runs in
 [runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) and before. The RTL is that of
 commit 8f875b2 in all of them. The final revision's figures come from `make final-cts` with
@@ -76,17 +80,17 @@ Closed:
 - clock report at every corner on the routed base: clk skew 98.6 ps at SS, port registers within 54.3 ps of the mean against 55.6 ps
 - scan shift through all eight chains of the routed netlist, and the scan checks following `scan_en` through its buffer tree
 - sign-off on the routed base, passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (with the APB handshake's entries), placement, macros, grid, antenna, power (135.5 mW at the workload), corners, parasitics, clocks, sdc, constrained, exceptions, goals, record
-- hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), tried only on r23's tree database
+- hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), which passed on r33's routed database (not yet on a signed-off one)
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage's route, which would work on them, routed the whole block again instead of the touched nets and was stopped (r33e); `eco.tcl` now keeps guides only on the touched nets, which a probe showed the router accepts, but one iteration still walks the whole die (about an hour), and the stage has not run with the change.
-- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair took setup to -8.7 ps and hold to +5.0 ps on its own extraction, but its route is not yet incremental (r33e), so no ECO result has been routed or signed off.
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting, and with that fixed the route was killed for memory in its guide-tiles iteration (48.9 GB at 10 threads). No ECO result has been signed off.
+- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair reads -8.7 ps and +5.0 ps on its estimates (r34e); no routed ECO result exists.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
-- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3%, at macros where the grid is thinned.
+- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3% on r33 (s1). With the committed grid (M9 straps under every bump pad, 84 feed points) r33's database reads 2.83% and 3.03% at sign-off's 135.5 mW (irB), and 1.76% and 1.97% at 83.5 mW. Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
 - **Utilisation and outline**: the frozen outline (above) gives 41.9% and 1.60 to 1 against about 52% (56% for the final revision) and 1.4 to 1, after three outlines with lower spines did not route; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 24 minutes 31 seconds for a clean-checkout `.ci/run` of commit 9691b74 at 4 flow threads with nothing else running (23 min 1 s for commit 912a833 beside an 8-thread route probe for part of it, 32 min 22 s for commit 5e52bce at lowest priority beside a 12-thread detailed route; the CI of the previous landing took 1,701 s), against the 20 aimed at; global placement is most of it.
+- **CI time**: 25 minutes 36 seconds for a clean-checkout `.ci/run` of commit 76ef119 at 4 flow threads, beside the ECO stage's run for most of it (24 min 31 s for commit 9691b74 alone; the CI of the previous landing took 1,549 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
@@ -117,7 +121,7 @@ Open:
 | Hold, routed | 0 or better | -4.5 ps at FF in func and shift (20 endpoints); +3.1 ps at SS | s1 |
 | Slew and capacitance | Liberty's and the SDC's limits | 105 pins over 320 ps at SS (worst 447 ps), 1 pin over capacitance | s1 |
 | Power at the workload | (reported) | 135.5 mW, of it 113.6 mW in the macros (their stated figures) | s1 |
-| IR drop, static | at most 3% | VDD 3.32%, VSS 4.54% | s1 |
+| IR drop, static | at most 3% | VDD 3.32%, VSS 4.54% on r33's grid; 2.83% and 3.03% with the committed grid on r33's database (sign-off's 135.5 mW), 1.76% and 1.97% at 83.5 mW without the limits' macro addition | s1; irB, irH |
 | Utilisation, base | about 52% at the freeze | 41.9% routed (35.7% placed) | r33 |
 | Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.4%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.0%; spine with the range entries 54.9% | r33 routed |
 | SLVT share | at most 35% of cells | 5.7% of 87,159 cells | r33 routed |
