@@ -225,6 +225,19 @@ placement is the same as r10's. Global routing of r12 (r13, ``r13_global_route.r
 converge: two thirds of the overflow lies over the macros, where M6 is the only horizontal
 layer. On the placed database the platform's layer reserve of 0.25 accounts for most of it
 (84,958 of overflow against 7,007 with 0.10), and the rest sits on M6 and M4.
+
+.. list-table:: Runs from r14 on, columns as in the first table
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
    * - r14 (``r14_r15_bank_columns.rst``)
      - working tree before 3ec232a (bank columns, port forwarding as before)
      - placement, post-place repair; crossing table
