@@ -470,7 +470,7 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - -0.021 after the repair
      - +5.0 after the repair
      - not run
-     - 5 router violations after the route of the touched nets with 77,546 nets held (third and seventh attempts); 40 after iteration 4 in the eighth, killed for memory in the guide-tiles iteration
+     - 5 router violations after the route of the touched nets with 77,546 nets held (third and seventh attempts); 40 after iteration 4 in the eighth and ninth, killed for memory in the tile iterations
      - 294 cells added (eighth attempt)
    * - irB to irH (``r34_eco_grid.rst``)
      - 8f875b2; r33's final database with its supply wires drawn again, one grid each

@@ -88,8 +88,11 @@ cells added and 825 nets whose pins changed or moved, and -8.7 ps of setup on es
        were 22 M2 shorts, 3 M2 spacing, 3 M2 and 3 M6 end-of-line keep-outs and 9 others.
    * - 9
      - c144e95
-     - The same at 6 threads instead of 10, to bound the guide-tiles workers' memory.
-       (see below)
+     - The same at 6 threads instead of 10, to bound the tile iterations' memory. Iterations 0
+       to 4 gave the same counts as the eighth attempt (1,949, 369, 207, 74, 40), and the
+       guide-tiles iteration left 40. The stubborn-tiles iteration that follows grew from
+       29.0 GB to 41.2 GB in four minutes and the process was killed for memory
+       (``anon-rss:49013660kB``). No ECO result exists.
 
 Holding nets
 ------------
@@ -235,3 +238,17 @@ Hand-off views on r33
 (10 minutes), and ``views-check`` passed. The slow and fast SPEF are the same extraction,
 since the platform has one extraction corner. This tried the targets on a routed database;
 the views of the signed-off database are still to be built.
+
+Where the ECO stage stands
+==========================
+
+Holding the untouched nets makes the route local and fast (iteration 0 in about 6 minutes at
+10 threads, against about an hour), but it fails in two ways on this block. New and moved
+cells that land under held wires cannot be reached: with the flow's own cells the repair adds
+259 hold buffers, and 22 M2 shorts remain after iteration 4. And the router's tile
+iterations, which take larger regions round the remaining violations, grow by about 2 GB a
+thread and more than the machine's 47 GB. Neither a second route in the same session nor
+routing in advance the held nets near touched pins served (attempts 4 to 6, and the 0.1 um
+trial). What is left to try is a route of the held nets named in the violations in a fresh
+session, and fewer threads or fewer iterations for the tile iterations; neither has run.
+
