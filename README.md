@@ -84,7 +84,7 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting. With that fixed, the repair's 259 hold buffers left 40 violations after iteration 4 (22 M2 shorts against held wires), and the route was killed for memory in its tile iterations (48.9 GB at 10 threads, 49.0 GB at 6). No ECO result exists, and none has been signed off.
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting. With that fixed, the repair's 259 hold buffers left 40 violations after iteration 4 (22 M2 shorts against held wires), and the route was killed for memory in its tile iterations (48.9 GB at 10 threads, 49.0 GB at 6). No ECO result exists, and none has been signed off. `make signoff` runs the ECO stage, so until the stage fits the machine it is not expected to reach sign-off.
 - **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair reads -8.7 ps and +5.0 ps on its estimates (r34e); no routed ECO result exists.
 - **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
 - **IR drop**: 3.32% on VDD and 4.54% on VSS against 3% on r33 (s1). With the committed grid (M9 straps under every bump pad, 84 feed points) r33's database reads 2.83% and 3.03% at sign-off's 135.5 mW (irB), and 1.76% and 1.97% at 83.5 mW. Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
