@@ -182,9 +182,11 @@ foreach net [$block getNets] {
 }
 
 # Nets to be routed again after a route lose their wires and get guides over the box of their
-# pins, one gcell wider on each side, on M1 to M4 and between them. The main global route's
-# guides, kept aside, did not cover every pin again (r34e's fifth attempt: DRT-0215 on
-# u_miss.q1_rdata[48]'s D pin and then DRT-0218 for net _013650_).
+# pins, one gcell wider on each side, on M1 to M4 and between them. With the main global
+# route's guides, kept aside, the second route stopped at once (r34e's fifth attempt: DRT-0215
+# on u_miss.q1_rdata[48]'s D pin, then DRT-0218 for net _013650_); with these it warned the
+# same DRT-0215 but went on, until it was killed for memory (sixth attempt). No second route
+# in one session has yet finished on this block, so this path is untried to its end.
 proc unroute_nets {block names touched_name} {
   upvar 1 $touched_name touched
   set tech [ord::get_db_tech]
@@ -230,7 +232,9 @@ proc unroute_nets {block names touched_name} {
 # The route is bounded like the main route (layout.mk). An incremental route on a routed
 # database can stop with DRT-1231 (no access point) on a pin of a net that the ECO did not
 # touch, beside a new or moved cell: those nets lose their wires too and the route runs again,
-# up to three times. Any other error, or a fourth stop, ends the stage.
+# up to three times. Any other error, or a fourth stop, ends the stage. Such a second route, like
+# the one after antenna repair below, runs in the same session, which on r33 did not finish
+# (unroute_nets); neither case has come up in r34e.
 set ::env(ECO_DRC_REPORT) [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
