@@ -483,7 +483,7 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - VSS drop 3.03% (irB, taken) to 3.61% at 135.5 mW; 1.97% at 83.5 mW (irH)
    * - r35 (``r34_eco_grid.rst``)
      - 8f875b2; flow of e8ff0d0 (M6 every 10.8 um over the macro rows, M9 every 10 um), 4 threads
-     - synthesis to global route, which ended in congestion after its repair (GRT-0116)
+     - synthesis to global route, which ended in congestion after its repair (GRT-0116); picture ``r35_cts.png``
      - -19.35 after the tree
      - -0.167 after the tree
      - +0.58 after the tree (3,800 hold buffers)

@@ -216,7 +216,8 @@ then ended in congestion::
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 M6 is the only horizontal signal layer over the macros, and irG took 5% of it there against
-4%. M6 went back to 16.2 um (commit 76ef119); the M9 change of irB stays, since M8 and M9 carry
+4%. Its placement and tree are in ``r35_cts.png`` (the tree database, cells in red), with the
+same arrangement as r33's (``r33_cts.png``); the failed global route wrote no congestion map. M6 went back to 16.2 um (commit 76ef119); the M9 change of irB stays, since M8 and M9 carry
 no signals. Why irD's denser M8 raised the VSS drop was not read.
 
 The power behind these figures
