@@ -46,6 +46,7 @@ model:
 
 include flow/flow.mk
 include flow/layout.mk
+include flow/eco.mk
 
 # The test scripts find the kit through it
 export FLOW_HOME
@@ -73,7 +74,7 @@ FINAL_REPORTS = $(FINAL_WORK)/reports/asap7/hemipode_vdc/base
 FINAL_RTL = $(patsubst $(FLOW_ROOT)/%,$(FLOW_ROOT)/build/final/%,$(FLOW_RTL))
 FINAL_DEF = $(FINAL_WORK)/base_floorplan.def
 BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/layout.mk FLOW_WORK=$(FINAL_WORK) \
+FINAL_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/layout.mk -f flow/eco.mk FLOW_WORK=$(FINAL_WORK) \
   FLOW_RTL='$(FINAL_RTL)' FLOW_CONFIG=$(FLOW_DIR)/config_final.mk \
   FLOW_FLOORPLAN_INPUTS='$(FINAL_DEF) $(FLOW_SCRIPTS)/floorplan_final.tcl $(FLOW_SCRIPTS)/base_tracks.tcl'
 

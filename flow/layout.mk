@@ -1,7 +1,8 @@
 # Routing stages of Hemipode-VDC, after flow.mk's clock tree
-# Kept apart from flow.mk, whose content the earlier stages hash.
+# Kept apart from flow.mk, whose content the earlier stages hash, and from eco.mk, so that the
+# ECO and final stages can change without routing again.
 
-.PHONY: grt grt-stage route route-stage eco eco-stage final final-stage
+.PHONY: grt grt-stage route route-stage
 
 # Global route, with setup and hold repair on its parasitics
 # The placed probe of r15 still lost overflow at its thirtieth extra iteration (313 after ten,
@@ -34,30 +35,3 @@ route: grt
 route-stage:
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' DETAILED_ROUTE_ARGS='$(DRT_ARGS)' do-5_2_route do-5_3_fillcell
 	$(SCAN_LOGS) $(FLOW_LOGS)/5_2_route.log
-
-# ECO on the routed database, which gives the routed result
-# Setup, hold and design repair on extracted parasitics, then a detailed route of the nets that
-# the repair touched and of those the main route left in violation (its last report), with
-# every other net held as fixed shapes (eco.tcl).
-eco: route
-	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/eco.tcl \
-	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
-
-# Its detailed route is bounded as the main route is, at ten iterations.
-ECO_ROUTE_END_ITER := 10
-eco-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
-
-# Final database, report and GDS
-final: eco
-	@$(STAGE) final $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_route.odb $(COMMON_INPUTS) $(FLOW_DIR)/layout.mk $(FLOW_SCRIPTS)/final_report_setup.tcl \
-	  -o $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk final-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
-
-final-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PRE_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/final_report_setup.tcl \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
