@@ -8,14 +8,26 @@
 # the repair touched and of those the main route left in violation (its last report), with
 # every other net held as fixed shapes (eco.tcl).
 eco: route
-	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco.tcl \
+	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_skew.tcl \
 	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk -f $(FLOW_DIR)/eco.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
-# Its detailed route is bounded as the main route is, at ten iterations.
-ECO_ROUTE_END_ITER := 10
+# Its detailed route is bounded as the main route is (layout.mk), at five iterations and the
+# guide-tiles iteration after them: the stubborn-tiles iterations that follow grew to 49 GB at 6
+# threads, past the machine's memory (r34e's ninth attempt).
+ECO_ROUTE_END_ITER := 5
+# Hold margin of the ECO's repair, in ps (eco.tcl)
+ECO_HOLD_SLACK_MARGIN := 1
+# Useful skew (eco_skew.tcl): up to two buffers of this cell before a failing flop's clock pin,
+# each worth 14 to 17 ps at SS (r37's global route database), where the flop's launch paths
+# and data-pin hold have 40 ps to spare
+ECO_SKEW_CELL := BUFx2_ASAP7_75t_L
+ECO_SKEW_SPARE := 40
+ECO_SKEW_ROUNDS := 2
 eco-stage:
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+	  ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
+	  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
 

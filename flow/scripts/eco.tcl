@@ -64,9 +64,23 @@ foreach net [$block getNets] {
 # Filler cells go first so that new and resized cells find room. Cells that the repair leaves
 # alone stay locked while the placement is legalised, so only new and resized cells move.
 remove_fillers
+# Useful skew first, on the extracted parasitics of the route (eco_skew.tcl), where a failing
+# flop's clock can come later. The buffer command asks the detailed placer for a legal site,
+# which stopped on a floating-point exception until the placer had read the rows
+# (check_placement reads them).
+check_placement
+source [file join [file dirname [info script]] eco_skew.tcl]
+set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS)]
+utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
+# Hold is repaired to the ECO's own margin (eco.mk), not to the flow's HOLD_SLACK_MARGIN of 5 ps,
+# which covers the error of the placement and global route estimates. Here the parasitics are
+# extracted as sign-off extracts them (r33e), so no estimate error is left to cover. At 5 ps the
+# repair put in 259 hold buffers against 20 failing endpoints (r34e), and the route could not
+# place their wires among the held nets.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 
 set locked {}
@@ -125,6 +139,93 @@ proc destroy_wires {block names} {
   }
   return $count
 }
+# Held wires over new and moved cells
+# A held net keeps its wires, so a new or moved cell beneath them can have no way to its pins:
+# the repair's 259 hold buffers left 22 M2 shorts against held wires after the route's fourth
+# iteration, and the route then grew past the machine's memory in its tile iterations (r34e's
+# eighth and ninth attempts). Nets with a wire or via on M1 to M3 over such a cell, or within a
+# row's height of it, are routed again with the touched nets, so that the router can move them.
+# With the 259 hold buffers that made 4,764 more nets (r36e): 14,418 violations after the first
+# iteration, then 3,499, 2,711 and 397, where the machine stopped; no result came of it.
+proc nets_over_cells {block cells layers margin} {
+  set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+  set boxes [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set over 0
+    $itr begin $wire
+    while {!$over && [$itr getNextPath $path]} {
+      while {!$over && [$itr getNextShape $pshape]} {
+        if {[lsearch -exact $layers [[$pshape cget -layer] getName]] < 0} {
+          continue
+        }
+        set shape [$pshape cget -shape]
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set i [expr {$sx0 / $bucket}]} {!$over && $i <= $sx1 / $bucket} {incr i} {
+          for {set j [expr {$sy0 / $bucket}]} {!$over && $j <= $sy1 / $bucket} {incr j} {
+            if {![dict exists $boxes $i,$j]} {
+              continue
+            }
+            foreach box [dict get $boxes $i,$j] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]
+      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_cells $inst
+  }
+}
+set neighbours 0
+foreach name [nets_over_cells $block $changed_cells {M1 M2 M3} \
+                [expr {round(0.27 * [$block getDbUnitsPerMicron])}]] {
+  if {![dict exists $touched $name]} {
+    dict set touched $name 1
+    incr neighbours
+  }
+}
+utl::info FLW 971 "ECO: $neighbours nets with wires over [llength $changed_cells] new or changed cells are routed again"
+
 # Nets that the main route left in violation are routed again with them
 # The router's reports write names as the database holds them, brackets escaped.
 proc report_nets {block report} {
