@@ -64,17 +64,19 @@ foreach net [$block getNets] {
 # Filler cells go first so that new and resized cells find room. Cells that the repair leaves
 # alone stay locked while the placement is legalised, so only new and resized cells move.
 remove_fillers
-# Useful skew first, on the extracted parasitics of the route (eco_skew.tcl), where a failing
-# flop's clock can come later. The buffer command asks the detailed placer for a legal site,
-# which stopped on a floating-point exception until the placer had read the rows
-# (check_placement reads them).
+# The skew step's buffer command (below) asks the detailed placer for a legal site, which
+# stopped on a floating-point exception until the placer had read the rows: check_placement
+# reads them here, while the placement is still legal.
 check_placement
-source [file join [file dirname [info script]] eco_skew.tcl]
-set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS)]
-utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
+# Useful skew where the repair left setup failing and the flop's clock can come later
+# (eco_skew.tcl). After the repair rather than before, so that it buffers the few endpoints
+# that sizing could not mend rather than every failing one.
+source [file join [file dirname [info script]] eco_skew.tcl]
+set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS)]
+utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
 # Hold is repaired to the ECO's own margin (eco.mk), not to the flow's HOLD_SLACK_MARGIN of 5 ps,
 # which covers the error of the placement and global route estimates. Here the parasitics are
 # extracted as sign-off extracts them (r33e), so no estimate error is left to cover. At 5 ps the
