@@ -218,12 +218,18 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   }
 }
+# Off by default (ECO_RELEASE_NEIGHBOURS in eco.mk): on r37's route it released 2,506 nets for
+# 161 new or changed cells, the route then left 62 violations against the main route's 36, and
+# the rerouted nets read slower, net22046 (63 pins) by 91 ps at one of its loads, so that setup
+# went from -67.9 ps before the ECO to -89.3 ps after it (r37e).
 set neighbours 0
-foreach name [nets_over_cells $block $changed_cells {M1 M2 M3} \
-                [expr {round(0.27 * [$block getDbUnitsPerMicron])}]] {
-  if {![dict exists $touched $name]} {
-    dict set touched $name 1
-    incr neighbours
+if {$::env(ECO_RELEASE_NEIGHBOURS)} {
+  foreach name [nets_over_cells $block $changed_cells {M1 M2 M3} \
+                  [expr {round(0.27 * [$block getDbUnitsPerMicron])}]] {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr neighbours
+    }
   }
 }
 utl::info FLW 971 "ECO: $neighbours nets with wires over [llength $changed_cells] new or changed cells are routed again"
