@@ -499,3 +499,39 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - not run
      - unchanged
+   * - r36 (``r36_r37_eco.rst``)
+     - 8f875b2; flow of 981332d (committed grid), 8 threads
+     - synthesis to global route; the detailed route was not started
+     - not read
+     - not read
+     - not read
+     - 0 (as r33)
+     - not run
+     - 1,488,778 um global, 647 hold buffers (as r33)
+   * - r36e (``r36_r37_eco.rst``)
+     - 8f875b2; ECO stage of 981332d with the nets over new cells released, on a copy of r33's detailed route, 6 threads
+     - ECO route to iteration 3; the machine stopped in iteration 4, and the run was lost
+     - not read
+     - not read
+     - not read
+     - not run
+     - 14,418, 3,499, 2,711 and 397 after iterations 0 to 3
+     - 294 cells added, 5,633 nets routed
+   * - r37 (``r36_r37_eco.rst``)
+     - 8f875b2; flow of 981332d, 8 threads to global route, 12 for the detailed route
+     - detailed route (3 h 36 min)
+     - not read
+     - not read
+     - not read
+     - 0 (as r33)
+     - 36 after the bounded route, counts equal to r33's
+     - 1,488,778 um global, 647 hold buffers (as r33)
+   * - r37e (``r36_r37_eco.rst``)
+     - 8f875b2; ECO stage of 2f48f99 (skew step, 1 ps hold margin, nets over new cells released) on r37's detailed route, 6 threads; final stage of 981332d
+     - ECO stage to its end (first routed ECO result), final stage, clock report and scan shift passing; sign-off run s2
+     - -89.3 after the ECO on its own extraction (-67.9 before)
+     - -9.563 after the ECO (-3.458 before)
+     - -0.4 after the ECO (-4.5 before)
+     - not run
+     - 62 after the ECO route (9,815, 2,411, 2,063, 259, 71 after iterations 0 to 4); map ``r37e_drt_final_map.txt``
+     - 75 cells added (35 repair, 4 skew, 36 hold), 95 resized; 2,947 nets routed

@@ -33,9 +33,17 @@ The layout figures come from run r33: commit c381074's flow from synthesis to gl
 directly on the detailed route, without the ECO stage. Sign-off run s1 is `signoff run
 signoff/hemipode_vdc.toml -j 12 --record` at commit 5e52bce on that database, which gave
 `runs/signoff.csv`; the project's own checks on the same database ran beside it, the scan
-checks again after commit c7dc1be. The ECO stage ran afterwards on copies (r33e, and r34e in
-nine attempts) and has not yet given a routed result; r34e, the grid trials irB to irH and r35
-are recorded in [runs/r34_eco_grid.rst](runs/r34_eco_grid.rst). The committed grid (M9 straps
+checks again after commit c7dc1be. The ECO stage ran afterwards on copies (r33e, r34e in
+nine attempts, r36e) without a routed result; r34e, the grid trials irB to irH and r35
+are recorded in [runs/r34_eco_grid.rst](runs/r34_eco_grid.rst). r37 built the base again from
+commit 981332d on a new machine, through the detailed route, with r33's global route and
+router counts (36 violations after the bounded route), and r37e ran the ECO stage of commit
+2f48f99 on it, with the useful-skew step and the 1 ps hold margin; both are recorded in
+[runs/r36_r37_eco.rst](runs/r36_r37_eco.rst). r37e is the first ECO result routed to the
+end, but sign-off run s2 on it found 6 open nets and thousands of corner-spacing and
+enclosure errors that its router did not count, and setup at -89.3 ps, so it is not taken:
+the figures below stay those of r33 and s1, and `runs/signoff.csv` stays s1's (s2's
+`--record` output was not committed). s2's figures are in the record and in `signoff/pending`. The committed grid (M9 straps
 on the bump grid, commit 76ef119) differs from r33's, so `make` no longer rebuilds r33's
 database exactly; its supply wires above M7 are the only difference. All are
 recorded in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst), earlier runs in
@@ -84,13 +92,13 @@ Closed:
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting. With that fixed, the repair's 259 hold buffers left 40 violations after iteration 4 (22 M2 shorts against held wires), and the route was killed for memory in its tile iterations (48.9 GB at 10 threads, 49.0 GB at 6). No ECO result exists, and none has been signed off. `make signoff` runs the ECO stage, so until the stage fits the machine it is not expected to reach sign-off.
-- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair reads -8.7 ps and +5.0 ps on its estimates (r34e); no routed ECO result exists.
-- **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04.
-- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3% on r33 (s1). With the committed grid (M9 straps under every bump pad, 84 feed points) r33's database reads 2.83% and 3.03% at sign-off's 135.5 mW (irB), and 1.76% and 1.97% at 83.5 mW. Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
+- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting. With that fixed, the repair's 259 hold buffers left 40 violations after iteration 4 (22 M2 shorts against held wires), and the route was killed for memory in its tile iterations (48.9 GB at 10 threads, 49.0 GB at 6). The stage now repairs hold to a 1 ps margin on its extracted parasitics (36 hold buffers on r37 against 259), bounds its route as the main route is, at five iterations and the guide-tiles iteration, and ran to its end for the first time in r37e (40 min route, peak 32.1 GB at 6 threads). r37e also routed again the 2,506 nets with wires over new or changed cells, and left 62 violations; that release is off since commit d2df33f, and the stage without it has not run yet. No ECO result has been signed off.
+- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair reads -8.7 ps at `u_miss.pick[7]` on its estimates (r34e, r37e); its new skew step puts a buffer before the clock pins of such flops where their clock is early and their launch paths and hold can give the time (4 buffers in r37e). r37e's routed result read -89.3 ps and -0.4 ps on the stage's own extraction: the nets over new cells, routed again, came out slower (runs/r36_r37_eco.rst).
+- **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04. s2 (r37e) also shows `port_buffers`: the eight `scan_out` ports meet logic with no buffer between, an item that s1 did not show.
+- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3% on r33 (s1). With the committed grid routed (r37e, s2) VDD passes and VSS reads 3.03%. With the committed grid (M9 straps under every bump pad, 84 feed points) r33's database reads 2.83% and 3.03% at sign-off's 135.5 mW (irB), and 1.76% and 1.97% at 83.5 mW. Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
 - **Utilisation and outline**: the frozen outline (above) gives 41.9% and 1.60 to 1 against about 52% (56% for the final revision) and 1.4 to 1, after three outlines with lower spines did not route; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, and 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run (the CI of the previous landing took 1,549 s), against the 20 aimed at; global placement is most of it.
+- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run, 33 min 33 s for commit 981332d at 4 flow threads beside r37's synthesis to global route, and 27 min 39 s for commit 2f48f99 at 4 flow threads beside r37e's ECO stage (the CI of the previous landing took 1,468 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
