@@ -77,6 +77,9 @@ inserted 647 for 947 endpoints.
 r37's detailed route
 --------------------
 
+No new layout picture was made: r37's placement, tree and route equal r33's, whose picture
+(``r33_routed.png``) stands for it; r37e changed 75 cells and was not taken.
+
 ``make route FLOW_CORES=12`` ran from 18:22 to 21:58 (3 h 36 min) and repeated r33's route
 count for count: 33,879, 5,544, 4,514, 267 and 51 violations after iterations 0 to 4, and 36
 after the guide-tiles iteration, at 28 to 36 GB. The stage passed its log scan.
