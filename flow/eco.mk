@@ -4,11 +4,13 @@
 .PHONY: eco eco-stage final final-stage
 
 # ECO on the routed database, which gives the routed result
-# Setup, hold and design repair on extracted parasitics, then a detailed route of the nets that
-# the repair touched and of those the main route left in violation (its last report), with
-# every other net held as fixed shapes (eco.tcl).
+# Extraction of the routed database; setup, hold and design repair on its parasitics and a
+# detailed route of the nets that the repair touched and of those the main route left in
+# violation (eco.tcl); clean-up rounds of that route (eco_clean.tcl); extraction of the result
+# (eco_extract.tcl); and threshold-voltage swaps on it for setup (eco_vt.tcl).
 eco: route
-	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_skew.tcl \
+	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_skew.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_clean.tcl $(FLOW_SCRIPTS)/eco_vt.tcl \
 	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk -f $(FLOW_DIR)/eco.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
@@ -16,24 +18,61 @@ eco: route
 # guide-tiles iteration after them: the stubborn-tiles iterations that follow grew to 49 GB at 6
 # threads, past the machine's memory (r34e's ninth attempt).
 ECO_ROUTE_END_ITER := 5
-# Hold margin of the ECO's repair, in ps (eco.tcl)
-ECO_HOLD_SLACK_MARGIN := 1
+# Hold margin of the ECO's repair, in ps (eco.tcl). At 1 ps r37e left one endpoint at -0.4 ps
+# at FF (sign-off run s2), where the new buffers' estimated wires met their routed ones.
+ECO_HOLD_SLACK_MARGIN := 2
+# Setup repair moves (repair_timing -sequence, eco.tcl). Threshold-voltage swaps keep every pin
+# where it was, so the nets on them keep their wires. On r37's route, with r37's extracted
+# parasitics, they alone took setup from -67.9 to -11.6 ps (110 cells, probe before r39e's
+# run); the pick flops left are the skew step's.
+ECO_SETUP_SEQUENCE := vt_swap
 # Useful skew (eco_skew.tcl): up to two buffers of this cell before a failing flop's clock pin,
 # each worth 14 to 17 ps at SS (r37's global route database), where the flop's launch paths
 # and data-pin hold have 40 ps to spare
 ECO_SKEW_CELL := BUFx2_ASAP7_75t_L
 ECO_SKEW_SPARE := 40
 ECO_SKEW_ROUNDS := 2
-# Nets with wires over new or changed cells routed again too (eco.tcl): 0 or 1. Off since r37e,
-# where it left more violations and slower nets than the main route.
-ECO_RELEASE_NEIGHBOURS := 0
+# Route (eco.tcl): 0 routes the touched nets among all others as the flow's own incremental
+# route does; 1 holds every other net as fixed shapes. The plain route, tried again in r38e's
+# first attempt with the extraction in sessions of its own, reached 27.7 GB before a fifth of
+# its first iteration at 8 threads (19.2 GB at a tenth, after 5 min 24 s) and was stopped, as
+# r34e's first attempt had grown to 44 GB at a quarter.
+ECO_HOLD_NETS := 1
+# With held nets only: nets with wires on these layers over a new or changed cell, or within
+# the margin (um) of it, are routed again too (1) or not (0). M1 to M3 and 0.27 um released
+# 2,506 nets for 161 cells in r37e, whose route then left 62 violations and slower nets; M1 and
+# M2 over the cell answer r34e's M2 shorts against held wires and have not run.
+ECO_RELEASE_NEIGHBOURS := 1
+ECO_RELEASE_LAYERS := M1 M2
+ECO_RELEASE_MARGIN := 0
+# Clean-up rounds of the held route (eco_clean.tcl), each in a session of its own, and the
+# layers of the guides over the pins of the nets that each routes again. None by default: on
+# r40e's route the first round found 1,338 violations on 689 nets, and its route was killed for
+# memory twice (31.8 and 32.4 GB) as its first iteration began, each time beside a sign-off run
+# (r40e's probe, r41e); no round has run to its end.
+ECO_CLEAN_ROUNDS := 0
+ECO_CLEAN_LAYERS := M1 M2 M3 M4 M5 M6 M7
+ECO_ARGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+  ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
+  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
+  ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_RELEASE_LAYERS='$(ECO_RELEASE_LAYERS)' \
+  ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) ECO_CLEAN_LAYERS='$(ECO_CLEAN_LAYERS)'
+ECO_LOGS = 5_4_eco_before 5_4_eco $(addprefix 5_4_eco_clean_,$(shell seq 1 $(ECO_CLEAN_ROUNDS))) \
+  5_4_eco_after 5_4_eco_vt
 eco-stage:
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
-	  ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
-	  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) \
-	  ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(FLOW_LOGS)/5_4_eco.log
+	$(ORFS) $(ECO_ARGS) ECO_EXTRACT_DB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef \
+	  ECO_EXTRACT_TITLE='Before the ECO' ECO_EXTRACT_APPEND=0 \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	$(ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for round in $(shell seq 1 $(ECO_CLEAN_ROUNDS)); do \
+	  $(ORFS) $(ECO_ARGS) ECO_CLEAN_ROUND=$$round \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_eco_clean_$$round || exit 1; \
+	done
+	$(ORFS) $(ECO_ARGS) ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef \
+	  ECO_EXTRACT_TITLE='After the ECO' ECO_EXTRACT_APPEND=1 \
+	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,$(addsuffix .log,$(ECO_LOGS)))
 
 # Final database, report and GDS
 final: eco

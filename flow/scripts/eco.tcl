@@ -8,33 +8,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [file join $::env(REPORTS_DIR) 5_4_eco.rpt]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
-# Extracted parasitics
-# The platform has one extraction corner, which serves both timing corners.
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
+# Extracted parasitics of the routed database, from a session of its own (eco_extract.tcl,
+# which says why), at both corners
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
 }
-
-proc timing_summary {title} {
-  puts "\n$title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-extract_and_read 5_4_eco_before
-sta::redirect_file_begin $report
-timing_summary "Before the ECO"
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
-sta::redirect_file_end
 
 # Cells and connections before the changes
 set before_cells [dict create]
@@ -42,16 +23,33 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# A cell whose master changed to one of the same outline and pin shapes, as between the LVT and
+# SLVT flavours of a cell, keeps its site and its wires: the router needs to see none of its
+# nets again. Any other change of master or site counts as moved.
+proc cell_moved {inst} {
+  global before_cells same_footprint
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    return 1
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  lassign [dict get $before_cells $name] old_master x y
+  if {[list $x $y] ne [$inst getLocation]} {
+    return 1
   }
-  return [lsort $pins]
+  set new_master [[$inst getMaster] getName]
+  if {$old_master eq $new_master} {
+    return 0
+  }
+  set pair $old_master/$new_master
+  if {![dict exists $same_footprint $pair]} {
+    set db [ord::get_db]
+    dict set same_footprint $pair [expr {[pin_shapes [$db findMaster $old_master]]
+                                         eq [pin_shapes [$db findMaster $new_master]]}]
+  }
+  return [expr {![dict get $same_footprint $pair]}]
 }
+set same_footprint [dict create]
+
 
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -59,6 +57,7 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
   }
 }
+
 
 # Repair
 # Filler cells go first so that new and resized cells find room. Cells that the repair leaves
@@ -69,11 +68,78 @@ remove_fillers
 # reads them here, while the placement is still legal.
 check_placement
 global_route -start_incremental
-repair_design_helper
+
+# Every signal net's wires are set aside until the incremental global route has ended. That route
+# routes again each net on a changed cell, or near a new one, and destroys its wires: r39e,
+# whose 103 threshold-voltage swaps came after the route had started, left 300 nets outside the
+# touched set with no wire. (Swapping before it started stopped the session at once:
+# signal 11 in the global router's callback for the swapped cell, r40e's first attempt.) The
+# wires come back after it, but for the touched nets, which are routed again.
+set stash [stash_wires $block]
+utl::info FLW 988 "ECO: [dict size $stash] nets' wires set aside"
+
+# Setup repair by threshold-voltage swaps (ECO_SETUP_SEQUENCE in eco.mk), first of the changes
+# Such a swap keeps every pin where it was, so no net needs routing again for it, and its nets
+# keep their wires (stashed above). Sizing moved cells and their pins, and each net on such a
+# pin was routed again in full: in r38e the sized place22045 took net22046 (63 pins) from M4
+# and M5 down to M2 and M3, its slew at that load to 435 ps, and setup from -67.9 to -92.2 ps.
+# Pin swaps, cloning, buffer removal and the last-gasp sizing would move pins or change nets,
+# so they are off here; the check below stops the stage on any change but a swap of the same
+# outline and pins.
+set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_SEQUENCE)
+foreach skip {SKIP_PIN_SWAP SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SKIP_LAST_GASP} {
+  set ::env($skip) 1
+}
 repair_timing_helper -setup
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[cell_moved $inst]} {
+    utl::error FLW 985 "ECO: the threshold-voltage repair moved or changed [$inst getName]"
+  }
+  if {[lindex [dict get $before_cells [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $before_nets [$net getName]]
+                            || [dict get $before_nets [$net getName]] ne [net_pins $net])} {
+    utl::error FLW 986 "ECO: the threshold-voltage repair changed the pins of net [$net getName]"
+  }
+}
+utl::info FLW 987 "ECO: $swapped cells swapped to another threshold voltage for setup"
+
+# A buffer between each scan output's gate and its port
+# Sign-off wants a buffer or pad at each port that switches (port_buffers, sign-off run s2).
+# scan_stitch.tcl drives scan_out[i] from an AND of the chain's last flop and scan_en
+# (scan_out_gate_i) on the core's first row at the pin's x; the buffer goes beside the gate,
+# which now drives it on a net of its own, and the legalisation below finds its site.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+for {set index 0} {[set port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {incr index} {
+  set net [$port getNet]
+  set gate [$block findInst scan_out_gate_$index]
+  if {$gate eq "NULL" || [llength [$net getITerms]] != 1
+      || [[lindex [$net getITerms] 0] getInst] ne $gate} {
+    utl::error FLW 979 "ECO: scan_out\[$index\] is not driven by scan_out_gate_$index alone"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set gate_net [odb::dbNet_create $block scan_out_gate_net_$index]
+  set output [$gate findITerm Y]
+  $output disconnect
+  $output connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+utl::info FLW 980 "ECO: $port_buffers scan output ports buffered"
+
+repair_design_helper
 # Useful skew where the repair left setup failing and the flop's clock can come later
 # (eco_skew.tcl). After the repair rather than before, so that it buffers the few endpoints
-# that sizing could not mend rather than every failing one.
+# that the repair could not mend rather than every failing one.
 source [file join [file dirname [info script]] eco_skew.tcl]
 set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS)]
 utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
@@ -88,8 +154,7 @@ repair_timing_helper -hold
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![cell_moved $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -107,8 +172,7 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name]
-      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[cell_moved $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -126,21 +190,6 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
 # Held wires over new and moved cells
 # A held net keeps its wires, so a new or moved cell beneath them can have no way to its pins:
 # the repair's 259 hold buffers left 22 M2 shorts against held wires after the route's fourth
@@ -149,7 +198,7 @@ proc destroy_wires {block names} {
 # row's height of it, are routed again with the touched nets, so that the router can move them.
 # With the 259 hold buffers that made 4,764 more nets (r36e): 14,418 violations after the first
 # iteration, then 3,499, 2,711 and 397, where the machine stopped; no result came of it.
-proc nets_over_cells {block cells layers margin} {
+proc nets_over_cells {block wires cells layers margin} {
   set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
   set boxes [dict create]
   foreach inst $cells {
@@ -168,14 +217,7 @@ proc nets_over_cells {block cells layers margin} {
   set path [odb::dbWirePath]
   set pshape [odb::dbWirePathShape]
   set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
+  dict for {name wire} $wires {
     set over 0
     $itr begin $wire
     while {!$over && [$itr getNextPath $path]} {
@@ -205,7 +247,7 @@ proc nets_over_cells {block cells layers margin} {
       }
     }
     if {$over} {
-      lappend names [$net getName]
+      lappend names $name
     }
   }
   return $names
@@ -213,8 +255,7 @@ proc nets_over_cells {block cells layers margin} {
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name]
-      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[cell_moved $inst]} {
     lappend changed_cells $inst
   }
 }
@@ -222,10 +263,11 @@ foreach inst [$block getInsts] {
 # 161 new or changed cells, the route then left 62 violations against the main route's 36, and
 # the rerouted nets read slower, net22046 (63 pins) by 91 ps at one of its loads, so that setup
 # went from -67.9 ps before the ECO to -89.3 ps after it (r37e).
+# Only a route with held nets (ECO_HOLD_NETS) needs it: the plain route may move any net.
 set neighbours 0
-if {$::env(ECO_RELEASE_NEIGHBOURS)} {
-  foreach name [nets_over_cells $block $changed_cells {M1 M2 M3} \
-                  [expr {round(0.27 * [$block getDbUnitsPerMicron])}]] {
+if {$::env(ECO_HOLD_NETS) && $::env(ECO_RELEASE_NEIGHBOURS)} {
+  foreach name [nets_over_cells $block $stash $changed_cells $::env(ECO_RELEASE_LAYERS) \
+                  [expr {round($::env(ECO_RELEASE_MARGIN) * [$block getDbUnitsPerMicron])}]] {
     if {![dict exists $touched $name]} {
       dict set touched $name 1
       incr neighbours
@@ -234,33 +276,6 @@ if {$::env(ECO_RELEASE_NEIGHBOURS)} {
 }
 utl::info FLW 971 "ECO: $neighbours nets with wires over [llength $changed_cells] new or changed cells are routed again"
 
-# Nets that the main route left in violation are routed again with them
-# The router's reports write names as the database holds them, brackets escaped.
-proc report_nets {block report} {
-  if {![file exists $report]} {
-    utl::error FLW 963 "ECO: no violation report at $report"
-  }
-  set names {}
-  set source [open $report]
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-          utl::error FLW 964 "ECO: $report names net $name, which is not in the block"
-        }
-        if {![$net isSpecial]} {
-          lappend names [$net getName]
-        }
-      }
-    }
-  }
-  close $source
-  return [lsort -unique $names]
-}
 set violated 0
 foreach name [report_nets $block [file join $::env(REPORTS_DIR) 5_route_drc.rpt]] {
   if {![dict exists $touched $name]} {
@@ -269,7 +284,11 @@ foreach name [report_nets $block [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
   }
 }
 utl::info FLW 965 "ECO: $violated nets left in violation by the main route are routed again"
-set destroyed [destroy_wires $block [dict keys $touched]]
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+# The wires set aside come back, but those of touched nets and of nets that the repair removed
+set destroyed [restore_wires $block $stash $touched]
 # Fillers are out of the block here, so new cells are counted by name
 set added 0
 foreach inst [$block getInsts] {
@@ -279,63 +298,33 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
 
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
-
-# The database holds the main global route's guides on every net, and the detailed route
-# routes every net with guides again (r33e). Only the touched nets keep theirs; held nets
-# (below) need none.
+# Nets without wires are routed again too, with the guides that the global route gave them: a
+# net that the repair took apart and built again under its old name, for one. Held nets lose
+# their guides below, and a net with neither is not routed at all: r37e and r38e each left six
+# nets open (net22878, net17740, _022402_, _022404_, _053128_ and net829, sign-off runs s2 and
+# s3), whose wires the incremental global route had taken, as it took those of 304 nets outside
+# the touched set in probe r39p.
+set wireless 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net clearGuides
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] 1
+    incr wireless
+  }
+}
+utl::info FLW 981 "ECO: $wireless more nets without wires are routed again"
+
+# The database holds the main global route's guides on every net. With held nets (below) only
+# the touched nets keep theirs, since held nets need none. The plain route keeps them all, as
+# the flow's own incremental route does.
+if {$::env(ECO_HOLD_NETS)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
   }
 }
 
-# Nets to be routed again after a route lose their wires and get guides over the box of their
-# pins, one gcell wider on each side, on M1 to M4 and between them. With the main global
-# route's guides, kept aside, the second route stopped at once (r34e's fifth attempt: DRT-0215
-# on u_miss.q1_rdata[48]'s D pin, then DRT-0218 for net _013650_); with these it warned the
-# same DRT-0215 but went on, until it was killed for memory (sixth attempt). No second route
-# in one session has yet finished on this block, so this path is untried to its end.
-proc unroute_nets {block names touched_name} {
-  upvar 1 $touched_name touched
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set step_x [lindex [$grid getGridX] 1]
-  set step_y [lindex [$grid getGridY] 1]
-  set die [$block getDieArea]
-  set layers [lmap name {M1 M2 M3 M4} {$tech findLayer $name}]
-  set count [destroy_wires $block $names]
-  foreach name $names {
-    dict set touched $name 1
-    set net [$block findNet $name]
-    $net clearGuides
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step_x - 1) * $step_x)}]
-    set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step_y - 1) * $step_y)}]
-    set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step_x + 2) * $step_x)}]
-    set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step_y + 2) * $step_y)}]
-    set box [odb::new_Rect $x0 $y0 $x1 $y1]
-    for {set i 0} {$i < [llength $layers]} {incr i} {
-      set layer [lindex $layers $i]
-      odb::dbGuide_create $net $layer $layer $box 0
-      if {$i + 1 < [llength $layers]} {
-        odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] $box 0
-      }
-    }
-  }
-  return $count
-}
 
 # Incremental detailed route, fill and supply connections
 # The route is bounded like the main route (layout.mk). An incremental route on a routed
@@ -347,139 +336,20 @@ proc unroute_nets {block names touched_name} {
 set ::env(ECO_DRC_REPORT) [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
-#
-# Every other routed net is held for the route: it becomes a special net whose wires are
-# copied as special wires, which the router reads as fixed shapes and does not route. With
-# them as ordinary nets, the router took every routed net into its first iteration and grew to
-# 44 GB at a quarter of the die (r34e's first attempt). The net's own wire is detached for the
-# route, since the router removed the wires of special nets when it wrote its result back
-# (r34e's fourth attempt: no net was left to hold for its second route), and attached again,
-# unchanged, once the copies are gone.
-proc hold_nets {block touched} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  set held {}
-  set shapes 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $pshape]} {
-        set shape [$pshape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $swire $wire]
-  }
-  utl::info FLW 966 "ECO route: [llength $held] nets held with $shapes shapes"
-  return $held
-}
-proc release_nets {held} {
-  set replaced 0
-  foreach entry $held {
-    lassign $entry net swire wire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    set written [$net getWire]
-    if {$written ne "NULL"} {
-      odb::dbWire_destroy $written
-      incr replaced
-    }
-    $wire attach $net
-  }
-  if {$replaced} {
-    utl::warn FLW 970 "ECO route: the router wrote wires on $replaced held nets; their own were put back"
-  }
-}
 
-# The main route left its pin access points in the database. With held nets, the router
-# stopped on them when it wrote its own back (signal 11 in dbITerm::setAccessPoint, r34e's
-# second attempt, after its last iteration), so they go before each route, as in a database
-# that never was routed. The router computes them again.
-proc clear_access_points {block} {
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    $inst setPinAccessIdx -1
-  }
-  set count 0
-  foreach ap [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $ap
-    incr count
-  }
-  utl::info FLW 968 "ECO route: $count access points of the earlier route removed"
-}
 
-proc eco_route {block route_args touched_name} {
-  upvar 1 $touched_name touched
-  for {set attempt 1} {1} {incr attempt} {
-    # The error carries only its id, so the pins are read from the route's messages
-    set route_log [file join $::env(REPORTS_DIR) 5_4_eco_route_$attempt.log]
-    clear_access_points $block
-    set held [hold_nets $block $touched]
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route {*}$route_args} message]
-    utl::teeFileEnd
-    release_nets $held
-    if {!$failed} {
-      # A held net cannot give way. A second route in the same session, to route such nets
-      # again, grew to 47.6 GB and was killed for memory (r34e's sixth attempt), so the
-      # violations that name held nets are reported, and sign-off judges what is left.
-      set named {}
-      foreach name [report_nets $block $::env(ECO_DRC_REPORT)] {
-        if {![dict exists $touched $name]} {
-          lappend named $name
-        }
-      }
-      if {[llength $named]} {
-        utl::warn FLW 969 "ECO route: violations remain against [llength $named] held nets ([join $named {, }])"
-      }
-      return
-    }
-    set source [open $route_log]
-    set text [read $source]
-    close $source
-    set pins [regexp -all -inline {No access point for ([^ /]+(?:/[^ /]+)*)/([^ /(]+)} $text]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 3} {
-      error $message
-    }
-    set nets {}
-    foreach {all inst_name term_name} $pins {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "ECO route: DRT-1231 names $inst_name/$term_name, which is not in the block"
-      }
-      set net [[$inst findITerm $term_name] getNet]
-      if {$net ne "NULL"} {
-        lappend nets [$net getName]
-      }
-    }
-    set count [unroute_nets $block [lsort -unique $nets] touched]
-    utl::warn FLW 962 "ECO route stopped with DRT-1231 (attempt $attempt): $count more wires removed ([join [lsort -unique $nets] {, }])"
+# A touched net that the incremental global route left without guides gets box guides, as
+# the router routes no net without them
+set unguided 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getGuides]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    box_guides $block $net
+    incr unguided
   }
 }
+utl::info FLW 982 "ECO: $unguided touched nets without global route guides get box guides"
 eco_route $block $route_args touched
 
 # Rerouted long nets can break the antenna rules again. A net that gets a diode is routed again
@@ -508,14 +378,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Timing after the ECO on new parasitics
-extract_and_read 5_4_eco_after
-sta::redirect_file_append_begin $report
-puts "\nECO: $added cells added, [dict size $touched] nets touched, $destroyed wires removed"
-timing_summary "After the ECO"
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
-sta::redirect_file_end
+# Timing after the ECO: eco_extract.tcl extracts the written database in a session of its own
+# (eco.mk) and appends its summary to the report
+set source [open $report a]
+puts $source "\nECO: $added cells added, $port_buffers port buffers, [dict size $touched] nets touched, $destroyed wires removed"
+close $source
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
