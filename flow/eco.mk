@@ -26,6 +26,8 @@ ECO_HOLD_SLACK_MARGIN := 2
 # parasitics, they alone took setup from -67.9 to -11.6 ps (110 cells, probe before r39e's
 # run); the pick flops left are the skew step's.
 ECO_SETUP_SEQUENCE := vt_swap
+# Setup margin of the last swaps, on the routed result (eco_vt.tcl), in ps
+ECO_VT_SETUP_MARGIN := 5
 # Useful skew (eco_skew.tcl): up to two buffers of this cell before a failing flop's clock pin,
 # each worth 14 to 17 ps at SS (r37's global route database), where the flop's launch paths
 # and data-pin hold have 40 ps to spare
@@ -53,7 +55,7 @@ ECO_RELEASE_MARGIN := 0
 ECO_CLEAN_ROUNDS := 0
 ECO_CLEAN_LAYERS := M1 M2 M3 M4 M5 M6 M7
 ECO_ARGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
-  ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
+  ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
   ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
   ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_RELEASE_LAYERS='$(ECO_RELEASE_LAYERS)' \
   ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) ECO_CLEAN_LAYERS='$(ECO_CLEAN_LAYERS)'

@@ -12,10 +12,7 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Extracted parasitics of the routed database, from a session of its own (eco_extract.tcl,
 # which says why), at both corners
-set spef [file join $::env(RESULTS_DIR) 5_4_eco_before.spef]
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
+read_eco_spef 5_4_eco_before.spef
 
 # Cells and connections before the changes
 set before_cells [dict create]

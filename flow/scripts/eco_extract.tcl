@@ -14,15 +14,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_EXTRACT_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # The platform has one extraction corner, which serves both timing corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) $::env(ECO_EXTRACT_SPEF)]
-write_spef $spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
+write_spef [file join $::env(RESULTS_DIR) $::env(ECO_EXTRACT_SPEF)]
+set spef [read_eco_spef $::env(ECO_EXTRACT_SPEF)]
 
 set report [file join $::env(REPORTS_DIR) 5_4_eco.rpt]
 if {$::env(ECO_EXTRACT_APPEND)} {
@@ -31,11 +29,6 @@ if {$::env(ECO_EXTRACT_APPEND)} {
   sta::redirect_file_begin $report
 }
 puts "\n$::env(ECO_EXTRACT_TITLE) ($::env(ECO_EXTRACT_DB), extracted)"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+eco_timing_summary
 sta::redirect_file_end
 utl::info FLW 978 "ECO extraction: $spef written, summary in $report"

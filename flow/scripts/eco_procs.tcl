@@ -3,6 +3,26 @@
 # A cell whose master changed to one of the same outline and pin shapes, as between the LVT and
 # SLVT flavours of a cell, keeps its site and its wires: the router needs to see none of its
 # nets again. Any other change of master or site counts as moved.
+# Reads a SPEF of the results folder at both corners: the platform has one extraction corner,
+# which serves both timing corners. Returns its path.
+proc read_eco_spef {name} {
+  set spef [file join $::env(RESULTS_DIR) $name]
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+
+# The timing summary of the stage's report (5_4_eco.rpt)
+proc eco_timing_summary {} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+}
+
 proc pin_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {

@@ -10,11 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_procs.tcl]
-set spef [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
-
+read_eco_spef 5_4_eco_after.spef
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -33,6 +29,9 @@ report_tns -digits 1
 global_route -start_incremental
 set stash [stash_wires $block]
 set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_SEQUENCE)
+# Repaired to a margin (eco.mk): at 0 ps r41e read +0.4 ps here and -1.6 ps in sign-off run s5
+# (mem_fill_beat to u_miss.pick[7]), whose own timing of the same database differs by that much.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_VT_SETUP_MARGIN)
 foreach skip {SKIP_PIN_SWAP SKIP_GATE_CLONING SKIP_BUFFER_REMOVAL SKIP_LAST_GASP} {
   set ::env($skip) 1
 }
@@ -71,12 +70,7 @@ utl::info FLW 998 "ECO swaps: $swapped cells swapped to another threshold voltag
 set report [file join $::env(REPORTS_DIR) 5_4_eco.rpt]
 sta::redirect_file_append_begin $report
 puts "\nAfter $swapped threshold-voltage swaps on the routed result (same parasitics)"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+eco_timing_summary
 sta::redirect_file_end
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
