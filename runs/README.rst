@@ -535,3 +535,57 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - 62 after the ECO route (9,815, 2,411, 2,063, 259, 71 after iterations 0 to 4); map ``r37e_drt_final_map.txt``
      - 75 cells added (35 repair, 4 skew, 36 hold), 95 resized; 2,947 nets routed
+   * - r38e (``r38_r40_eco.rst``)
+     - 8f875b2; ECO stage with its extraction in sessions of its own, port buffers, 2 ps hold margin, held nets, on r37's detailed route, 8 threads (a first attempt with the plain route stopped at 27.7 GB)
+     - ECO stage and final stage; clock report and scan shift passing; sign-off run s3
+     - -92.2 after the ECO (-67.9 before)
+     - -8.296 after the ECO
+     - +2.1 after the ECO
+     - not run
+     - 32 after the ECO route; s3: 6 opens, 2 shorts, 88, 271, 25 and 6 corner spacings on M2 to M5, 167 drc markers
+     - 108 cells added, 95 resized; 794 nets routed
+   * - r39e (``r38_r40_eco.rst``)
+     - 8f875b2; as r38e, setup repair by threshold-voltage swaps inside the incremental global route
+     - ECO stage; left 300 nets without wires; final stage stopped
+     - not taken (open nets)
+     - not taken
+     - not taken
+     - not run
+     - 24 after the ECO route
+     - 108 cells added, 103 swapped; 408 nets routed
+   * - r39p (``r38_r40_eco.rst``)
+     - 8f875b2; probe of r39e's stage with the plain route and guides on touched nets only, 6 threads
+     - first route iteration to 10% (17.5 GB), stopped; 304 nets lost their wires in the incremental global route
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - as r39e
+   * - r40e (``r38_r40_eco.rst``)
+     - 8f875b2; swaps first inside the incremental global route, every net's wires set aside while it runs (a first attempt with swaps before it stopped on signal 11)
+     - ECO stage (its log scan failed on ODB-0062 warnings), final stage by hand; sign-off run s4
+     - -43.5 after the ECO (8 endpoints)
+     - -0.331 after the ECO
+     - +2.1 after the ECO
+     - not run
+     - 29 after the ECO route; s4: no opens, 5 shorts, 45, 116, 8 and 3 corner spacings on M2 to M5
+     - 109 cells added, 121 swapped; 400 nets routed
+   * - r41e (``r38_r40_eco.rst``)
+     - 8f875b2; ECO stage of c4ab99a on r37's detailed route (its clean-up round killed for memory, its last steps by hand), 8 threads
+     - ECO and final stage; clock report, scan shift passing; sign-off run s5
+     - +0.4 on the stage's extraction; -1.6 in s5 (1 endpoint)
+     - 0.000 on the stage's extraction; -0.0016 in s5
+     - +2.1
+     - not run
+     - 29 after the ECO route; s5: 246 routing items, 82 drc markers, 5 shorts, no open
+     - 109 cells added, 139 swapped (121 before the route, 18 after); 400 nets routed
+   * - r42e (``r38_r40_eco.rst``)
+     - 8f875b2; flow of 981332d to the detailed route (r37), ``make eco`` and ``make final`` of 243d501, 8 threads
+     - ECO and final stage; clock report, scan shift, floorplan and four-state checks passing; sign-off run s6 (the README's figures)
+     - +1.5 on the stage's extraction; -1.6 in s6 (1 endpoint)
+     - 0.000 on the stage's extraction; -0.0016 in s6
+     - +2.1
+     - not run
+     - 29 after the ECO route; s6: as s5
+     - 109 cells added, 168 swapped (121 before the route, 47 after); 400 nets routed; 87,268 cells, 42.0%

@@ -7,9 +7,9 @@ cycle, misses go to memory over credit-based 256-bit links, and an APB completer
 gives the enable, flush, PLB clear and error log. It is built in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts, with 16 `fakeram_256x128` data macros and 8 `fakeram_256x64` tag macros.
 
-![Base revision routed, run r33](runs/r33_routed.png)
+![Base revision routed after the ECO stage, run r42e](runs/r42e_routed.png)
 
-*Base revision routed, with fill (run r33): the bank columns of face-to-face data macros in the north and south rows, the tag tier standing on the south row and the 90.72 um spine between, under the routing.*
+*Base revision after the ECO stage (run r42e): the signal routing over the bank columns of face-to-face data macros in the north and south rows, the tag tier on the south row and the 90.72 um spine between; the white crosses are the router's markers, most in the spine's square at x 87 to 92 um, y 147 um. The final stage's routing image, scaled with ImageMagick (`convert -resize 315x -colors 256`).*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -22,35 +22,26 @@ The base revision's RTL is complete at full size, with the data macros grouped i
 priority address selection in each column and the way select in S3 (the read data registered in
 the columns at E2). It passes its testbench, the mutant bar, and 100% line and branch coverage.
 It is placed on the bank-column floorplan (core 189.054 x 302.94 um, with a spine of 90.72 um),
-its clock tree passes the clock report, and it is routed to the end with fill and GDS (run r33).
-The first whole sign-off run on it (run s1) passes 24 checks and leaves six open: routing,
-drc and lvs (36 router violations, with 2 shorts, in one 5 um square of the spine), slack
-(setup -67.8 ps, hold -4.5 ps), electrical (slew on 105 pins at SS) and ir (3.32% and 4.54%
-against 3%). It is **not signed off**. `signoff/pending` lists each open check with its figure.
+its clock tree passes the clock report, it is routed to the end (r37, equal to r33), and the ECO
+stage on that route (run r42e) gives a routed database with fill and GDS. Sign-off run s6 on it
+passes 22 checks, among them parasitics, clocks and hold, and leaves six open: routing, drc and
+lvs (246 routing items, 82 deck markers and 5 shorts, between nets that the ECO routed again and
+nets it held), slack (setup -1.6 ps on one endpoint), electrical (slew on 3 pins) and ir (VSS
+3.03% against 3%). It is **not signed off**. `signoff/pending` lists each open check with its
+figure.
 
-The layout figures come from run r33: commit c381074's flow from synthesis to global route at
-6 threads, the detailed route at 12 threads bounded as in commit fe38ee5, and the final stage
-directly on the detailed route, without the ECO stage. Sign-off run s1 is `signoff run
-signoff/hemipode_vdc.toml -j 12 --record` at commit 5e52bce on that database, which gave
-`runs/signoff.csv`; the project's own checks on the same database ran beside it, the scan
-checks again after commit c7dc1be. The ECO stage ran afterwards on copies (r33e, r34e in
-nine attempts, r36e) without a routed result; r34e, the grid trials irB to irH and r35
-are recorded in [runs/r34_eco_grid.rst](runs/r34_eco_grid.rst). r37 built the base again from
-commit 981332d on a new machine, through the detailed route, with r33's global route and
-router counts (36 violations after the bounded route), and r37e ran the ECO stage of commit
-2f48f99 on it, with the useful-skew step and the 1 ps hold margin; both are recorded in
-[runs/r36_r37_eco.rst](runs/r36_r37_eco.rst). r37e is the first ECO result routed to the
-end, but sign-off run s2 on it found 6 open nets and thousands of corner-spacing and
-enclosure errors that its router did not count, and setup at -89.3 ps, so it is not taken:
-the figures below stay those of r33 and s1, and `runs/signoff.csv` stays s1's (s2's
-`--record` output was not committed). s2's figures are in the record and in `signoff/pending`. The committed grid (M9 straps
-on the bump grid, commit 76ef119) differs from r33's, so `make` no longer rebuilds r33's
-database exactly; its supply wires above M7 are the only difference. All are
-recorded in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst), earlier runs in
-[runs/r30_r33_spine_middle.rst](runs/r30_r33_spine_middle.rst) and before. The RTL is that of
-commit 8f875b2 in all of them. The final revision's figures come from `make final-cts` with
-r33's tree database as `BASE_DB`, with the flow files of commit c381074. The bench, mutant and
-coverage figures come from run s1 and equal those of `make ci-bench` on commit b8d720b.
+The layout figures come from run r42e: the flow of commit 981332d from synthesis to the detailed
+route (r37, which repeats r33 count for count), then `make eco` and `make final` of commit
+243d501 at 8 threads. Sign-off run s6 is `signoff run signoff/hemipode_vdc.toml -j 12
+--record` on that database, which gave `runs/signoff.csv`; the clock report, the scan shift
+simulation, the floorplan check and the four-state check of the routed netlist ran beside it on
+the same database. s5 on r41e (the same ECO at commit c4ab99a, its last steps by hand) gave the
+same geometry, and s1 on r33 without the ECO is the earlier reference: both are recorded with
+s3 and s4 in [runs/r38_r40_eco.rst](runs/r38_r40_eco.rst), and r33 and s1 in
+[runs/r33_route_signoff.rst](runs/r33_route_signoff.rst). The RTL is that of commit 8f875b2 in
+all of them. The final revision's figures come from `make final-cts` with r33's tree database
+as `BASE_DB`, with the flow files of commit c381074. The bench, mutant and coverage figures
+come from s6 and equal those of `make ci-bench` on commit b8d720b.
 [runs/README.rst](runs/README.rst) lists every run.
 
 ## RTL freeze and outline
@@ -88,17 +79,18 @@ Closed:
 - clock report at every corner on the routed base: clk skew 98.6 ps at SS, port registers within 54.3 ps of the mean against 55.6 ps
 - scan shift through all eight chains of the routed netlist, and the scan checks following `scan_en` through its buffer tree
 - sign-off on the routed base, passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (with the APB handshake's entries), placement, macros, grid, antenna, power (135.5 mW at the workload), corners, parasitics, clocks, sdc, constrained, exceptions, goals, record
+- the ECO stage to a routed database (r42e, `flow/eco.mk`): extraction in sessions of its own, setup by threshold-voltage swaps with every wire set aside during the incremental global route, buffers for the scan outputs, useful skew at the pick flops, hold to a 2 ps margin, a route of the touched nets with the others held, and swaps again on the routed result; on its database sign-off passes parasitics (no open net), hold (+2.1 ps) and port buffers, and the clock report, scan shift, floorplan check (utilisation 42.0%, SLVT 5.9% of 87,268 cells) and four-state check pass
 - hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), which passed on r33's routed database (not yet on a signed-off one)
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
 
 Open:
-- **Routing, drc and lvs**: r33's detailed route ended with 36 violations after its bounded iterations, 33 of them in the square x = 86.9 to 92.0 um, y = 147.2 to 148.0 um among port 0's store-buffer clock nets; sign-off counts 24 rule violations, 2 shorts (also lvs's two) and one deck violation there. The ECO stage now routes only the nets it touched and those the main route left in violation, with every other net held as fixed shapes (r34e). Its route took 24 minutes and left 5 violations (3 M2 shorts against held nets, 2 M2 spacings to the rails at gated clock nets that the main route had left too), but its timing was wrong for a missing dont-use setting. With that fixed, the repair's 259 hold buffers left 40 violations after iteration 4 (22 M2 shorts against held wires), and the route was killed for memory in its tile iterations (48.9 GB at 10 threads, 49.0 GB at 6). The stage now repairs hold to a 1 ps margin on its extracted parasitics (36 hold buffers on r37 against 259), bounds its route as the main route is, at five iterations and the guide-tiles iteration, and ran to its end for the first time in r37e (40 min route, peak 32.1 GB at 6 threads). r37e also routed again the 2,506 nets with wires over new or changed cells, and left 62 violations; that release is off since commit d2df33f, and the stage without it has not run yet. No ECO result has been signed off.
-- **Slack**: setup -67.8 ps at SS in func (203 endpoints), worst from bank 2's way select to port 1's response data with the launch clock 116 ps behind the capture clock; hold -4.5 ps at FF (20 endpoints). The ECO stage's repair reads -8.7 ps at `u_miss.pick[7]` on its estimates (r34e, r37e); its new skew step puts a buffer before the clock pins of such flops where their clock is early and their launch paths and hold can give the time (4 buffers in r37e). r37e's routed result read -89.3 ps and -0.4 ps on the stage's own extraction: the nets over new cells, routed again, came out slower (runs/r36_r37_eco.rst).
-- **Electrical**: slew over 320 ps on 105 pins at SS (worst 447 ps), and one pin at 26.5 fF against 23.04. s2 (r37e) also shows `port_buffers`: the eight `scan_out` ports meet logic with no buffer between, an item that s1 did not show.
-- **IR drop**: 3.32% on VDD and 4.54% on VSS against 3% on r33 (s1). With the committed grid routed (r37e, s2) VDD passes and VSS reads 3.03%. With the committed grid (M9 straps under every bump pad, 84 feed points) r33's database reads 2.83% and 3.03% at sign-off's 135.5 mW (irB), and 1.76% and 1.97% at 83.5 mW. Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
+- **Routing, drc and lvs**: the ECO stage routes the nets it touched (400 in r42e) with every other net held as fixed special wires, and the router counts 29 violations; sign-off, checking the same wires as ordinary nets, finds 246 routing items (172 corner spacings, 58 end-of-line errors, 11 shorts and others), 82 deck markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2) and 5 lvs shorts, 227 of the routing items on nets that the stage added or routed again. Routing every net as ordinary grew past the machine's memory in the first iteration (r34e, r38e, probe r39p), and a clean-up round that routes both nets of each violation again (`flow/scripts/eco_clean.tcl`, off by default) was killed for memory twice at 32 GB. Without the ECO, r33's route left 24 rule violations and 2 shorts in one 5 um square of the spine (s1). Up to r37e, the stage extracted parasitics in its own session, which reordered every wire in the database it then wrote: that was the cause of s2's thousands of errors (runs/r38_r40_eco.rst).
+- **Slack**: setup -1.6 ps at SS on one endpoint, `mem_fill_beat` to `u_miss.pick[7]` (s6); the stage's own timing of the same database reads +1.5 ps, and its last swaps cannot speed that path further. Hold passes. Without the ECO: -67.8 ps (203 endpoints) and hold -4.5 ps (s1).
+- **Electrical**: slew over 320 ps on 3 pins (`place21671/A` 376.2 ps at SS, `place21669/A`, `place21668/A`), which the swaps do not reach; capacitance, fanout and port buffers pass (s6). Without the ECO: 105 pins and one capacitance (s1).
+- **IR drop**: VSS 3.03% against 3% (21.2 mV at the tag macro of port 0, way 0), VDD passing, on the committed grid (M9 straps under every bump pad, 84 feed points) at sign-off's 135.6 mW (s2 to s6); r33's grid read 3.32% and 4.54% (s1). Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). The same grid read 1.97% at 83.5 mW on r33's database (irH). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
 - **Utilisation and outline**: the frozen outline (above) gives 41.9% and 1.60 to 1 against about 52% (56% for the final revision) and 1.4 to 1, after three outlines with lower spines did not route; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run, 33 min 33 s for commit 981332d at 4 flow threads beside r37's synthesis to global route, and 27 min 39 s for commit 2f48f99 at 4 flow threads beside r37e's ECO stage (the CI of the previous landing took 1,468 s), against the 20 aimed at; global placement is most of it.
+- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run, 33 min 33 s for commit 981332d at 4 flow threads beside r37's synthesis to global route, 27 min 39 s for commit 2f48f99 at 4 flow threads beside r37e's ECO stage, and 30 min 42 s for commit 243d501 at 4 flow threads beside r42e's ECO stage and sign-off runs s5 and s6 (the CI of the previous landing took 1,546 s), against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,159 in the routed base.
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
@@ -116,28 +108,28 @@ Open:
 | Fill rate, dirty victims | (measured only) | 0.200 | bench `+test=workload`, commit b8d720b |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | s1 (as `make ci-bench` on commit b8d720b) |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with five written exclusions | s1 (as `make ci-bench` on commit b8d720b) |
-| Cells | about 47,000 (ceiling 94,000) | 59,449 after synthesis, 87,159 routed | s1, r33 |
+| Cells | about 47,000 (ceiling 94,000) | 59,449 after synthesis, 87,268 routed after the ECO | s6, r42e |
 | `PLB_ENTRIES` | 16 to 32, nearest 47,000 cells | 16 | first synthesis |
 | Placed setup slack, SS, func | -55 ps or better at placement | -4.6 ps (TNS -34.3 ps) | r33 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -13.3 ps (TNS -45.4 ps), hold +4.0 ps, 3,480 hold buffers | r33 |
 | Global route overflow after the tree | none | 0 after 3 extra iterations, 1,488,778 um (reserve by layer) | r33 |
-| Detailed route violations | none | 36 after the guide-tiles iteration (33,879, 5,544, 4,514, 267, 51 after iterations 0 to 4), 3 h 30 min at 12 threads | r33 |
-| Routing, sign-off | no violation or short | 24 rule violations, 2 shorts, in one 5 um square | s1 |
-| DRC and LVS, sign-off | none | 1 deck violation (V4.S.1-2-3); the 2 shorts | s1 |
+| Detailed route violations | none | 36 after the guide-tiles iteration (33,879, 5,544, 4,514, 267, 51 after iterations 0 to 4), 3 h 30 min at 12 threads; the ECO's route of 400 nets: 29 by the router's count | r33, r37; r42e |
+| Routing, sign-off | no violation or short | 246 items, 11 of them shorts, between nets the ECO routed again and held nets (24 and 2 shorts without the ECO, s1) | s6 |
+| DRC and LVS, sign-off | none | 82 deck markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2); 5 shorts, no open (1 and 2 without the ECO, s1) | s6 |
 | Setup and hold at global route | (toward sign-off) | setup -26.7 ps (TNS -137.9 ps) after the repairs and the reroute; hold +0.65 ps (647 hold buffers) | r33 |
-| Setup, routed, SS, func | 0 or better | -67.8 ps (203 endpoints, TNS -3.47 ns) without the ECO stage | s1 |
-| Hold, routed | 0 or better | -4.5 ps at FF in func and shift (20 endpoints); +3.1 ps at SS | s1 |
-| Slew and capacitance | Liberty's and the SDC's limits | 105 pins over 320 ps at SS (worst 447 ps), 1 pin over capacitance | s1 |
-| Power at the workload | (reported) | 135.5 mW, of it 113.6 mW in the macros (their stated figures) | s1 |
-| IR drop, static | at most 3% | VDD 3.32%, VSS 4.54% on r33's grid; 2.83% and 3.03% with the committed grid on r33's database (sign-off's 135.5 mW), 1.76% and 1.97% at 83.5 mW without the limits' macro addition | s1; irB, irH |
-| Utilisation, base | about 52% at the freeze | 41.9% routed (35.7% placed) | r33 |
-| Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.4%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.0%; spine with the range entries 54.9% | r33 routed |
-| SLVT share | at most 35% of cells | 5.7% of 87,159 cells | r33 routed |
-| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk`; shift simulation passes on the routed netlist | r33 routed |
-| Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.5 ps on `clk`, with SPEF | r33 routed, `make clock-report` |
-| Clock insertion, SS | (reported) | 464.4 ps mean on `clk`, 256.3 ps on `pclk` | r33 routed |
-| Clock pin slew | at most 60 ps | `clk` 29.4 ps (SS), 24.5 ps (TT); `pclk` 21.0 ps (SS), 16.0 ps (TT) | r33 routed |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.0 ps (TT) | r33 routed |
+| Setup, routed, SS, func | 0 or better | -1.6 ps on 1 endpoint (`mem_fill_beat` to `u_miss.pick[7]`); -67.8 ps on 203 without the ECO (s1) | s6 |
+| Hold, routed | 0 or better | +2.1 ps at FF, +6.3 ps at SS, in func and shift; -4.5 ps without the ECO (s1) | s6 |
+| Slew and capacitance | Liberty's and the SDC's limits | 3 pins over 320 ps at each corner (worst 376.2 ps at SS); capacitance passes; 105 pins and 1 capacitance without the ECO (s1) | s6 |
+| Power at the workload | (reported) | 135.6 mW, of it 113.6 mW in the macros (their stated figures) | s6 |
+| IR drop, static | at most 3% | VSS 3.03% (21.2 mV), VDD passing, on the committed grid at 135.6 mW; 1.97% at 83.5 mW without the limits' macro addition on r33's database | s6; irH |
+| Utilisation, base | about 52% at the freeze | 42.0% routed after the ECO (35.7% placed) | r42e, floorplan check |
+| Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.5%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.0%; spine with the range entries 55.0% | r42e, floorplan check |
+| SLVT share | at most 35% of cells | 5.9% of 87,268 cells | r42e, floorplan check |
+| Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk`; shift simulation passes on the routed netlist | r42e |
+| Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.5 ps on `clk`, with SPEF | r42e, `make clock-report` |
+| Clock insertion, SS | (reported) | 465.2 ps mean on `clk`, 255.6 ps on `pclk` | r42e |
+| Clock pin slew | at most 60 ps | `clk` 29.3 ps (SS), 24.3 ps (TT); `pclk` 21.0 ps (SS), 16.0 ps (TT) | r42e |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.1 ps (TT) | r42e |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
 | Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, flow of commit c381074 |
 | Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um (58,339.3914 um2), frozen with the RTL of commit 8f875b2 | commit c381074 |
