@@ -73,12 +73,12 @@ Closed:
 - transaction-level reference model and a twelve-run testbench written from the specification, with the DR-14 case and the crossed store streams
 - RTL with bank columns (`vdc_data_bank`), one access per bank and cycle, `PLB_ENTRIES` = 16; four-state check, on the RTL and on the routed netlist; final drop as a patch (eco/final_drop)
 - coverage 100% of lines and branches with five written exclusions, in CI
-- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement), passing on the routed base (r33)
+- bank-column floorplan by script, grid by region, the columns' read registers in their channels, and the floorplan check that holds it (fails on the old arrangement), passing on the routed base (r33, and r42e after the ECO)
 - crossing table script, global route probe, guide and density maps by 10 um square, detailed-route maps (`flow/scripts/drc_map.py`)
-- global and detailed route of the base to the end (r33), fill and GDS
-- clock report at every corner on the routed base: clk skew 98.6 ps at SS, port registers within 54.3 ps of the mean against 55.6 ps
+- global and detailed route of the base to the end (r33, repeated by r37), fill and GDS
+- clock report at every corner on the routed base after the ECO (r42e): clk skew 98.6 ps at SS, port registers within 54.3 ps of the mean against 55.6 ps
 - scan shift through all eight chains of the routed netlist, and the scan checks following `scan_en` through its buffer tree
-- sign-off on the routed base, passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (with the APB handshake's entries), placement, macros, grid, antenna, power (135.5 mW at the workload), corners, parasitics, clocks, sdc, constrained, exceptions, goals, record
+- sign-off on the routed base after the ECO (s6), passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings (with the APB handshake's entries), placement, macros, grid, power (135.6 mW at the workload), corners, parasitics, clocks, sdc, constrained, exceptions, goals; antenna has nothing to judge (the kit has no antenna rules)
 - the ECO stage to a routed database (r42e, `flow/eco.mk`): extraction in sessions of its own, setup by threshold-voltage swaps with every wire set aside during the incremental global route, buffers for the scan outputs, useful skew at the pick flops, hold to a 2 ps margin, a route of the touched nets with the others held, and swaps again on the routed result; on its database sign-off passes parasitics (no open net), hold (+2.1 ps) and port buffers, and the clock report, scan shift, floorplan check (utilisation 42.0%, SLVT 5.9% of 87,268 cells) and four-state check pass
 - hand-off view targets `make views` and `make views-final` with their own check (`make views-check`), which passed on r33's routed database (not yet on a signed-off one)
 - final revision synthesized, placed and given its tree in the same floorplan (`make final-cts`), and its sign-off configuration `signoff/hemipode_vdc_final.toml`, sharing `signoff/hemipode_vdc_common.toml` with the base
