@@ -43,7 +43,8 @@ ECO_HOLD_NETS := 1
 # With held nets only: nets with wires on these layers over a new or changed cell, or within
 # the margin (um) of it, are routed again too (1) or not (0). M1 to M3 and 0.27 um released
 # 2,506 nets for 161 cells in r37e, whose route then left 62 violations and slower nets; M1 and
-# M2 over the cell answer r34e's M2 shorts against held wires and have not run.
+# M2 over the cell, which answer r34e's M2 shorts against held wires, released 181 nets for 109
+# cells in r42e (router count 29).
 ECO_RELEASE_NEIGHBOURS := 1
 ECO_RELEASE_LAYERS := M1 M2
 ECO_RELEASE_MARGIN := 0
