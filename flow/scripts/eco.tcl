@@ -66,14 +66,11 @@ remove_fillers
 check_placement
 global_route -start_incremental
 
-# Every signal net's wires are set aside until the incremental global route has ended. That route
-# routes again each net on a changed cell, or near a new one, and destroys its wires: r39e,
-# whose 103 threshold-voltage swaps came after the route had started, left 300 nets outside the
-# touched set with no wire. (Swapping before it started stopped the session at once:
-# signal 11 in the global router's callback for the swapped cell, r40e's first attempt.) The
-# wires come back after it, but for the touched nets, which are routed again.
+# Every signal net's wires are set aside until the incremental global route has ended
+# (stash_wires says why), and come back after it, but for the touched nets, which are routed
+# again. The swaps below run inside that route: before it started, the first swap stopped the
+# session with signal 11 in the global router's callback (r40e's first attempt).
 set stash [stash_wires $block]
-utl::info FLW 988 "ECO: [dict size $stash] nets' wires set aside"
 
 # Setup repair by threshold-voltage swaps (ECO_SETUP_SEQUENCE in eco.mk), first of the changes
 # Such a swap keeps every pin where it was, so no net needs routing again for it, and its nets

@@ -1,8 +1,5 @@
 # Procedures of the ECO stage, shared by eco.tcl, eco_clean.tcl and eco_vt.tcl
 
-# A cell whose master changed to one of the same outline and pin shapes, as between the LVT and
-# SLVT flavours of a cell, keeps its site and its wires: the router needs to see none of its
-# nets again. Any other change of master or site counts as moved.
 # Reads a SPEF of the results folder at both corners: the platform has one extraction corner,
 # which serves both timing corners. Returns its path.
 proc read_eco_spef {name} {
@@ -23,6 +20,7 @@ proc eco_timing_summary {} {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
 }
 
+# The outline and pin shapes of a master, to tell a swap that keeps every pin (LVT to SLVT)
 proc pin_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
