@@ -4,13 +4,14 @@
 .PHONY: eco eco-stage final final-stage
 
 # ECO on the routed database, which gives the routed result
-# Extraction of the routed database; setup, hold and design repair on its parasitics and a
-# detailed route of the nets that the repair touched and of those the main route left in
-# violation (eco.tcl); clean-up rounds of that route (eco_clean.tcl); extraction of the result
-# (eco_extract.tcl); and threshold-voltage swaps on it for setup (eco_vt.tcl).
+# Extraction of the routed database (eco_extract.tcl); then rounds (ECO_ROUNDS) of setup, hold
+# and design repair on the last extraction and a detailed route of the nets that the repair
+# touched and of those the last route left in violation (eco.tcl), each followed by an
+# extraction of its result; and threshold-voltage swaps on the last round's result for setup
+# (eco_vt.tcl).
 eco: route
 	@$(STAGE) eco $(FLOW_STAMPS) -i $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_REPORTS)/5_route_drc.rpt $(COMMON_INPUTS) $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_skew.tcl \
-	  $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_clean.tcl $(FLOW_SCRIPTS)/eco_vt.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_vt.tcl \
 	  -o $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(FLOW_DIR)/layout.mk -f $(FLOW_DIR)/eco.mk eco-stage FLOW_WORK=$(FLOW_WORK) FLOW_RTL='$(FLOW_RTL)' FLOW_ARGS='$(FLOW_ARGS)'
 
@@ -34,6 +35,10 @@ ECO_VT_SETUP_MARGIN := 5
 ECO_SKEW_CELL := BUFx2_ASAP7_75t_L
 ECO_SKEW_SPARE := 40
 ECO_SKEW_ROUNDS := 2
+# Setup margin (ps) under which a flop that got a buffer in the first round gets a second: r42e's
+# u_miss.pick[7] got one, read +1.5 ps in the stage and -1.6 ps at sign-off (run s6), its clock
+# 17.6 ps before the mean before its first buffer (r42e's stage log)
+ECO_SKEW_MARGIN := 10
 # Route (eco.tcl): 0 routes the touched nets among all others as the flow's own incremental
 # route does; 1 holds every other net as fixed shapes. The plain route, tried again in r38e's
 # first attempt with the extraction in sessions of its own, reached 27.7 GB before a fifth of
@@ -48,32 +53,28 @@ ECO_HOLD_NETS := 1
 ECO_RELEASE_NEIGHBOURS := 1
 ECO_RELEASE_LAYERS := M1 M2
 ECO_RELEASE_MARGIN := 0
-# Clean-up rounds of the held route (eco_clean.tcl), each in a session of its own, and the
-# layers of the guides over the pins of the nets that each routes again. None by default: on
-# r40e's route the first round found 1,338 violations on 689 nets, and its route was killed for
-# memory twice (31.8 and 32.4 GB) as its first iteration began, each time beside a sign-off run
-# (r40e's probe, r41e); no round has run to its end.
-ECO_CLEAN_ROUNDS := 0
-ECO_CLEAN_LAYERS := M1 M2 M3 M4 M5 M6 M7
+# Rounds of repair and route. The second repairs what the first round's route left: r42e's one
+# round rerouted net21671, which the main route had left in violation, on a longer path, and
+# three of its loads read 348 to 376 ps of slew against 320 (sign-off run s6), which only the
+# extraction after the route shows.
+ECO_ROUNDS := 2
 ECO_ARGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
   ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
-  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
+  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
   ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_RELEASE_LAYERS='$(ECO_RELEASE_LAYERS)' \
-  ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) ECO_CLEAN_LAYERS='$(ECO_CLEAN_LAYERS)'
-ECO_LOGS = 5_4_eco_before 5_4_eco $(addprefix 5_4_eco_clean_,$(shell seq 1 $(ECO_CLEAN_ROUNDS))) \
-  5_4_eco_after 5_4_eco_vt
+  ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
+ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
+ECO_LOGS = 5_4_eco_before $(foreach round,$(ECO_ROUND_LIST),5_4_eco_$(round) 5_4_eco_$(round)_after) 5_4_eco_vt
 eco-stage:
 	$(ORFS) $(ECO_ARGS) ECO_EXTRACT_DB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_before.spef \
 	  ECO_EXTRACT_TITLE='Before the ECO' ECO_EXTRACT_APPEND=0 \
 	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before
-	$(ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	for round in $(shell seq 1 $(ECO_CLEAN_ROUNDS)); do \
-	  $(ORFS) $(ECO_ARGS) ECO_CLEAN_ROUND=$$round \
-	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clean.tcl RUN_LOG_NAME_STEM=5_4_eco_clean_$$round || exit 1; \
+	for round in $(ECO_ROUND_LIST); do \
+	  $(ORFS) $(ECO_ARGS) ECO_ROUND=$$round run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	  $(ORFS) $(ECO_ARGS) ECO_EXTRACT_DB=5_4_eco_$$round.odb ECO_EXTRACT_SPEF=5_4_eco_$$round.spef \
+	    ECO_EXTRACT_TITLE="After ECO round $$round" ECO_EXTRACT_APPEND=1 \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_after || exit 1; \
 	done
-	$(ORFS) $(ECO_ARGS) ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_SPEF=5_4_eco_after.spef \
-	  ECO_EXTRACT_TITLE='After the ECO' ECO_EXTRACT_APPEND=1 \
-	  run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 	$(ORFS) $(ECO_ARGS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	SCAN_RETRIED=DRT-1231:FLW-0962 $(SCAN_LOGS) $(addprefix $(FLOW_LOGS)/,$(addsuffix .log,$(ECO_LOGS)))
 

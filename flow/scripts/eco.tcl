@@ -1,7 +1,22 @@
 # ECO on the routed database: setup and hold repair on extracted parasitics, then an
 # incremental route of the nets that changed
+#
+# ECO_ROUND: the round (eco.mk). Round 1 starts from the main route (5_3_fillcell.odb), its
+# extraction (5_4_eco_before.spef) and its violation report; each later round from the last
+# round's database, extraction and route report. Round r writes 5_4_eco_r.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set input_db 5_3_fillcell.odb
+  set input_spef 5_4_eco_before.spef
+  set input_violations 5_route_drc.rpt
+} else {
+  set previous [expr {$round - 1}]
+  set input_db 5_4_eco_$previous.odb
+  set input_spef 5_4_eco_$previous.spef
+  set input_violations 5_4_eco_${previous}_drc.rpt
+}
+load_design $input_db 5_1_grt.sdc
 # As in the flow's own repair stages. Without it the repair put HB1xp67 delay cells in as wire
 # and slew buffers, which read -346.6 ps after the route (r34e's seventh attempt).
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,7 +27,7 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Extracted parasitics of the routed database, from a session of its own (eco_extract.tcl,
 # which says why), at both corners
-read_eco_spef 5_4_eco_before.spef
+read_eco_spef $input_spef
 
 # Cells and connections before the changes
 set before_cells [dict create]
@@ -111,6 +126,11 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0
 for {set index 0} {[set port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {incr index} {
   set net [$port getNet]
+  # An earlier round buffered it
+  set buffer [$block findInst scan_out_buffer_$index]
+  if {$buffer ne "NULL" && [[$buffer findITerm Y] getNet] eq $net} {
+    continue
+  }
   set gate [$block findInst scan_out_gate_$index]
   if {$gate eq "NULL" || [llength [$net getITerms]] != 1
       || [[lindex [$net getITerms] 0] getInst] ne $gate} {
@@ -135,7 +155,8 @@ repair_design_helper
 # (eco_skew.tcl). After the repair rather than before, so that it buffers the few endpoints
 # that the repair could not mend rather than every failing one.
 source [file join [file dirname [info script]] eco_skew.tcl]
-set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS)]
+set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS) \
+              $::env(ECO_SKEW_MARGIN) eco_skew_r${round}_]
 utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
 # Hold is repaired to the ECO's own margin (eco.mk), not to the flow's HOLD_SLACK_MARGIN of 5 ps,
 # which covers the error of the placement and global route estimates. Here the parasitics are
@@ -271,15 +292,15 @@ if {$::env(ECO_HOLD_NETS) && $::env(ECO_RELEASE_NEIGHBOURS)} {
 utl::info FLW 971 "ECO: $neighbours nets with wires over [llength $changed_cells] new or changed cells are routed again"
 
 set violated 0
-foreach name [report_nets $block [file join $::env(REPORTS_DIR) 5_route_drc.rpt]] {
+foreach name [report_nets $block [file join $::env(REPORTS_DIR) $input_violations]] {
   if {![dict exists $touched $name]} {
     dict set touched $name 1
     incr violated
   }
 }
-utl::info FLW 965 "ECO: $violated nets left in violation by the main route are routed again"
+utl::info FLW 965 "ECO: $violated nets left in violation by the last route ($input_violations) are routed again"
 
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_$round.rpt]
 
 # The wires set aside come back, but those of touched nets and of nets that the repair removed
 set destroyed [restore_wires $block $stash $touched]
@@ -327,7 +348,7 @@ if {$::env(ECO_HOLD_NETS)} {
 # up to three times. Any other error, or a fourth stop, ends the stage. Such a second route, like
 # the one after antenna repair below, runs in the same session, which on r33 did not finish
 # (unroute_nets); neither case has come up in r34e.
-set ::env(ECO_DRC_REPORT) [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+set ::env(ECO_DRC_REPORT) [file join $::env(REPORTS_DIR) 5_4_eco_${round}_drc.rpt]
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
 
@@ -367,7 +388,7 @@ if {[repair_antennas]} {
   utl::info FLW 967 "ECO: [llength $diode_nets] nets changed by antenna repair are routed again"
   eco_route $block $route_args touched
 }
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_antennas.log]
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_4_eco_${round}_antennas.log]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -375,8 +396,7 @@ check_placement -verbose
 # Timing after the ECO: eco_extract.tcl extracts the written database in a session of its own
 # (eco.mk) and appends its summary to the report
 set source [open $report a]
-puts $source "\nECO: $added cells added, $port_buffers port buffers, [dict size $touched] nets touched, $destroyed wires removed"
+puts $source "\nECO round $round: $added cells added, $port_buffers port buffers, [dict size $touched] nets touched, $destroyed wires removed"
 close $source
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb

@@ -1,4 +1,4 @@
-# Procedures of the ECO stage, shared by eco.tcl, eco_clean.tcl and eco_vt.tcl
+# Procedures of the ECO stage, shared by eco.tcl and eco_vt.tcl
 
 # Reads a SPEF of the results folder at both corners: the platform has one extraction corner,
 # which serves both timing corners. Returns its path.
@@ -277,7 +277,7 @@ proc eco_route {block route_args touched_name} {
   upvar 1 $touched_name touched
   for {set attempt 1} {1} {incr attempt} {
     # The error carries only its id, so the pins are read from the route's messages
-    set route_log [file join $::env(REPORTS_DIR) 5_4_eco_route_$attempt.log]
+    set route_log [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(ECO_DRC_REPORT)]]_route_$attempt.log]
     set held {}
     if {$::env(ECO_HOLD_NETS)} {
       clear_access_points $block

@@ -6,14 +6,18 @@
 # own launch paths had over 400 ps to spare and their data-pin hold over 80 ps (global route
 # estimates of r37's database, which equals r33's).
 #
-# eco_skew master spare rounds: up to `rounds` buffers of cell `master` in series before each
-# failing flop's clock pin, one a round, while the flop's worst setup slack as a launch and its
-# worst hold slack at the data pin both stay above `spare` (in ps) before the buffer, and its
-# clock arrives before the mean arrival of the clock's registers. The last keeps the tree's
-# skew from growing and holds a port register (scripts/clock_report.tcl counts every register
-# behind a port, the pick flops among them) within one buffer's delay after the mean, where
-# the limit is 5% of the period (55.6 ps). The scan input's hold is left to the hold repair
-# that follows. Returns the buffers inserted.
+# eco_skew master spare rounds margin prefix: up to `rounds` buffers of cell `master` in series
+# before each failing flop's clock pin, one a round, while the flop's worst setup slack as a
+# launch and its worst hold slack at the data pin both stay above `spare` (in ps) before the
+# buffer, and its clock arrives before the mean arrival of the clock's registers. The last keeps
+# the tree's skew from growing and holds a port register (scripts/clock_report.tcl counts every
+# register behind a port, the pick flops among them) within one buffer's delay after the mean,
+# where the limit is 5% of the period (55.6 ps). A flop that got a buffer in an earlier round
+# gets another while its setup slack stays under `margin` (in ps), since the routed result reads
+# its setup worse than the stage's estimate: r42e's u_miss.pick[7] read +1.5 ps in the stage and
+# -1.6 ps at sign-off (run s6). Flops that did not fail in the first round get none. The scan
+# input's hold is left to the hold repair that follows. The buffers are named prefix1, prefix2
+# and so on. Returns the buffers inserted.
 
 proc eco_slack {paths} {
   set worst ""
@@ -49,12 +53,14 @@ proc eco_mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-proc eco_skew {master spare rounds} {
+proc eco_skew {master spare rounds margin prefix} {
   set spare_s [expr {$spare * 1e-12}]
   set inserted 0
+  set buffered [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set flops {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+    set slack_max [expr {$round == 1 ? 0 : $margin * 1e-12}]
+    foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 1000 \
                     -endpoint_path_count 1] {
       set pin [[$path vertex] pin]
       set iterm [sta::sta_to_db_pin $pin]
@@ -62,6 +68,9 @@ proc eco_skew {master spare rounds} {
         continue
       }
       set inst [$iterm getInst]
+      if {$round > 1 && [$path slack] >= 0 && ![dict exists $buffered [$inst getName]]} {
+        continue
+      }
       set clock [$inst findITerm CLK]
       if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
         continue
@@ -100,7 +109,7 @@ proc eco_skew {master spare rounds} {
         continue
       }
       set net [[$inst findITerm CLK] getNet]
-      set name eco_skew_[incr inserted]
+      set name $prefix[incr inserted]
       # Without -location: with it the command asked the detailed placer for a legal site and
       # stopped on a floating-point exception (dpl::Opendp::pointOffMacro) on r37's global
       # route database. The buffer goes on the flop's site, and the stage's detailed placement
@@ -120,6 +129,7 @@ proc eco_skew {master spare rounds} {
       $buffer setPlacementStatus PLACED
       [[$buffer findITerm Y] getNet] setSigType CLOCK
       incr count
+      dict set buffered [$inst getName] 1
       utl::info FLW 974 "ECO skew: $name before [$inst getName]'s clock (round $round, setup\
         [sta::format_time $slack 1] ps, launch slack [sta::format_time $launch 1],\
         hold [sta::format_time $hold 1], clock [format %.1f $early] ps before the mean)"

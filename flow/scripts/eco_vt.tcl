@@ -5,12 +5,13 @@
 # r40e's first attempt), and every signal net's wires are set aside while it runs, since it takes
 # the wires of the nets on a changed cell (r39e). No net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_1_grt.sdc
+# The last round's result (eco.mk) and its extraction
+load_design 5_4_eco_$::env(ECO_ROUNDS).odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_procs.tcl]
-read_eco_spef 5_4_eco_after.spef
+read_eco_spef 5_4_eco_$::env(ECO_ROUNDS).spef
 
 set before [dict create]
 foreach inst [$block getInsts] {
