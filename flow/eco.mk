@@ -35,10 +35,15 @@ ECO_VT_SETUP_MARGIN := 5
 ECO_SKEW_CELL := BUFx2_ASAP7_75t_L
 ECO_SKEW_SPARE := 40
 ECO_SKEW_ROUNDS := 2
-# Setup margin (ps) under which a flop that got a buffer in the first round gets a second: r42e's
-# u_miss.pick[7] got one, read +1.5 ps in the stage and -1.6 ps at sign-off (run s6), its clock
-# 17.6 ps before the mean before its first buffer (r42e's stage log)
+# Setup margin (ps) under which a flop whose clock already comes through a skew buffer gets
+# another: r42e's u_miss.pick[7] got one, passed this margin in the stage's estimate, and read
+# +1.5 ps on the route's extraction and -1.6 ps at sign-off (run s6)
 ECO_SKEW_MARGIN := 10
+# Latest clock arrival (ps after the clock's mean at SS) at which a flop may get a skew buffer.
+# The port registers' limit is 5% of the period (55.6 ps) from the mean; a buffer adds 14 to
+# 17 ps, so a buffered flop's clock stays within 37 ps after it. u_miss.pick[7]'s clock was
+# 17.6 ps before the mean before its first buffer (r42e's stage log).
+ECO_SKEW_LATE := 20
 # Route (eco.tcl): 0 routes the touched nets among all others as the flow's own incremental
 # route does; 1 holds every other net as fixed shapes. The plain route, tried again in r38e's
 # first attempt with the extraction in sessions of its own, reached 27.7 GB before a fifth of
@@ -60,7 +65,7 @@ ECO_RELEASE_MARGIN := 0
 ECO_ROUNDS := 2
 ECO_ARGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
   ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
-  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
+  ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_LATE=$(ECO_SKEW_LATE) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
   ECO_RELEASE_NEIGHBOURS=$(ECO_RELEASE_NEIGHBOURS) ECO_RELEASE_LAYERS='$(ECO_RELEASE_LAYERS)' \
   ECO_RELEASE_MARGIN=$(ECO_RELEASE_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
 ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))

@@ -156,7 +156,7 @@ repair_design_helper
 # that the repair could not mend rather than every failing one.
 source [file join [file dirname [info script]] eco_skew.tcl]
 set skewed [eco_skew $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_SPARE) $::env(ECO_SKEW_ROUNDS) \
-              $::env(ECO_SKEW_MARGIN) eco_skew_r${round}_]
+              $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_LATE) eco_skew_r${round}_]
 utl::info FLW 977 "ECO: $skewed clock buffers for useful skew"
 # Hold is repaired to the ECO's own margin (eco.mk), not to the flow's HOLD_SLACK_MARGIN of 5 ps,
 # which covers the error of the placement and global route estimates. Here the parasitics are

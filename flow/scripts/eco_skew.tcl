@@ -6,18 +6,20 @@
 # own launch paths had over 400 ps to spare and their data-pin hold over 80 ps (global route
 # estimates of r37's database, which equals r33's).
 #
-# eco_skew master spare rounds margin prefix: up to `rounds` buffers of cell `master` in series
-# before each failing flop's clock pin, one a round, while the flop's worst setup slack as a
-# launch and its worst hold slack at the data pin both stay above `spare` (in ps) before the
-# buffer, and its clock arrives before the mean arrival of the clock's registers. The last keeps
-# the tree's skew from growing and holds a port register (scripts/clock_report.tcl counts every
-# register behind a port, the pick flops among them) within one buffer's delay after the mean,
-# where the limit is 5% of the period (55.6 ps). A flop that got a buffer in an earlier round
-# gets another while its setup slack stays under `margin` (in ps), since the routed result reads
-# its setup worse than the stage's estimate: r42e's u_miss.pick[7] read +1.5 ps in the stage and
-# -1.6 ps at sign-off (run s6). Flops that did not fail in the first round get none. The scan
-# input's hold is left to the hold repair that follows. The buffers are named prefix1, prefix2
-# and so on. Returns the buffers inserted.
+# eco_skew master spare rounds margin late prefix: up to `rounds` buffers of cell `master` in
+# series before each failing flop's clock pin, one a round, while the flop's worst setup slack
+# as a launch and its worst hold slack at the data pin both stay above `spare` (in ps) before
+# the buffer, and its clock arrives no later than `late` (in ps) after the mean arrival of the
+# clock's registers. The last holds a port register (scripts/clock_report.tcl counts every
+# register behind a port, the pick flops among them) within `late` and one buffer's delay after
+# the mean, where the limit is 5% of the period (55.6 ps). A flop whose clock already comes
+# through such a buffer, of this call or of an earlier ECO round (a cell named eco_skew_*), gets
+# another while its setup slack stays under `margin` (in ps), since the routed result reads its
+# setup worse than the estimate before the route: r42e's u_miss.pick[7], buffered in the stage's
+# first skew round, passed 10 ps in its second, read +1.5 ps on the route's extraction and
+# -1.6 ps at sign-off (run s6). Other flops get a buffer only while they fail. The scan input's
+# hold is left to the hold repair that follows. The buffers are named prefix1, prefix2 and so
+# on. Returns the buffers inserted.
 
 proc eco_slack {paths} {
   set worst ""
@@ -53,14 +55,26 @@ proc eco_mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-proc eco_skew {master spare rounds margin prefix} {
+# Whether a flop's clock pin is driven by an earlier skew buffer
+proc eco_skew_buffered {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match eco_skew_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_skew {master spare rounds margin late prefix} {
   set spare_s [expr {$spare * 1e-12}]
   set inserted 0
-  set buffered [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set flops {}
-    set slack_max [expr {$round == 1 ? 0 : $margin * 1e-12}]
-    foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
                     -endpoint_path_count 1] {
       set pin [[$path vertex] pin]
       set iterm [sta::sta_to_db_pin $pin]
@@ -68,11 +82,11 @@ proc eco_skew {master spare rounds margin prefix} {
         continue
       }
       set inst [$iterm getInst]
-      if {$round > 1 && [$path slack] >= 0 && ![dict exists $buffered [$inst getName]]} {
-        continue
-      }
       set clock [$inst findITerm CLK]
       if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      if {[$path slack] >= 0 && ![eco_skew_buffered $inst]} {
         continue
       }
       lappend flops [list $inst $pin [$path slack]]
@@ -94,7 +108,7 @@ proc eco_skew {master spare rounds margin prefix} {
       set arrival [expr {([get_property $clock_pin arrival_max_rise]
                           + [get_property $clock_pin arrival_min_rise]) / 2.0}]
       set early [expr {[dict get $means $clock] - $arrival}]
-      if {$early < 0} {
+      if {$early < -$late} {
         utl::info FLW 972 "ECO skew: [$inst getName] left at [sta::format_time $slack 1] ps\
           (clock [format %.1f $early] ps before the mean)"
         continue
@@ -129,7 +143,6 @@ proc eco_skew {master spare rounds margin prefix} {
       $buffer setPlacementStatus PLACED
       [[$buffer findITerm Y] getNet] setSigType CLOCK
       incr count
-      dict set buffered [$inst getName] 1
       utl::info FLW 974 "ECO skew: $name before [$inst getName]'s clock (round $round, setup\
         [sta::format_time $slack 1] ps, launch slack [sta::format_time $launch 1],\
         hold [sta::format_time $hold 1], clock [format %.1f $early] ps before the mean)"
