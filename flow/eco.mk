@@ -58,11 +58,14 @@ ECO_HOLD_NETS := 1
 ECO_RELEASE_NEIGHBOURS := 1
 ECO_RELEASE_LAYERS := M1 M2
 ECO_RELEASE_MARGIN := 0
-# Rounds of repair and route. The second repairs what the first round's route left: r42e's one
-# round rerouted net21671, which the main route had left in violation, on a longer path, and
-# three of its loads read 348 to 376 ps of slew against 320 (sign-off run s6), which only the
-# extraction after the route shows.
-ECO_ROUNDS := 2
+# Rounds of repair and route. Each repairs what the last round's route left, which only the
+# extraction after that route shows: r42e's one round rerouted net21671, which the main route
+# had left in violation, on a longer path, and three of its loads read 348 to 376 ps of slew
+# against 320 (sign-off run s6). In r43e's second round the repair buffered that net with a
+# BUFx2 at its near end (load_slew28072), judged by the estimate of the new net's wire, and
+# after the route two loads still read 324.1 and 321.9 ps (its stage report); the third round
+# repairs them.
+ECO_ROUNDS := 3
 ECO_ARGS = DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
   ECO_HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_SKEW_CELL=$(ECO_SKEW_CELL) \
   ECO_SKEW_SPARE=$(ECO_SKEW_SPARE) ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_SKEW_LATE=$(ECO_SKEW_LATE) ECO_HOLD_NETS=$(ECO_HOLD_NETS) \
