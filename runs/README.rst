@@ -589,3 +589,30 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - 29 after the ECO route; s6: as s5
      - 109 cells added, 168 swapped (121 before the route, 47 after); 400 nets routed; 87,268 cells, 42.0%
+   * - r43p (``r43_eco_rounds.rst``)
+     - 8f875b2; probes of the router's single-step mode on r42e's ``5_route.odb``, 12 threads
+     - first step only (stopped)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 4,972 by 30% of the die in the rip-up-all step, 32.7 GB
+     - as r42e
+   * - r43e (``r43_eco_rounds.rst``)
+     - 8f875b2; flow of 981332d to the detailed route (r37), ``make eco`` (two rounds) and ``make final`` of 9abee96, 8 threads
+     - ECO and final stage; clock report, scan shift, floorplan and four-state checks passing; sign-off run s7
+     - +5.2 on the stage's extraction; +3.3 in s7
+     - 0.000
+     - +2.1
+     - not run
+     - 23 and 10 after the ECO's two routes; s7: 227 routing items, 82 drc markers, 2 shorts, no open; 2 slew pins over
+     - 115 cells added, 182 swapped (121 and 19 before the routes, 42 after); 87,274 cells, 42.0%
+   * - r44e (``r43_eco_rounds.rst``)
+     - 8f875b2; flow of 981332d to the detailed route (r37), ``make eco`` (three rounds) and ``make final`` of 08a36e7, 8 threads
+     - ECO and final stage; clock report, scan shift, floorplan and four-state checks passing; sign-off run s8 (the README's figures)
+     - +5.1 on the stage's extraction; +3.6 in s8
+     - 0.000
+     - +2.1
+     - not run
+     - 23, 10 and 31 after the ECO's three routes; s8: 246 routing items, 84 drc markers, 3 shorts, no open; slew passes
+     - 116 cells added, 188 swapped (121, 19 and 8 before the routes, 40 after); 87,275 cells, 42.0%
