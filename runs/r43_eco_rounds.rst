@@ -176,7 +176,9 @@ checks. The first two rounds repeat r43e's line for line.
 
 Sign-off run s8 (``--record``, which gave ``runs/signoff.csv``): SIGNOFF FAIL, 22 passed; slack
 and electrical failed only on their pending rows (nothing fails under them, so both rows are
-removed); routing, ir, drc and lvs open.
+removed); routing, ir, drc and lvs open. ``signoff run signoff/hemipode_vdc.toml -j 4 --only
+slack,electrical --out build/signoff/s8b`` on the same database, with both rows removed, passes
+both (36 of 36 slack items).
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,8 @@ and +2.1 ps), slew, capacitance and port buffers, and leaves four open: routing,
 (246 routing items, 84 deck markers and 3 shorts, between nets that the ECO routed again and
 nets it held) and ir (VSS 3.03% against 3%). Its verdict is FAIL rather than OPEN only because
 the slack and electrical rows of `signoff/pending`, which s8 no longer needs, were still listed
-when it ran; they are removed. It is **not signed off**. `signoff/pending` lists each open check
+when it ran; they are removed, and `--only slack,electrical` on the same database without them
+(s8b) passes both. It is **not signed off**. `signoff/pending` lists each open check
 with its figure.
 
 The layout figures come from run r44e: the flow of commit 981332d from synthesis to the detailed
