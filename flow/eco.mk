@@ -36,8 +36,8 @@ ECO_SKEW_CELL := BUFx2_ASAP7_75t_L
 ECO_SKEW_SPARE := 40
 ECO_SKEW_ROUNDS := 2
 # Setup margin (ps) under which a flop whose clock already comes through a skew buffer gets
-# another: r42e's u_miss.pick[7] got one, passed this margin in the stage's estimate, and read
-# +1.5 ps on the route's extraction and -1.6 ps at sign-off (run s6)
+# another: r42e's u_miss.pick[7] got one, read +1.5 ps before the route and so took no second,
+# and read -1.6 ps at sign-off (run s6)
 ECO_SKEW_MARGIN := 10
 # Latest clock arrival (ps after the clock's mean at SS) at which a flop may get a skew buffer.
 # The port registers' limit is 5% of the period (55.6 ps) from the mean; a buffer adds 14 to

@@ -71,8 +71,8 @@ What changed against r42e
 - The skew step takes a second buffer before a flop whose clock already comes through one while
   its setup slack is under 10 ps (``ECO_SKEW_MARGIN``), and lets a flop take one up to 20 ps
   after the clock's mean (``ECO_SKEW_LATE``; the port registers' limit is 55.6 ps). In r42e,
-  ``u_miss.pick[7]`` passed in the stage's estimate after one buffer, read +1.5 ps on the
-  route's extraction and -1.6 ps at sign-off (s6).
+  ``u_miss.pick[7]`` read +1.5 ps before the route after one buffer (the same step's second
+  pass in r43e's log shows that figure), took no second, and read -1.6 ps at sign-off (s6).
 
 The stage's log and report
 --------------------------

@@ -354,7 +354,7 @@ set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
 
 
 # A touched net that the incremental global route left without guides gets box guides, as
-# the router routes no net without them. In a second round these are the nets that the last
+# the router routes no net without them. In later rounds these are the nets that the last
 # route left in violation and had held, whose guides it cleared (r43e's second attempt stopped
 # here on a call without the layers). They get every routing layer up to M7, the top one, so
 # that a long net is not pressed onto the lower layers.

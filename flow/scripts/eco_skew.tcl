@@ -15,11 +15,11 @@
 # the mean, where the limit is 5% of the period (55.6 ps). A flop whose clock already comes
 # through such a buffer, of this call or of an earlier ECO round (a cell named eco_skew_*), gets
 # another while its setup slack stays under `margin` (in ps), since the routed result reads its
-# setup worse than the estimate before the route: r42e's u_miss.pick[7], buffered in the stage's
-# first skew round, passed 10 ps in its second, read +1.5 ps on the route's extraction and
-# -1.6 ps at sign-off (run s6). Other flops get a buffer only while they fail. The scan input's
-# hold is left to the hold repair that follows. The buffers are named prefix1, prefix2 and so
-# on. Returns the buffers inserted.
+# setup worse than the estimate before the route: r42e's u_miss.pick[7], buffered in the step's
+# first pass, read +1.5 ps in its second (the same step's log in r43e) and so took no second
+# buffer, and sign-off read -1.6 ps on the routed result (run s6). Other flops get a buffer only
+# while they fail. The scan input's hold is left to the hold repair that follows. The buffers
+# are named prefix1, prefix2 and so on. Returns the buffers inserted.
 
 proc eco_slack {paths} {
   set worst ""
