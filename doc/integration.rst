@@ -45,6 +45,53 @@ clocks to be related. No port runs on a
 divided clock. ``clk`` enters on the west edge at the spine, ``pclk`` on the south
 edge.
 
+Insertion delay and skew of the routed base after its ECO stage (run r44e,
+``make clock-report`` with the final SPEF), from the clock port to the
+registers' clock pins; macros and clock gates are left out of the registers'
+figures and given apart. The block is not signed off, and these figures rest
+on the typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 12 40
+
+   * - Clock
+     - Corner
+     - Registers' arrival (min, mean, max)
+     - Skew
+     - Notes
+   * - ``clk``
+     - SS
+     - 411.3, 465.6, 509.9 ps
+     - 98.6 ps
+     - 12,476 sinks; port registers within 54.3 ps of the mean; SRAM clock
+       pins 422.0 to 538.8 ps
+   * - ``clk``
+     - TT
+     - 314.3, 348.4, 383.8 ps
+     - 69.5 ps
+     - port registers within 34.1 ps; SRAM clock pins 316.1 to 399.4 ps
+   * - ``clk``
+     - FF
+     - 252.7, 281.7, 312.3 ps
+     - 59.6 ps
+     - port registers within 29.0 ps; SRAM clock pins 255.2 to 328.5 ps
+   * - ``pclk``
+     - SS
+     - 233.5, 255.7, 283.7 ps
+     - 50.2 ps
+     - 59 sinks
+   * - ``pclk``
+     - TT
+     - 175.2, 190.2, 211.5 ps
+     - 36.3 ps
+     -
+   * - ``pclk``
+     - FF
+     - 139.7, 153.4, 170.7 ps
+     - 31.1 ps
+     -
+
 Resets
 ======
 
@@ -205,8 +252,10 @@ and 0.13 mW of leakage, 61.6 mW for the 24, and the sign-off adds the assumed
 the static drop on r33's grid is 3.32% on VDD and 4.54% on VSS, above the 3%
 limit. The grid now puts two M9 straps of each net under every bump pad; on
 r33's database that reads 2.83% and 3.03% at 135.5 mW, and 1.76% and 1.97% at
-83.5 mW, the sign-off's power without the addition. None of these figures is
-signed off, and all rest on the typical-only SRAM views and are estimates.
+83.5 mW, the sign-off's power without the addition. On the routed base after
+its ECO stage (run r44e, sign-off run s8) the workload gives 135.6 mW and the
+drop reads 2.83% on VDD and 3.03% on VSS. None of these figures is signed
+off, and all rest on the typical-only SRAM views and are estimates.
 
 Pins
 ====
