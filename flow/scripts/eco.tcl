@@ -356,14 +356,14 @@ set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 \
 # A touched net that the incremental global route left without guides gets box guides, as
 # the router routes no net without them. In later rounds these are the nets that the last
 # route left in violation and had held, whose guides it cleared (r43e's second attempt stopped
-# here on a call without the layers). They get every routing layer up to M7, the top one, so
-# that a long net is not pressed onto the lower layers.
+# here on a call without the layers). They get every routing layer up to the flow's top one,
+# so that a long net is not pressed onto the lower layers.
 set unguided 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![llength [$net getGuides]]
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    box_guides $block $net {M1 M2 M3 M4 M5 M6 M7}
+    box_guides $block $net [routing_layers_to_top]
     incr unguided
   }
 }

@@ -137,6 +137,21 @@ proc report_nets {block report} {
 # guides, kept aside, the second route stopped at once (r34e's fifth attempt: DRT-0215 on
 # u_miss.q1_rdata[48]'s D pin, then DRT-0218 for net _013650_); with these on M1 to M4 it
 # warned the same DRT-0215 but went on, until it was killed for memory (sixth attempt).
+# The routing layers from M1 up to the flow's top routing layer (MAX_ROUTING_LAYER, flow/config.mk)
+proc routing_layers_to_top {} {
+  set names {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    lappend names [$layer getName]
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} {
+      return $names
+    }
+  }
+  utl::error FLW 983 "ECO: no routing layer $::env(MAX_ROUTING_LAYER) in the technology"
+}
+
 proc box_guides {block net layer_names} {
   set tech [ord::get_db_tech]
   set grid [$block getGCellGrid]
