@@ -35,7 +35,7 @@ with its figure.
 
 The layout figures come from run r44e: the flow of commit 981332d from synthesis to the detailed
 route (r37, which repeats r33 count for count), then `make eco` and `make final` of commit
-08a36e7 at 8 threads (later commits change only comments of the ECO scripts, and documents). Sign-off run s8 is `signoff run signoff/hemipode_vdc.toml -j 12
+08a36e7 at 8 threads (later commits change comments of the ECO scripts, documents, and the layer list of the ECO's box guides, which now reads `MAX_ROUTING_LAYER` and gives the same M1 to M7; the stage has not run since). Sign-off run s8 is `signoff run signoff/hemipode_vdc.toml -j 12
 --record` on that database, which gave `runs/signoff.csv`; the clock report, the scan shift
 simulation, the floorplan check and the four-state check of the routed netlist ran after it on
 the same database. s7 on r43e (two rounds, commit 9abee96) and s6 on r42e (one round, commit
