@@ -7,7 +7,7 @@ CONFIG := signoff/hemipode_vdc.toml
 .PHONY: help ci ci-bench bench lint model signoff xcheck final-rtl
 
 help:
-	@echo "make ci             checks run on every landing (bench, mutants, flow to placement, floorplan check, scan shift, early sign-off)"
+	@echo "make ci             checks run on every landing (bench, mutants, flow to placement, floorplan check, scan shift, scan_en cover, early sign-off)"
 	@echo "make bench          sign-off bench check on the RTL"
 	@echo "make lint           Verilator lint of the RTL"
 	@echo "make model          Murphi protocol models (needs rumur)"
@@ -16,7 +16,8 @@ help:
 	@echo "make final-outline  die, rows, tracks and pins of the final revision against the base's"
 	@echo "make views          hand-off views of the base from its routed database, into build/views/base"
 	@echo "make views-final    hand-off views of the final revision, into build/views/final"
-	@echo "make signoff        both revisions to GDS, clock report, scan shift, outline check and sign-off runs (hours)"
+	@echo "make routed-checks  scan shift, clock report, floorplan check, scan_en timing and four-state check of a routed database"
+	@echo "make signoff        both revisions to GDS, each with its routed checks and sign-off run, and the outline check (hours)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hemipode_vdc sim/models/*.sv $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,9 +26,9 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Landing checks: bench and mutants, four-state check, flow through global placement and
-# legalisation with its floorplan check, and sign-off's early checks on the legalised database.
-# The bench and the flow run side by side (6 and 8 threads), and the four-state check beside
-# the flow, as do the three checks on the placed database. The flow has a folder of its own, so
+# legalisation with its floorplan check, the scan_en cover check, and sign-off's early checks on
+# the legalised database. The bench and the flow run side by side (6 and 8 threads), and the
+# four-state check beside the flow, as do the four checks on the placed database. The flow has a folder of its own, so
 # that a landing never reuses or replaces the full flow's placement.
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench ci-flow
@@ -36,7 +37,7 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow-checks FLOW_WORK=$(CURDIR)/build/ci_flow FLOW_PLACE=legalized
 
-ci-flow-checks: xcheck floorplan-check scan-shift place-early
+ci-flow-checks: xcheck floorplan-check scan-shift place-early scan-enable-cover
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 6
@@ -178,18 +179,100 @@ views-check:
 	if [ $$status = 0 ]; then echo "views-check: $(VIEWS_NAME) pass"; else echo "views-check: $(VIEWS_NAME) FAIL"; fi; \
 	exit $$status
 
-# Whole sign-off of both revisions, outside CI
-# A miss of the base's sign-off run does not stop the final revision, whose flow needs only the
-# base's routed database. The target fails at the end if either revision missed.
-signoff: final
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
-	tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/hemipode_vdc || status=1; \
-	if $(MAKE) --no-print-directory design_final.json final-gds; then \
-	  $(MAKE) --no-print-directory final-outline || status=1; \
-	  $(SIGNOFF) run signoff/hemipode_vdc_final.toml --out build/signoff/hemipode_vdc_final || status=1; \
+# scan_en bounds at every endpoint, at the slow and fast corners (scripts/scan_enable_timing.tcl)
+# SCAN_EN_TREE = 1 times a database with its clock trees, and SCAN_EN_SLACK = 1 fails on a
+# negative slack as well as on an endpoint without a path.
+SCAN_EN_DB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_EN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+SCAN_EN_SDC ?= $(CURDIR)/constraints/flow.sdc
+SCAN_EN_TREE ?= 1
+SCAN_EN_SLACK ?= 1
+SCAN_EN_CORNERS ?= slow:WC fast:BC
+SCAN_EN_REPORT ?= $(FLOW_REPORTS)/scan_enable_timing.txt
+
+.PHONY: scan-enable-timing scan-enable-cover
+scan-enable-timing:
+	@mkdir -p $(dir $(SCAN_EN_REPORT))
+	@set -o pipefail; ( status=0; for corner in $(SCAN_EN_CORNERS); do \
+	  libs="$$($(ORFS) print-$${corner#*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') $$($(ORFS) print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p')"; \
+	  SCAN_EN_LIBS="$$libs" SCAN_EN_CORNER=$${corner%%:*} SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
+	    SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    SCAN_EN_TREE=$(SCAN_EN_TREE) SCAN_EN_SLACK=$(SCAN_EN_SLACK) \
+	    openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/scripts/scan_enable_timing.tcl \
+	    | grep -v 'WARNING STA-1212' || status=1; \
+	done; exit $$status ) | tee $(SCAN_EN_REPORT)
+
+# Landing check: every scan_en endpoint of the placed design bounded by flow.sdc, slack not
+# judged since the tree is not yet built; then the same check with the pclk endpoints cut,
+# which must fail
+SCAN_EN_CUT_SDC := $(FLOW_WORK)/scan_en_cut.sdc
+scan-enable-cover: place
+	$(MAKE) --no-print-directory scan-enable-timing SCAN_EN_DB=$(FLOW_RESULTS)/3_place.odb SCAN_EN_SPEF= \
+	  SCAN_EN_TREE=0 SCAN_EN_SLACK=0 SCAN_EN_CORNERS=slow:WC
+	printf 'source $(CURDIR)/constraints/flow.sdc\nset_false_path -from [get_ports scan_en] -to [get_clocks pclk]\n' > $(SCAN_EN_CUT_SDC)
+	@if $(MAKE) --no-print-directory scan-enable-timing SCAN_EN_DB=$(FLOW_RESULTS)/3_place.odb SCAN_EN_SPEF= \
+	  SCAN_EN_TREE=0 SCAN_EN_SLACK=0 SCAN_EN_CORNERS=slow:WC SCAN_EN_SDC=$(SCAN_EN_CUT_SDC) \
+	  SCAN_EN_REPORT=$(FLOW_REPORTS)/scan_enable_cut.txt; then \
+	  echo "scan-enable-cover: the check passed with scan_en's pclk endpoints cut"; exit 1; \
 	else \
-	  status=1; \
-	fi; \
+	  echo "scan-enable-cover: demonstration failed as expected"; \
+	fi
+
+# Project checks on one revision's routed database, after its ECO stage: scan shift through every
+# chain, clock report, floorplan and threshold-voltage check, scan_en timing, and the four-state
+# check of the routed netlist. Every check runs, and the target fails if any of them failed.
+CHECKS_NAME ?= base
+CHECKS_WORK ?= $(FLOW_WORK)
+CHECKS_CONFIG ?= $(FLOW_DIR)/config.mk
+CHECKS_RESULTS = $(CHECKS_WORK)/results/asap7/hemipode_vdc/base
+CHECKS_REPORTS = $(CHECKS_WORK)/reports/asap7/hemipode_vdc/base
+CHECKS_DB = $(CHECKS_RESULTS)/6_final.odb
+CHECKS_SPEF = $(CHECKS_RESULTS)/6_final.spef
+
+.PHONY: routed-checks routed-checks-final signoff-base signoff-final
+routed-checks:
+	@mkdir -p $(CHECKS_REPORTS)
+	@status=0; failed=; \
+	step() { name=$$1; shift; echo "routed-checks: $(CHECKS_NAME) $$name"; \
+	  "$$@" || { status=1; failed="$$failed $$name"; }; }; \
+	step scan-shift env SCAN_SHIFT_BUILD=$(CHECKS_WORK)/scan_shift tests/scan_shift/run.sh $(CHECKS_DB); \
+	step clock-report $(MAKE) --no-print-directory clock-report FLOW_WORK=$(CHECKS_WORK) FLOW_CONFIG=$(CHECKS_CONFIG) \
+	  CLOCK_DB=$(CHECKS_DB) CLOCK_SPEF=$(CHECKS_SPEF); \
+	step floorplan-check bash -c 'set -o pipefail; CHECK_DB=$(CHECKS_DB) CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	  CHECK_LIMITS=$(CURDIR)/signoff/hemipode_vdc.limits.toml CHECK_PENDING=$(CURDIR)/signoff/pending \
+	  openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/scripts/check_floorplan.tcl \
+	  | tee $(CHECKS_REPORTS)/check_floorplan_routed.txt'; \
+	step scan-enable-timing $(MAKE) --no-print-directory scan-enable-timing FLOW_WORK=$(CHECKS_WORK) FLOW_CONFIG=$(CHECKS_CONFIG) \
+	  SCAN_EN_DB=$(CHECKS_DB) SCAN_EN_SPEF=$(CHECKS_SPEF); \
+	step xcheck env XCHECK_BUILD=$(CHECKS_WORK)/xcheck tests/xcheck/run.sh --netlist $(CHECKS_RESULTS)/6_final.v; \
+	if [ $$status = 0 ]; then echo "routed-checks: $(CHECKS_NAME) pass"; \
+	else echo "routed-checks: $(CHECKS_NAME) FAIL:$$failed"; fi; \
+	exit $$status
+
+routed-checks-final:
+	$(MAKE) --no-print-directory routed-checks CHECKS_NAME=final CHECKS_WORK=$(FINAL_WORK) CHECKS_CONFIG=$(FLOW_DIR)/config_final.mk
+
+# Whole sign-off of both revisions, outside CI
+# A miss of the base does not stop the final revision, whose flow needs only the base's routed
+# database. The target fails at the end if either revision missed.
+# The base's routed checks and its sign-off run go side by side.
+SIGNOFF_ARGS ?=
+.PHONY: signoff-run-base
+signoff-base: final
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target routed-checks signoff-run-base
+
+signoff-run-base:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/hemipode_vdc
+
+signoff-final: design_final.json final-gds
+	status=0; \
+	$(MAKE) --no-print-directory routed-checks-final || status=1; \
+	$(MAKE) --no-print-directory final-outline || status=1; \
+	$(SIGNOFF) run signoff/hemipode_vdc_final.toml $(SIGNOFF_ARGS) --out build/signoff/hemipode_vdc_final || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-final || status=1; \
 	exit $$status

@@ -25,7 +25,7 @@ for tool in iverilog vvp python3; do
   fi
 done
 
-out=build/xcheck/$mode
+out=${XCHECK_BUILD:-build/xcheck}/$mode
 rm -rf "$out"
 mkdir -p "$out"
 
