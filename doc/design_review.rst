@@ -264,7 +264,7 @@ Review findings). What no test covers is listed under `Open`_.
        accesses must go back into a two-entry queue.
      - high
      - A four-entry queue. An access keeps its entry until its S2 outcome, and
-       ``ready`` follows the entries not yet released.
+       ``ready`` follows the entries held before each edge.
      - ``+test=plb +seed=4`` (four accesses in a row, the first replaying on a
        PLB miss or a second miss, each checked for its response)
    * - SP-1

@@ -268,11 +268,13 @@ Pins
      - Ports, north to south or west to east
      - Pins
    * - West
-     - ``ls0_*`` along the north data row, ``plb_req_*``, ``plb_fill_*``,
-       ``clk`` and ``rst_n`` at the spine, ``ls1_*`` along the south data row
+     - ``ls0_*`` along the north data row, ``plb_req_*``, ``clk`` and
+       ``rst_n``, ``plb_fill_*`` at the spine, ``ls1_*`` along the south data
+       row
      - 925
    * - East
-     - ``mem_rd_*``, ``mem_fill_*``, ``mem_wb_*``
+     - ``mem_fill_*`` along the north data row, ``mem_rd_*`` at the spine,
+       ``mem_wb_*`` along the south data row
      - 645
    * - South
      - ``apb_*``, ``pclk``, ``presetn``, ``scan_in``, ``scan_out``,
@@ -290,15 +292,20 @@ Every flop is scanned. Eight chains run from ``scan_in[7:0]`` to
 at 100 MHz on both clocks with ``scan_en`` high and ``test_mode`` high. The
 clock gates open while ``scan_en`` is high. Chains 0 to 6 hold 1,782 or 1,783
 flops (chains 3 and 6 hold 1,783) and chain 7 holds 59 (run r23). Each flop inverts, so
-chains 1, 2, 4, 5, 6 and 7 invert. In functional mode the scan inputs must be
-held low, and ``scan_out`` stays low while ``scan_en`` is low.
+the chains of odd length invert, which are chains 3, 6 and 7. In functional mode
+the scan inputs must be held low, and ``scan_out`` stays low while ``scan_en`` is
+low.
 
-``scan_en`` reaches every scan flop and clock gate through a buffer tree that
-the flow sizes for one shift period: the tester changes it only between shift
-and capture, and it must settle within 10 ns before the next clock edge. The
-block offers no at-speed launch from ``scan_en`` (launch off shift). Sign-off
-holds ``scan_en`` constant in both of its modes, so this settling time is
-checked only by the flow's own constraints (``constraints/flow.sdc``).
+``scan_en`` reaches every scan flop and clock gate, in both clocks, through a
+buffer tree that the flow sizes for one shift period. The tester changes it
+only between shift and capture, and it must settle within 10 ns before the next
+edge of the clock that captures it. The block offers no at-speed launch from
+``scan_en`` (launch off shift). Sign-off holds ``scan_en`` constant in both of
+its modes, so this settling time is checked by the flow's own constraints
+(``constraints/flow.sdc``) during its repairs, and on each revision's routed
+database by ``make routed-checks``, which times setup and hold from ``scan_en``
+to every endpoint it reaches, at the slow and fast corners with extracted
+parasitics.
 
 Hand-off views
 ==============

@@ -45,7 +45,8 @@ Clocks, resets and test
    * - ``pclk``
      - in
      - 1
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. ``pclk`` must not stop
+       while an APB access is in progress.
      - clock
    * - ``presetn``
      - in
@@ -160,9 +161,10 @@ Requests
 A request is taken at a ``clk`` edge where ``lsN_req_valid`` and
 ``lsN_req_ready`` are both high. While ``ready`` is low the cache takes nothing,
 and the core may change or drop its request. ``ready`` is low during ``rst_n``
-and the tag initialisation after it, while ``CTRL.ENABLE`` is 0, and when four
-accepted accesses of the port are still waiting for their S2 outcome after the
-previous edge. It never falls for any other reason.
+and the tag initialisation after it, while ``CTRL.ENABLE`` is 0, and for the
+cycle after an edge at which four accepted accesses of the port are held, an
+access whose S2 outcome was registered at that edge included. It is low at no
+other time.
 
 A store with ``be`` of zero is an ordinary store that changes no byte. It needs
 the write right and may miss.
@@ -308,17 +310,21 @@ took the request. The refill's domain is the request's, and its page number at
 its size covers the request's page number. A refill that does not cover it is
 still written, and the access then asks again. An address with no mapping is
 answered with a 4 KiB refill that has neither right, and the access faults. In
-the base revision a refill of kind range is written as a page entry of its size,
-page number and domain with both rights clear, so the access faults.
+the final revision a range refill carries the segment's first page number in
+``plb_fill_vpn`` and its last in ``plb_fill_limit``, and ``plb_fill_size`` is
+not read. In the base revision a range refill must cover the request's page at
+its size, like a page refill. It is written as a page entry of its size, page
+number and domain with both rights clear, so the access faults.
 
 A refill is taken at an edge where ``plb_fill_valid`` and ``plb_fill_ready`` are
 both high, and written at the next edge into the entry that a round-robin
 counter names. The accesses waiting for the walk then retry and see the new
 entry, and an access that still misses asks again. A write of 1 to
-``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every entry in the cycle after the
-register write, and a request outstanding then becomes stale. Its refill is
-taken and discarded, and the access asks again. A refill taken while no request
-is outstanding is written like any other, because the walker is trusted.
+``CTRL.PLB_CLEAR``, or one to ``CTRL.FLUSH`` that starts a flush, clears every
+entry in the cycle after the register write, and a request outstanding then
+becomes stale. Its refill is taken and discarded, and the access asks again. A
+refill taken while no request is outstanding is written like any other, because
+the walker is trusted.
 
 Memory links
 ============
@@ -461,9 +467,13 @@ both ends restart from these counts together.
      - the memory side has taken the beat
 
 A credit returned by a pulse in one cycle can be used from the next cycle on. The
-cache sustains one fill every two cycles only when the memory side sends a beat
-in the cycle after a credit pulse. The cache returns each fill credit three
-cycles after its beat when the ports are idle and the victim is clean.
+credits of a fill return only after both of its beats have arrived, so the
+memory side sends beat 1 with a credit that it already holds and never waits for
+a credit pulse between the two beats of one fill. The cache sustains one fill
+every two cycles only when the memory side sends a beat in the cycle after a
+credit pulse. The cache returns each fill credit three cycles after its beat
+when the two beats come back to back, the ports are idle and the victim is
+clean.
 
 Reads and fills
 ---------------
@@ -560,8 +570,9 @@ APB
 
 The completer follows APB4. Every access crosses into ``clk`` by a handshake, so
 ``apb_pready`` is low for a few cycles of the access phase. With the clocks at
-900 and 100 MHz a normal access has three wait states, and no access has more
-than eight. A write changes only the bytes whose strobe is set.
+900 and 100 MHz an access with at least one idle ``pclk`` cycle before it has
+three wait states, one that directly follows another has four, and no access
+has more than eight. A write changes only the bytes whose strobe is set.
 All fields are in byte 0 or byte 1, so a write without ``pstrb[0]`` leaves
 ``CTRL`` and the clear bits of ``ERR_INFO`` alone.
 
@@ -645,7 +656,8 @@ ready. Bits not listed below read 0 and ignore writes.
      - w1, r
      - 0
      - writing 1 starts a flush, reads 1 while it runs. A 1 written during a
-       flush, or before ``STATUS.READY`` is set, is ignored.
+       flush, or before ``STATUS.READY`` is set, is ignored, and does not
+       clear the PLB either.
    * - 2
      - ``PLB_CLEAR``
      - w1

@@ -261,10 +261,11 @@ from the queue in the order in which they were accepted.
        to clear
 
 ``ready`` is a register. At every edge it is set for the next cycle when the
-entries still held after that edge are three or fewer, counting an access
-accepted at the edge and leaving out one released at it. An access accepted at
-the next edge therefore always finds a free entry. ``ready`` is low while
-``rst_n`` or the tag initialisation lasts, and while ``CTRL.ENABLE`` is 0.
+entries held before the edge, with an access accepted at it, are three or
+fewer. An entry released at the edge still counts, so ``ready`` may fall a cycle
+early. An access accepted at the next edge therefore always finds a free entry.
+``ready`` is low while ``rst_n`` or the tag initialisation lasts, and while
+``CTRL.ENABLE`` is 0.
 
 For example, a port accepts A, B, C and D at E0, E1, E2 and E3, and A misses in
 the PLB. A's outcome is registered at E2, and in the cycle after it B is in S2
@@ -297,6 +298,10 @@ is not a replay, and cancels nothing.
      - the write cycle is over
    * - the miss unit takes the port's response slot
      - one cycle later
+   * - the miss unit is idle and a fill slot holds a beat with
+       ``mem_fill_error`` (both ports hold, which covers the failed fill's
+       first step)
+     - the miss unit has left idle, or no slot holds a failed beat
    * - it is a store, and the port's valid store-buffer entries, its stores in
        S2 and its store hits in S3 are four together
      - a buffer entry is written, or a store leaves S2 or S3 without taking an
@@ -460,13 +465,14 @@ ahead of new accesses. It may then hit, miss, fault or replay again.
 The release of a miss entry reaches the waiting slots as a registered pulse,
 which is why those slots wake a cycle later.
 
-A PLB replay raises its walker request in the cycle after E2, unless a request
-is already outstanding. Only one is outstanding at a time. Every walk done wakes
-every slot that waits on the PLB, also a walk done for a refill that came
-without a request. Each of those accesses replays and asks the walker only if it
-misses again, so two ports that miss one page cost one walk. An access whose
-PLB miss is found in S2 in the cycle in which a walk is done does not ask at all
-and replays at once, because the refill just written may be its page.
+A PLB replay asks for a walk in the cycle after E2, and ``plb_req_valid`` rises
+at E3, unless a request is already outstanding. Only one is outstanding at a
+time. Every walk done wakes every slot that waits on the PLB, also a walk done
+for a refill that came without a request. Each of those accesses replays and
+asks the walker only if it misses again, so two ports that miss one page cost
+one walk. An access whose PLB miss is found in S2 in the cycle in which a walk
+is done does not ask at all and replays at once, because the refill just
+written may be its page.
 
 A miss whose line is held by a write-back entry that has not been acknowledged
 is not a replay. It allocates a miss entry, and the miss unit holds its link
@@ -788,9 +794,9 @@ walker with the page number and domain, as `Replay slot`_ describes. Port 0 goes
 first when both ports ask in the same cycle. No request is started during the
 tag initialisation or in a cycle in which a refill is written. Each request is
 answered by exactly one refill. A refill taken at edge E is written at E+1 into
-the entry chosen by a round-robin counter, which advances on every refill
-written, whether or not a free entry exists. The walk is done in the cycle from
-E to E+1, and the waiting accesses of both ports replay.
+the page entry chosen by a round-robin counter, which advances on every refill
+written into a page entry, whether or not a free entry exists. The walk is done
+in the cycle from E to E+1, and the waiting accesses of both ports replay.
 
 The kind of a refill is not stored. In the base revision a refill of kind range
 is written like a page entry, from its size, page number and domain, with both
@@ -798,9 +804,10 @@ rights clear, so that the access faults instead of asking again. The walker
 answers an address without any mapping in the same way, with a 4 KiB refill
 that has no rights.
 
-A write of 1 to ``CTRL.FLUSH`` or ``CTRL.PLB_CLEAR`` clears every PLB entry in
-the cycle after the register write. A walker request that is outstanding in that
-cycle, or is taken by the walker in it, becomes stale. Its refill is accepted and
+A write of 1 to ``CTRL.PLB_CLEAR``, or one to ``CTRL.FLUSH`` that starts a
+flush, clears every PLB entry in the cycle after the register write. A walker
+request that is outstanding in that cycle, or is taken by the walker in it,
+becomes stale. Its refill is accepted and
 discarded, and the walk is still done, so the waiting accesses replay, miss
 again and ask again. A refill that arrives while no request is outstanding is
 written like any other, because the walker is trusted. When the clear falls in
@@ -817,8 +824,8 @@ A fill chooses its victim from the tags of its set in port 0's copy.
    0's copy still holds. The way is reused without a write-back. Dirty data in
    it is lost, which we accept because the parity error has been logged.
 #. Otherwise the lowest-numbered way that is invalid or fails parity.
-#. Otherwise the way given by a 2-bit counter, which advances only when a line
-   is installed.
+#. Otherwise the way given by a 2-bit counter, which advances on every install,
+   into an invalid way too.
 
 The counter is common to all sets and starts at 0 after reset. A fill that ends
 in an error installs nothing and does not advance it.
@@ -966,11 +973,13 @@ Errors
 ------
 
 A fill is in error when either of its beats carries ``mem_fill_error``. The miss
-unit waits for both beats, and then takes one cycle that holds only the parked
-access's port in S1, as its response slot. Nothing is installed, the parked
-access responds with a fault of kind 2 (memory error), the error is logged with
-the line address, and the entry is released as usual. A parked store that
-faults this way has written nothing.
+unit waits for both beats, and then takes a response slot for the parked
+access's port. When the error is known before the fill's first step (its tag
+read, or its response slot when both beats arrived first), that one cycle holds
+both ports' S1. Nothing is installed, the parked access responds with a fault
+of kind 2 (memory error), the error is logged with the line address, and the
+entry is released as usual. A parked store that faults this way has written
+nothing.
 
 Flush
 =====
@@ -1050,7 +1059,8 @@ acknowledge the ``pclk`` side has already seen completes with its own answer,
 and any other is aborted with ``PSLVERR``. After any reset the ``pclk`` side
 waits for the acknowledge to be low before it raises the next request. Register
 accesses are idempotent, so a handshake that repeats after a reset of one side
-does no harm. At 900 and 100 MHz a normal access has three wait states.
+does no harm. The wait states that this gives at 900 and 100 MHz are in the
+interface document (section APB).
 
 The crossings are the request, the acknowledge and the ready state, each through
 ``vdc_sync``, and the address and data, which are held stable while they are
@@ -1169,7 +1179,7 @@ need few hold buffers. The order is cut into chains of equal length, and the
 second stage of every synchroniser follows its first stage. The last flop of a chain
 drives ``scan_out`` through an AND gate with ``scan_en``, so the port stays low
 in functional mode, where the scan inputs must be held low too. Chains 0 to 6
-hold 1,480 or 1,481 flops and chain 7 holds 59. The scan flops have only an
+hold 1,782 or 1,783 flops and chain 7 holds 59. The scan flops have only an
 inverting output, so a chain of odd length inverts. A simulation of our own
 (``make scan-shift``) shifts a pattern through every chain of the placed
 netlist.
@@ -1666,13 +1676,19 @@ Throughput and latency
      - 4 cycles
      - 4 cycles
 
+A bank conflict is a cycle in which the access's S1 cannot have its bank or a
+tag macro of its port's copy because the other port, a store buffer or the miss
+unit takes it, or in which a fill or flush step claims its set.
+
 Stores that alternate between bank pairs (a copy or a clear) keep two accesses per
 cycle, because each buffered write finds a bank that the ports are not reading. A
 partial store must read its word and later write it, since the macros have no
 byte mask, so a bank that both reads and writes every store is busy two cycles
 for each. Two ports that store into the same two banks on every cycle therefore
-reach one access per cycle. Every store to a clean line also costs one cycle of
-both ports for its tag write.
+reach one access per cycle. A store to a clean line also writes its tag, in a
+cycle in which neither port has an S1 access, so it costs both ports a cycle
+only when its port's store buffer fills, or a fill or flush step claims its
+set, before such a cycle comes.
 
 A fill with a clean victim takes two cycles of the tag macros (tag read and
 install), the same as the link needs for two beats. A dirty victim adds the
@@ -1703,8 +1719,13 @@ Final revision
 
 The final revision adds four base-and-bound range entries to the PLB for segments
 above 1 GiB, searched in S2 in the same cycle as the page entries (about 4,000
-cells). A refill of kind range is then written into a range entry, which matches
-page numbers from ``vpn`` to ``limit`` in its domain, and its rights apply like a
-page entry's. The base revision already has the ``plb_fill_limit`` and
-``plb_fill_kind`` inputs and leaves the limit unread. The final revision keeps the
-base's outline, rows and every pin, read from the base's routed database.
+cells). A range refill carries the segment's first page number in
+``plb_fill_vpn`` and its last in ``plb_fill_limit``, and ``plb_fill_size`` is
+not read. It is written into one of the four range entries, named by a
+round-robin counter of their own, and the entry matches page numbers from
+``vpn`` to ``limit`` in its domain, with rights that apply like a page entry's.
+The page entries' counter advances only on page refills. The base revision
+already has the ``plb_fill_limit`` and ``plb_fill_kind`` inputs and leaves the
+limit unread. In the base revision a range refill must cover the request's page
+at its size, like a page refill. The final revision keeps the base's outline,
+rows and every pin, read from the base's routed database.

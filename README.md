@@ -118,19 +118,19 @@ Open:
 | Routing, sign-off | no violation or short | 246 items, 6 of them shorts, between nets the ECO routed again and held nets (227 and 2 after two rounds, s7; 24 and 2 without the ECO, s1) | s8 |
 | DRC and LVS, sign-off | none | 84 deck markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2); 3 shorts, no open (1 and 2 without the ECO, s1) | s8 |
 | Setup and hold at global route | (toward sign-off) | setup -26.7 ps (TNS -137.9 ps) after the repairs and the reroute; hold +0.65 ps (647 hold buffers) | r33 |
-| Setup, routed, SS, func | 0 or better | +3.6 ps (`mem_fill_valid` to a fill beat's clock gate enable); -67.8 ps on 203 endpoints without the ECO (s1) | s8 |
-| Hold, routed | 0 or better | +2.1 ps at FF, +7.2 ps at SS, in func and shift; -4.5 ps without the ECO (s1) | s8 |
-| Slew and capacitance | Liberty's and the SDC's limits | slew at most 319.3 ps against 320 at SS (`output1551/A`, 0.7 ps inside the limit), capacitance at most 14.2 fF against 23.04, at each corner in func and shift; 105 pins and 1 capacitance over without the ECO (s1) | s8 |
-| Power at the workload | (reported) | 135.6 mW, of it 113.6 mW in the macros (their stated figures) | s8 |
-| IR drop, static | at most 3% | VSS 3.03% (21.2 mV), VDD 2.83%, on the committed grid at 135.6 mW; 1.97% at 83.5 mW without the limits' macro addition on r33's database | s8; irH |
+| Setup, routed, SS, func | 0 or better | +3.6 ps (`mem_fill_valid` to a fill beat's clock gate enable); -67.8 ps on 203 endpoints without the ECO (s1); estimates on typical-only SRAM views | s8 |
+| Hold, routed | 0 or better | +2.1 ps at FF, +7.2 ps at SS, in func and shift; -4.5 ps without the ECO (s1); estimates on typical-only SRAM views | s8 |
+| Slew and capacitance | Liberty's and the SDC's limits | slew at most 319.3 ps against 320 at SS (`output1551/A`, 0.7 ps inside the limit), capacitance at most 14.2 fF against 23.04, at each corner in func and shift; 105 pins and 1 capacitance over without the ECO (s1); estimates on typical-only SRAM views | s8 |
+| Power at the workload | (reported) | 135.6 mW, of it 113.6 mW in the macros (their stated figures); estimates on typical-only SRAM views | s8 |
+| IR drop, static | at most 3% | VSS 3.03% (21.2 mV), VDD 2.83%, on the committed grid at 135.6 mW; 1.97% at 83.5 mW without the limits' macro addition on r33's database; estimates on typical-only SRAM views | s8; irH |
 | Utilisation, base | about 52% at the freeze | 42.0% routed after the ECO (35.7% placed) | r44e, floorplan check |
 | Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.5%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.1%; spine with the range entries 55.0% | r44e, floorplan check |
 | SLVT share | at most 35% of cells | 6.0% of 87,275 cells | r44e, floorplan check |
 | Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk`; shift simulation passes on the routed netlist | r44e |
-| Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.6 ps on `clk`, with SPEF | r44e, `make clock-report` |
-| Clock insertion, SS | (reported) | 465.6 ps mean on `clk`, 255.7 ps on `pclk` | r44e |
-| Clock pin slew | at most 60 ps | `clk` 29.3 ps (SS), 24.4 ps (TT); `pclk` 21.0 ps (SS), 16.0 ps (TT) | r44e |
-| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.1 ps (TT) | r44e |
+| Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.6 ps on `clk`, with SPEF; estimates on typical-only SRAM views | r44e, `make clock-report` |
+| Clock insertion, SS | (reported) | 465.6 ps mean on `clk`, 255.7 ps on `pclk`; estimates on typical-only SRAM views | r44e |
+| Clock pin slew | at most 60 ps | `clk` 29.3 ps (SS), 24.4 ps (TT); `pclk` 21.0 ps (SS), 16.0 ps (TT); estimates on typical-only SRAM views | r44e |
+| Port registers from the mean arrival | within 5% of the period (55.6 ps on `clk`) | 54.3 ps (SS), 34.1 ps (TT); estimates on typical-only SRAM views | r44e |
 | Nets across the middle of the die | (crossing table) | 2,849, 2,027 of them in the spine at 90% of its tracks | r15 |
 | Final revision, area after its tree | 56% at the freeze | 12,151.6 um2, 41.6% of the present core; setup -64.2 ps, hold +3.7 ps | `make final-cts` on r33's floorplan, flow of commit c381074 |
 | Outline | about 1.4 to 1 | 189.054 x 302.94 um core (1.60), die 191.214 x 305.1 um (58,339.3914 um2), frozen with the RTL of commit 8f875b2 | commit c381074 |
