@@ -199,7 +199,7 @@ scan-enable-timing:
 	    SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	    SCAN_EN_TREE=$(SCAN_EN_TREE) SCAN_EN_SLACK=$(SCAN_EN_SLACK) \
 	    openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/scripts/scan_enable_timing.tcl \
-	    | grep -v 'WARNING STA-1212' || status=1; \
+	    | grep -v 'WARNING STA-1212\|WARNING STA-1010' || status=1; \
 	done; exit $$status ) | tee $(SCAN_EN_REPORT)
 
 # Landing check: every scan_en endpoint of the placed design bounded by flow.sdc, slack not
@@ -228,6 +228,7 @@ CHECKS_RESULTS = $(CHECKS_WORK)/results/asap7/hemipode_vdc/base
 CHECKS_REPORTS = $(CHECKS_WORK)/reports/asap7/hemipode_vdc/base
 CHECKS_DB = $(CHECKS_RESULTS)/6_final.odb
 CHECKS_SPEF = $(CHECKS_RESULTS)/6_final.spef
+CHECKS_NETLIST = $(CHECKS_RESULTS)/6_final.v
 
 .PHONY: routed-checks routed-checks-final signoff-base signoff-final
 routed-checks:
@@ -244,7 +245,7 @@ routed-checks:
 	  | tee $(CHECKS_REPORTS)/check_floorplan_routed.txt'; \
 	step scan-enable-timing $(MAKE) --no-print-directory scan-enable-timing FLOW_WORK=$(CHECKS_WORK) FLOW_CONFIG=$(CHECKS_CONFIG) \
 	  SCAN_EN_DB=$(CHECKS_DB) SCAN_EN_SPEF=$(CHECKS_SPEF); \
-	step xcheck env XCHECK_BUILD=$(CHECKS_WORK)/xcheck tests/xcheck/run.sh --netlist $(CHECKS_RESULTS)/6_final.v; \
+	step xcheck env XCHECK_BUILD=$(CHECKS_WORK)/xcheck tests/xcheck/run.sh --netlist $(CHECKS_NETLIST); \
 	if [ $$status = 0 ]; then echo "routed-checks: $(CHECKS_NAME) pass"; \
 	else echo "routed-checks: $(CHECKS_NAME) FAIL:$$failed"; fi; \
 	exit $$status

@@ -28,6 +28,7 @@ if {[info exists ::env(SCAN_EN_SPEF)] && $::env(SCAN_EN_SPEF) ne ""} {
   set parasitics "extracted"
 } else {
   source $::env(SCAN_EN_RC)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }

@@ -147,7 +147,7 @@ Debian package `rumur` with gcc.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the landing test: `make ci` |
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, side by side with the flow; the four-state check; synthesis, floorplan and placement with the floorplan check; the scan shift simulation and its failing demonstration; sign-off's early checks on the placed database |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, side by side with the flow; the four-state check; synthesis, floorplan and placement with the floorplan check; the scan shift simulation and its failing demonstration; the `scan_en` cover check and its failing demonstration; sign-off's early checks on the placed database |
 | `make bench` | sign-off's bench check on the RTL |
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset, and its failing demonstration |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist, and shows the check failing on a cut chain |
@@ -158,7 +158,9 @@ Debian package `rumur` with gcc.
 | `make floorplan-check` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-report` | clock insertion, skew, slew and port register arrival at each corner (`CLOCK_DB`, default the clock tree database) |
 | `make place-early` | `signoff run --early` on the placed database |
-| `make signoff` | the flow to GDS, the clock report, the scan shift simulation and the whole sign-off run (hours) |
+| `make scan-enable-timing` | setup and hold from `scan_en` to every endpoint it reaches, at SS and FF (`SCAN_EN_DB`, default the routed database); fails on an endpoint without a bound or on negative slack |
+| `make routed-checks` | on a revision's routed database (`CHECKS_WORK`, default the base): scan shift through every chain, clock report, floorplan and threshold-voltage check, `scan_en` timing and the four-state check of the routed netlist; fails if any of them fails |
+| `make signoff` | both revisions: `make signoff-base` (the base to GDS, its routed checks and its sign-off run) and `make signoff-final` (the final revision to GDS, its routed checks, the outline check and its sign-off run); hours |
 | `make final-rtl` | applies the final drop's patch (eco/final_drop) to a copy of the RTL in build/final/rtl |
 | `make final-cts` | synthesizes, places and builds the tree of the final revision in the base floorplan (build/final/flow) |
 | `CROSSING_DB=X.odb openroad -no_init -exit scripts/crossing_table.tcl` | nets across each vertical cut, out of each channel and across the tag tier, against the free tracks there |
