@@ -45,7 +45,7 @@ clocks to be related. No port runs on a
 divided clock. ``clk`` enters on the west edge at the spine, ``pclk`` on the south
 edge.
 
-Insertion delay and skew of the routed base after its ECO stage (run r44e,
+Insertion delay and skew of the routed base after its ECO stage (run r45e,
 ``make clock-report`` with the final SPEF), from the clock port to the
 registers' clock pins; macros and clock gates are left out of the registers'
 figures and given apart. The block is not signed off, and these figures rest
@@ -253,7 +253,7 @@ the static drop on r33's grid is 3.32% on VDD and 4.54% on VSS, above the 3%
 limit. The grid now puts two M9 straps of each net under every bump pad; on
 r33's database that reads 2.83% and 3.03% at 135.5 mW, and 1.76% and 1.97% at
 83.5 mW, the sign-off's power without the addition. On the routed base after
-its ECO stage (run r44e, sign-off run s8) the workload gives 135.6 mW and the
+its ECO stage (run r45e, sign-off run s9) the workload gives 135.6 mW and the
 drop reads 2.83% on VDD and 3.03% on VSS. None of these figures is signed
 off, and all rest on the typical-only SRAM views and are estimates.
 
@@ -291,7 +291,7 @@ Every flop is scanned. Eight chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 to 6 are in ``clk``, chain 7 in ``pclk``. Shift runs
 at 100 MHz on both clocks with ``scan_en`` high and ``test_mode`` high. The
 clock gates open while ``scan_en`` is high. Chains 0 to 6 hold 1,782 or 1,783
-flops (chains 3 and 6 hold 1,783) and chain 7 holds 59 (run r23). Each flop inverts, so
+flops (chains 3 and 6 hold 1,783) and chain 7 holds 59 (run r45e). Each flop inverts, so
 the chains of odd length invert, which are chains 3, 6 and 7. In functional mode
 the scan inputs must be held low, and ``scan_out`` stays low while ``scan_en`` is
 low.

@@ -616,3 +616,21 @@ layer. On the placed database the platform's layer reserve of 0.25 accounts for 
      - not run
      - 23, 10 and 31 after the ECO's three routes; s8: 246 routing items, 84 drc markers, 3 shorts, no open; slew passes
      - 116 cells added, 188 swapped (121, 19 and 8 before the routes, 40 after); 87,275 cells, 42.0%
+   * - r45 (``r45_scan_en_signoff.rst``)
+     - 8f875b2; flow of e94c2be (``scan_en`` bounded at ``pclk`` in ``flow.sdc``), 8 threads, detailed route at 12
+     - detailed route, equal to r33 and r37
+     - as r37
+     - as r37
+     - as r37
+     - 0 after 3 extra iterations, 1,488,778 um
+     - 36 after the guide-tiles iteration
+     - 3,480 hold buffers at the tree and 647 at global route, as r37
+   * - r45e (``r45_scan_en_signoff.rst``)
+     - 8f875b2; ``make eco`` and ``make final`` with e94c2be's flow files, 8 threads; ``make signoff-base`` of 600d121
+     - ECO and final stage, equal to r44e round for round; routed checks passing; sign-off run s9 (the README's figures)
+     - +3.6 in s9
+     - 0.000
+     - +2.1
+     - not run
+     - 23, 10 and 31 after the ECO's three routes; s9: 246 routing items, 84 drc markers, 3 shorts, no open; slew passes
+     - 116 cells added, 188 swapped; 87,275 cells, 42.0%
