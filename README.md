@@ -118,7 +118,7 @@ Open:
 | Placed setup slack, SS, func | -55 ps or better at placement | -4.6 ps (TNS -34.3 ps) | r33 |
 | Setup and hold after the tree, placement parasitics | -25 ps or better before global route | -13.3 ps (TNS -45.4 ps), hold +4.0 ps, 3,480 hold buffers | r33 |
 | Global route overflow after the tree | none | 0 after 3 extra iterations, 1,488,778 um (reserve by layer) | r33 |
-| Detailed route violations | none | 36 after the guide-tiles iteration (33,879, 5,544, 4,514, 267, 51 after iterations 0 to 4), 3 h 30 min at 12 threads; the ECO's routes of 405, 24 and 16 nets: 23, 10 and 31 by the router's count | r33, r37; r45e |
+| Detailed route violations | none | 36 after the guide-tiles iteration (33,879, 5,544, 4,514, 267, 51 after iterations 0 to 4), 3 h 30 min at 12 threads (r33; 4 h 4 min in r45 with other runs beside it); the ECO's routes of 405, 24 and 16 nets: 23, 10 and 31 by the router's count | r33, r37, r45; r45e |
 | Routing, sign-off | no violation or short | 246 items, 6 of them shorts, between nets the ECO routed again and held nets (227 and 2 after two rounds, s7; 24 and 2 without the ECO, s1) | s9 |
 | DRC and LVS, sign-off | none | 84 deck markers (M2.S.6, M3.S.6, M4.S.2, M5.S.2); 3 shorts, no open (1 and 2 without the ECO, s1) | s9 |
 | Setup and hold at global route | (toward sign-off) | setup -26.7 ps (TNS -137.9 ps) after the repairs and the reroute; hold +0.65 ps (647 hold buffers) | r33 |
@@ -130,6 +130,7 @@ Open:
 | Utilisation, base | about 52% at the freeze | 42.0% routed after the ECO (35.7% placed) | r45e, floorplan check |
 | Region density | at most 65% each, net of keep-outs | strips 24.6 to 50.5%, data channels 31.1 to 37.0%, tier channels 25.9 to 40.6%, spine 51.1%; spine with the range entries 55.0% | r45e, floorplan check |
 | SLVT share | at most 35% of cells | 6.0% of 87,275 cells | r45e, floorplan check |
+| `scan_en` settling, routed | one shift period (10 ns) at every endpoint it reaches | 13,610 endpoints (70 on `pclk`), each bounded; setup at least 7,754.9 ps spare (SS), hold +1.2 ps at FF and +40.8 ps at SS on `clk`, +199.5 ps at FF on `pclk`, with SPEF; estimates on typical-only SRAM views | r45e, `make routed-checks` of 600d121 |
 | Scan chains | 8, seven on `clk`, one on `pclk`, no chain ending on a synchroniser | 1,782 or 1,783 flops on each `clk` chain, 59 on `pclk`; shift simulation passes on the routed netlist | r45e |
 | Clock skew, SS / TT / FF | (reported) | 98.6 / 69.5 / 59.6 ps on `clk`, with SPEF; estimates on typical-only SRAM views | r45e, `make clock-report` |
 | Clock insertion, SS | (reported) | 465.6 ps mean on `clk`, 255.7 ps on `pclk`; estimates on typical-only SRAM views | r45e |
