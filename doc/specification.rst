@@ -796,7 +796,8 @@ tag initialisation or in a cycle in which a refill is written. Each request is
 answered by exactly one refill. A refill taken at edge E is written at E+1 into
 the page entry chosen by a round-robin counter, which advances on every refill
 written into a page entry, whether or not a free entry exists. The walk is done
-in the cycle from E to E+1, and the waiting accesses of both ports replay.
+in the cycle from E to E+1, and the waiting accesses of both ports enter S1
+again in the cycle after the refill is written (E+1 to E+2).
 
 The kind of a refill is not stored. In the base revision a refill of kind range
 is written like a page entry, from its size, page number and domain, with both
@@ -875,7 +876,7 @@ A fill runs as one miss-unit command, step by step, in class 2 of the arbiter.
    * - Decide
      - check parity and choose the victim. With a clean victim and both beats
        in the slot, this cycle is the install.
-     - as the install, for a clean victim
+     - all 16 data macros and all 8 tag macros, whatever the victim
    * - Victim read-out
      - only for a dirty victim: all four banks of the victim way read in one
        cycle (512 bits), once both beats are in the slot without an error and a

@@ -95,7 +95,7 @@ Open:
 - **IR drop**: VSS 3.03% against 3% (21.2 mV at the tag macro of port 0, way 0), VDD passing, on the committed grid (M9 straps under every bump pad, 84 feed points) at sign-off's 135.6 mW (s2 to s9); r33's grid read 3.32% and 4.54% (s1). Sign-off adds the limits' 2.5 and 1.5 mW a macro (`macro_mw`) to the 2.55 mW a macro that the macros' Liberty views already state, so it counts 113.6 mW in the macros against the 52 mW the specification plans; that limit, as sign-off reads it, overstates the specification's power (`signoff/pending`). The same grid read 1.97% at 83.5 mW on r33's database (irH). A denser M6 over the macros (irG: 2.74%) made the build's global route end in congestion (r35).
 - **Utilisation and outline**: the frozen outline (above) gives 41.9% and 1.60 to 1 against about 52% (56% for the final revision) and 1.4 to 1, after three outlines with lower spines did not route; the final revision has not been built on a routed base (`make final-gds`, `make final-outline`).
 - **Final revision timing**: -64.2 ps of setup after its tree (`make final-cts` on r33's floorplan), against the base's -25 ps target. A trial that moved the fill capture cells to their pins met the beat gates' enables but left -86.7 ps at `u_miss.pick` and was not taken (runs/r33_route_signoff.rst).
-- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run, 33 min 33 s for commit 981332d at 4 flow threads beside r37's synthesis to global route, 27 min 39 s for commit 2f48f99 at 4 flow threads beside r37e's ECO stage, 30 min 42 s for commit 243d501 at 4 flow threads beside r42e's ECO stage and sign-off runs s5 and s6, 28 min 54 s for commit 450dcc0 at 8 flow threads with nothing else running (the CI of the previous landing took 1,884 s), 32 min 22 s for commit ace78f4 at 4 flow threads beside r43e's ECO stage, 23 min 50 s for commit 1e1d1c2 at 8 flow threads with nothing else running, 29 min 57 s for commit 34f989c at 4 flow threads beside r45's clock tree and global route, and 28 min 20 s for commit 600d121 at 4 flow threads beside r45's detailed route and ECO stage, against the 20 aimed at; global placement is most of it.
+- **CI time**: 23 minutes 48 seconds for a clean-checkout `.ci/run` of commit 701ff60 at 8 flow threads with nothing else running, 25 min 36 s for commit 76ef119 at 4 flow threads beside the ECO stage's run, 33 min 33 s for commit 981332d at 4 flow threads beside r37's synthesis to global route, 27 min 39 s for commit 2f48f99 at 4 flow threads beside r37e's ECO stage, 30 min 42 s for commit 243d501 at 4 flow threads beside r42e's ECO stage and sign-off runs s5 and s6, 28 min 54 s for commit 450dcc0 at 8 flow threads with nothing else running (the CI of the previous landing took 1,884 s), 32 min 22 s for commit ace78f4 at 4 flow threads beside r43e's ECO stage, 23 min 50 s for commit 1e1d1c2 at 8 flow threads with nothing else running, 29 min 57 s for commit 34f989c at 4 flow threads beside r45's clock tree and global route, 28 min 20 s for commit 600d121 at 4 flow threads beside r45's detailed route and ECO stage, and 35 min 23 s for commit b3bcae6 at 8 flow threads with nothing else running, against the 20 aimed at; global placement is most of it.
 - **Cell count**: 59,449 cells after synthesis against the planned 47,000 (ceiling 94,000); 87,275 in the routed base after the ECO (r45e).
 - **Mutant survivors** (tb/README, "Known limits").
 - **Known design gaps** (doc/design_review.rst, "Open").
