@@ -292,6 +292,10 @@ module hemipode_vdc_tb;
   bit ack_error_line [longint unsigned];
   bit hold_ack_line [longint unsigned];
 
+  // Edges at which the last fill of each line put its beats on the pins
+  longint fill_beat0_edge_of [longint unsigned];
+  longint fill_beat1_edge_of [longint unsigned];
+
   // Edges of the last write-back beat 0 and acknowledgement of each line
   longint writeback_edge_of [longint unsigned];
   longint ack_edge_of [longint unsigned];
@@ -1024,6 +1028,8 @@ module hemipode_vdc_tb;
     mem_fill_beat = beat;
     mem_fill_data = beat ? reads[id].data[511:256] : reads[id].data[255:0];
     mem_fill_error = beat ? reads[id].error1 : reads[id].error0;
+    if (beat) fill_beat1_edge_of[reads[id].line] = now;
+    else fill_beat0_edge_of[reads[id].line] = now;
     fill_credits--;
   endfunction
 

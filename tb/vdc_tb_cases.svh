@@ -1911,6 +1911,50 @@
     end
     beat_gap_cycles = 0;
 
+    // A fill with a dirty victim installs three cycles after its beat 1 is in the slot, and
+    // the fill behind it, which fails, has both beats in its slot by then. Its first step is
+    // then its response slot, in the cycle after the install (Errors; Back-to-back fill
+    // timing). The install is a response slot for both ports, and a response is loaded at the
+    // end of the second cycle after its slot, so with the ports idle the fault comes in the
+    // cycle after the first fill's parked response. The error is on beat 0 or on beat 1, and
+    // the failed fill's access is on the port of the first or on the other.
+    label("failed fill waiting behind a dirty-victim fill: its response slot follows the install");
+    for (int k = 0; k < 4; k++) begin
+      longint unsigned set_lines [$];
+      longint unsigned ahead;
+      longint unsigned failing;
+      int set = 200 + k * 2;
+      int writebacks_before;
+      for (int t = 0; t < 4; t++) set_lines.push_back(line_in(REGION_B, 2200 + k * 8 + t, set));
+      make_dirty(set_lines);
+      ahead = line_in(REGION_B, 2200 + k * 8 + 4, set);
+      failing = line_in(REGION_B, 2200 + k * 8 + 5, set + 1);
+      hold_line[ahead >> 6] = 1;
+      hold_line[failing >> 6] = 1;
+      error_line[failing >> 6] = k[0] ? 2 : 1;
+      writebacks_before = count_writebacks;
+      a = load(0, ahead + 16);
+      b = load(k[1], failing + 32);
+      wait_reads(2);
+      tick(fill_latency_max + 2);
+      hold_line.delete(ahead >> 6);
+      tick();
+      hold_line.delete(failing >> 6);
+      drain();
+      if (!b.memory_fault || a.memory_fault)
+        fail({"expected a fault on the failed fill's access alone: ", a.describe(), ", ", b.describe()});
+      else if (count_writebacks != writebacks_before + 1 || !fill_beat1_edge_of.exists(failing >> 6)
+               || fill_beat0_edge_of[failing >> 6] <= fill_beat1_edge_of[ahead >> 6]
+               || fill_beat1_edge_of[failing >> 6] > a.response_edge - 3)
+        fail($sformatf("case not set up: %0d write-backs, first fill's beat 1 at edge %0d, failed fill's beats at %0d and %0d, parked response at %0d",
+                       count_writebacks - writebacks_before, fill_beat1_edge_of[ahead >> 6],
+                       fill_beat0_edge_of[failing >> 6], fill_beat1_edge_of[failing >> 6], a.response_edge));
+      else if (b.response_edge != a.response_edge + 1)
+        fail($sformatf("failed fill's fault at edge %0d, the first fill's parked response at edge %0d: expected one edge later",
+                       b.response_edge, a.response_edge));
+      read_back(set_lines);
+    end
+
     label("random traffic with fill errors and write-back errors");
     apb_write(REG_ERR_INFO, 32'h3);
     logged_since_clear = 0;
