@@ -39,14 +39,17 @@ new in that commit's `constraints/flow.sdc`, left the repairs nothing to mend), 
 repeats r44e's of commit 08a36e7). `make signoff-base` of commit 600d121 (`SIGNOFF_ARGS='-j 10
 --record'`, which gave `runs/signoff.csv`) ran sign-off run s9 and the routed checks on that
 database; [runs/r45_scan_en_signoff.rst](runs/r45_scan_en_signoff.rst) records them. Later
-commits change only documents and run records. s7 on r43e (two rounds, commit 9abee96) and s6
+commits change only documents, run records and the bench (commit 3d24375 adds a case to the
+errors run). s7 on r43e (two rounds, commit 9abee96) and s6
 on r42e (one round, commit 243d501) are recorded in
 [runs/r43_eco_rounds.rst](runs/r43_eco_rounds.rst) and [runs/r38_r40_eco.rst](runs/r38_r40_eco.rst),
 and s1 on r33 without the ECO in [runs/r33_route_signoff.rst](runs/r33_route_signoff.rst). The
 RTL is that of commit 8f875b2 in all of them. The final revision's figures come from
 `make final-cts` with r33's tree database as `BASE_DB`, with the flow files of commit c381074;
 it has not been built on a routed base, so `make signoff-final` has not run. The bench, mutant
-and coverage figures come from s9 and equal those of `make ci-bench` on commit b8d720b.
+and coverage figures come from s9 and equal those of `make ci-bench` on commit b8d720b, and
+those of sign-off's lock, design, bench, coverage and mutant checks on the bench of commit
+3d24375 (run ci32, 6 threads).
 [runs/README.rst](runs/README.rst) lists every run.
 
 ## RTL freeze and outline
